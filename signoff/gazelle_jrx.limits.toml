@@ -1,0 +1,71 @@
+# Gazelle-JRX top level: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 20000                      # twice the planned 10,000 cells of the top's own logic
+
+[limits]
+ir_drop_pct = 2.25                 # the top's share of the 3% static drop per rail
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.8889                 # 1.125 GHz
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["rx_clk*"]
+modes = ["func"]
+period_ns = 1.580                  # 632.8 MHz recovered PHY clocks, one per lane
+uncertainty_ns = [0.010, 0.050]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 1.7778                 # 562.5 MHz, synchronous 2:1 with core_clk
+uncertainty_ns = [0.010, 0.050]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz on every clock pin
+uncertainty_ns = [0.010, 0.050]
+
+[[timing.port]]
+name = ["phy_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.630]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+[[timing.port]]
+name = ["sysref"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_decode_cycles"     # FIGURE decode_cycles: core cycles between codewords at the decoder's full rate
+max = 137

@@ -1,0 +1,37 @@
+# Gazelle-JRX lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 54000                      # twice the planned 27,000 cells of one lane
+
+[limits]
+ir_drop_pct = 0.75                 # the lane's share of the 3% static drop per rail
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.8889                 # 1.125 GHz
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["rx_clk*"]
+modes = ["func"]
+period_ns = 1.580                  # 632.8 MHz recovered PHY clock
+uncertainty_ns = [0.010, 0.050]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz on every clock pin
+uncertainty_ns = [0.010, 0.050]
+
+[[goal]]
+figure = "bench_decode_cycles"     # FIGURE decode_cycles: core cycles between codewords at the decoder's full rate
+max = 137
+
+[[goal]]
+figure = "macro_area_um2"          # four two-port 128x64 SRAMs
+min = 1123.5
