@@ -1,4 +1,5 @@
 include tools/sim.mk
+-include flow/flow.mk
 
 UNIT_BENCHES := $(patsubst tests/units/%.f,%,$(wildcard tests/units/*.f))
 
