@@ -1,0 +1,96 @@
+module boundary_shifter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [39:0] frame_data,
+  input  logic        frame_valid,
+  input  logic        frame_mark,
+  input  logic [5:0]  frame_end,
+  input  logic        frame_lock,
+  output logic [39:0] sym_data,
+  output logic        sym_valid,
+  output logic        sym_start,
+  output logic        sym_first
+);
+
+  localparam logic [7:0] LAST_GROUP = 8'd135;
+
+  logic [39:0] previous;
+  logic [79:0] window;
+  logic [5:0]  offset;
+  logic        active;
+  logic        pending;
+  logic        first;
+  logic [7:0]  group_index;
+  logic        emit;
+
+  assign window = {frame_data, previous};
+  assign emit = active && frame_valid && frame_lock;
+
+  always_ff @(posedge clk) begin
+    if (frame_valid) begin
+      previous <= frame_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      sym_data <= window[{1'b0, offset} +: 40];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sym_valid <= 1'b0;
+      sym_start <= 1'b0;
+      sym_first <= 1'b0;
+    end else begin
+      sym_valid <= emit;
+      sym_start <= emit && group_index == 8'd0;
+      sym_first <= emit && group_index == 8'd0 && first;
+    end
+  end
+
+  // codeword tracking
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      pending <= 1'b0;
+      first <= 1'b1;
+      offset <= 6'd0;
+      group_index <= 8'd0;
+    end else begin
+      if (!frame_lock) begin
+        active <= 1'b0;
+        pending <= 1'b0;
+        first <= 1'b1;
+      end
+
+      if (emit) begin
+        group_index <= group_index + 8'd1;
+        if (group_index == 8'd0) begin
+          first <= 1'b0;
+        end
+        if (group_index == LAST_GROUP) begin
+          active <= 1'b0;
+        end
+      end
+
+      // a header ending on bit 39 starts its codeword with the next group
+      if (frame_valid && pending) begin
+        active <= 1'b1;
+        pending <= 1'b0;
+        offset <= 6'd0;
+        group_index <= 8'd0;
+      end
+
+      if (frame_valid && frame_mark && frame_end == 6'd39) begin
+        pending <= 1'b1;
+      end else if (frame_valid && frame_mark) begin
+        active <= 1'b1;
+        offset <= frame_end + 6'd1;
+        group_index <= 8'd0;
+      end
+    end
+  end
+
+endmodule
