@@ -107,6 +107,16 @@ module elastic_fifo_tb;
     $display("%s: %0d reads, %0d slips, %0d dropped", step, reads, slips, dropped);
   endtask
 
+  task automatic expect_slips(string step);
+    if (slips == 0 || slips != dropped) begin
+      $error("%s: %0d slips for %0d dropped words", step, slips, dropped);
+      errors++;
+    end
+    $display("%s: %0d slips, %0d dropped", step, slips, dropped);
+    slips = 0;
+    dropped = 0;
+  endtask
+
   initial begin
     #20000;
     rx_rst_n = 1'b1;
@@ -122,13 +132,7 @@ module elastic_fifo_tb;
     repeat (60) @(posedge core_clk);
     stall = 1'b0;
     repeat (200) @(posedge core_clk);
-    if (slips == 0 || slips != dropped) begin
-      $error("stall: %0d slips for %0d dropped words", slips, dropped);
-      errors++;
-    end
-    $display("stall: %0d slips, %0d dropped", slips, dropped);
-    slips = 0;
-    dropped = 0;
+    expect_slips("stall");
 
     // short and long rx resets in mid-traffic
     #3001 rx_rst_n = 1'b0;
@@ -149,11 +153,7 @@ module elastic_fifo_tb;
     // rx clock above the gearbox's limit of 703 MHz
     rx_period = 1380;
     repeat (4000) @(posedge core_clk);
-    if (slips == 0 || slips != dropped) begin
-      $error("fast rx clock: %0d slips for %0d dropped words", slips, dropped);
-      errors++;
-    end
-    $display("fast rx clock: %0d slips, %0d dropped", slips, dropped);
+    expect_slips("fast rx clock");
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
