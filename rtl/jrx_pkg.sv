@@ -1,5 +1,7 @@
 package jrx_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // line format
   localparam int SYMBOL_WIDTH = 10;
   localparam int GROUP_SYMBOLS = 4;
@@ -23,6 +25,8 @@ package jrx_pkg;
   localparam int KES_POSITIONS = 3 * CORRECTABLE + 1;
   localparam int LAMBDA_TERMS = CORRECTABLE + 1;
   localparam int OMEGA_TERMS = CORRECTABLE;
+
+  /* verilator lint_on UNUSEDPARAM */
 
   typedef logic [SYMBOL_WIDTH-1:0] gf_t;
 
