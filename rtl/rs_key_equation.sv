@@ -53,7 +53,6 @@ module rs_key_equation
   logic signed [6:0] order_next;
   logic [TAG_WIDTH-1:0] tag;
 
-  assign last_pass = (pass == LAST_PASS);
   assign last_iteration = (iteration == LAST_ITERATION);
   assign order_next = swap ? -order - 7'sd1 : order + 7'sd1;
 
@@ -109,14 +108,17 @@ module rs_key_equation
       busy <= 1'b0;
       finish <= 1'b0;
       pass <= '0;
+      last_pass <= 1'b0;
       iteration <= '0;
     end else begin
       finish <= busy && last_pass && last_iteration && !syndrome_valid;
       if (syndrome_valid) begin
         busy <= 1'b1;
         pass <= '0;
+        last_pass <= 1'b0;
         iteration <= '0;
       end else if (busy) begin
+        last_pass <= (pass == LAST_PASS - 1'b1);
         if (last_pass) begin
           pass <= '0;
           iteration <= iteration + 1'b1;
