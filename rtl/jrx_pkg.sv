@@ -25,6 +25,7 @@ package jrx_pkg;
   localparam int KES_POSITIONS = 3 * CORRECTABLE + 1;
   localparam int LAMBDA_TERMS = CORRECTABLE + 1;
   localparam int OMEGA_TERMS = CORRECTABLE;
+  localparam int FORNEY_LATENCY = 7;
 
   /* verilator lint_on UNUSEDPARAM */
 
