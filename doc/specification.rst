@@ -253,9 +253,10 @@ Release counter
 SYSREF is sampled by a port register on ``core_clk``. The release counter
 counts from 0 to RELEASE_PERIOD - 1 and wraps. It stands still after a
 ``core`` reset, and the first rising SYSREF edge starts it. The counter is 0 in
-the cycle after the registered edge. While ``core`` logic is in reset
-SYSREF is taken as low. A SYSREF that is already high when the reset ends is
-therefore a rising edge in the first cycle after it. A later edge that does not fall on
+the cycle after the registered edge. The port register samples SYSREF during
+a reset too, and an edge seen while ``core`` logic is in reset is ignored. A
+SYSREF that is already high when the reset ends is therefore not taken, while
+one that rises in the first cycle after the reset is. A later edge that does not fall on
 counter value 0 sets the off-grid event and changes nothing. A re-arm command
 makes the next rising edge restart the counter at 0 whatever its value, and the
 counter keeps running until that edge. SYSREF must come at a multiple of the
@@ -264,7 +265,7 @@ re-arm.
 
 A release point is the cycle in which the counter equals RELEASE_OFFSET. A
 period below 256 behaves as 256, and an offset at or above the period gives no
-release point.
+release point. A pacing value above the period behaves as the period.
 
 Deskew buffer and the young-start rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,7 +276,8 @@ of its newest codeword start and the age of that start, in beats written since.
 A start arrives once per 128.5 beats, and a 128-beat buffer almost always holds
 one, and its presence alone says nothing about which codeword it is. A start
 therefore counts at a release point only while it is younger than 64 beats
-(age 0 to 63).
+(age 0 to 63). The age saturates at 127, which it also shows before the first
+start after the lane became active.
 
 At a release point, a lane that is enabled, locked and not running is
 released when its newest start is younger than 64 beats. Its read pointer is
@@ -313,8 +315,8 @@ of *f* ppm moves it by 2,313 x *f* x 10^-6 beats per period. The drift is
 flagged when the age leaves 0 to 63, or earlier by a buffer fault.
 
 A running lane is also taken out on loss of lock, on overflow (a write while
-128 beats are held and no read takes place in that cycle) and on underflow (a
-paced read while the buffer is empty). A lane that is taken out reads as zero
+128 beats are held, whether or not the same cycle reads) and on underflow (a
+paced read while the buffer is empty, whether or not the same cycle writes). A lane that is taken out reads as zero
 and its out bit is set, while the other lanes keep flowing. It is released
 again at a later release point under the same rule, with the same latency as
 before.
