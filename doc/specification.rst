@@ -115,13 +115,16 @@ restart                  FIFO slip, lane disabled, ``rx`` reset, ``core`` reset
 A restart drops lock at once and returns to hunting. Only exact matches count.
 
 Scrambled data matches the 10-bit header at a given position with probability
-2^-10, which is 5,450 x 2^-10 = 5.3 random matches per frame of data. A
-candidate holds the search for one frame while it is checked. At most about
-one candidate is tried per frame, and a random candidate passes the five checks
-with probability 2^-50 = 8.9 x 10^-16. At 7.43 million frames per second a
-lane that hunts without pause locks falsely at most 6.6 x 10^-9 times per
-second, which is once in about 4.8 years. A false lock is also dropped after
-four missed headers and lasts about four frames.
+2^-10, which is 5,450 x 2^-10 = 5.3 random matches per frame. A random
+candidate passes the five checks with probability 2^-50 = 8.9 x 10^-16. Counting
+each random match as a candidate, a lane that hunts without pause at 7.43
+million frames per second locks falsely at most 3.5 x 10^-8 times per second,
+once in 0.90 years of hunting. The true rate is lower, because a candidate holds
+the search for the frame in which it is checked. A false lock is dropped after
+four missed headers. From a random phase the search locks after 8.2 frames on
+average (about 1,240 core cycles), including the six headers. These figures are
+printed by the reference model (``PYTHONPATH=model python3 -m jrx_model``),
+which also simulates the hunt.
 
 Lane datapath
 -------------
@@ -286,7 +289,8 @@ its out bit are set. LANE_DESKEW reports each lane's age at the last release
 point.
 
 At line rate the buffer is written at 2,313 / 2,725 = 0.849 beats per cycle,
-and the 64-beat window is 75.4 core cycles wide. Each lane's codeword start
+and the 64-beat window is 75.4 core cycles wide (68.0 at the full-rate
+settings), as the reference model prints. Each lane's codeword start
 must reach its buffer within that window before the release point, and
 RELEASE_OFFSET places the window. The supported lane-to-lane skew is the
 window less the spread of a start's arrival caused by the valid pattern, and a
@@ -302,7 +306,8 @@ RELEASE_PERIOD the cycle reads one beat from each running lane and
 RELEASE_PERIOD is subtracted. Reading starts at the first release point at
 which a lane is released and goes on while any lane runs. The defaults, 2,313
 beats in 2,725 cycles, are 18 codewords per period at line rate. Over one
-period PACING_BEATS beats are read.
+period PACING_BEATS beats are read with no remainder. The reference model gives
+at most two cycles between reads, at line rate and at the full-rate settings.
 
 Drift check
 ~~~~~~~~~~~
