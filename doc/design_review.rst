@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, with concrete
+cases worked through it and its budgets recomputed. Each finding below was
+shown with a failing case, and the plan was fixed before design work began. A
+bench run is named by its test (``test=NAME``) in the top-level testbench, and
+a flow run by the stage and report that shows it.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 7 27 12 6
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - A ``cfg`` reset alone changed the running link.
+     - Lane 2 reversed and a release offset of 1,000. A 10-cycle ``cfg_rst_n``
+       pulse set the registers to their defaults, the bridge passed them on,
+       lane 2 lost its bit reversal and the next release used offset 0, a
+       codeword later.
+     - high
+     - The working copies of all datapath controls are ``core_clk`` registers,
+       changed only by a bridged write strobe and reset only by
+       ``core_rst_n``. A ``cfg`` reset resets the slave and mirror, and the
+       mirror reads the working copies back.
+     - ``test=reset_cfg``
+     - open
+   * - R2
+     - The top could not show the decoder's rate.
+     - Fixed pacing of 2,313 beats per 2,725 cycles puts codeword starts 151.4
+       cycles apart whatever the decoder does. With frames every 137 cycles a
+       deskew buffer gains 0.089 beats per cycle and overflows after about
+       1,300 cycles, so ``bench_decode_cycles`` of at most 137 could not be
+       shown.
+     - high
+     - Release period and pacing are registers. The full-rate run programs
+       2,313 beats per 2,457 cycles.
+     - ``test=fullrate``, ``FIGURE decode_cycles``
+     - open
+   * - R3
+     - The full-rate figure sat on its limit.
+     - Frames every 137 cycles give a figure of 137. With clocks in 1 ps steps
+       the ``rx`` period rounds to 1,429 ps and the frame to 137.04 cycles,
+       and the goal fails by rounding.
+     - medium
+     - Frames every 136.5 cycles (``rx`` about 702 MHz, below the gearbox
+       limit of 703 MHz). The bench uses 1,428 ps, 136.48 cycles.
+     - ``test=fullrate``, figure 136.5 with correct output
+     - open
+   * - R4
+     - Late scheduled offsets broke the 595 ps insertion limit.
+     - 300 ps in the top and 250 ps in the lane put sinks at 550 ps. A late
+       offset of 120 ps gave 670 ps, 703.5 ps with derate.
+     - high
+     - Sinks without offset get at most 440 ps before derate (230 top, 210
+       lane), and (440 + 120) x 1.05 = 588 ps. Early offsets hang their sinks
+       higher in the tree and delay no other sink.
+     - routed clock report, insertion and offsets flat across both levels
+     - not run
+   * - R5
+     - Read pacing assumed a clock ratio that was not stated.
+     - Periods of 0.8889 and 1.580 ns give 36.006 bits per cycle, 169 ppm
+       fast. A lane gains 0.39 beats per period, and a latency compared across
+       a reset 10,000 cycles later differs by one or two cycles.
+     - medium
+     - ``rx_clk`` is locked at 16:9 to ``core_clk`` in the system, and the
+       bench derives both from one base. Each release point checks every
+       running lane's codeword start and flags drift.
+     - ``test=drift``, latency in ``test=reset_core`` and ``test=reset_rx``
+     - open
+   * - R6
+     - A lane that recovered waited for a SYSREF that never came.
+     - One SYSREF after start-up, then an ``rx_rst_n2`` pulse in mid-traffic.
+       Lane 2 relocked within about 1,000 cycles but never carried data again,
+       and ``out_valid`` either stopped or covered invalid data.
+     - medium
+     - The release counter keeps running. A lost lane is taken out (zero bits,
+       status set) and released again at the first counter wrap with a young
+       codeword start. SYSREF is needed again only after ``core_rst_n``.
+     - ``test=reset_rx``
+     - open
+   * - R7
+     - The top's IR share was likely too small.
+     - 85 to 100 mW over 0.059 mm^2, fed at one point per bump 50 um apart,
+       gave 2.4 to 2.9% against a 2.0% share, while the lane used about 0.2%
+       of its 1.0%.
+     - medium
+     - The split is 0.75% in the lane and 2.25% in the top, and each bump is
+       modelled as several feed points across its pad.
+     - sign-off IR at both levels, power density at the first placement
+     - not run
+   * - R8
+     - The top's PHY ports had no room for their buffers.
+     - Lanes flush with the west edge left 264 switching inputs without a row
+       for their port buffers. The nearest rows were 140 um east, adding about
+       90 ps to each ``rx_clk`` and leaving no room for hold buffers.
+     - medium
+     - A column of rows at least 14 um wide west of the lanes holds the port
+       and hold buffers.
+     - sign-off electrical checks of the top, floorplan check in CI
+     - not run
+   * - R9
+     - The channel between the SRAM pairs was too narrow for taps.
+     - Two pairs in the middle third left at most 13.2 um between facing pin
+       edges with 420 pins. Rows under 14 um beside a macro get no taps, and
+       hold buffers placed there failed the tap rule.
+     - medium
+     - Each SRAM pin edge faces a channel of at least 14 um, or its rows get
+       taps by script.
+     - sign-off placement and early tap check of the lane
+     - not run
+   * - R10
+     - The cell ceilings were three times the estimates.
+     - Ceilings of 54,000 and 20,000 cells, with the size check passing up to
+       1.5 times a ceiling, would let a 60,000-cell lane pass.
+     - low
+     - Not changed. The ceiling is twice each estimate because synthesis
+       settings alone move the count by half. The planned sizes stay 27,000
+       and 10,000, ``KES_CELLS`` is set to come nearest them, and each unit's
+       count is reported against the plan.
+     - synthesis report per unit in the run records
+     - not run
+
+Cases found in the plan after the review
+----------------------------------------
+
+Five more cases were found by working through the plan. Each held as a fault,
+and each now has a rule in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 35 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Rule
+     - Covered by
+     - Status
+   * - C1
+     - A late lane could be released one codeword behind the others with clean
+       status, because a 128-beat buffer that gets a start every 128.5 beats
+       almost always holds one.
+     - high
+     - Only a start younger than 64 beats counts at a release point. LANE_DESKEW
+       reports the age, and the supported skew is the 64-beat window (75.4 core
+       cycles) placed by RELEASE_OFFSET.
+     - ``test=skew``
+     - open
+   * - C2
+     - An asynchronous reset assertion reaching synchronous-reset flops could
+       put part of a running domain into reset mid-cycle, for example an AXI
+       write caught half-reset in ``cfg_bridge``.
+     - high
+     - Each synchronizer is followed by two flops without reset on the same
+       clock, and only their output drives synchronous resets, so assertion and
+       release are both timed.
+     - ``test=reset_cfg``, ``test=reset_core``, sign-off timing of the reset
+       paths
+     - open
+   * - C3
+     - After a ``core`` reset alone the registers could read back settings that
+       the datapath had lost, and an AXI write during the reset could be
+       accepted and lost.
+     - medium
+     - All AXI readies are low while either domain is in reset and until the
+       mirror is refilled, and the mirror samples the working copies in each
+       ``cfg_clk`` cycle. A write waiting for the core side at a ``core`` reset
+       is answered with SLVERR.
+     - ``test=reset_core``, ``test=reset_cfg``
+     - open
+   * - C4
+     - A lane released on its first codeword after lock would output up to 58
+       bits descrambled with a wrong history.
+     - high
+     - The first codeword after each lock only fills the descrambler history
+       and is not output.
+     - ``test=skew`` (relock), ``test=drift``
+     - open
+   * - C5
+     - The output registers were clocked after their data was due. The east
+       port leaves 888.9 - 30 - 400 = 459 ps, against 440 x 1.05 = 462 ps of
+       planned insertion.
+     - high
+     - The output registers are scheduled early by up to 120 ps (about 320 ps
+       of insertion), and the logic before them is budgeted shorter by the same
+       offset. This is part of the clock tree and its skew schedule.
+     - routed clock report
+     - not run
+
+Status "open" means that the bench run is defined in the testbench and has not
+yet been recorded as passing on the complete RTL. "Not run" means that the flow has not reached the
+stage that reports it.
