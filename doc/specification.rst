@@ -72,8 +72,8 @@ symbol is the *j*-th bit of its slot on the line.
 
 A frame is a 10-bit sync header followed by one codeword of 544 symbols, 5,450
 bits or 136.25 groups in all. The frame start therefore moves by one slot
-from frame to frame. The header is five ones followed by five zeros in line order, which
-is the symbol value 0x01F.
+from frame to frame. The header is five ones followed by five zeros in line
+order, which is the symbol value 0x01F.
 
 The code is RS(544,514) over GF(2^10) as in IEEE 802.3, clause 91. The field
 polynomial is p(x) = x^10 + x^3 + 1 (0x409) in polynomial basis, element bit
@@ -186,8 +186,7 @@ passes.
 
 Each group, valid or not, is written into the symbol buffer with its valid,
 start and first marks, and it is read L = 320 core cycles later. The read side
-thus repeats the valid pattern of the input. L must cover, for one
-codeword:
+thus repeats the valid pattern of the input. L must cover, for one codeword:
 
 * the span of its 136 groups at line rate, at most 152 cycles (136 / 0.9 = 151.1)
 * the key-equation time, 124 cycles at 12 cells
@@ -210,10 +209,10 @@ Descrambling and packing
 
 The corrector drops parity, and each codeword gives 128.5 groups of message
 bits. The descrambler works on the message bit stream without a break between
-codewords and packs it into 40-bit beats. Two codewords make 257
-beats. The first starts at bit 0 of a beat, and the second starts at bit 20 of
-beat 128. ``lane_frame_start`` marks the beat that holds the first payload bit
-of a codeword, and ``lane_frame_half`` is set with it when that bit is bit 20.
+codewords and packs it into 40-bit beats. Two codewords make 257 beats. The
+first starts at bit 0 of a beat, and the second starts at bit 20 of beat 128.
+``lane_frame_start`` marks the beat that holds the first payload bit of a
+codeword, and ``lane_frame_half`` is set with it when that bit is bit 20.
 
 The first codeword after each lock is descrambled only to fill the 58-bit
 history and is not output, because up to 58 of its bits would be descrambled
@@ -254,17 +253,17 @@ Release counter
 ~~~~~~~~~~~~~~~
 
 SYSREF is sampled by a port register on ``core_clk``. The release counter
-counts from 0 to RELEASE_PERIOD - 1 and wraps. It stands still after a
-``core`` reset, and the first rising SYSREF edge starts it. The counter is 0 in
-the cycle after the registered edge. The port register samples SYSREF during
-a reset too, and an edge seen while ``core`` logic is in reset is ignored. A
+counts from 0 to RELEASE_PERIOD - 1 and wraps. It stands still after a ``core``
+reset, and the first rising SYSREF edge starts it. The counter is 0 in the
+cycle after the registered edge. The port register samples SYSREF during a
+reset too, and an edge seen while ``core`` logic is in reset is ignored. A
 SYSREF that is already high when the reset ends is therefore not taken, while
-one that rises in the first cycle after the reset is. A later edge that does not fall on
-counter value 0 sets the off-grid event and changes nothing. A re-arm command
-makes the next rising edge restart the counter at 0 whatever its value, and the
-counter keeps running until that edge. SYSREF must come at a multiple of the
-release period, and it is needed again only after a ``core`` reset or a
-re-arm.
+one that rises in the first cycle after the reset is. A later edge that does
+not fall on counter value 0 sets the off-grid event and changes nothing. A re-
+arm command makes the next rising edge restart the counter at 0 whatever its
+value, and the counter keeps running until that edge. SYSREF must come at a
+multiple of the release period, and it is needed again only after a ``core``
+reset or a re-arm.
 
 A release point is the cycle in which the counter equals RELEASE_OFFSET. A
 period below 256 behaves as 256, and an offset at or above the period gives no
@@ -276,8 +275,8 @@ Deskew buffer and the young-start rule
 Only valid lane beats are written into a lane's deskew buffer, 128 entries of
 40 data bits with the frame start and half flags. The buffer keeps the address
 of its newest codeword start and the age of that start, in beats written since.
-A start arrives once per 128.5 beats, and a 128-beat buffer almost always holds
-one, and its presence alone says nothing about which codeword it is. A start
+A start arrives once per 128.5 beats, so a 128-beat buffer almost always holds
+one, and its presence alone does not tell which codeword it begins. A start
 therefore counts at a release point only while it is younger than 64 beats
 (age 0 to 63). The age saturates at 127, which it also shows before the first
 start after the lane became active.
@@ -290,12 +289,12 @@ point.
 
 At line rate the buffer is written at 2,313 / 2,725 = 0.849 beats per cycle,
 and the 64-beat window is 75.4 core cycles wide (68.0 at the full-rate
-settings), as the reference model prints. Each lane's codeword start
-must reach its buffer within that window before the release point, and
-RELEASE_OFFSET places the window. The supported lane-to-lane skew is the
-window less the spread of a start's arrival caused by the valid pattern, and a
-lane released with an age near 0 has no room for that spread. The integration
-notes give the programming.
+settings), as the reference model prints. Each lane's codeword start must reach
+its buffer within that window before the release point, and RELEASE_OFFSET
+places the window. The supported lane-to-lane skew is the window less the
+spread of a start's arrival caused by the valid pattern, and a lane released
+with an age near 0 has no room for that spread. The integration notes give the
+programming.
 
 Pacing
 ~~~~~~
@@ -321,10 +320,10 @@ flagged when the age leaves 0 to 63, or earlier by a buffer fault.
 
 A running lane is also taken out on loss of lock, on overflow (a write while
 128 beats are held, whether or not the same cycle reads) and on underflow (a
-paced read while the buffer is empty, whether or not the same cycle writes). A lane that is taken out reads as zero
-and its out bit is set, while the other lanes keep flowing. It is released
-again at a later release point under the same rule, with the same latency as
-before.
+paced read while the buffer is empty, whether or not the same cycle writes). A
+lane that is taken out reads as zero and its out bit is set, while the other
+lanes keep flowing. It is released again at a later release point under the
+same rule, with the same latency as before.
 
 Output
 ~~~~~~
@@ -344,10 +343,10 @@ registers are programmed alike.
 Resets
 ------
 
-Each clock domain of each level has an active-low reset port and a
-synchronizer of its own: ``core_rst_n``, ``cfg_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3``
-at the top, ``core_rst_n`` and ``rx_rst_n`` at the lane. The synchronizer has
-two flops that assert asynchronously and release on the clock, followed by two
+Each clock domain of each level has an active-low reset port and a synchronizer
+of its own: ``core_rst_n``, ``cfg_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` at
+the top, ``core_rst_n`` and ``rx_rst_n`` at the lane. The synchronizer has two
+flops that assert asynchronously and release on the clock, followed by two
 flops without reset on the same clock. Only the last flop drives the
 synchronous resets of the domain. An asynchronous assertion that reached
 synchronous-reset logic directly would put part of a running domain into reset
@@ -362,10 +361,11 @@ asynchronous reset (``DFFASRHQNx1_ASAP7_75t_R``), and they are kept out of the
 scan chains. All other logic uses synchronous active-low reset.
 
 The working copies of the controls that the datapath uses (lane enable, bit
-reversal, release period and offset, pacing, EVENTS) are ``core_clk``
-registers. They change only on a write strobe carried by ``cfg_bridge`` and
-reset only with ``core_rst_n``. The register mirror on ``cfg_clk`` samples the
-working copies and the status in each ``cfg_clk`` cycle.
+reversal, release period and offset, pacing) are ``core_clk`` registers. They
+change only on a write strobe carried by ``cfg_bridge`` and reset only with
+``core_rst_n``. The EVENTS bits are ``core_clk`` registers too. The register
+mirror on ``cfg_clk`` samples the working copies and the status in each
+``cfg_clk`` cycle.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,13 +395,14 @@ top ``cfg_rst_n``          The AXI slave and the mirror reset. The working copie
 =========================  ===============================================================================
 
 No port accepts a transfer while the logic behind it is in reset. All AXI
-readies are is low while either ``cfg`` or ``core`` logic is in reset and until the
-mirror has been refilled, which takes the first ``cfg_clk`` cycle after both
-resets have ended. This holds after a ``core`` reset alone too, because the
-registers would otherwise read back settings that the datapath has lost, and a
-write could be accepted and then lost. PHY words are not taken while the lane's
-``rx`` logic is in reset, the ``ctl_*`` inputs are ignored while the lane's
-core logic is in reset, and SYSREF is ignored while ``core`` logic is in reset.
+readies are low while either ``cfg`` or ``core`` logic is in reset and until
+the mirror has been refilled, which takes the first ``cfg_clk`` cycle after
+both resets have ended. This holds after a ``core`` reset alone too, because
+the registers would otherwise read back settings that the datapath has lost,
+and a write could be accepted and then lost. PHY words are not taken while the
+lane's ``rx`` logic is in reset, the ``ctl_*`` inputs are ignored while the
+lane's core logic is in reset, and SYSREF is ignored while ``core`` logic is in
+reset.
 
 Scan
 ----
@@ -498,7 +499,8 @@ Clocking
 ``core_clk`` enters the top at its north pin and runs down the strip as a
 balanced trunk. The trunk taps each lane's east-edge clock pin at mid-height
 and the clusters of the strip. ``cfg_clk`` is balanced to ``core_clk`` at the
-registers that cross between them. Each ``rx_clk`` has a tree inside its lane, fed from the west column.
+registers that cross between them. Each ``rx_clk`` has a tree inside its lane,
+fed from the west column.
 
 =======================================  ======================================
 Budget                                   Value
@@ -513,9 +515,9 @@ routed arrival of an offset              within 15 ps of plan
 
 The 595 ps limit covers scheduled sinks too. It allows 595 / 1.05 = 566.7 ps
 before derate. A sink without offset at 440 ps with a late offset of 120 ps
-reaches (440 + 120) x 1.05 = 588 ps. A late offset then leaves only 6.7 ps of the
-15 ps arrival tolerance. A late offset plus the insertion of its branch must
-therefore be planned at 551 ps or less before derate. The top's sinks are
+reaches (440 + 120) x 1.05 = 588 ps. A late offset then leaves only 6.7 ps of
+the 15 ps arrival tolerance. A late offset plus the insertion of its branch
+must therefore be planned at 551 ps or less before derate. The top's sinks are
 balanced to the lanes' insertion from their timing views.
 
 Scheduled offsets
@@ -553,11 +555,11 @@ Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, both with 5% OCV.
 Setup uncertainty is 30 ps on ``core_clk`` and 50 ps on ``rx_clk`` and
 ``cfg_clk``, and hold uncertainty is 10 ps.
 
-A ``core_clk`` stage has 888.9 - 30 = 858.9 ps. The 5% late derate leaves
-858.9 / 1.05 = 818 ps of underated delay, and OCV on the clock branches that
-launch and capture do not share takes a little more. About 800 ps is the
-budget for clock to output, logic, wire and setup. An SRAM read takes 218 ps,
-240 ps with its 10% derate, which leaves about 550 ps from the SRAM to its first
+A ``core_clk`` stage has 888.9 - 30 = 858.9 ps. The 5% late derate leaves 858.9
+/ 1.05 = 818 ps of delay before derate, and OCV on the clock branches that
+launch and capture do not share takes a little more. About 800 ps is the budget
+for clock to output, logic, wire and setup. An SRAM read takes 218 ps, 240 ps
+with its 10% derate, which leaves about 550 ps from the SRAM to its first
 register. The key-equation step fits one such stage with its broadcast.
 
 ==================  ==========  ============  ===================================================
@@ -589,7 +591,7 @@ Power
 The static IR drop limit is 3% per rail, and the drops of the two levels add
 because the lane is fed through its M5 straps from the top's grid. The limit is
 split into 0.75% inside the lane and 2.25% in the top. The top's estimate of
-85 to 100 mW over 0.06 mm^2 (1.4 to 1.7 W/mm^2) needs the larger share, while
+85 to 100 mW over 0.059 mm^2 (1.4 to 1.7 W/mm^2) needs the larger share, while
 the lane's drop is small. The top's grid is fed at bumps on M9, taken 50 um
 apart for each rail, and each bump is modelled as several feed points across
 its pad on the M9 straps. The limit assumes 3 mW per SRAM. The macro's Liberty
