@@ -55,8 +55,8 @@ edges after release. In ``test_mode`` the resets have no effect.
 
 A ``core`` reset returns the registers to their defaults and stops the release
 counter. After it the registers are programmed and SYSREF is given again. A
-``cfg`` reset or an ``rx`` reset needs no action, and lanes come back at their
-former latency.
+``cfg`` reset needs no action and leaves the link running. After an ``rx``
+reset the lane comes back by itself at its former latency.
 
 Bring-up
 ~~~~~~~~
