@@ -164,6 +164,6 @@ IR figures are therefore conservative.
 Power
 -----
 
-The static IR drop limit of 3% per rail is shared between the levels, with
+The static IR drop limit of 3% per rail is split between the levels, with
 0.75% inside each lane and 2.25% in the top. The top's grid on M8 and M9 is designed for bumps on M9 about
 50 um apart for each rail, and the chip must feed it at that spacing or closer.
