@@ -31,10 +31,7 @@ module sysref_align (
 
   // periods below 256 cycles behave as 256
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      period_length <= 16'd2725;
-      period_last <= 16'd2724;
-    end else if (release_period < 16'd256) begin
+    if (release_period < 16'd256) begin
       period_length <= 16'd256;
       period_last <= 16'd255;
     end else begin
