@@ -86,14 +86,20 @@ def gearbox(words, reverse=False):
     return [bits_value(bits[start:start + GROUP_BITS]) for start in range(0, whole, GROUP_BITS)]
 
 
-def codeword_groups(codeword):
+def symbol_groups(symbols):
     groups = []
-    for n in range(GROUPS_PER_CODEWORD):
+    for start in range(0, len(symbols), SYMBOLS_PER_GROUP):
         value = 0
-        for slot in range(SYMBOLS_PER_GROUP):
-            value |= codeword[SYMBOLS_PER_GROUP * n + slot] << (SYMBOL_BITS * slot)
+        for slot, symbol in enumerate(symbols[start:start + SYMBOLS_PER_GROUP]):
+            value |= symbol << (SYMBOL_BITS * slot)
         groups.append(value)
     return groups
+
+
+def codeword_groups(codeword):
+    if len(codeword) != rs.N:
+        raise ValueError(f"codeword must hold {rs.N} symbols, not {len(codeword)}")
+    return symbol_groups(codeword)
 
 
 def groups_to_codeword(groups):
@@ -102,9 +108,7 @@ def groups_to_codeword(groups):
 
 
 def message_groups(codeword):
-    groups = codeword_groups(codeword)[:MESSAGE_GROUPS]
-    groups[HALF_GROUP] &= (1 << (2 * SYMBOL_BITS)) - 1
-    return groups
+    return symbol_groups(codeword[:rs.K])
 
 
 @dataclass

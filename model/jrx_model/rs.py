@@ -136,7 +136,7 @@ def forney(evaluator, locator, position):
 
 
 @dataclass
-class DecodeResult:
+class Solution:
     syndromes: list
     states: list
     locator: list
@@ -147,11 +147,14 @@ class DecodeResult:
     values: list
     corrected: int
     fail: bool
-    output: list = field(repr=False)
 
 
-def decode(received):
-    syndrome_values = syndromes(received)
+@dataclass
+class DecodeResult(Solution):
+    output: list = field(default_factory=list, repr=False)
+
+
+def solve(syndrome_values):
     states = ribm(syndrome_values)
     final = states[-1]
     locator = locator_of(final)
@@ -164,12 +167,8 @@ def decode(received):
     # its 16 coefficients is caught although their highest one is not
     fail = length > T or len(roots) != length
 
-    output = list(received)
-    if not fail:
-        for position, value in zip(roots, values):
-            output[position_of(position)] ^= value
-    return DecodeResult(
-        syndromes=syndrome_values,
+    return Solution(
+        syndromes=list(syndrome_values),
         states=states,
         locator=locator,
         evaluator=evaluator,
@@ -179,8 +178,16 @@ def decode(received):
         values=values,
         corrected=0 if fail else len(roots),
         fail=fail,
-        output=output,
     )
+
+
+def decode(received):
+    solution = solve(syndromes(received))
+    output = list(received)
+    if not solution.fail:
+        for position, value in zip(solution.roots, solution.values):
+            output[position_of(position)] ^= value
+    return DecodeResult(**vars(solution), output=output)
 
 
 def kes_schedule(cells, setup=KES_SETUP):
