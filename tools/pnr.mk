@@ -1,0 +1,6 @@
+# placement and routing
+PNR_THREADS ?= 8
+PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# $(call pnr_run,SCRIPT,LOG)
+pnr_run = $(PNR) -log $(2) $(1) > /dev/null || { grep -E 'ERROR|Error|CHECK FAILED' $(2) | tail -60; exit 1; }
