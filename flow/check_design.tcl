@@ -1,0 +1,76 @@
+set failures {}
+
+# constraints
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {not found|does nothing|matches nothing} $line]} {
+    lappend failures "constraint: $line"
+  }
+}
+with_output_to_variable setup_log {
+  check_setup -unconstrained_endpoints -no_clock -verbose
+}
+puts -nonewline $setup_log
+foreach line [split $setup_log "\n"] {
+  if {[regexp {^Warning} $line]} {
+    lappend failures "timing: $line"
+  }
+}
+
+# macros
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "macro: $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro: $name lies outside the core"
+  }
+  if {[$inst getOrient] ni $macro_orientations} {
+    lappend failures "macro: $name is turned to [$inst getOrient]"
+  }
+  foreach other $macros {
+    if {$other eq $inst || [$other getName] < $name} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "macro: $name overlaps [$other getName]"
+    }
+  }
+}
+
+# supplies
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend failures "supply: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    lappend failures "supply: $net grid: $message"
+  }
+}
+
+foreach failure [lrange $failures 0 49] {
+  puts "CHECK FAILED $failure"
+}
+if {[llength $failures] && $::env(FLOW_CHECKS) ne "report"} {
+  error "[llength $failures] design checks failed"
+}
+if {![llength $failures]} {
+  puts "design checks passed"
+}

@@ -1,0 +1,44 @@
+# libraries
+set lane_views build/jrx_lane
+set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $lane_views/jrx_lane.lef]
+set macro_libs(SS) [list $platform/lib/NLDM/fakeregfile_128x64.lib $lane_views/jrx_lane_SS.lib]
+set macro_libs(FF) [list $platform/lib/NLDM/fakeregfile_128x64.lib $lane_views/jrx_lane_FF.lib]
+
+# floorplan
+set core_margin 1.08
+set macro_grid_x 0.432
+
+# lane stack
+set lane_master jrx_lane
+set lane_channel 8.0
+set lane_channel_limit 12.0
+set phy_column 16.0
+set phy_column_min 14.0
+set strip_width 35.0
+
+# deskew SRAMs
+# The vertical halo also cuts the rows out of the channels between the lanes, which must hold no cells.
+set sram_master fakeregfile_128x64
+set sram_min_channel 14.0
+set macro_halo_x 2.0
+set macro_halo_y 8.5
+set macro_orientations {R0}
+
+# power grid
+set grid_top_layer M9
+
+# parasitics
+# The kit gives the power layers no resistance, which stops drop analysis later in the flow.
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# placement
+set routing_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.50
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0
+set repair_tns 100
+
+# reports
+set unit_report_slack 60.0

@@ -1,0 +1,42 @@
+# libraries
+set macro_lefs [list $platform/lef/fakeregfile_128x64.lef]
+set macro_libs(SS) [list $platform/lib/NLDM/fakeregfile_128x64.lib]
+set macro_libs(FF) $macro_libs(SS)
+
+# floorplan
+# The core is sized so that cells, taps and SRAMs fill 53% of it once scan, the clock tree and repair
+# have added about a fifth to the synthesized cell area.
+set utilization 0.53
+set utilization_range {0.42 0.53}
+set cell_growth 0.20
+set aspect_ratio 0.5
+set core_margin 1.08
+
+# symbol buffer SRAMs
+set sram_master fakeregfile_128x64
+set sram_channel 20.0
+set sram_min_channel 14.0
+set macro_halo_x 2.0
+set macro_halo_y 2.0
+set macro_orientations {R0 MY}
+
+# pins
+set west_ports {phy_data* rx_clk rx_rst_n}
+
+# power grid
+set grid_top_layer M5
+
+# parasitics
+set layer_resistance {}
+
+# placement
+set routing_layers M2-M5
+set clock_layers M4-M5
+set place_density 0.60
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0
+set repair_tns 100
+
+# reports
+set unit_report_slack 60.0

@@ -1,0 +1,25 @@
+# rails and straps
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_top_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays between these straps break the cut spacing rules of the kit.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# lanes joined at their M5 straps
+define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M5 M6}
+
+# deskew SRAM supply pins on M4
+define_pdn_grid -name sram -macro -cells $sram_master -halo [list $macro_halo_x $macro_halo_x] \
+  -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
