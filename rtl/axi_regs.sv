@@ -1,7 +1,7 @@
 module axi_regs (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             core_rst_n,
+  input  logic             core_rst_early_n,
   input  logic             access_enable,
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -59,6 +59,8 @@ module axi_regs (
   } state_t;
 
   state_t      state;
+  logic        write_offer;
+  logic        read_offer;
   logic        access_open;
   logic [5:0]  write_register;
   logic [5:0]  write_map;
@@ -68,7 +70,12 @@ module axi_regs (
   logic        read_mapped;
   logic [1:0]  lane_index;
 
-  assign access_open = access_enable & core_rst_n;
+  assign access_open = access_enable & core_rst_early_n;
+
+  // readies drop in the first cycle of a cfg reset
+  assign axi_awready = write_offer & rst_n;
+  assign axi_wready = write_offer & rst_n;
+  assign axi_arready = read_offer & rst_n;
 
   // write decode: LANE_CTRL, RELEASE_PERIOD, RELEASE_OFFSET, PACING_BEATS, COMMAND, EVENTS
   assign write_register = axi_awaddr[7:2];
@@ -119,11 +126,10 @@ module axi_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
+      write_offer <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_bresp <= RESPONSE_OKAY;
-      axi_arready <= 1'b0;
+      read_offer <= 1'b0;
       axi_rvalid <= 1'b0;
       axi_rresp <= RESPONSE_OKAY;
       axi_rdata <= 32'd0;
@@ -136,18 +142,16 @@ module axi_regs (
       case (state)
         IDLE: begin
           if (access_open && axi_awvalid && axi_wvalid && !write_acknowledge) begin
-            axi_awready <= 1'b1;
-            axi_wready <= 1'b1;
+            write_offer <= 1'b1;
             state <= WRITE_OFFER;
           end else if (access_open && axi_arvalid) begin
-            axi_arready <= 1'b1;
+            read_offer <= 1'b1;
             state <= READ_OFFER;
           end
         end
 
         WRITE_OFFER: begin
-          axi_awready <= 1'b0;
-          axi_wready <= 1'b0;
+          write_offer <= 1'b0;
           write_select <= write_map;
           write_data <= axi_wdata;
           write_strobe <= axi_wstrb;
@@ -163,10 +167,10 @@ module axi_regs (
 
         // a core reset before the acknowledge loses the write
         WRITE_WAIT: begin
-          if (!core_rst_n || write_acknowledge) begin
+          if (!core_rst_early_n || write_acknowledge) begin
             write_request <= 1'b0;
             axi_bvalid <= 1'b1;
-            axi_bresp <= core_rst_n ? RESPONSE_OKAY : RESPONSE_SLVERR;
+            axi_bresp <= core_rst_early_n ? RESPONSE_OKAY : RESPONSE_SLVERR;
             state <= WRITE_RESPONSE;
           end
         end
@@ -180,7 +184,7 @@ module axi_regs (
         end
 
         READ_OFFER: begin
-          axi_arready <= 1'b0;
+          read_offer <= 1'b0;
           read_register <= axi_araddr[7:2];
           state <= READ_DATA;
         end

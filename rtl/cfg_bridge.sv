@@ -3,6 +3,7 @@ module cfg_bridge (
   input  logic             cfg_rst_n,
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             core_rst_early_n,
 
   input  logic             write_request,
   input  logic [5:0]       write_select,
@@ -66,7 +67,7 @@ module cfg_bridge (
   logic [20:0] events;
   logic [20:0] event_set;
   logic [20:0] event_clear;
-  logic        core_seen;
+  logic [1:0]  core_seen;
 
   // write strobe from the cfg_clk request, one core cycle per request
   always_ff @(posedge core_clk) begin
@@ -149,13 +150,13 @@ module cfg_bridge (
     end
   end
 
-  // access opens one cfg_clk cycle after both domains leave reset
+  // access opens after the mirror has sampled the core logic out of reset
   always_ff @(posedge cfg_clk) begin
-    core_seen <= core_rst_n;
+    core_seen <= {core_seen[0], core_rst_early_n};
     if (!cfg_rst_n) begin
       access_enable <= 1'b0;
     end else begin
-      access_enable <= core_seen & core_rst_n;
+      access_enable <= &core_seen & core_rst_early_n;
     end
   end
 

@@ -48,6 +48,9 @@ module gazelle_jrx (
   output logic [8:0]   scan_out
 );
 
+  /* verilator lint_off SYNCASYNCNET */
+  logic core_reset_early_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic core_reset_n;
   logic cfg_reset_n;
 
@@ -120,6 +123,15 @@ module gazelle_jrx (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
+    .rst_n_out (core_reset_early_n)
+  );
+
+  // the register slave sees a core reset two cycles before the core logic does,
+  // so its readies are already low when the working copies reset
+  reset_sync u_core_logic_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_early_n),
+    .test_mode (test_mode),
     .rst_n_out (core_reset_n)
   );
 
@@ -134,7 +146,7 @@ module gazelle_jrx (
   axi_regs u_axi_regs (
     .clk                 (cfg_clk),
     .rst_n               (cfg_reset_n),
-    .core_rst_n          (core_reset_n),
+    .core_rst_early_n    (core_reset_early_n),
     .access_enable       (access_enable),
     .axi_awaddr          (axi_awaddr),
     .axi_awvalid         (axi_awvalid),
@@ -175,6 +187,7 @@ module gazelle_jrx (
     .cfg_rst_n           (cfg_reset_n),
     .core_clk            (core_clk),
     .core_rst_n          (core_reset_n),
+    .core_rst_early_n    (core_reset_early_n),
     .write_request       (write_request),
     .write_select        (write_select),
     .write_data          (write_data),
