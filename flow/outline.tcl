@@ -1,6 +1,9 @@
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
-align_tracks
 
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]

@@ -12,11 +12,16 @@ proc unit_of {pin} {
   if {[get_property $pin is_port]} {
     return port
   }
-  set name [get_full_name [get_property $pin instance]]
-  if {![regexp {^(.*)[./][^./]+$} $name -> unit]} {
-    return top
+  set name [get_full_name $pin]
+  set instance [string range $name 0 [string last / $name]-1]
+  if {[regexp {^(.*)\.[^.]+$} $instance -> unit]} {
+    return $unit
   }
-  return $unit
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    return $instance
+  }
+  return top
 }
 
 # summary by clock
