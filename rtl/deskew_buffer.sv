@@ -26,6 +26,10 @@ module deskew_buffer (
 
   localparam logic [6:0] AGE_NONE = 7'd127;
 
+  logic [39:0] beat_data;
+  logic        beat_valid;
+  logic        beat_start;
+  logic        beat_half;
   logic [7:0]  write_pointer;
   logic [7:0]  write_pointer_next;
   logic [7:0]  read_pointer;
@@ -34,6 +38,8 @@ module deskew_buffer (
   logic        start_half;
   logic [7:0]  release_pointer;
   logic [7:0]  expected_pointer;
+  logic        pointer_on_start;
+  logic        pointer_before_start;
   logic        empty;
   logic        write_kept;
   logic        sram_read;
@@ -46,8 +52,22 @@ module deskew_buffer (
   logic [21:0] unused_sram_bits;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // lane beats are registered beside the lane's own output registers
+  always_ff @(posedge clk) begin
+    beat_data <= lane_data;
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_start <= 1'b0;
+      beat_half <= 1'b0;
+    end else begin
+      beat_valid <= lane_valid;
+      beat_start <= lane_frame_start;
+      beat_half <= lane_frame_half;
+    end
+  end
+
   // write side
-  assign write_pointer_next = write_pointer + {7'd0, lane_valid};
+  assign write_pointer_next = write_pointer + {7'd0, beat_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,11 +85,11 @@ module deskew_buffer (
       start_age <= AGE_NONE;
     end else if (!lane_active) begin
       start_age <= AGE_NONE;
-    end else if (lane_valid && lane_frame_start) begin
+    end else if (beat_valid && beat_start) begin
       newest_pointer <= write_pointer;
-      start_half <= lane_frame_half;
+      start_half <= beat_half;
       start_age <= 7'd0;
-    end else if (lane_valid && start_age != AGE_NONE) begin
+    end else if (beat_valid && start_age != AGE_NONE) begin
       start_age <= start_age + 7'd1;
     end
   end
@@ -78,8 +98,8 @@ module deskew_buffer (
   assign empty = fill == 8'd0;
   assign beat_read = read_enable & running & ~empty;
   assign underflow = read_enable & running & empty;
-  assign overflow = running & lane_valid & fill[7];
-  assign write_kept = lane_valid & ~fill[7];
+  assign overflow = running & beat_valid & fill[7];
+  assign write_kept = beat_valid & ~fill[7];
 
   // a lane released on a start at bit 20 reads one beat ahead
   assign prime_read = release_lane & start_half;
@@ -87,7 +107,9 @@ module deskew_buffer (
 
   assign read_pointer_next = read_pointer + {7'd0, beat_read};
   assign expected_pointer = newest_pointer + {7'd0, half_mode};
-  assign on_start = read_pointer_next == expected_pointer && start_half == half_mode;
+  assign pointer_on_start = read_pointer == expected_pointer;
+  assign pointer_before_start = read_pointer + 8'd1 == expected_pointer;
+  assign on_start = (beat_read ? pointer_before_start : pointer_on_start) && start_half == half_mode;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +141,7 @@ module deskew_buffer (
   end
 
   clock_gate u_write_gate (
-    .enable      (lane_valid),
+    .enable      (beat_valid),
     .test_enable (scan_en),
     .clk         (clk),
     .gated_clk   (write_clk)
@@ -138,9 +160,9 @@ module deskew_buffer (
     .read_address  (read_address),
     .read_data     (sram_word),
     .write_clk     (write_clk),
-    .write_enable  (lane_valid),
+    .write_enable  (beat_valid),
     .write_address (write_pointer[6:0]),
-    .write_data    ({22'd0, lane_frame_half, lane_frame_start, lane_data}),
+    .write_data    ({22'd0, beat_half, beat_start, beat_data}),
     .write_mask    ({22'd0, {42{1'b1}}})
   );
 

@@ -25,7 +25,6 @@ module release_ctrl (
   logic [15:0] pacing_step;
   logic [16:0] pacing_excess;
   logic [15:0] accumulator;
-  logic [15:0] accumulator_base;
   logic [15:0] sum;
   logic [16:0] excess;
   logic        paced;
@@ -42,18 +41,27 @@ module release_ctrl (
     if (!rst_n) begin
       pacing_step <= 16'd2313;
       pacing_excess <= 17'd2313 - 17'd2725;
-    end else if (pacing_beats > period_length) begin
-      pacing_step <= period_length;
-      pacing_excess <= 17'd0;
     end else begin
-      pacing_step <= pacing_beats;
-      pacing_excess <= {1'b0, pacing_beats} - {1'b0, period_length};
+      if (pacing_beats > period_length) begin
+        pacing_step <= period_length;
+      end else begin
+        pacing_step <= pacing_beats;
+      end
+      pacing_excess <= {1'b0, pacing_step} - {1'b0, period_length};
     end
   end
 
-  assign accumulator_base = release_point ? 16'd0 : accumulator;
-  assign sum = accumulator_base + pacing_step;
-  assign excess = {1'b0, accumulator_base} + pacing_excess;
+  // the release point clears the accumulator, and both sums start from registers
+  always_comb begin
+    if (release_point) begin
+      sum = pacing_step;
+      excess = pacing_excess;
+    end else begin
+      sum = accumulator + pacing_step;
+      excess = {1'b0, accumulator} + pacing_excess;
+    end
+  end
+
   assign paced = ~excess[16];
 
   always_ff @(posedge clk) begin

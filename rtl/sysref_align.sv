@@ -18,6 +18,8 @@ module sysref_align (
   logic [15:0] counter;
   logic [15:0] counter_next;
   logic [15:0] period_last;
+  logic [15:0] offset_before;
+  logic        offset_zero;
   logic        counter_wrap;
   logic        restart;
 
@@ -38,6 +40,12 @@ module sysref_align (
       period_length <= release_period;
       period_last <= release_period - 16'd1;
     end
+  end
+
+  // compare against the offset one count early
+  always_ff @(posedge clk) begin
+    offset_before <= release_offset - 16'd1;
+    offset_zero <= release_offset == 16'd0;
   end
 
   // release counter
@@ -74,7 +82,11 @@ module sysref_align (
         counter <= counter_next;
       end
 
-      release_point <= (restart || counter_running) && counter_next == release_offset;
+      if (restart || counter_wrap) begin
+        release_point <= (restart || counter_running) && offset_zero;
+      end else begin
+        release_point <= counter_running && counter == offset_before;
+      end
       off_grid <= sysref_edge && !armed && counter_running && !counter_wrap;
     end
   end

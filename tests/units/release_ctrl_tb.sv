@@ -199,10 +199,12 @@ module release_ctrl_tb;
     end
   end
 
-  // newest start and its age as written, against the buffer's own
-  int  written [LANES];
-  int  newest [LANES];
-  bit  start_seen [LANES];
+  // newest start and its age as written, a cycle after the beat, against the buffer's own
+  int         written [LANES];
+  int         newest [LANES];
+  bit         start_seen [LANES];
+  logic [3:0] written_valid = '0;
+  logic [3:0] written_start = '0;
 
   function automatic int age_of(int lane);
     if (!start_seen[lane]) begin
@@ -227,18 +229,18 @@ module release_ctrl_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!rst_n || !(lane_enable[lane] && lane_lock[lane])) begin
         start_seen[lane] = 1'b0;
-      end else if (lane_valid[lane]) begin
-        if (lane_frame_start[lane]) begin
-          newest[lane] = written[lane];
-          start_seen[lane] = 1'b1;
-        end
+      end else if (written_valid[lane] && written_start[lane]) begin
+        newest[lane] = written[lane];
+        start_seen[lane] = 1'b1;
       end
       if (!rst_n) begin
         written[lane] = 0;
-      end else if (lane_valid[lane]) begin
+      end else if (written_valid[lane]) begin
         written[lane]++;
       end
     end
+    written_valid <= rst_n ? lane_valid : 4'h0;
+    written_start <= lane_frame_start;
   end
 
   // events
