@@ -48,9 +48,7 @@ module deskew_buffer (
   logic        write_clk;
   logic        read_clk;
 
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [21:0] unused_sram_bits;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // lane beats are registered beside the lane's own output registers
   always_ff @(posedge clk) begin
