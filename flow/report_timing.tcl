@@ -84,5 +84,19 @@ foreach clock [get_clocks *] {
 }
 report_design_area > $reports/area.rpt
 
+# congestion
+file delete $reports/congestion.rpt
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+set summary [open $reports/timing_summary.rpt a]
+if {[file exists $reports/congestion.rpt]} {
+  set congestion [open $reports/congestion.rpt]
+  puts $summary "global route: [llength [regexp -all -inline {\n} [read $congestion]]] lines of congestion"
+  close $congestion
+} else {
+  puts $summary "global route: no overflow"
+}
+puts $summary [string trim [read [open $reports/area.rpt]]]
+close $summary
+
 puts [read [open $reports/timing_summary.rpt]]
 puts [read [open $reports/timing_units.rpt]]
