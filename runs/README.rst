@@ -1,0 +1,54 @@
+Layout runs
+===========
+
+Each run below was made with the layout flow in ``flow/`` at 8 threads, from
+the netlist and constraints named in its record. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with the constraints' derates and uncertainty, on wires
+estimated from the placement and with ideal clocks, so hold figures before the
+clock tree are indicative only. Slack and area figures that include the SRAMs
+rest on their typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 10 10 10 10 8 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS ``core_clk`` (ps)
+     - TNS ``core_clk`` (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`lane_first_placement`
+     - ``jrx_lane``
+     - detailed placement
+     - +43.2
+     - 0
+     - +6.9
+     - none
+     - not routed
+     - 5,839
+   * - :doc:`top_first_placement`
+     - ``gazelle_jrx``
+     - detailed placement
+     - -38.2
+     - -48.8
+     - +26.6
+     - none
+     - not routed
+     - 50,571
+   * - :doc:`layout_checks`
+     - ``jrx_lane``
+     - global placement, stopped by the checks
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+
+Area is that of all cells and macros in the core, taps and buffers included,
+and at the top it contains the four lanes as blocks. The placed pictures are
+``jrx_lane_placed.png`` and ``gazelle_jrx_placed.png``.

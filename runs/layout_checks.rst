@@ -1,0 +1,68 @@
+Layout checks seen to fail
+==========================
+
+Global placement ends with the design checks, which stop the flow when an
+endpoint is unconstrained, a constraint matches nothing, a macro is placed
+illegally or a supply pin is unconnected. The floorplan check
+(``scripts/check_floorplan.tcl``) then holds the placed design to its targets.
+Each check was run once on a bad input made from the first lane placement and
+once on the good one, in a scratch copy of the build.
+
+Design checks
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result on the bad input
+     - Result on the good input
+   * - A false path to ``u_no_such_unit/q_reg/D`` added to the constraints
+     - ``STA-0363`` pin not found and ``STA-0473`` false path does nothing,
+       2 checks failed
+     - passed
+   * - The output budget of ``sts_*`` removed
+     - 57 unconstrained endpoints, 1 check failed
+     - passed
+   * - One SRAM moved onto its neighbour and another turned to R90
+     - 3 overlaps and 1 orientation, 4 checks failed
+     - passed
+   * - ``VDD`` disconnected from three cells of ``u_descrambler``
+     - 3 unconnected supply pins, 3 checks failed
+     - passed
+
+.. code-block:: text
+
+   CHECK FAILED constraint: [WARNING STA-0363] pin 'u_no_such_unit/q_reg/D' not found.
+   CHECK FAILED timing: Warning: There are 57 unconstrained endpoints.
+   CHECK FAILED macro: u_rs_decoder.u_symbol_buffer.g_bank\[2\].u_sram.u_macro is turned to R90
+   CHECK FAILED supply: u_descrambler._0647_/VDD is unconnected
+
+Floorplan check
+---------------
+
+The check was run on three bad inputs and on the placed DEF of the first lane
+placement, on which it passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - The DEF with the first SRAM turned to R180, its pins against its pair
+       partner
+     - orientation and pin edge failed
+   * - The DEF of the floorplan, before the scan flops were swapped
+     - 4,713 flops not swapped
+   * - The settings with signal routing up to M6
+     - routing layer above the specification's M5
+
+.. code-block:: text
+
+   FLOORPLAN FAIL u_rs_decoder.u_symbol_buffer.g_bank\[0\].u_sram.u_macro is placed R180, not one of R0 MY
+   FLOORPLAN FAIL pin edge of u_rs_decoder.u_symbol_buffer.g_bank\[0\].u_sram.u_macro faces 0.00 um, under 14.0 um
+   FLOORPLAN FAIL 4713 flops were not swapped to scan flops
+   FLOORPLAN FAIL signal routing reaches M6, above M5
+
+The pin side, keep-out and utilization rules were not given a bad input of
+their own. Chains are not traced, because they are not stitched yet.
