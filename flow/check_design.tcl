@@ -68,7 +68,7 @@ foreach net {VDD VSS} {
 foreach failure [lrange $failures 0 49] {
   puts "CHECK FAILED $failure"
 }
-if {[llength $failures] && $::env(FLOW_CHECKS) ne "report"} {
+if {[llength $failures] && !([info exists ::env(FLOW_CHECKS)] && $::env(FLOW_CHECKS) eq "report")} {
   error "[llength $failures] design checks failed"
 }
 if {![llength $failures]} {

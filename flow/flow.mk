@@ -31,7 +31,8 @@ build/$(1)/3_1_place_global.odb: build/$(1)/2_3_pdn.odb constraints/$(1).sdc flo
     flow/check_design.tcl $(layout_settings)
 	$$(call layout_stage,$(1),place_global,3_1_place_global)
 
-build/$(1)/3_2_place_detail.odb: build/$(1)/3_1_place_global.odb flow/place_detail.tcl $(layout_settings)
+build/$(1)/3_2_place_detail.odb: build/$(1)/3_1_place_global.odb flow/place_detail.tcl flow/scan_stitch.tcl \
+    $(layout_settings)
 	$$(call layout_stage,$(1),place_detail,3_2_place_detail)
 
 build/$(1)/reports/timing_summary.rpt: build/$(1)/3_2_place_detail.odb flow/report_timing.tcl

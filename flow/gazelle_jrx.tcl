@@ -24,6 +24,16 @@ set macro_halo_x 2.0
 set macro_halo_y 8.5
 set macro_orientations {R0}
 
+# scan chains
+# The core_clk chains of the top run through the strip beside each lane and on into the lane's own chain.
+set scan_chains {
+  {0 core_clk u_lane0/scan_in[0]}
+  {1 core_clk u_lane1/scan_in[0]}
+  {2 core_clk u_lane2/scan_in[0]}
+  {3 core_clk u_lane3/scan_in[0]}
+  {8 cfg_clk scan_out[8]}
+}
+
 # power grid
 set grid_top_layer M9
 

@@ -23,6 +23,12 @@ set macro_orientations {R0 MY}
 # pins
 set west_ports {phy_data* rx_clk rx_rst_n}
 
+# scan chains
+set scan_chains {
+  {0 core_clk scan_out[0]}
+  {1 rx_clk scan_out[1]}
+}
+
 # power grid
 set grid_top_layer M5
 

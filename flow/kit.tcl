@@ -16,3 +16,5 @@ set tap_distance 25.0
 set scan_enable_port scan_en
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_skip_pattern {*.hold_stage*}
+set scan_sync_pattern {*.first_stage*}
+set scan_band 10.0

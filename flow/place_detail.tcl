@@ -5,6 +5,9 @@ source flow/parasitics.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# scan chains by location
+source flow/scan_stitch.tcl
+
 # electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

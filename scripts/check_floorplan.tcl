@@ -154,7 +154,7 @@ foreach cell $cells {
     set net [[$driver findITerm A] getNet]
     incr hops
   }
-  if {$net ne $scan_enable_net || $inversions % 2 || [[$cell findITerm SI] getNet] eq "NULL"} {
+  if {$net ne $scan_enable_net || $inversions % 2} {
     incr loose
   }
 }
@@ -163,7 +163,64 @@ if {$plain} {
   lappend failures "$plain flops were not swapped to scan flops"
 }
 if {$loose} {
-  lappend failures "$loose scan flops lack scan_en or a scan input"
+  lappend failures "$loose scan flops are not enabled by $scan_enable_port"
+}
+
+# scan chains
+proc next_stop {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^SDFH} [$master getName]] && $pin eq "SI"} {
+          return [list flop $inst]
+        } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+          return [list block [[$inst findITerm "scan_out\[$index\]"] getNet]]
+        } elseif {[regexp {^(BUF|INV)} [$master getName]] && [$iterm isInputSignal]} {
+          lappend further [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  return [list none {}]
+}
+
+set chained {}
+foreach chain $scan_chains {
+  set index [lindex $chain 0]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set end "nothing"
+  while {$net ne "NULL" && $length <= [llength $cells]} {
+    lassign [next_stop $net] kind target
+    if {$kind eq "flop"} {
+      dict set chained [$target getName] $index
+      incr length
+      set net [[$target findITerm QN] getNet]
+    } elseif {$kind eq "block"} {
+      set net $target
+    } else {
+      set end [expr {$kind eq "port" ? $target : "an open scan input"}]
+      break
+    }
+  }
+  lappend notes "scan chain $index: $length flops, ends at $end"
+  if {$end ne "scan_out\[$index\]" || $length == 0} {
+    lappend failures "scan chain $index from scan_in\[$index\] ends at $end after $length flops"
+  }
+}
+if {$scan != [dict size $chained]} {
+  lappend failures "[expr {$scan - [dict size $chained]}] scan flops are in no chain"
 }
 
 # routing layers
