@@ -23,22 +23,22 @@ rest on their typical-only model and are estimates.
      - Area (um2)
    * - :doc:`lane_first_placement`
      - ``jrx_lane``
-     - detailed placement
-     - +43.2
+     - detailed placement, chains stitched
+     - +42.0
      - 0
-     - +6.9
+     - +11.1
      - none
      - not routed
-     - 5,839
+     - 5,842
    * - :doc:`top_first_placement`
      - ``gazelle_jrx``
-     - detailed placement
-     - -38.2
-     - -48.8
-     - +26.6
+     - detailed placement, chains stitched
+     - -47.9
+     - -79.3
+     - +14.4
      - none
      - not routed
-     - 50,571
+     - 50,581
    * - :doc:`layout_checks`
      - ``jrx_lane``
      - global placement, stopped by the checks

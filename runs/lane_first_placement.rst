@@ -31,8 +31,11 @@ keep-out, so the rows in that channel are 16 um wide and get taps.
    FLOORPLAN PASS jrx_lane
 
 The six flops kept out are the plain stages of the three reset synchronizers.
-The chains are not yet stitched, so each scan input is tied to its own flop's
-output and ``scan_out`` is still driven low.
+The first run left the chains unstitched, with each scan input tied to its own
+flop's output. The second stitched them by location after global placement,
+4,120 flops on ``core_clk`` from ``scan_in[0]`` to ``scan_out[0]`` and 593 on
+``rx_clk`` from ``scan_in[1]`` to ``scan_out[1]``, each port with a buffer of its
+own, and the floorplan check traced both chains end to end.
 
 Results
 -------
@@ -40,27 +43,30 @@ Results
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Setup WNS (ps)
-     - Setup TNS (ps)
-     - Failing endpoints
-     - Hold WNS (ps)
-   * - ``core_clk``
+   * - Figure
+     - Unstitched
+     - Stitched
+   * - ``core_clk`` setup WNS (ps)
      - +43.2
+     - +42.0
+   * - ``core_clk`` setup TNS (ps)
      - 0
      - 0
-     - +6.9
-   * - ``rx_clk``
+   * - ``rx_clk`` setup WNS (ps)
      - +758.8
-     - 0
-     - 0
-     - +18.5
+     - +758.8
+   * - Hold WNS, ideal clocks (ps)
+     - +6.9
+     - +11.1
+   * - Cell and macro area (um2)
+     - 5,839
+     - 5,842
 
 Global routing of the placed lane on M2 to M5 found no overflow, and the
 design checks of global placement passed. The lane meets the setup target on
-both clocks at placement.
+both clocks at placement, and stitching cost 1.2 ps.
 
-Paths within 60 ps of failing, by unit, for the RTL owners:
+Paths within 60 ps of failing in the stitched run, by unit, for the RTL owners:
 
 .. list-table::
    :header-rows: 1
@@ -69,16 +75,21 @@ Paths within 60 ps of failing, by unit, for the RTL owners:
      - Slack (ps)
      - Worst path
    * - ``u_sh_search``
-     - +43.2
+     - +42.0
      - ``state[1]`` to ``expected_end[0]``, 24 cells deep
    * - ``u_rs_decoder.u_chien_forney``
-     - +58.3
-     - ``omega_term[4][8]`` to ``omega_sum[3][9]``, through three full adders
+     - +48.8
+     - ``inverse_power[1][3][5]`` to ``inverse_power[2][3][3]`` (2 endpoints)
+
+The lane's ``scan_en`` reaches its farthest scan enable after 659 ps, through a
+string of six buffers that repair laid along the net. It meets the layout mode's
+budget inside the lane, but its view then asks the top for 733 ps of setup at
+that pin (see :doc:`top_first_placement`).
 
 Not checked
 -----------
 
 Hold is read with ideal clocks and means little before the clock tree. The
 tap distance rule and the constraints' own limits were not run through the
-early sign-off, whose configuration for the lane did not exist yet. The scan
-chains are unstitched, so no chain was traced.
+early sign-off, whose configuration for the lane did not exist yet. Chains were
+traced for connection only, not shifted in simulation.

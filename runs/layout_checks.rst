@@ -41,7 +41,7 @@ Design checks
 Floorplan check
 ---------------
 
-The check was run on three bad inputs and on the placed DEF of the first lane
+The check was run on four bad inputs and on the placed DEF of the first lane
 placement, on which it passed.
 
 .. list-table::
@@ -56,6 +56,9 @@ placement, on which it passed.
      - 4,713 flops not swapped
    * - The settings with signal routing up to M6
      - routing layer above the specification's M5
+   * - The stitched DEF with the scan input of
+       ``u_rs_decoder.u_syndrome.syndrome[112]`` taken off its net
+     - chain 0 ends after 1,718 flops, 2,402 flops in no chain
 
 .. code-block:: text
 
@@ -63,6 +66,8 @@ placement, on which it passed.
    FLOORPLAN FAIL pin edge of u_rs_decoder.u_symbol_buffer.g_bank\[0\].u_sram.u_macro faces 0.00 um, under 14.0 um
    FLOORPLAN FAIL 4713 flops were not swapped to scan flops
    FLOORPLAN FAIL signal routing reaches M6, above M5
+   FLOORPLAN FAIL scan chain 0 from scan_in[0] ends at an open scan input after 1718 flops
+   FLOORPLAN FAIL 2402 scan flops are in no chain
 
 The pin side, keep-out and utilization rules were not given a bad input of
-their own. Chains are not traced, because they are not stitched yet.
+their own.
