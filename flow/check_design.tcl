@@ -38,10 +38,7 @@ foreach inst $macros {
   if {[$inst getOrient] ni $macro_orientations} {
     lappend failures "macro: $name is turned to [$inst getOrient]"
   }
-  foreach other $macros {
-    if {$other eq $inst || [$other getName] < $name} {
-      continue
-    }
+  foreach other [lrange $macros [lsearch -exact $macros $inst]+1 end] {
     set other_box [$other getBBox]
     if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
         [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {

@@ -2,7 +2,6 @@
 set core_area [expr {($cell_area * (1.0 + $cell_growth) + $macro_area) / $utilization}]
 set sites [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $site_width))}]
 set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-set rows [expr {$rows + $rows % 2}]
 source flow/outline.tcl
 
 # symbol buffer SRAMs
