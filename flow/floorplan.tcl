@@ -2,7 +2,6 @@ source flow/setup.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $level
-read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -17,7 +17,7 @@ layout_settings = flow/setup.tcl flow/kit.tcl flow/parasitics.tcl flow/$(1).tcl
 .PHONY: layout-ci views-jrx_lane $(foreach level,$(LAYOUT_LEVELS),place-$(level) floorplan-$(level) timing-$(level) check-floorplan-$(level) picture-$(level))
 
 define layout_rules
-build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v constraints/$(1).sdc flow/floorplan.tcl \
+build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v flow/floorplan.tcl \
     flow/floorplan_$(1).tcl flow/outline.tcl $(layout_settings)
 	$$(call layout_stage,$(1),floorplan,2_1_floorplan)
 
@@ -31,11 +31,12 @@ build/$(1)/3_1_place_global.odb: build/$(1)/2_3_pdn.odb constraints/$(1).sdc flo
     flow/check_design.tcl $(layout_settings)
 	$$(call layout_stage,$(1),place_global,3_1_place_global)
 
-build/$(1)/3_2_place_detail.odb: build/$(1)/3_1_place_global.odb flow/place_detail.tcl flow/scan_stitch.tcl \
-    $(layout_settings)
+build/$(1)/3_2_place_detail.odb: build/$(1)/3_1_place_global.odb constraints/$(1).sdc flow/place_detail.tcl \
+    flow/scan_stitch.tcl $(layout_settings)
 	$$(call layout_stage,$(1),place_detail,3_2_place_detail)
 
-build/$(1)/reports/timing_summary.rpt: build/$(1)/3_2_place_detail.odb flow/report_timing.tcl
+build/$(1)/reports/timing_summary.rpt: build/$(1)/3_2_place_detail.odb constraints/$(1).sdc \
+    flow/report_timing.tcl
 	$$(call layout_stage,$(1),report_timing,3_3_report_timing)
 
 floorplan-$(1): build/$(1)/2_3_pdn.odb
