@@ -1,0 +1,1033 @@
+module gazelle_jrx_tb;
+
+  import jrx_tb_pkg::*;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam longint WATCHDOG_PS = 64'd80_000_000;
+
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic [3:0] rx_rst_n;
+  logic sysref;
+  logic [3:0] rx_clk;
+  logic [63:0] phy_data [4];
+
+  logic [159:0] out_data;
+  logic out_valid;
+  logic out_frame_start;
+
+  logic [7:0] axi_awaddr;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [7:0] axi_araddr;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [8:0] scan_out;
+
+  gazelle_jrx dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .cfg_clk         (cfg_clk),
+    .cfg_rst_n       (cfg_rst_n),
+    .sysref          (sysref),
+    .rx_clk0         (rx_clk[0]),
+    .rx_clk1         (rx_clk[1]),
+    .rx_clk2         (rx_clk[2]),
+    .rx_clk3         (rx_clk[3]),
+    .rx_rst_n0       (rx_rst_n[0]),
+    .rx_rst_n1       (rx_rst_n[1]),
+    .rx_rst_n2       (rx_rst_n[2]),
+    .rx_rst_n3       (rx_rst_n[3]),
+    .phy_data0       (phy_data[0]),
+    .phy_data1       (phy_data[1]),
+    .phy_data2       (phy_data[2]),
+    .phy_data3       (phy_data[3]),
+    .out_data        (out_data),
+    .out_valid       (out_valid),
+    .out_frame_start (out_frame_start),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_araddr      (axi_araddr),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (9'b0),
+    .scan_out        (scan_out)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_source
+    jrx_phy_source #(.LANE(lane)) u_source (
+      .rx_clk   (rx_clk[lane]),
+      .phy_data (phy_data[lane])
+    );
+  end
+
+  jrx_output_checker u_checker (
+    .core_clk        (core_clk),
+    .out_data        (out_data),
+    .out_valid       (out_valid),
+    .out_frame_start (out_frame_start)
+  );
+
+  // core and cfg clocks from one process, so their edges coincide
+  longint core_cycle;
+
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    core_cycle = 0;
+    forever begin
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #446 core_clk = 1'b0;
+      #445;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  initial begin
+    #(WATCHDOG_PS);
+    $display("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // AXI4-Lite master, driven and sampled on the falling edge of cfg_clk
+  int accept_edges;
+
+  function automatic bit channel_ready(int channel);
+    case (channel)
+      0: return axi_awready === 1'b1 && axi_wready === 1'b1;
+      1: return axi_bvalid === 1'b1;
+      2: return axi_arready === 1'b1;
+      default: return axi_rvalid === 1'b1;
+    endcase
+  endfunction
+
+  // returns on the falling edge before the rising edge that completes the handshake
+  task automatic wait_channel(int channel, inout int waited);
+    #1;
+    while (!channel_ready(channel) && waited < 2000) begin
+      @(negedge cfg_clk);
+      waited++;
+      #1;
+    end
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    int waited;
+
+    @(negedge cfg_clk);
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_wvalid = 1'b1;
+    waited = 1;
+    wait_channel(0, waited);
+    accept_edges = waited;
+
+    @(negedge cfg_clk);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b1;
+    wait_channel(1, waited);
+    response = axi_bresp;
+    @(negedge cfg_clk);
+    axi_bready = 1'b0;
+    if (waited >= 2000)
+      fail($sformatf("write to %h did not complete", address));
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+
+    @(negedge cfg_clk);
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    waited = 1;
+    wait_channel(2, waited);
+    accept_edges = waited;
+
+    @(negedge cfg_clk);
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    wait_channel(3, waited);
+    data = axi_rdata;
+    response = axi_rresp;
+    @(negedge cfg_clk);
+    axi_rready = 1'b0;
+    if (waited >= 2000)
+      fail($sformatf("read of %h did not complete", address));
+  endtask
+
+  // two writes to one address, the second offered right after the first is taken
+  task automatic axi_write_pair(logic [7:0] address, logic [31:0] first, logic [31:0] second);
+    int taken;
+    int answered;
+    int waited;
+
+    @(negedge cfg_clk);
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = first;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    taken = 0;
+    answered = 0;
+    waited = 0;
+    while (answered < 2 && waited < 2000) begin
+      #1;
+      if (axi_awvalid && axi_awready === 1'b1 && axi_wready === 1'b1)
+        taken++;
+      if (axi_bvalid === 1'b1) begin
+        answered++;
+        if (axi_bresp != 2'b00)
+          fail($sformatf("write to %h answered %b", address, axi_bresp));
+      end
+      @(negedge cfg_clk);
+      waited++;
+      if (taken == 1)
+        axi_wdata = second;
+      if (taken == 2) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+      end
+    end
+    axi_bready = 1'b0;
+    if (answered < 2)
+      fail("back-to-back writes did not complete");
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    logic [1:0] response;
+
+    axi_write(address, data, 4'hF, response);
+    if (response != 2'b00)
+      fail($sformatf("write to %h answered %b", address, response));
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    logic [1:0] response;
+
+    axi_read(address, data, response);
+    if (response != 2'b00)
+      fail($sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] mask, logic [31:0] wanted, string what);
+    logic [31:0] data;
+
+    read_register(address, data);
+    if ((data & mask) !== (wanted & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, wanted, mask));
+  endtask
+
+  // no ready while either side of the slave is in reset
+  int cfg_edges_in_reset;
+
+  always @(negedge cfg_clk) begin
+    if (cfg_rst_n && core_rst_n && axi_awready !== axi_wready)
+      fail($sformatf("awready %b and wready %b differ", axi_awready, axi_wready));
+    if (!cfg_rst_n || !core_rst_n) begin
+      cfg_edges_in_reset++;
+      if (cfg_edges_in_reset > 1 && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1))
+        fail("an AXI channel is ready during a reset");
+    end
+    else
+      cfg_edges_in_reset = 0;
+  end
+
+  // release points
+  int release_period;
+  int release_offset;
+  int pacing_beats;
+  longint sysref_cycle;
+  bit sysref_seen;
+
+  // The first SYSREF sets the grid, and later ones keep to it.
+  task automatic pulse_sysref_at(longint cycle);
+    while (core_cycle < cycle)
+      @(posedge core_clk);
+    sysref <= 1'b1;
+    if (!sysref_seen)
+      sysref_cycle = cycle;
+    sysref_seen = 1'b1;
+    wait_cycles(4);
+    sysref <= 1'b0;
+  endtask
+
+  task automatic pulse_sysref();
+    longint next;
+
+    next = core_cycle + 4;
+    if (sysref_seen)
+      next = sysref_cycle + ((next - sysref_cycle + release_period - 1) / release_period) * release_period;
+    pulse_sysref_at(next);
+  endtask
+
+  function automatic longint next_release(longint after);
+    longint first;
+
+    first = sysref_cycle + release_offset + 3;
+    if (after <= first)
+      return first;
+    return first + ((after - first + release_period - 1) / release_period) * release_period;
+  endfunction
+
+  task automatic wait_release_point();
+    longint point;
+
+    point = next_release(core_cycle + 1);
+    while (core_cycle < point + 40)
+      @(posedge core_clk);
+  endtask
+
+  // resets and stimulus
+  string test_name;
+  int seed;
+  bit [3:0] bit_reverse;
+
+  task automatic configure_sources(int rx_period, int skew_words);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_period_ps[lane] = rx_period;
+      grid_period_ps[lane] = rx_period;
+      rx_phase_ps[lane] = 1000 + $urandom_range(0, rx_period - 1);
+      lead_bits[lane] = $urandom_range(0, 63) + 64 * $urandom_range(0, skew_words);
+      reverse_words[lane] = bit_reverse[lane];
+    end
+  endtask
+
+  task automatic start_link(bit [3:0] held_lanes);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx_rst_n = 4'b0;
+    sysref = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    axi_awaddr = '0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_araddr = '0;
+    sources_running = 1'b1;
+    wait_cycles(20);
+    core_rst_n <= 1'b1;
+    cfg_rst_n <= 1'b1;
+    rx_rst_n <= ~held_lanes;
+    wait_cycles(10);
+    if (bit_reverse != 4'b0)
+      write_register(REG_LANE_CTRL, {24'b0, bit_reverse, 4'hF});
+    if (release_period != 2725)
+      write_register(REG_RELEASE_PERIOD, release_period);
+    if (pacing_beats != 2313)
+      write_register(REG_PACING_BEATS, pacing_beats);
+  endtask
+
+  // capture edge of the PHY word that holds a bit of the line
+  function automatic longint line_capture_ps(int lane, longint position);
+    return source_origin_ps[lane] + (position / 64 + 1) * grid_period_ps[lane];
+  endfunction
+
+  function automatic longint payload_capture_ps(int lane, int codeword);
+    return line_capture_ps(lane, longint'(lead_bits[lane]) + longint'(codeword) * FRAME_BITS + 10);
+  endfunction
+
+  function automatic longint header_capture_ps(int lane, int codeword);
+    return line_capture_ps(lane, longint'(lead_bits[lane]) + longint'(codeword) * FRAME_BITS);
+  endfunction
+
+  function automatic real wrap_age(real age, real reference);
+    real spacing;
+
+    spacing = PAYLOAD_BITS / 80.0;
+    while (age - reference > spacing)
+      age -= 2.0 * spacing;
+    while (reference - age > spacing)
+      age += 2.0 * spacing;
+    return age;
+  endfunction
+
+  // From a codeword's first payload bit at the PHY to the release point that finds its start about
+  // 30 beats old. The first release is placed by it, and the offset is corrected when it is wrong.
+  localparam int START_TO_RELEASE_CYCLES = 376;
+
+  task automatic bring_up(bit [3:0] lanes, int first_codeword);
+    logic [31:0] status;
+    logic [31:0] deskew;
+    real ages [4];
+    real lowest;
+    real highest;
+    real shift_beats;
+    longint start_ps;
+    int shift_cycles;
+    int reference_lane;
+    int count;
+    logic [31:0] clear_mask;
+
+    release_offset = 100;
+    start_ps = 0;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane]) begin
+        start_ps += payload_capture_ps(lane, first_codeword);
+        count++;
+      end
+    start_ps /= count;
+    pulse_sysref_at(start_ps / CORE_PERIOD_PS + START_TO_RELEASE_CYCLES - release_offset - 3);
+
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      wait_release_point();
+      read_register(REG_LINK_STATUS, status);
+      reference_lane = -1;
+      lowest = 1.0e9;
+      highest = -1.0e9;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!lanes[lane])
+          continue;
+        read_register(lane_register(lane, 3), deskew);
+        ages[lane] = real'(deskew[6:0]);
+        if (reference_lane < 0)
+          reference_lane = lane;
+        ages[lane] = wrap_age(ages[lane], ages[reference_lane]);
+        if (ages[lane] < lowest)
+          lowest = ages[lane];
+        if (ages[lane] > highest)
+          highest = ages[lane];
+      end
+      $display("%0t ps: release point with codeword ages %.0f to %.0f beats, running %b", $time, lowest, highest,
+               status[7:4]);
+      if ((status[7:4] & lanes) == lanes)
+        break;
+      if ((status[3:0] & lanes) != lanes)
+        continue;
+      shift_beats = (lowest + highest) / 2.0 - 30.0;
+      shift_cycles = int'(shift_beats * release_period / pacing_beats);
+      release_offset = ((release_offset - shift_cycles) % release_period + release_period) % release_period;
+      $display("%0t ps: release offset moved to %0d", $time, release_offset);
+      write_register(REG_RELEASE_OFFSET, release_offset);
+    end
+    if ((status[7:4] & lanes) != lanes)
+      fail($sformatf("lanes %b were not released, status %h", lanes, status));
+    clear_mask = EVENT_SYSREF_OFF_GRID;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane])
+        clear_mask |= event_drift(lane) | event_overflow(lane) | event_underflow(lane) | event_lock_lost(lane) |
+                      event_missing(lane);
+    write_register(REG_EVENTS, clear_mask);
+    write_register(REG_COMMAND, 32'h1);
+    latency_locked = 1'b1;
+  endtask
+
+  // A line of scrambled zeros has no false headers, so a lane that hunts on it locks on the sixth
+  // header after its reset, and its first codeword after lock is known.
+  function automatic longint plan_relock(int lane, int first_after_lock);
+    int header;
+
+    header = first_after_lock - 5;
+    if (header - 2 <= transmitted[lane] + 1)
+      fail($sformatf("lane %0d cannot relock on codeword %0d, %0d already sent", lane, first_after_lock,
+                     transmitted[lane]));
+    zero_scrambled_first[lane] = header - 2;
+    zero_scrambled_last[lane] = header + 4;
+    return header_capture_ps(lane, header) - 100 * CORE_PERIOD_PS;
+  endfunction
+
+  function automatic bit relock_possible(int lane, int first_after_lock);
+    return first_after_lock - 7 > transmitted[lane] + 1 &&
+           header_capture_ps(lane, first_after_lock - 5) > $time + 300 * CORE_PERIOD_PS;
+  endfunction
+
+  task automatic release_rx_reset(int lane, longint release_ps, bit pulse_reset);
+    if (pulse_reset) begin
+      #(release_ps - $time - 20 * rx_period_ps[lane]);
+      @(posedge rx_clk[lane]);
+      rx_rst_n[lane] <= 1'b0;
+      repeat (20) @(posedge rx_clk[lane]);
+    end
+    else begin
+      #(release_ps - $time);
+      @(posedge rx_clk[lane]);
+    end
+    rx_rst_n[lane] <= 1'b1;
+  endtask
+
+  task automatic relock_at(int lane, int first_after_lock, bit pulse_reset);
+    release_rx_reset(lane, plan_relock(lane, first_after_lock), pulse_reset);
+  endtask
+
+  // codeword that a running lane starts at the n-th release point from now
+  function automatic int release_codeword(int lane, int later_points);
+    return released_codeword[lane] + FRAMES_PER_PERIOD *
+           (int'((next_release(core_cycle + 1) - sysref_cycle - release_offset - 3) / release_period) + later_points);
+  endfunction
+
+  task automatic check_events(logic [31:0] allowed, logic [31:0] required, string what);
+    logic [31:0] events;
+
+    read_register(REG_EVENTS, events);
+    if ((events & ~allowed) != '0 || (events & required) != required)
+      fail($sformatf("%s: EVENTS %h, allowed %h, required %h", what, events, allowed, required));
+    write_register(REG_EVENTS, events);
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] corrected;
+    logic [31:0] failed;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(lane_register(lane, 0), corrected);
+      read_register(lane_register(lane, 1), failed);
+      $display("lane %0d: %0d symbols corrected, %0d codewords uncorrectable (sent %0d and %0d)", lane,
+               corrected[23:0], failed[15:0], injected_symbols[lane], injected_failures[lane]);
+      if (corrected[23:0] != injected_symbols[lane] || failed[15:0] != injected_failures[lane])
+        fail($sformatf("%s: lane %0d counters differ from the errors sent", what, lane));
+    end
+  endtask
+
+  task automatic start_errors(int most, int every);
+    write_register(REG_COMMAND, 32'h1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      injected_symbols[lane] = 0;
+      injected_failures[lane] = 0;
+    end
+    max_correctable = most;
+    uncorrectable_every = every;
+    inject_errors = 1'b1;
+  endtask
+
+  task automatic stop_errors();
+    inject_errors = 1'b0;
+    wait_cycles(3 * 152 + 500);
+  endtask
+
+  task automatic run_codewords(int count);
+    wait_cycles(count * 152);
+  endtask
+
+  task automatic expect_running(bit [3:0] lanes, string what);
+    logic [31:0] status;
+
+    read_register(REG_LINK_STATUS, status);
+    if (status[7:4] != lanes)
+      fail($sformatf("%s: running lanes %b, expected %b", what, status[7:4], lanes));
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_tracked[lane] != lanes[lane])
+        fail($sformatf("%s: lane %0d is %0s at the output", what, lane, lane_tracked[lane] ? "present" : "absent"));
+  endtask
+
+  task automatic wait_until_running(int lane, int limit_cycles);
+    longint deadline;
+
+    deadline = core_cycle + limit_cycles;
+    while (!lane_tracked[lane] && core_cycle < deadline)
+      wait_cycles(20);
+    if (!lane_tracked[lane])
+      fail($sformatf("lane %0d did not return to the output", lane));
+  endtask
+
+  task automatic expect_return(int lane, int codeword);
+    wait_until_running(lane, 2 * release_period);
+    lane_may_drop[lane] = 1'b0;
+    $display("%0t ps: lane %0d returned on codeword %0d", $time, lane, released_codeword[lane]);
+    if (released_codeword[lane] != codeword)
+      fail($sformatf("lane %0d returned on codeword %0d, expected %0d", lane, released_codeword[lane], codeword));
+  endtask
+
+  // runs
+  task automatic test_workload();
+    real cycles;
+
+    configure_sources(LINE_RX_PERIOD_PS, 3);
+    start_link(4'b0);
+    bring_up(4'hF, 9);
+    start_errors(8, 0);
+    run_codewords(24);
+    stop_errors();
+    check_counters("workload");
+    check_events(32'h0, 32'h0, "workload");
+    expect_running(4'hF, "workload");
+    cycles = real'(max_latency64) / 64.0 / CORE_PERIOD_PS;
+    $display("PHY-to-output latency: %.2f core cycles at most", cycles);
+    $display("FIGURE latency_cycles %0d", int'(cycles + 0.5));
+  endtask
+
+  task automatic test_fullrate();
+    real mean;
+    int first;
+
+    exact_ratio = 1'b0;
+    release_period = 2457;
+    pacing_beats = 2313;
+    configure_sources(FULL_RATE_RX_PERIOD_PS, 3);
+    start_link(4'b0);
+    bring_up(4'hF, 9);
+    start_errors(4, 0);
+    first = frame_start_times.size();
+    run_codewords(18);
+    stop_errors();
+    check_counters("fullrate");
+    check_events(32'h0, 32'h0, "fullrate");
+    expect_running(4'hF, "fullrate");
+    if (frame_start_times.size() - first < 17)
+      fail($sformatf("only %0d codewords at full rate", frame_start_times.size() - first));
+    else begin
+      mean = real'(frame_start_times[frame_start_times.size() - 1] - frame_start_times[first]) /
+             real'(frame_start_times.size() - 1 - first) / CORE_PERIOD_PS;
+      $display("%0d codewords, mean spacing %.2f core cycles", frame_start_times.size() - first, mean);
+      $display("FIGURE decode_cycles %.2f", mean);
+    end
+  endtask
+
+  task automatic access_after_reset(string what, logic [31:0] lane_ctrl, bit behind_reset);
+    logic [31:0] data;
+    logic [1:0] response;
+
+    axi_read(REG_LANE_CTRL, data, response);
+    $display("%0t ps: first access after the %s reset accepted at cfg edge %0d", $time, what, accept_edges);
+    if (behind_reset && accept_edges < 3)
+      fail($sformatf("read accepted %0d cfg edges after the %s reset", accept_edges, what));
+    if (response != 2'b00 || data !== lane_ctrl)
+      fail($sformatf("LANE_CTRL reads %h (%b) after the %s reset, expected %h", data, response, what, lane_ctrl));
+  endtask
+
+  task automatic test_reset_core();
+    int codeword;
+    int header;
+    longint release_ps;
+
+    configure_sources(LINE_RX_PERIOD_PS, 3);
+    start_link(4'b0);
+    bring_up(4'hF, 9);
+    run_codewords(4);
+
+    // every lane hunts on scrambled zeros after the reset and returns two release points later
+    codeword = release_codeword(0, 1);
+    header = codeword - 8;
+    release_ps = header_capture_ps(0, header);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_may_drop[lane] = 1'b1;
+      zero_scrambled_first[lane] = header - 2;
+      zero_scrambled_last[lane] = header + 4;
+      if (header_capture_ps(lane, header) < release_ps)
+        release_ps = header_capture_ps(lane, header);
+    end
+    #(release_ps - 100 * CORE_PERIOD_PS - 20 * 2 * CORE_PERIOD_PS - $time);
+    @(posedge cfg_clk);
+    core_rst_n <= 1'b0;
+    repeat (20) @(posedge cfg_clk);
+    core_rst_n <= 1'b1;
+    access_after_reset("core", 32'h0000_000F, 1'b1);
+    if (out_valid !== 1'b0 || out_data !== '0 || out_frame_start !== 1'b0)
+      fail("the output is not idle after the core reset");
+    expect_register(REG_EVENTS, 32'hFFFF_FFFF, 32'h0, "after the core reset");
+    expect_register(REG_LINK_STATUS, 32'h0001_00F0, 32'h0, "after the core reset");
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(lane_register(lane, 2), 32'hFFFF, 32'h0, "after the core reset");
+    if (release_offset != 100)
+      write_register(REG_RELEASE_OFFSET, release_offset);
+
+    pulse_sysref();
+    for (int lane = 0; lane < LANES; lane++)
+      expect_return(lane, codeword);
+    run_codewords(8);
+    check_events(32'h0, 32'h0, "after the core reset");
+    expect_running(4'hF, "after the core reset");
+  endtask
+
+  task automatic test_reset_cfg();
+    bit_reverse = 4'b0100;
+    configure_sources(LINE_RX_PERIOD_PS, 3);
+    start_link(4'b0);
+    bring_up(4'hF, 9);
+    run_codewords(4);
+
+    @(posedge cfg_clk);
+    cfg_rst_n <= 1'b0;
+    repeat (10) @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    access_after_reset("cfg", {24'b0, bit_reverse, 4'hF}, 1'b1);
+    expect_register(REG_RELEASE_OFFSET, 32'hFFFF, release_offset, "after the cfg reset");
+    run_codewords(12);
+    check_events(32'h0, 32'h0, "after the cfg reset");
+    expect_running(4'hF, "after the cfg reset");
+  endtask
+
+  // two lanes are reset in each period, one after the other, and return at the next release point
+  task automatic test_reset_rx();
+    logic [31:0] slips;
+    longint release_times [4];
+    int codeword;
+
+    configure_sources(LINE_RX_PERIOD_PS, 3);
+    start_link(4'b0);
+    bring_up(4'hF, 9);
+
+    for (int pair = 0; pair < 2; pair++) begin
+      codeword = release_codeword(0, 0);
+      if (!relock_possible(2 * pair, codeword - 4))
+        codeword += FRAMES_PER_PERIOD;
+      for (int lane = 2 * pair; lane < 2 * pair + 2; lane++)
+        release_times[lane] = plan_relock(lane, codeword - 4 + lane % 2);
+      for (int lane = 2 * pair; lane < 2 * pair + 2; lane++) begin
+        lane_may_drop[lane] = 1'b1;
+        release_rx_reset(lane, release_times[lane], 1'b1);
+        access_after_reset($sformatf("rx lane %0d", lane), 32'h0000_000F, 1'b0);
+      end
+      for (int lane = 2 * pair; lane < 2 * pair + 2; lane++)
+        expect_return(lane, codeword);
+      run_codewords(2);
+      check_events(event_lock_lost(2 * pair) | event_lock_lost(2 * pair + 1),
+                   event_lock_lost(2 * pair) | event_lock_lost(2 * pair + 1), "rx resets");
+      for (int lane = 2 * pair; lane < 2 * pair + 2; lane++) begin
+        read_register(lane_register(lane, 2), slips);
+        if (slips[15:0] != 16'h0100)
+          fail($sformatf("lane %0d slips and lock losses %h after its rx reset", lane, slips[15:0]));
+      end
+      expect_running(4'hF, "after the rx resets");
+    end
+  endtask
+
+  task automatic test_drift();
+    logic [31:0] deskew;
+    logic [31:0] slips;
+    real drift_beats;
+    int lane;
+
+    lane = 1;
+    configure_sources(LINE_RX_PERIOD_PS, 3);
+    start_link(4'b0);
+    bring_up(4'hF, 9);
+
+    // faster by enough to move the codeword start out of the window within one period
+    read_register(lane_register(lane, 3), deskew);
+    drift_beats = 96.0 - real'(deskew[6:0]);
+    lane_may_drop[lane] = 1'b1;
+    rx_period_ps[lane] = int'(LINE_RX_PERIOD_PS / (1.0 + drift_beats / pacing_beats));
+    $display("%0t ps: lane %0d rx period %0d ps", $time, lane, rx_period_ps[lane]);
+    wait_release_point();
+    check_events(event_drift(lane), event_drift(lane), "frequency offset");
+    if (lane_tracked[lane])
+      fail("the drifting lane is still at the output");
+
+    // above gearbox saturation the FIFO slips, then the clock falls back onto its grid
+    rx_period_ps[lane] = 1300;
+    wait_cycles(300);
+    rx_period_ps[lane] = LINE_RX_PERIOD_PS;
+    catch_up[lane] = 1'b1;
+    wait (!catch_up[lane]);
+    read_register(lane_register(lane, 2), slips);
+    $display("%0t ps: lane %0d counted %0d slips and %0d lock losses", $time, lane, slips[7:0], slips[15:8]);
+    if (slips[7:0] == 8'd0 || slips[15:8] == 8'd0)
+      fail("no slip or lock loss above saturation");
+    check_events(event_lock_lost(lane), event_lock_lost(lane), "saturation");
+
+    // the lane hunts on random data and returns at its former latency
+    wait_until_running(lane, 3 * release_period);
+    lane_may_drop[lane] = 1'b0;
+    $display("%0t ps: lane %0d returned on codeword %0d", $time, lane, released_codeword[lane]);
+    run_codewords(4);
+    check_events(32'h0, 32'h0, "after the drift");
+    expect_running(4'hF, "after the drift");
+  endtask
+
+  task automatic test_errors();
+    configure_sources(LINE_RX_PERIOD_PS, 3);
+    start_link(4'b0);
+    bring_up(4'hF, 9);
+    start_errors(CORRECTABLE, 4);
+    run_codewords(16);
+    stop_errors();
+    check_counters("errors");
+
+    // every codeword at the limit
+    start_errors(CORRECTABLE, 0);
+    max_correctable = CORRECTABLE;
+    run_codewords(4);
+    stop_errors();
+    check_counters("fifteen errors");
+    check_events(32'h0, 32'h0, "errors");
+  endtask
+
+  task automatic test_bitrev();
+    bit_reverse = 4'b0010;
+    configure_sources(LINE_RX_PERIOD_PS, 3);
+    start_link(4'b0);
+    bring_up(4'hF, 9);
+    start_errors(4, 0);
+    run_codewords(10);
+    stop_errors();
+    check_counters("bitrev");
+    check_events(32'h0, 32'h0, "bitrev");
+    expect_running(4'hF, "bitrev");
+  endtask
+
+  task automatic test_missing();
+    logic [31:0] status;
+    int codeword;
+
+    configure_sources(LINE_RX_PERIOD_PS, 3);
+    lane_may_drop[2] = 1'b1;
+    start_link(4'b0100);
+    bring_up(4'b1011, 9);
+    read_register(REG_LINK_STATUS, status);
+    if (status[11:8] != 4'b0100 || status[6] != 1'b0)
+      fail($sformatf("LINK_STATUS %h with lane 2 absent", status));
+    check_events(event_missing(2), event_missing(2), "lane 2 absent");
+    if (lane_tracked[2])
+      fail("the absent lane is at the output");
+
+    codeword = release_codeword(0, 0);
+    if (!relock_possible(2, codeword - 4))
+      codeword += FRAMES_PER_PERIOD;
+    relock_at(2, codeword - 4, 1'b0);
+    expect_return(2, codeword);
+    run_codewords(4);
+    check_events(32'h0, 32'h0, "lane 2 joined");
+    expect_running(4'hF, "lane 2 joined");
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    logic [31:0] events;
+    int cleared;
+    int kept;
+
+    configure_sources(LINE_RX_PERIOD_PS, 0);
+    start_link(4'hF);
+
+    // reset values
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    axi_write(REG_ID, 32'h0, 4'hF, response);
+    if (response != 2'b00)
+      fail($sformatf("write to ID answered %b", response));
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    expect_register(REG_LANE_CTRL, 32'hFFFF_FFFF, 32'h0000_000F, "reset value");
+    expect_register(REG_RELEASE_PERIOD, 32'hFFFF_FFFF, 2725, "reset value");
+    expect_register(REG_RELEASE_OFFSET, 32'hFFFF_FFFF, 100, "reset value");
+    expect_register(REG_PACING_BEATS, 32'hFFFF_FFFF, 2313, "reset value");
+    expect_register(REG_COMMAND, 32'hFFFF_FFFF, 0, "reset value");
+    expect_register(REG_EVENTS, 32'hFFFF_FFFF, 0, "reset value");
+
+    // unmapped addresses
+    axi_read(8'h80, data, response);
+    if (response != 2'b10 || data != '0)
+      fail($sformatf("unmapped read gave %h with %b", data, response));
+    axi_write(8'hFC, 32'h1234_5678, 4'hF, response);
+    if (response != 2'b10)
+      fail($sformatf("unmapped write answered %b", response));
+
+    // byte strobes
+    write_register(REG_RELEASE_OFFSET, 32'h0000_1234);
+    axi_write(REG_RELEASE_OFFSET, 32'hFFFF_56AB, 4'b0001, response);
+    expect_register(REG_RELEASE_OFFSET, 32'h0000_FFFF, 32'h0000_12AB, "low byte strobe");
+    axi_write(REG_RELEASE_OFFSET, 32'hFFFF_0700, 4'b0010, response);
+    expect_register(REG_RELEASE_OFFSET, 32'h0000_FFFF, 32'h0000_07AB, "high byte strobe");
+    axi_write(REG_RELEASE_OFFSET, 32'h0000_0000, 4'b0000, response);
+    expect_register(REG_RELEASE_OFFSET, 32'h0000_FFFF, 32'h0000_07AB, "no strobe");
+
+    // write then read
+    write_register(REG_PACING_BEATS, 1000);
+    expect_register(REG_PACING_BEATS, 32'h0000_FFFF, 1000, "read after write");
+
+    // back-to-back writes to one address
+    axi_write_pair(REG_PACING_BEATS, 1111, 1222);
+    expect_register(REG_PACING_BEATS, 32'h0000_FFFF, 1222, "back-to-back writes");
+
+    // read and write offered in the same cycle: the write goes first
+    fork
+      axi_write(REG_PACING_BEATS, 1333, 4'hF, response);
+      axi_read(REG_PACING_BEATS, read_data, read_response);
+    join
+    if (read_data[15:0] != 16'd1333)
+      fail($sformatf("read beside a write returned %0d", read_data[15:0]));
+    write_register(REG_PACING_BEATS, 2313);
+
+    // commands act once and read as zero
+    write_register(REG_COMMAND, 32'h3);
+    expect_register(REG_COMMAND, 32'hFFFF_FFFF, 0, "COMMAND");
+
+    // short period with every lane absent: a missing event at every release point
+    release_period = 256;
+    release_offset = 100;
+    write_register(REG_RELEASE_PERIOD, 100);
+    expect_register(REG_RELEASE_PERIOD, 32'h0000_FFFF, 100, "short period");
+    write_register(REG_RELEASE_OFFSET, release_offset);
+    pulse_sysref();
+    wait_release_point();
+    expect_register(REG_LINK_STATUS, 32'h0001_0F00, 32'h0001_0F00, "all lanes absent");
+    read_register(REG_EVENTS, events);
+    if (events[19:16] != 4'hF)
+      fail($sformatf("EVENTS %h with every lane absent", events));
+
+    // clearing one bit leaves the others
+    write_register(REG_EVENTS, event_missing(3));
+    read_register(REG_EVENTS, events);
+    if (events[18:16] != 3'b111)
+      fail($sformatf("clearing one event cleared others: %h", events));
+
+    // A clear swept across the next event. Read at once, the bit shows whether the event came after
+    // the clear, so the sweep must see both outcomes and never lose lane 1's bit.
+    cleared = 0;
+    kept = 0;
+    for (int step = 0; step < 24; step++) begin
+      wait_release_point();
+      wait_cycles(release_period - 40 - 30 + 2 * step);
+      write_register(REG_EVENTS, event_missing(0));
+      read_register(REG_EVENTS, events);
+      if (events[16])
+        kept++;
+      else
+        cleared++;
+      if (events[17] != 1'b1)
+        fail($sformatf("EVENTS %h lost lane 1 while lane 0 was cleared", events));
+    end
+    $display("event sweep: %0d kept, %0d cleared", kept, cleared);
+    if (kept == 0 || cleared == 0)
+      fail("the clear sweep did not cross the event");
+
+    // SYSREF off the grid
+    wait_cycles(37);
+    @(posedge core_clk);
+    sysref <= 1'b1;
+    wait_cycles(4);
+    sysref <= 1'b0;
+    wait_cycles(20);
+    read_register(REG_EVENTS, events);
+    if (!events[20])
+      fail("a SYSREF off the grid was not reported");
+  endtask
+
+  task automatic test_skew();
+    logic [31:0] status;
+    logic [31:0] deskew;
+    int codeword;
+
+    configure_sources(LINE_RX_PERIOD_PS, 2);
+    for (int lane = 0; lane < 3; lane++)
+      lead_bits[lane] += 80 * 40;
+    lane_must_stay_out[3] = 1'b1;
+    start_link(4'b0);
+    bring_up(4'b0111, 9);
+    read_register(REG_LINK_STATUS, status);
+    if (status[7:4] != 4'b0111 || !status[11])
+      fail($sformatf("LINK_STATUS %h with lane 3 skewed", status));
+    read_register(lane_register(3, 3), deskew);
+    $display("skewed lane age %0d beats", deskew[6:0]);
+    if (deskew[6:0] < 64)
+      fail($sformatf("the skewed lane reports age %0d", deskew[6:0]));
+    check_events(event_missing(3), event_missing(3), "lane 3 skewed");
+
+    // lane 1 relocks so that its first codeword after lock stands at a release point, where it must
+    // be missing, and it returns one period later
+    codeword = release_codeword(1, 1);
+    lane_may_drop[1] = 1'b1;
+    relock_at(1, codeword, 1'b1);
+    expect_return(1, codeword + FRAMES_PER_PERIOD);
+    run_codewords(4);
+    check_events(event_missing(3) | event_missing(1) | event_lock_lost(1), event_lock_lost(1) | event_missing(1),
+                 "lane 1 relocked");
+    expect_running(4'b0111, "skew");
+  endtask
+
+  initial begin
+    gf_init();
+    begin
+      int codeword[SYMBOLS];
+
+      for (int j = 0; j < SYMBOLS; j++)
+        codeword[j] = $urandom_range(0, 1023);
+      rs_encode(codeword);
+      for (int i = 0; i < PARITY_SYMBOLS; i++)
+        if (syndrome(codeword, i) != 0)
+          fail($sformatf("the bench's encoder gives syndrome %0d = %h", i, syndrome(codeword, i)));
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    random_seed = seed;
+    release_period = 2725;
+    pacing_beats = 2313;
+    quiet_codewords = 8;
+    exact_ratio = 1'b1;
+    bit_reverse = 4'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      zero_scrambled_first[lane] = -1;
+      zero_scrambled_last[lane] = -1;
+    end
+    $display("test %s", test_name);
+
+    case (test_name)
+      "workload": test_workload();
+      "fullrate": test_fullrate();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_rx": test_reset_rx();
+      "drift": test_drift();
+      "errors": test_errors();
+      "bitrev": test_bitrev();
+      "missing": test_missing();
+      "axi": test_axi();
+      "skew": test_skew();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    for (int lane = 0; lane < LANES; lane++)
+      $display("lane %0d: %0d codewords checked, released %0d times", lane, codewords_checked[lane], release_count[lane]);
+    $display("%0d output beats checked in %0d core cycles", beats_checked, core_cycle);
+    if (failures == 0 && test_name != "axi" && beats_checked == 0)
+      fail("no output was checked");
+    if (failures == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", failures);
+    end
+    $finish;
+  end
+
+endmodule
