@@ -1,0 +1,12 @@
+include = "signoff/gazelle_jrx.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "jrx_lane"
+lef = "build/jrx_lane/jrx_lane.lef"
+gds = "build/jrx_lane/jrx_lane.gds"
+lib = { slow = "build/jrx_lane/jrx_lane_SS.lib", fast = "build/jrx_lane/jrx_lane_FF.lib" }
