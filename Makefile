@@ -9,3 +9,12 @@ units: $(addprefix unit-,$(UNIT_BENCHES))
 
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	$(call simulate,tests/units/$*.f,$*_tb,$(PLUSARGS))
+
+BENCH_RUNS := workload fullrate reset_core reset_cfg reset_rx drift errors bitrev missing axi skew
+
+.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%:
+	$(call simulate,tb/gazelle_jrx.f,gazelle_jrx_tb,+test=$* $(PLUSARGS))
