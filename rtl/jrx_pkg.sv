@@ -30,6 +30,7 @@ package jrx_pkg;
   /* verilator lint_on UNUSEDPARAM */
 
   typedef logic [SYMBOL_WIDTH-1:0] gf_t;
+  typedef logic [SYMBOL_WIDTH-1:0][SYMBOL_WIDTH-1:0] gf_matrix_t;
 
   // x^18 down to x^10 modulo p(x)
   localparam logic [SYMBOL_WIDTH-2:0][SYMBOL_WIDTH-1:0] GF_REDUCTION = {
@@ -83,6 +84,42 @@ package jrx_pkg;
       result = gf_multiply(result, result);
     end
     return result;
+  endfunction
+
+  // row b of a linear map selects the input bits that sum to output bit b
+  function automatic gf_t gf_apply(input gf_matrix_t matrix, input gf_t a);
+    gf_t result;
+    for (int b = 0; b < SYMBOL_WIDTH; b++) begin
+      result[b] = ^(a & matrix[b]);
+    end
+    return result;
+  endfunction
+
+  // column i of the map is the image of bit i, row b is output bit b
+  function automatic gf_matrix_t gf_transpose(input gf_matrix_t columns);
+    gf_matrix_t matrix;
+    for (int i = 0; i < SYMBOL_WIDTH; i++) begin
+      for (int b = 0; b < SYMBOL_WIDTH; b++) begin
+        matrix[b][i] = columns[i][b];
+      end
+    end
+    return matrix;
+  endfunction
+
+  function automatic gf_matrix_t gf_alpha_matrix(input int exponent);
+    gf_matrix_t columns;
+    for (int i = 0; i < SYMBOL_WIDTH; i++) begin
+      columns[i] = gf_multiply(gf_t'(1) << i, gf_alpha_power(exponent));
+    end
+    return gf_transpose(columns);
+  endfunction
+
+  function automatic gf_matrix_t gf_frobenius_matrix(input int count);
+    gf_matrix_t columns;
+    for (int i = 0; i < SYMBOL_WIDTH; i++) begin
+      columns[i] = gf_frobenius(gf_t'(1) << i, count);
+    end
+    return gf_transpose(columns);
   endfunction
 
   function automatic gf_t gf_square(input gf_t a);

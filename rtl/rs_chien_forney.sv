@@ -99,22 +99,24 @@ module rs_chien_forney
   assign early_fail = (locator_length > 5'(CORRECTABLE)) || (degree != locator_length);
 
   // stage 1
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      if (read_start) begin
-        for (int j = 0; j < LAMBDA_TERMS; j++) begin
-          lambda_term[j] <= gf_multiply_alpha(lambda[j], -FIRST_POSITION * j);
-        end
-        for (int j = 0; j < OMEGA_TERMS; j++) begin
-          omega_term[j] <= gf_multiply_alpha(omega[j], -FIRST_POSITION * (j + PARITY_LENGTH));
-        end
-      end else begin
-        for (int j = 0; j < LAMBDA_TERMS; j++) begin
-          lambda_term[j] <= gf_multiply_alpha(lambda_term[j], GROUP_SYMBOLS * j);
-        end
-        for (int j = 0; j < OMEGA_TERMS; j++) begin
-          omega_term[j] <= gf_multiply_alpha(omega_term[j], GROUP_SYMBOLS * (j + PARITY_LENGTH));
-        end
+  for (genvar j = 0; j < LAMBDA_TERMS; j++) begin : g_lambda_term
+    localparam gf_matrix_t FIRST = gf_alpha_matrix(-FIRST_POSITION * j);
+    localparam gf_matrix_t STEP = gf_alpha_matrix(GROUP_SYMBOLS * j);
+
+    always_ff @(posedge clk) begin
+      if (read_valid) begin
+        lambda_term[j] <= read_start ? gf_apply(FIRST, lambda[j]) : gf_apply(STEP, lambda_term[j]);
+      end
+    end
+  end
+
+  for (genvar j = 0; j < OMEGA_TERMS; j++) begin : g_omega_term
+    localparam gf_matrix_t FIRST = gf_alpha_matrix(-FIRST_POSITION * (j + PARITY_LENGTH));
+    localparam gf_matrix_t STEP = gf_alpha_matrix(GROUP_SYMBOLS * (j + PARITY_LENGTH));
+
+    always_ff @(posedge clk) begin
+      if (read_valid) begin
+        omega_term[j] <= read_start ? gf_apply(FIRST, omega[j]) : gf_apply(STEP, omega_term[j]);
       end
     end
   end
@@ -150,23 +152,35 @@ module rs_chien_forney
   end
 
   // stage 2
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < GROUP_SYMBOLS; slot++) begin
+  for (genvar slot = 0; slot < GROUP_SYMBOLS; slot++) begin : g_sum
+    gf_t lambda_product [LAMBDA_TERMS];
+    gf_t omega_product [OMEGA_TERMS];
+
+    for (genvar j = 0; j < LAMBDA_TERMS; j++) begin : g_lambda_product
+      localparam gf_matrix_t SHIFT = gf_alpha_matrix(slot * j);
+      assign lambda_product[j] = gf_apply(SHIFT, lambda_term[j]);
+    end
+
+    for (genvar j = 0; j < OMEGA_TERMS; j++) begin : g_omega_product
+      localparam gf_matrix_t SHIFT = gf_alpha_matrix(slot * (j + PARITY_LENGTH));
+      assign omega_product[j] = gf_apply(SHIFT, omega_term[j]);
+    end
+
+    always_ff @(posedge clk) begin
       gf_t even;
       gf_t odd;
       gf_t value;
       even = '0;
       odd = '0;
       value = '0;
-      for (int j = 0; j < LAMBDA_TERMS; j++) begin
-        if (j % 2 == 0) begin
-          even = even ^ gf_multiply_alpha(lambda_term[j], slot * j);
-        end else begin
-          odd = odd ^ gf_multiply_alpha(lambda_term[j], slot * j);
-        end
+      for (int j = 0; j < LAMBDA_TERMS; j += 2) begin
+        even = even ^ lambda_product[j];
+      end
+      for (int j = 1; j < LAMBDA_TERMS; j += 2) begin
+        odd = odd ^ lambda_product[j];
       end
       for (int j = 0; j < OMEGA_TERMS; j++) begin
-        value = value ^ gf_multiply_alpha(omega_term[j], slot * (j + PARITY_LENGTH));
+        value = value ^ omega_product[j];
       end
       even_sum[slot] <= even;
       odd_sum[slot] <= odd;
@@ -204,15 +218,19 @@ module rs_chien_forney
   end
 
   // inversion by a^1022, one multiply a stage
+  localparam gf_matrix_t SQUARE = gf_frobenius_matrix(1);
+  localparam gf_matrix_t FOURTH = gf_frobenius_matrix(2);
+  localparam gf_matrix_t SIXTEENTH = gf_frobenius_matrix(4);
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < GROUP_SYMBOLS; slot++) begin
       root[0][slot] <= (even_sum[slot] == odd_sum[slot]);
-      inverse_power[0][slot] <= gf_multiply(gf_square(odd_sum[slot]), odd_sum[slot]);
+      inverse_power[0][slot] <= gf_multiply(gf_apply(SQUARE, odd_sum[slot]), odd_sum[slot]);
       odd_delayed[0][slot] <= odd_sum[slot];
       omega_delayed[0][slot] <= omega_sum[slot];
-      inverse_power[1][slot] <= gf_multiply(gf_frobenius(inverse_power[0][slot], 2), inverse_power[0][slot]);
-      inverse_power[2][slot] <= gf_multiply(gf_frobenius(inverse_power[1][slot], 4), inverse_power[1][slot]);
-      inverse_power[3][slot] <= gf_multiply(gf_square(inverse_power[2][slot]), odd_delayed[2][slot]);
+      inverse_power[1][slot] <= gf_multiply(gf_apply(FOURTH, inverse_power[0][slot]), inverse_power[0][slot]);
+      inverse_power[2][slot] <= gf_multiply(gf_apply(SIXTEENTH, inverse_power[1][slot]), inverse_power[1][slot]);
+      inverse_power[3][slot] <= gf_multiply(gf_apply(SQUARE, inverse_power[2][slot]), odd_delayed[2][slot]);
       for (int stage = 1; stage < INVERSION_STAGES; stage++) begin
         root[stage][slot] <= root[stage-1][slot];
         odd_delayed[stage][slot] <= odd_delayed[stage-1][slot];
@@ -225,7 +243,7 @@ module rs_chien_forney
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < GROUP_SYMBOLS; slot++) begin
       if (control_correct[CONTROL_STAGES-1] && root[INVERSION_STAGES-1][slot]) begin
-        error_data[SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] <= gf_multiply(gf_square(inverse_power[INVERSION_STAGES-1][slot]),
+        error_data[SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] <= gf_multiply(gf_apply(SQUARE, inverse_power[INVERSION_STAGES-1][slot]),
                                                                    omega_delayed[INVERSION_STAGES-1][slot]);
       end else begin
         error_data[SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] <= '0;

@@ -28,13 +28,20 @@ module rs_syndrome
   logic [COUNT_WIDTH-1:0] group_count;
 
   // group contribution, highest degree in bits 9:0
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PARITY_LENGTH; i++) begin
-      contribution[i] <= gf_multiply_alpha(sym_data[9:0], 3 * i)
-                       ^ gf_multiply_alpha(sym_data[19:10], 2 * i)
-                       ^ gf_multiply_alpha(sym_data[29:20], i)
+  for (genvar i = 0; i < PARITY_LENGTH; i++) begin : g_contribution
+    localparam gf_matrix_t FIRST = gf_alpha_matrix(3 * i);
+    localparam gf_matrix_t SECOND = gf_alpha_matrix(2 * i);
+    localparam gf_matrix_t THIRD = gf_alpha_matrix(i);
+
+    always_ff @(posedge clk) begin
+      contribution[i] <= gf_apply(FIRST, sym_data[9:0])
+                       ^ gf_apply(SECOND, sym_data[19:10])
+                       ^ gf_apply(THIRD, sym_data[29:20])
                        ^ sym_data[39:30];
     end
+  end
+
+  always_ff @(posedge clk) begin
     start_tag <= group_tag;
   end
 
@@ -49,13 +56,15 @@ module rs_syndrome
   end
 
   // Horner step over four symbols
-  always_ff @(posedge clk) begin
-    if (group_valid) begin
-      for (int i = 0; i < PARITY_LENGTH; i++) begin
+  for (genvar i = 0; i < PARITY_LENGTH; i++) begin : g_accumulate
+    localparam gf_matrix_t STEP = gf_alpha_matrix(GROUP_SYMBOLS * i);
+
+    always_ff @(posedge clk) begin
+      if (group_valid) begin
         if (group_start) begin
           syndrome[i] <= contribution[i];
         end else begin
-          syndrome[i] <= gf_multiply_alpha(syndrome[i], 4 * i) ^ contribution[i];
+          syndrome[i] <= gf_apply(STEP, syndrome[i]) ^ contribution[i];
         end
       end
     end

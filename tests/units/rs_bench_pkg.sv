@@ -174,4 +174,42 @@ package rs_bench_pkg;
     fail = (length > CORRECTABLE) || (degree != length) || (roots != degree);
   endfunction
 
+  // a received codeword with the decoder's expected results
+  class decoded_case;
+    codeword_t word;
+    codeword_t pattern;
+    codeword_t correction;
+    syndrome_t syndrome;
+    lambda_t lambda;
+    omega_t omega;
+    int length;
+    int roots;
+    bit fail;
+    bit early_fail;
+
+    function new(input int errors);
+      int degree;
+      random_codeword(word);
+      add_errors(word, errors, pattern);
+      syndromes(word, syndrome);
+      solve_key_equation(syndrome, lambda, omega, length);
+      correct(lambda, omega, length, correction, fail, roots);
+      degree = 0;
+      for (int j = 0; j < LAMBDA_TERMS; j++) begin
+        if (lambda[j] != '0) begin
+          degree = j;
+        end
+      end
+      early_fail = (length > CORRECTABLE) || (degree != length);
+    endfunction
+  endclass
+
+  function automatic void report(input int errors_seen);
+    if (errors_seen == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+  endfunction
+
 endpackage

@@ -75,43 +75,22 @@ module rs_chien_forney_tb;
 
   // one codeword: the solution first, then its groups with idle cycles
   task automatic run_codeword(input int errors, input int idle_percent, input bit solved, input int groups);
-    codeword_t word;
-    codeword_t pattern;
-    codeword_t correction;
-    syndrome_t syndrome;
-    lambda_t lambda_value;
-    omega_t omega_value;
-    int length;
-    int degree;
-    bit fail;
-    bit early_fail;
-    int roots;
+    decoded_case item;
     logic [8:0] tag;
 
-    random_codeword(word);
-    add_errors(word, errors, pattern);
-    syndromes(word, syndrome);
-    solve_key_equation(syndrome, lambda_value, omega_value, length);
-    correct(lambda_value, omega_value, length, correction, fail, roots);
-    degree = 0;
-    for (int j = 0; j < LAMBDA_TERMS; j++) begin
-      if (lambda_value[j] != '0) begin
-        degree = j;
-      end
-    end
-    early_fail = (length > CORRECTABLE) || (degree != length);
+    item = new(errors);
     tag = 9'($urandom);
 
     if (solved) begin
       @(negedge clk);
       solution_done = 1'b1;
       solution_tag = tag;
-      locator_length = 5'(length);
+      locator_length = 5'(item.length);
       for (int j = 0; j < LAMBDA_TERMS; j++) begin
-        lambda_bus[j] = lambda_value[j];
+        lambda_bus[j] = item.lambda[j];
       end
       for (int j = 0; j < OMEGA_TERMS; j++) begin
-        omega_bus[j] = omega_value[j];
+        omega_bus[j] = item.omega[j];
       end
       @(negedge clk);
       solution_done = 1'b0;
@@ -128,14 +107,14 @@ module rs_chien_forney_tb;
       read_valid = 1'b1;
       read_start = (group == 0);
       read_tag = (group == 0) ? tag : 9'($urandom);
-      if (solved && !early_fail) begin
+      if (solved && !item.early_fail) begin
         for (int slot = 0; slot < GROUP_SYMBOLS; slot++) begin
           expected_error[cycle+FORNEY_LATENCY][SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] =
-            correction[CODE_LENGTH-1-GROUP_SYMBOLS*group-slot];
+            item.correction[CODE_LENGTH-1-GROUP_SYMBOLS*group-slot];
         end
       end
       if (solved && group == CODEWORD_GROUPS - 1) begin
-        expected_status[cycle+FORNEY_LATENCY] = {1'b1, fail, fail ? 5'd0 : 5'(roots)};
+        expected_status[cycle+FORNEY_LATENCY] = {1'b1, item.fail, item.fail ? 5'd0 : 5'(item.roots)};
       end
     end
   endtask
@@ -171,11 +150,7 @@ module rs_chien_forney_tb;
       $error("%0d verdicts, expected %0d", statuses, expected_status.size());
       errors_seen++;
     end
-    if (errors_seen == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
+    report(errors_seen);
     $finish;
   end
 

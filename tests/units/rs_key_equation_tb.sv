@@ -25,9 +25,6 @@ module rs_key_equation_tb;
   int cycle = 0;
   int solve_cycles [SIZES];
 
-  codeword_t word;
-  codeword_t pattern;
-  codeword_t correction;
   syndrome_t syndrome;
   lambda_t lambda_expected;
   omega_t omega_expected;
@@ -82,18 +79,17 @@ module rs_key_equation_tb;
   end
 
   task automatic apply(input int errors, input int spacing);
-    bit fail;
-    int roots;
-    random_codeword(word);
-    add_errors(word, errors, pattern);
-    syndromes(word, syndrome);
-    solve_key_equation(syndrome, lambda_expected, omega_expected, length_expected);
-    correct(lambda_expected, omega_expected, length_expected, correction, fail, roots);
-    if (errors <= CORRECTABLE && (fail || correction != pattern)) begin
+    decoded_case item;
+    item = new(errors);
+    syndrome = item.syndrome;
+    lambda_expected = item.lambda;
+    omega_expected = item.omega;
+    length_expected = item.length;
+    if (errors <= CORRECTABLE && (item.fail || item.correction != item.pattern)) begin
       $error("reference failed on %0d errors", errors);
       errors_seen++;
     end
-    if (errors > CORRECTABLE && !fail && correction == pattern) begin
+    if (errors > CORRECTABLE && !item.fail && item.correction == item.pattern) begin
       $error("reference corrected %0d errors", errors);
       errors_seen++;
     end
@@ -138,11 +134,7 @@ module rs_key_equation_tb;
         errors_seen++;
       end
     end
-    if (errors_seen == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
+    report(errors_seen);
     $finish;
   end
 

@@ -128,11 +128,7 @@ module rs_syndrome_tb;
       errors_seen++;
     end
     $display("%0d syndrome sets checked", results);
-    if (errors_seen == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
+    report(errors_seen);
     $finish;
   end
 

@@ -1,0 +1,186 @@
+module rs_decoder_tb;
+  import jrx_pkg::*;
+  import rs_bench_pkg::*;
+
+  localparam int SIZES = 3;
+  localparam int CELL_COUNTS [SIZES] = '{12, 16, 24};
+  localparam int DECODER_LATENCY = BUFFER_DELAY + FORNEY_LATENCY + 2;
+
+  typedef struct packed {
+    logic [GROUP_WIDTH-1:0] data;
+    logic valid;
+    logic start;
+    logic first;
+    logic half;
+    logic done;
+    logic fail;
+    logic [4:0] corrected;
+  } output_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [GROUP_WIDTH-1:0] sym_data = '0;
+  logic sym_valid = 1'b0;
+  logic sym_start = 1'b0;
+  logic sym_first = 1'b0;
+
+  output_t observed [SIZES];
+  output_t expected [int];
+  int cycle = 0;
+  int reset_cycle = 0;
+  int codewords_done [SIZES];
+  int failures_flagged [SIZES];
+  int errors_seen = 0;
+
+  always #5 clk = ~clk;
+
+  for (genvar size = 0; size < SIZES; size++) begin : g_size
+    rs_decoder #(
+      .KES_CELLS (CELL_COUNTS[size])
+    ) u_dut (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (1'b0),
+      .sym_data      (sym_data),
+      .sym_valid     (sym_valid),
+      .sym_start     (sym_start),
+      .sym_first     (sym_first),
+      .cor_data      (observed[size].data),
+      .cor_valid     (observed[size].valid),
+      .cor_start     (observed[size].start),
+      .cor_first     (observed[size].first),
+      .cor_half      (observed[size].half),
+      .cor_done      (observed[size].done),
+      .cor_corrected (observed[size].corrected),
+      .cor_fail      (observed[size].fail)
+    );
+
+    // every output cycle against the input of DECODER_LATENCY cycles before
+    always @(posedge clk) begin
+      output_t reference;
+      logic [5:0] control;
+      reference = expected.exists(cycle) ? expected[cycle] : '0;
+      control = {observed[size].valid, observed[size].start, observed[size].first, observed[size].half,
+                 observed[size].done, (observed[size].done ? observed[size].fail : 1'b0)};
+      if (cycle > reset_cycle + 2) begin
+        if ($isunknown(control)
+            || control !== {reference.valid, reference.start, reference.first, reference.half, reference.done,
+                            reference.fail}
+            || (reference.valid && observed[size].data !== reference.data)
+            || (reference.done && observed[size].corrected !== reference.corrected)) begin
+          $error("cells %0d cycle %0d: v%b s%b f%b h%b d%b fail%b n%0d %h, expected v%b s%b f%b h%b d%b fail%b n%0d %h",
+                 CELL_COUNTS[size], cycle, observed[size].valid, observed[size].start, observed[size].first,
+                 observed[size].half, observed[size].done, observed[size].fail, observed[size].corrected,
+                 observed[size].data, reference.valid, reference.start, reference.first, reference.half,
+                 reference.done, reference.fail, reference.corrected, reference.data);
+          errors_seen++;
+        end
+        if (observed[size].done) begin
+          codewords_done[size]++;
+          failures_flagged[size] += observed[size].fail;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      reset_cycle <= cycle;
+    end
+  end
+
+  // sends groups with idle cycles and records what the cor bus must show
+  task automatic send(input int errors, input int groups, input int idle_percent, input bit first);
+    decoded_case item;
+    output_t result;
+
+    item = new(errors);
+
+    for (int group = 0; group < groups; group++) begin
+      while ($urandom_range(99) < idle_percent) begin
+        @(negedge clk);
+        sym_valid = 1'b0;
+        sym_start = 1'b0;
+        sym_first = 1'b0;
+        sym_data = 'x;
+      end
+      @(negedge clk);
+      sym_valid = 1'b1;
+      sym_start = (group == 0);
+      sym_first = (group == 0) && first;
+      result = '0;
+      for (int slot = 0; slot < GROUP_SYMBOLS; slot++) begin
+        int position;
+        position = CODE_LENGTH - 1 - GROUP_SYMBOLS * group - slot;
+        sym_data[SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] = item.word[position];
+        if (groups == CODEWORD_GROUPS && !item.early_fail) begin
+          result.data[SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] = item.word[position] ^ item.correction[position];
+        end else begin
+          result.data[SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] = item.word[position];
+        end
+      end
+      result.valid = (group <= HALF_GROUP);
+      result.start = sym_start;
+      result.first = sym_first;
+      result.half = (group == HALF_GROUP);
+      if (groups == CODEWORD_GROUPS && group == CODEWORD_GROUPS - 1) begin
+        result.done = 1'b1;
+        result.fail = item.fail;
+        result.corrected = item.fail ? 5'd0 : 5'(item.roots);
+      end
+      expected[cycle+DECODER_LATENCY] = result;
+    end
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      sym_valid = 1'b0;
+      sym_start = 1'b0;
+      sym_first = 1'b0;
+      sym_data = 'x;
+    end
+  endtask
+
+  initial begin
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
+    // line rate with the first codeword after lock
+    send(3, CODEWORD_GROUPS, 10, 1'b1);
+    for (int codeword = 0; codeword < 6; codeword++) begin
+      send($urandom_range(CORRECTABLE), CODEWORD_GROUPS, 10, 1'b0);
+    end
+
+    // full rate, back to back
+    for (int codeword = 0; codeword < 8; codeword++) begin
+      send((codeword == 0) ? CORRECTABLE : $urandom_range(CORRECTABLE + 4), CODEWORD_GROUPS, 0, 1'b0);
+    end
+
+    // lock lost in mid-codeword, relock
+    send(2, 60, 10, 1'b0);
+    idle(400);
+    send(5, CODEWORD_GROUPS, 10, 1'b1);
+    send(0, CODEWORD_GROUPS, 10, 1'b0);
+
+    // cut short by a new start
+    send(1, 3, 0, 1'b0);
+    send(6, CODEWORD_GROUPS, 0, 1'b0);
+    send(CORRECTABLE + 2, CODEWORD_GROUPS, 0, 1'b0);
+    idle(DECODER_LATENCY + 10);
+
+    for (int size = 0; size < SIZES; size++) begin
+      $display("cells %0d: %0d codewords, %0d flagged uncorrectable", CELL_COUNTS[size], codewords_done[size],
+               failures_flagged[size]);
+      if (codewords_done[size] != 19) begin
+        $error("cells %0d finished %0d codewords, expected 19", CELL_COUNTS[size], codewords_done[size]);
+        errors_seen++;
+      end
+    end
+    $display("latency %0d cycles from sym to cor", DECODER_LATENCY);
+    report(errors_seen);
+    $finish;
+  end
+
+endmodule
