@@ -176,6 +176,7 @@ package rs_bench_pkg;
 
   // a received codeword with the decoder's expected results
   class decoded_case;
+    string name;
     codeword_t word;
     codeword_t pattern;
     codeword_t correction;
@@ -187,13 +188,21 @@ package rs_bench_pkg;
     bit fail;
     bit early_fail;
 
-    function new(input int errors);
+    // a random case when errors is given, else one filled in by the caller
+    function new(input int errors = -1);
+      if (errors >= 0) begin
+        name = $sformatf("random, %0d errors", errors);
+        random_codeword(word);
+        add_errors(word, errors, pattern);
+        syndromes(word, syndrome);
+        solve_key_equation(syndrome, lambda, omega, length);
+        correct(lambda, omega, length, correction, fail, roots);
+        find_early_fail();
+      end
+    endfunction
+
+    function void find_early_fail();
       int degree;
-      random_codeword(word);
-      add_errors(word, errors, pattern);
-      syndromes(word, syndrome);
-      solve_key_equation(syndrome, lambda, omega, length);
-      correct(lambda, omega, length, correction, fail, roots);
       degree = 0;
       for (int j = 0; j < LAMBDA_TERMS; j++) begin
         if (lambda[j] != '0) begin
@@ -203,6 +212,77 @@ package rs_bench_pkg;
       early_fail = (length > CORRECTABLE) || (degree != length);
     endfunction
   endclass
+
+  function automatic void read_values(input string path, ref int values [$]);
+    int file;
+    string line;
+    int value;
+    values.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() > 0 && line.substr(0, 0) != "/" && $sscanf(line, "%h", value) == 1) begin
+        values.push_back(value);
+      end
+    end
+    $fclose(file);
+  endfunction
+
+  // cases of the reference model, as its generator writes them to tests/cases
+  localparam int MODEL_RECORD = PARITY_LENGTH + LAMBDA_TERMS + OMEGA_TERMS + 4 + 2 * CORRECTABLE;
+
+  function automatic void load_model_cases(ref decoded_case cases [$]);
+    int received [$];
+    int expected [$];
+    int count;
+    decoded_case item;
+    read_values("tests/cases/rs_decoder_received.hex", received);
+    read_values("tests/cases/rs_decoder_expected.hex", expected);
+    count = expected.size() / MODEL_RECORD;
+    if (count == 0 || received.size() != count * CODE_LENGTH || expected.size() != count * MODEL_RECORD) begin
+      $fatal(1, "model cases: %0d received and %0d expected values", received.size(), expected.size());
+    end
+    cases.delete();
+    for (int number = 0; number < count; number++) begin
+      int base;
+      int roots_found;
+      item = new();
+      item.name = $sformatf("model case %0d", number);
+      for (int index = 0; index < CODE_LENGTH; index++) begin
+        item.word[CODE_LENGTH-1-index] = gf_t'(received[number*CODE_LENGTH+index]);
+        item.correction[index] = '0;
+        item.pattern[index] = '0;
+      end
+      base = number * MODEL_RECORD;
+      for (int i = 0; i < PARITY_LENGTH; i++) begin
+        item.syndrome[i] = gf_t'(expected[base+i]);
+      end
+      base += PARITY_LENGTH;
+      for (int j = 0; j < LAMBDA_TERMS; j++) begin
+        item.lambda[j] = gf_t'(expected[base+j]);
+      end
+      base += LAMBDA_TERMS;
+      for (int j = 0; j < OMEGA_TERMS; j++) begin
+        item.omega[j] = gf_t'(expected[base+j]);
+      end
+      base += OMEGA_TERMS;
+      item.length = expected[base];
+      roots_found = expected[base+1];
+      item.roots = roots_found;
+      item.fail = (expected[base+3] != 0);
+      if (expected[base+2] != (item.fail ? 0 : roots_found)) begin
+        $fatal(1, "model case %0d: corrected count %0d", number, expected[base+2]);
+      end
+      base += 4;
+      for (int root = 0; root < roots_found && root < CORRECTABLE; root++) begin
+        item.correction[expected[base+root]] = gf_t'(expected[base+CORRECTABLE+root]);
+      end
+      item.find_early_fail();
+      cases.push_back(item);
+    end
+  endfunction
 
   function automatic void report(input int errors_seen);
     if (errors_seen == 0) begin

@@ -76,9 +76,12 @@ module rs_chien_forney_tb;
   // one codeword: the solution first, then its groups with idle cycles
   task automatic run_codeword(input int errors, input int idle_percent, input bit solved, input int groups);
     decoded_case item;
-    logic [8:0] tag;
-
     item = new(errors);
+    run_case(item, idle_percent, solved, groups);
+  endtask
+
+  task automatic run_case(input decoded_case item, input int idle_percent, input bit solved, input int groups);
+    logic [8:0] tag;
     tag = 9'($urandom);
 
     if (solved) begin
@@ -120,6 +123,7 @@ module rs_chien_forney_tb;
   endtask
 
   initial begin
+    decoded_case model_cases [$];
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -139,6 +143,12 @@ module rs_chien_forney_tb;
     run_codeword(4, 0, 1'b1, CODEWORD_GROUPS);
     run_codeword(4, 0, 1'b0, CODEWORD_GROUPS);
     run_codeword(2, 0, 1'b1, CODEWORD_GROUPS);
+
+    // cases of the reference model
+    load_model_cases(model_cases);
+    foreach (model_cases[number]) begin
+      run_case(model_cases[number], 0, 1'b1, CODEWORD_GROUPS);
+    end
 
     @(negedge clk);
     read_valid = 1'b0;

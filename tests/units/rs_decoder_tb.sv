@@ -93,9 +93,12 @@ module rs_decoder_tb;
   // sends groups with idle cycles and records what the cor bus must show
   task automatic send(input int errors, input int groups, input int idle_percent, input bit first);
     decoded_case item;
-    output_t result;
-
     item = new(errors);
+    send_case(item, groups, idle_percent, first);
+  endtask
+
+  task automatic send_case(input decoded_case item, input int groups, input int idle_percent, input bit first);
+    output_t result;
 
     for (int group = 0; group < groups; group++) begin
       while ($urandom_range(99) < idle_percent) begin
@@ -144,6 +147,7 @@ module rs_decoder_tb;
   endtask
 
   initial begin
+    decoded_case model_cases [$];
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -168,13 +172,20 @@ module rs_decoder_tb;
     send(1, 3, 0, 1'b0);
     send(6, CODEWORD_GROUPS, 0, 1'b0);
     send(CORRECTABLE + 2, CODEWORD_GROUPS, 0, 1'b0);
+
+    // cases of the reference model, back to back
+    load_model_cases(model_cases);
+    foreach (model_cases[number]) begin
+      send_case(model_cases[number], CODEWORD_GROUPS, 0, 1'b0);
+    end
     idle(DECODER_LATENCY + 10);
 
     for (int size = 0; size < SIZES; size++) begin
       $display("cells %0d: %0d codewords, %0d flagged uncorrectable", CELL_COUNTS[size], codewords_done[size],
                failures_flagged[size]);
-      if (codewords_done[size] != 19) begin
-        $error("cells %0d finished %0d codewords, expected 19", CELL_COUNTS[size], codewords_done[size]);
+      if (codewords_done[size] != 19 + model_cases.size()) begin
+        $error("cells %0d finished %0d codewords, expected %0d", CELL_COUNTS[size], codewords_done[size],
+               19 + model_cases.size());
         errors_seen++;
       end
     end

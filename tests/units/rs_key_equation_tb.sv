@@ -81,10 +81,6 @@ module rs_key_equation_tb;
   task automatic apply(input int errors, input int spacing);
     decoded_case item;
     item = new(errors);
-    syndrome = item.syndrome;
-    lambda_expected = item.lambda;
-    omega_expected = item.omega;
-    length_expected = item.length;
     if (errors <= CORRECTABLE && (item.fail || item.correction != item.pattern)) begin
       $error("reference failed on %0d errors", errors);
       errors_seen++;
@@ -93,6 +89,14 @@ module rs_key_equation_tb;
       $error("reference corrected %0d errors", errors);
       errors_seen++;
     end
+    apply_case(item, spacing);
+  endtask
+
+  task automatic apply_case(input decoded_case item, input int spacing);
+    syndrome = item.syndrome;
+    lambda_expected = item.lambda;
+    omega_expected = item.omega;
+    length_expected = item.length;
     tag_expected = 9'($urandom);
     @(negedge clk);
     syndrome_valid = 1'b1;
@@ -109,6 +113,7 @@ module rs_key_equation_tb;
 
   initial begin
     int expected_results;
+    decoded_case model_cases [$];
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
@@ -125,6 +130,13 @@ module rs_key_equation_tb;
     apply(3, 20);
     apply(7, 140);
     expected_results++;
+
+    // cases of the reference model
+    load_model_cases(model_cases);
+    foreach (model_cases[number]) begin
+      apply_case(model_cases[number], 137);
+    end
+    expected_results += model_cases.size();
 
     for (int size = 0; size < SIZES; size++) begin
       $display("cells %0d: %0d results, %0d cycles from syndromes to done", CELL_COUNTS[size], results[size],

@@ -17,6 +17,8 @@ module rs_syndrome_tb;
 
   syndrome_t expected [$];
   logic [8:0] expected_tag [$];
+  syndrome_t model_syndromes [$];
+  decoded_case model_cases [$];
   int results = 0;
   int errors_seen = 0;
 
@@ -75,7 +77,11 @@ module rs_syndrome_tb;
       end
       @(negedge clk);
       if (group == 0 && groups == CODEWORD_GROUPS) begin
-        syndromes(c, s);
+        if (model_syndromes.size() > 0) begin
+          s = model_syndromes.pop_front();
+        end else begin
+          syndromes(c, s);
+        end
         expected.push_back(s);
         expected_tag.push_back(group_tag);
       end
@@ -119,6 +125,17 @@ module rs_syndrome_tb;
     random_codeword(word);
     send(word, CODEWORD_GROUPS, 0);
     sent++;
+    @(negedge clk);
+    sym_valid = 1'b0;
+    repeat (5) @(negedge clk);
+
+    // cases of the reference model
+    load_model_cases(model_cases);
+    foreach (model_cases[number]) begin
+      model_syndromes.push_back(model_cases[number].syndrome);
+      send(model_cases[number].word, CODEWORD_GROUPS, 0);
+      sent++;
+    end
     @(negedge clk);
     sym_valid = 1'b0;
     repeat (5) @(negedge clk);
