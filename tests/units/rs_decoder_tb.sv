@@ -148,6 +148,7 @@ module rs_decoder_tb;
 
   initial begin
     decoded_case model_cases [$];
+    int expected_done;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -178,14 +179,34 @@ module rs_decoder_tb;
     foreach (model_cases[number]) begin
       send_case(model_cases[number], CODEWORD_GROUPS, 0, 1'b0);
     end
+
+    // reset in mid-codeword drops everything in flight
+    send(4, 70, 0, 1'b0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    sym_valid = 1'b0;
+    sym_start = 1'b0;
+    foreach (expected[output_cycle]) begin
+      if (output_cycle > cycle) begin
+        expected.delete(output_cycle);
+      end
+    end
+    idle(3);
+    rst_n = 1'b1;
+    send(5, CODEWORD_GROUPS, 10, 1'b1);
+    send(9, CODEWORD_GROUPS, 0, 1'b0);
     idle(DECODER_LATENCY + 10);
+
+    foreach (expected[output_cycle]) begin
+      expected_done += expected[output_cycle].done;
+    end
 
     for (int size = 0; size < SIZES; size++) begin
       $display("cells %0d: %0d codewords, %0d flagged uncorrectable", CELL_COUNTS[size], codewords_done[size],
                failures_flagged[size]);
-      if (codewords_done[size] != 19 + model_cases.size()) begin
+      if (codewords_done[size] != expected_done) begin
         $error("cells %0d finished %0d codewords, expected %0d", CELL_COUNTS[size], codewords_done[size],
-               19 + model_cases.size());
+               expected_done);
         errors_seen++;
       end
     end
