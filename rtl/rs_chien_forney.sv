@@ -33,7 +33,7 @@ module rs_chien_forney
   logic [4:0] degree;
   logic early_fail;
 
-  // stage 1: Chien terms of the group's first position
+  // terms at the group's first position
   gf_t lambda_term [LAMBDA_TERMS];
   gf_t omega_term [OMEGA_TERMS];
   logic [COUNT_WIDTH-1:0] group_index;
@@ -44,18 +44,18 @@ module rs_chien_forney
   logic [4:0] codeword_degree;
   logic codeword_early_fail;
 
-  // stage 2: sums at four positions
+  // sums at four positions
   gf_t even_sum [GROUP_SYMBOLS];
   gf_t odd_sum [GROUP_SYMBOLS];
   gf_t omega_sum [GROUP_SYMBOLS];
 
-  // stages 3 to 6: inversion of the odd part
+  // inversion of the odd part
   gf_t inverse_power [INVERSION_STAGES][GROUP_SYMBOLS];
   gf_t odd_delayed [INVERSION_STAGES][GROUP_SYMBOLS];
   gf_t omega_delayed [INVERSION_STAGES][GROUP_SYMBOLS];
   logic [GROUP_SYMBOLS-1:0] root [INVERSION_STAGES];
 
-  // control along the pipeline, index 0 is stage 2
+  // control from the sums onward
   localparam int CONTROL_STAGES = INVERSION_STAGES + 1;
   logic control_start [CONTROL_STAGES];
   logic control_end [CONTROL_STAGES];
@@ -74,7 +74,8 @@ module rs_chien_forney
   logic verdict_fail_delayed [VERDICT_DELAY];
   logic [4:0] verdict_count_delayed [VERDICT_DELAY];
 
-  // solution hand-over
+  // the tag is the buffer address of the codeword's first group. A codeword that was cut short
+  // has no solution and finds no match, so it passes without corrections or a verdict.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
@@ -98,7 +99,7 @@ module rs_chien_forney
 
   assign early_fail = (locator_length > 5'(CORRECTABLE)) || (degree != locator_length);
 
-  // stage 1
+  // Chien terms
   for (genvar j = 0; j < LAMBDA_TERMS; j++) begin : g_lambda_term
     localparam gf_matrix_t FIRST = gf_alpha_matrix(-FIRST_POSITION * j);
     localparam gf_matrix_t STEP = gf_alpha_matrix(GROUP_SYMBOLS * j);
@@ -151,7 +152,7 @@ module rs_chien_forney
     end
   end
 
-  // stage 2
+  // Chien sums
   for (genvar slot = 0; slot < GROUP_SYMBOLS; slot++) begin : g_sum
     gf_t lambda_product [LAMBDA_TERMS];
     gf_t omega_product [OMEGA_TERMS];
@@ -189,6 +190,8 @@ module rs_chien_forney
   end
 
   // control pipeline
+  // error values leave before the last root is counted. A codeword that fails only on its root
+  // count keeps the values at the roots found, and its verdict flags it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int stage = 0; stage < CONTROL_STAGES; stage++) begin

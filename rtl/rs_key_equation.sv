@@ -56,7 +56,7 @@ module rs_key_equation
   assign last_iteration = (iteration == LAST_ITERATION);
   assign order_next = swap ? -order - 7'sd1 : order + 7'sd1;
 
-  // The last column reads the first position of the next pass, which has not been updated yet.
+  // the last column reads the first position of the next pass, which has not been updated yet.
   // In the last pass that slot already holds the next iteration's position 0, so zero is read.
   always_comb begin
     for (int column = 0; column < KES_CELLS - 1; column++) begin

@@ -21,7 +21,7 @@ module symbol_buffer
   localparam int BANKS = 4;
   localparam int WORD_WIDTH = 64;
 
-  // the read is issued two cycles ahead: one in the macro, one in the output register
+  // the read is issued two cycles ahead, one for the macro and one for the output register
   localparam logic [8:0] READ_START_ADDRESS = 9'(512 - (BUFFER_DELAY - 2));
   localparam logic [8:0] LAST_UNWRITTEN = 9'(BUFFER_DELAY - 3);
 
