@@ -284,6 +284,35 @@ package rs_bench_pkg;
     end
   endfunction
 
+  // one cycle of the cor bus
+  typedef struct packed {
+    logic [GROUP_WIDTH-1:0] data;
+    logic valid;
+    logic start;
+    logic first;
+    logic half;
+    logic done;
+    logic fail;
+    logic [4:0] corrected;
+  } cor_bus_t;
+
+  // data counts only with valid, the verdict only with done
+  function automatic bit cor_bus_matches(input cor_bus_t observed, input cor_bus_t reference, input string where);
+    bit agree;
+    agree = !$isunknown({observed.valid, observed.start, observed.first, observed.half, observed.done})
+              && {observed.valid, observed.start, observed.first, observed.half, observed.done}
+                 === {reference.valid, reference.start, reference.first, reference.half, reference.done}
+              && (!reference.valid || observed.data === reference.data)
+              && (!reference.done || {observed.fail, observed.corrected} === {reference.fail, reference.corrected});
+    if (!agree) begin
+      $error("%s: v%b s%b f%b h%b d%b fail %b n %0d %h, expected v%b s%b f%b h%b d%b fail %b n %0d %h", where,
+             observed.valid, observed.start, observed.first, observed.half, observed.done, observed.fail,
+             observed.corrected, observed.data, reference.valid, reference.start, reference.first, reference.half,
+             reference.done, reference.fail, reference.corrected, reference.data);
+    end
+    return agree;
+  endfunction
+
   function automatic void report(input int errors_seen);
     if (errors_seen == 0) begin
       $display("BENCH PASS");

@@ -4,17 +4,6 @@ module rs_corrector_tb;
 
   localparam int LATENCY = FORNEY_LATENCY + 1;
 
-  typedef struct packed {
-    logic [GROUP_WIDTH-1:0] data;
-    logic valid;
-    logic start;
-    logic first;
-    logic half;
-    logic done;
-    logic fail;
-    logic [4:0] corrected;
-  } output_t;
-
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic [GROUP_WIDTH-1:0] read_data = '0;
@@ -25,9 +14,9 @@ module rs_corrector_tb;
   logic status_valid = 1'b0;
   logic status_fail = 1'b0;
   logic [4:0] status_count = '0;
-  output_t observed;
+  cor_bus_t observed;
 
-  output_t expected [int];
+  cor_bus_t expected [int];
   logic [GROUP_WIDTH+6:0] error_schedule [int];
   int cycle = 0;
   int groups_out = 0;
@@ -57,18 +46,11 @@ module rs_corrector_tb;
   );
 
   always @(posedge clk) begin
-    output_t reference;
+    cor_bus_t reference;
     cycle <= cycle + 1;
     reference = expected.exists(cycle) ? expected[cycle] : '0;
     if (rst_n && cycle > 3) begin
-      if ({observed.valid, observed.start, observed.first, observed.half, observed.done}
-          !== {reference.valid, reference.start, reference.first, reference.half, reference.done}
-          || (reference.valid && observed.data !== reference.data)
-          || (reference.done && {observed.fail, observed.corrected} !== {reference.fail, reference.corrected})) begin
-        $error("cycle %0d: v%b s%b f%b h%b d%b %b %0d %h, expected v%b s%b f%b h%b d%b %b %0d %h", cycle,
-               observed.valid, observed.start, observed.first, observed.half, observed.done, observed.fail,
-               observed.corrected, observed.data, reference.valid, reference.start, reference.first,
-               reference.half, reference.done, reference.fail, reference.corrected, reference.data);
+      if (!cor_bus_matches(observed, reference, $sformatf("cycle %0d", cycle))) begin
         errors_seen++;
       end
       groups_out += observed.valid;
@@ -82,7 +64,7 @@ module rs_corrector_tb;
   end
 
   task automatic send(input int groups, input int idle_percent, input bit first, input bit fail);
-    output_t result;
+    cor_bus_t result;
     logic [GROUP_WIDTH-1:0] errors;
     for (int group = 0; group < groups; group++) begin
       while ($urandom_range(99) < idle_percent) begin

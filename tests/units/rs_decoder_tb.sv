@@ -6,17 +6,6 @@ module rs_decoder_tb;
   localparam int CELL_COUNTS [SIZES] = '{12, 16, 24};
   localparam int DECODER_LATENCY = BUFFER_DELAY + FORNEY_LATENCY + 2;
 
-  typedef struct packed {
-    logic [GROUP_WIDTH-1:0] data;
-    logic valid;
-    logic start;
-    logic first;
-    logic half;
-    logic done;
-    logic fail;
-    logic [4:0] corrected;
-  } output_t;
-
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic [GROUP_WIDTH-1:0] sym_data = '0;
@@ -24,8 +13,8 @@ module rs_decoder_tb;
   logic sym_start = 1'b0;
   logic sym_first = 1'b0;
 
-  output_t observed [SIZES];
-  output_t expected [int];
+  cor_bus_t observed [SIZES];
+  cor_bus_t expected [int];
   int cycle = 0;
   int reset_cycle = 0;
   int codewords_done [SIZES];
@@ -57,22 +46,10 @@ module rs_decoder_tb;
 
     // every output cycle against the input of DECODER_LATENCY cycles before
     always @(posedge clk) begin
-      output_t reference;
-      logic [5:0] control;
+      cor_bus_t reference;
       reference = expected.exists(cycle) ? expected[cycle] : '0;
-      control = {observed[size].valid, observed[size].start, observed[size].first, observed[size].half,
-                 observed[size].done, (observed[size].done ? observed[size].fail : 1'b0)};
       if (cycle > reset_cycle + 2) begin
-        if ($isunknown(control)
-            || control !== {reference.valid, reference.start, reference.first, reference.half, reference.done,
-                            reference.fail}
-            || (reference.valid && observed[size].data !== reference.data)
-            || (reference.done && observed[size].corrected !== reference.corrected)) begin
-          $error("cells %0d cycle %0d: v%b s%b f%b h%b d%b fail%b n%0d %h, expected v%b s%b f%b h%b d%b fail%b n%0d %h",
-                 CELL_COUNTS[size], cycle, observed[size].valid, observed[size].start, observed[size].first,
-                 observed[size].half, observed[size].done, observed[size].fail, observed[size].corrected,
-                 observed[size].data, reference.valid, reference.start, reference.first, reference.half,
-                 reference.done, reference.fail, reference.corrected, reference.data);
+        if (!cor_bus_matches(observed[size], reference, $sformatf("cells %0d cycle %0d", CELL_COUNTS[size], cycle))) begin
           errors_seen++;
         end
         if (observed[size].done) begin
@@ -98,7 +75,7 @@ module rs_decoder_tb;
   endtask
 
   task automatic send_case(input decoded_case item, input int groups, input int idle_percent, input bit first);
-    output_t result;
+    cor_bus_t result;
 
     for (int group = 0; group < groups; group++) begin
       while ($urandom_range(99) < idle_percent) begin
