@@ -98,7 +98,7 @@ module gazelle_jrx_tb;
   );
 
   // core and cfg clocks from one process, so their edges coincide
-  longint core_cycle;
+  longint core_cycle = 0;
 
   initial begin
     core_clk = 1'b0;
@@ -127,7 +127,7 @@ module gazelle_jrx_tb;
   end
 
   // AXI4-Lite master, driven and sampled on the falling edge of cfg_clk
-  int accept_edges;
+  int accept_edges = 0;
 
   function automatic bit channel_ready(int channel);
     case (channel)
@@ -260,7 +260,7 @@ module gazelle_jrx_tb;
   endtask
 
   // no ready while either side of the slave is in reset
-  int cfg_edges_in_reset;
+  int cfg_edges_in_reset = 0;
 
   always @(negedge cfg_clk) begin
     if (cfg_rst_n && core_rst_n && axi_awready !== axi_wready)
@@ -275,11 +275,11 @@ module gazelle_jrx_tb;
   end
 
   // release points
-  int release_period;
-  int release_offset;
-  int pacing_beats;
-  longint sysref_cycle;
-  bit sysref_seen;
+  int release_period = 0;
+  int release_offset = 0;
+  int pacing_beats = 0;
+  longint sysref_cycle = 0;
+  bit sysref_seen = 0;
 
   // The first SYSREF sets the grid, and later ones keep to it.
   task automatic pulse_sysref_at(longint cycle);
@@ -320,9 +320,9 @@ module gazelle_jrx_tb;
   endtask
 
   // resets and stimulus
-  string test_name;
-  int seed;
-  bit [3:0] bit_reverse;
+  string test_name = "";
+  int seed = 0;
+  bit [3:0] bit_reverse = '0;
 
   task automatic configure_sources(int rx_period, int skew_words);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -354,6 +354,7 @@ module gazelle_jrx_tb;
     cfg_rst_n <= 1'b1;
     rx_rst_n <= ~held_lanes;
     wait_cycles(10);
+    output_checked = 1'b1;
     if (bit_reverse != 4'b0)
       write_register(REG_LANE_CTRL, {24'b0, bit_reverse, 4'hF});
     if (release_period != 2725)
@@ -536,6 +537,7 @@ module gazelle_jrx_tb;
 
   task automatic stop_errors();
     inject_errors = 1'b0;
+    min_correctable = 0;
     wait_cycles(3 * 152 + 500);
   endtask
 
@@ -780,7 +782,7 @@ module gazelle_jrx_tb;
 
     // every codeword at the limit
     start_errors(CORRECTABLE, 0);
-    max_correctable = CORRECTABLE;
+    min_correctable = CORRECTABLE;
     run_codewords(4);
     stop_errors();
     check_counters("fifteen errors");
@@ -857,6 +859,18 @@ module gazelle_jrx_tb;
     axi_write(8'hFC, 32'h1234_5678, 4'hF, response);
     if (response != 2'b10)
       fail($sformatf("unmapped write answered %b", response));
+
+    // an address without its data is not taken
+    @(negedge cfg_clk);
+    axi_awaddr = REG_PACING_BEATS;
+    axi_awvalid = 1'b1;
+    repeat (8) begin
+      #1;
+      if (axi_awready === 1'b1 || axi_wready === 1'b1)
+        fail("a write address was taken without its data");
+      @(negedge cfg_clk);
+    end
+    axi_awvalid = 1'b0;
 
     // byte strobes
     write_register(REG_RELEASE_OFFSET, 32'h0000_1234);

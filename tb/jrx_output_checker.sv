@@ -12,9 +12,9 @@ module jrx_output_checker (
 
   localparam int CORE_HIGH_PS = 446;
 
-  bit stream_active;
-  longint stream_bit;
-  int stream_codeword;
+  bit stream_active = 0;
+  longint stream_bit = 0;
+  int stream_codeword = 0;
 
   function automatic logic expected_bit(int lane, longint position);
     int codeword;
@@ -193,14 +193,14 @@ module jrx_output_checker (
     return 1'b1;
   endfunction
 
-  int idle_cycles;
+  int idle_cycles = 0;
 
   // sampled away from the rising edge to stay clear of the design's updates
   always @(negedge core_clk) begin
     longint edge_ps;
 
     edge_ps = $time - CORE_HIGH_PS;
-    if (out_valid === 1'b1) begin
+    if (output_checked && out_valid === 1'b1) begin
       idle_cycles = 0;
       if (stream_active && tracked_lanes_quiet())
         end_stream("every running lane stopped");
@@ -209,12 +209,12 @@ module jrx_output_checker (
       if (stream_active)
         check_beat(edge_ps);
     end
-    else if (out_valid === 1'b0) begin
+    else if (output_checked && out_valid === 1'b0) begin
       idle_cycles++;
       if (stream_active && idle_cycles > 8)
         end_stream("out_valid stopped");
     end
-    else if ($time > 100000)
+    else if (output_checked)
       fail($sformatf("out_valid is %b", out_valid));
   end
 

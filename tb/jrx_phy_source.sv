@@ -11,17 +11,17 @@ module jrx_phy_source #(
   timeprecision 1ps;
 
   bit line[$];
-  longint line_position;
+  longint line_position = 0;
   longint pending_starts[$];
-  bit [57:0] transmit_history;
-  bit [57:0] receive_history;
-  int codeword_index;
+  bit [57:0] transmit_history = '0;
+  bit [57:0] receive_history = '0;
+  int codeword_index = 0;
 
-  bit start_in_flight;
-  int start_bit;
-  longint edges;
-  longint grid_origin;
-  longint previous_edge;
+  bit start_in_flight = 0;
+  int start_bit = 0;
+  longint edges = 0;
+  longint grid_origin = 0;
+  longint previous_edge = 0;
 
   function automatic payload_t random_payload();
     payload_t data;
@@ -71,7 +71,7 @@ module jrx_phy_source #(
       if (uncorrectable_every > 0 && codeword_index % uncorrectable_every == 0)
         errors = CORRECTABLE + 1 + $urandom_range(0, 4);
       else
-        errors = $urandom_range(0, max_correctable);
+        errors = $urandom_range(min_correctable, max_correctable);
     end
     for (int e = 0; e < errors; e++) begin
       do

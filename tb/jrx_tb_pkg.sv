@@ -118,45 +118,47 @@ package jrx_tb_pkg;
   endfunction
 
   // lane stimulus, set by the bench top
-  int rx_period_ps[LANES];
-  int grid_period_ps[LANES];
-  int rx_phase_ps[LANES];
-  int lead_bits[LANES];
-  bit reverse_words[LANES];
-  bit catch_up[LANES];
-  longint source_origin_ps[LANES];
-  int zero_scrambled_first[LANES];
-  int zero_scrambled_last[LANES];
-  bit sources_running;
-  int random_seed;
-  int quiet_codewords;
-  int max_correctable;
-  int uncorrectable_every;
-  bit inject_errors;
+  int rx_period_ps[LANES] = '{default: 0};
+  int grid_period_ps[LANES] = '{default: 0};
+  int rx_phase_ps[LANES] = '{default: 0};
+  int lead_bits[LANES] = '{default: 0};
+  bit reverse_words[LANES] = '{default: 0};
+  bit catch_up[LANES] = '{default: 0};
+  longint source_origin_ps[LANES] = '{default: 0};
+  int zero_scrambled_first[LANES] = '{default: 0};
+  int zero_scrambled_last[LANES] = '{default: 0};
+  bit sources_running = 0;
+  int random_seed = 0;
+  int quiet_codewords = 0;
+  int min_correctable = 0;
+  int max_correctable = 0;
+  int uncorrectable_every = 0;
+  bit inject_errors = 0;
 
   // transmitted record, indexed by codeword
   payload_t expected[LANES][$];
   longint start_time64[LANES][$];
   longint start_edge_ps[LANES][$];
-  int injected_symbols[LANES];
-  int injected_failures[LANES];
-  int transmitted[LANES];
+  int injected_symbols[LANES] = '{default: 0};
+  int injected_failures[LANES] = '{default: 0};
+  int transmitted[LANES] = '{default: 0};
 
   // checker state, shared with the bench top
-  bit lane_may_drop[LANES];
-  bit lane_must_stay_out[LANES];
-  bit lane_tracked[LANES];
-  bit latency_locked;
-  bit exact_ratio;
-  int reference_latency64[LANES][FRAMES_PER_PERIOD];
-  bit reference_valid[LANES][FRAMES_PER_PERIOD];
-  longint max_latency64;
-  int released_codeword[LANES];
-  int release_count[LANES];
-  int codewords_checked[LANES];
-  int beats_checked;
+  bit output_checked = 0;
+  bit lane_may_drop[LANES] = '{default: 0};
+  bit lane_must_stay_out[LANES] = '{default: 0};
+  bit lane_tracked[LANES] = '{default: 0};
+  bit latency_locked = 0;
+  bit exact_ratio = 0;
+  int reference_latency64[LANES][FRAMES_PER_PERIOD] = '{default: '{default: 0}};
+  bit reference_valid[LANES][FRAMES_PER_PERIOD] = '{default: '{default: 0}};
+  longint max_latency64 = 0;
+  int released_codeword[LANES] = '{default: 0};
+  int release_count[LANES] = '{default: 0};
+  int codewords_checked[LANES] = '{default: 0};
+  int beats_checked = 0;
   longint frame_start_times[$];
-  int failures;
+  int failures = 0;
 
   function automatic void fail(string text);
     failures++;
