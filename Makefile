@@ -1,5 +1,6 @@
 include tools/sim.mk
 -include flow/flow.mk
+-include tools/synth.mk
 
 UNIT_BENCHES := $(patsubst tests/units/%.f,%,$(wildcard tests/units/*.f))
 
