@@ -10,3 +10,14 @@ name = "jrx_lane"
 lef = "build/jrx_lane/jrx_lane.lef"
 gds = "build/jrx_lane/jrx_lane.gds"
 lib = { slow = "build/jrx_lane/jrx_lane_SS.lib", fast = "build/jrx_lane/jrx_lane_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gazelle_jrx.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gazelle_jrx.sdc"]
+
+[files]
+synth = "build/gazelle_jrx/1_synth.v"
