@@ -21,11 +21,12 @@ package jrx_pkg;
   localparam int FRAME_BITS = SYMBOL_WIDTH * (CODE_LENGTH + 1);
 
   // decoder
-  localparam int BUFFER_DELAY = 320;
+  localparam int BUFFER_DELAY = 424;
+  localparam int CHIEN_LEAD = 143;
+  localparam int ERROR_QUEUE_DEPTH = 2 * CORRECTABLE;
   localparam int KES_POSITIONS = 3 * CORRECTABLE + 1;
   localparam int LAMBDA_TERMS = CORRECTABLE + 1;
   localparam int OMEGA_TERMS = CORRECTABLE;
-  localparam int FORNEY_LATENCY = 7;
 
   /* verilator lint_on UNUSEDPARAM */
 

@@ -11,38 +11,49 @@ module rs_chien_forney
   input  logic [OMEGA_TERMS-1:0][SYMBOL_WIDTH-1:0]  omega,
   input  logic [4:0]                                locator_length,
   input  logic [TAG_WIDTH-1:0]                      solution_tag,
+  input  logic [TAG_WIDTH-1:0]                      write_tag,
 
-  input  logic                                      read_valid,
-  input  logic                                      read_start,
-  input  logic [TAG_WIDTH-1:0]                      read_tag,
-
+  output logic                                      error_valid,
+  output logic                                      error_sequence,
+  output logic [7:0]                                error_group,
   output logic [GROUP_WIDTH-1:0]                    error_data,
-  output logic                                      status_valid,
-  output logic                                      status_fail,
-  output logic [4:0]                                status_count
+  output logic                                      verdict_valid,
+  output logic [TAG_WIDTH-1:0]                      verdict_tag,
+  output logic                                      verdict_fail,
+  output logic [4:0]                                verdict_count
 );
 
   localparam int FIRST_POSITION = CODE_LENGTH - 1;
-  localparam int COUNT_WIDTH = $clog2(CODEWORD_GROUPS);
-  localparam logic [COUNT_WIDTH-1:0] LAST_GROUP = COUNT_WIDTH'(CODEWORD_GROUPS - 1);
+  localparam logic [7:0] LAST_GROUP = 8'(CODEWORD_GROUPS - 1);
   localparam int INVERSION_STAGES = 4;
+  localparam int CONTROL_STAGES = INVERSION_STAGES + 1;
+  localparam logic [TAG_WIDTH-1:0] START_DISTANCE = TAG_WIDTH'(BUFFER_DELAY - CHIEN_LEAD);
 
-  // solution waiting for its codeword
+  // solution waiting for its slot
   logic pending;
-  logic match;
+  logic [TAG_WIDTH-1:0] start_tag;
+  logic [TAG_WIDTH-1:0] distance;
+  logic in_time;
+  logic start;
   logic [4:0] degree;
   logic early_fail;
 
-  // terms at the group's first position
+  // search pass
+  logic searching;
+  logic [7:0] search_group;
+  logic sequence_bit;
   gf_t lambda_term [LAMBDA_TERMS];
   gf_t omega_term [OMEGA_TERMS];
-  logic [COUNT_WIDTH-1:0] group_index;
-  logic group_valid;
-  logic group_start;
-  logic group_end;
-  logic decoding;
-  logic [4:0] codeword_degree;
-  logic codeword_early_fail;
+  logic term_valid;
+  logic term_start;
+  logic term_end;
+  logic [4:0] pass_degree;
+  logic pass_early_fail;
+  logic [TAG_WIDTH-1:0] pass_tag;
+  logic [4:0] value_degree;
+  logic value_early_fail;
+  logic [TAG_WIDTH-1:0] value_tag;
+  logic value_sequence;
 
   // sums at four positions
   gf_t even_sum [GROUP_SYMBOLS];
@@ -55,38 +66,32 @@ module rs_chien_forney
   gf_t omega_delayed [INVERSION_STAGES][GROUP_SYMBOLS];
   logic [GROUP_SYMBOLS-1:0] root [INVERSION_STAGES];
 
-  // control from the sums onward
-  localparam int CONTROL_STAGES = INVERSION_STAGES + 1;
+  logic control_valid [CONTROL_STAGES];
   logic control_start [CONTROL_STAGES];
   logic control_end [CONTROL_STAGES];
-  logic control_correct [CONTROL_STAGES];
-  logic [4:0] control_degree [CONTROL_STAGES];
-  logic control_early_fail [CONTROL_STAGES];
 
+  logic [7:0] value_group;
   logic [4:0] root_count;
   logic [4:0] root_count_next;
   logic [2:0] group_roots;
-  logic verdict_valid;
-  logic verdict_fail;
-  logic [4:0] verdict_count;
-  localparam int VERDICT_DELAY = INVERSION_STAGES - 1;
-  logic verdict_valid_delayed [VERDICT_DELAY];
-  logic verdict_fail_delayed [VERDICT_DELAY];
-  logic [4:0] verdict_count_delayed [VERDICT_DELAY];
 
-  // the tag is the buffer address of the codeword's first group. A codeword that was cut short
-  // has no solution and finds no match, so it passes without corrections or a verdict.
+  // the pass starts a fixed number of cycles before the codeword leaves the symbol buffer, so
+  // its values and verdict are ready at the read for every KES_CELLS. A solution that comes
+  // after its start cycle is dropped, and the codeword then passes without a verdict.
+  assign start_tag = solution_tag + START_DISTANCE;
+  assign distance = start_tag - write_tag;
+  assign in_time = !distance[TAG_WIDTH-1] && (distance != '0);
+  assign start = pending && (write_tag == start_tag);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else if (solution_done) begin
-      pending <= 1'b1;
-    end else if (read_valid && read_start && match) begin
+      pending <= in_time;
+    end else if (start) begin
       pending <= 1'b0;
     end
   end
-
-  assign match = pending && (solution_tag == read_tag);
 
   always_comb begin
     degree = '0;
@@ -97,7 +102,42 @@ module rs_chien_forney
     end
   end
 
-  assign early_fail = (locator_length > 5'(CORRECTABLE)) || (degree != locator_length);
+  // a zero constant term cannot give as many roots as the degree, and ruling it out bounds the values to 15
+  assign early_fail = (locator_length > 5'(CORRECTABLE)) || (degree != locator_length) || (lambda[0] == '0);
+
+  // pass control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      searching <= 1'b0;
+      search_group <= '0;
+      sequence_bit <= 1'b0;
+      term_valid <= 1'b0;
+      term_start <= 1'b0;
+      term_end <= 1'b0;
+    end else begin
+      term_valid <= start || searching;
+      term_start <= start;
+      term_end <= searching && (search_group == LAST_GROUP - 1'b1);
+      if (start) begin
+        searching <= 1'b1;
+        search_group <= '0;
+        sequence_bit <= !sequence_bit;
+      end else if (searching) begin
+        search_group <= search_group + 1'b1;
+        if (search_group == LAST_GROUP - 1'b1) begin
+          searching <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pass_degree <= degree;
+      pass_early_fail <= early_fail;
+      pass_tag <= solution_tag;
+    end
+  end
 
   // Chien terms
   for (genvar j = 0; j < LAMBDA_TERMS; j++) begin : g_lambda_term
@@ -105,8 +145,10 @@ module rs_chien_forney
     localparam gf_matrix_t STEP = gf_alpha_matrix(GROUP_SYMBOLS * j);
 
     always_ff @(posedge clk) begin
-      if (read_valid) begin
-        lambda_term[j] <= read_start ? gf_apply(FIRST, lambda[j]) : gf_apply(STEP, lambda_term[j]);
+      if (start) begin
+        lambda_term[j] <= gf_apply(FIRST, lambda[j]);
+      end else if (searching) begin
+        lambda_term[j] <= gf_apply(STEP, lambda_term[j]);
       end
     end
   end
@@ -116,39 +158,11 @@ module rs_chien_forney
     localparam gf_matrix_t STEP = gf_alpha_matrix(GROUP_SYMBOLS * (j + PARITY_LENGTH));
 
     always_ff @(posedge clk) begin
-      if (read_valid) begin
-        omega_term[j] <= read_start ? gf_apply(FIRST, omega[j]) : gf_apply(STEP, omega_term[j]);
+      if (start) begin
+        omega_term[j] <= gf_apply(FIRST, omega[j]);
+      end else if (searching) begin
+        omega_term[j] <= gf_apply(STEP, omega_term[j]);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_valid <= 1'b0;
-      group_start <= 1'b0;
-      group_end <= 1'b0;
-      group_index <= '0;
-      decoding <= 1'b0;
-    end else begin
-      group_valid <= read_valid;
-      group_start <= read_valid && read_start;
-      group_end <= 1'b0;
-      if (read_valid) begin
-        if (read_start) begin
-          group_index <= '0;
-          decoding <= match;
-        end else begin
-          group_index <= group_index + 1'b1;
-          group_end <= (group_index == LAST_GROUP - 1'b1);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_valid && read_start) begin
-      codeword_degree <= degree;
-      codeword_early_fail <= early_fail;
     end
   end
 
@@ -190,33 +204,22 @@ module rs_chien_forney
   end
 
   // control pipeline
-  // error values leave before the last root is counted. A codeword that fails only on its root
-  // count keeps the values at the roots found, and its verdict flags it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int stage = 0; stage < CONTROL_STAGES; stage++) begin
+        control_valid[stage] <= 1'b0;
         control_start[stage] <= 1'b0;
         control_end[stage] <= 1'b0;
-        control_correct[stage] <= 1'b0;
       end
     end else begin
-      control_start[0] <= group_start;
-      control_end[0] <= group_end && decoding;
-      control_correct[0] <= group_valid && decoding && !codeword_early_fail;
+      control_valid[0] <= term_valid;
+      control_start[0] <= term_start;
+      control_end[0] <= term_end;
       for (int stage = 1; stage < CONTROL_STAGES; stage++) begin
+        control_valid[stage] <= control_valid[stage-1];
         control_start[stage] <= control_start[stage-1];
         control_end[stage] <= control_end[stage-1];
-        control_correct[stage] <= control_correct[stage-1];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    control_degree[0] <= codeword_degree;
-    control_early_fail[0] <= codeword_early_fail;
-    for (int stage = 1; stage < CONTROL_STAGES; stage++) begin
-      control_degree[stage] <= control_degree[stage-1];
-      control_early_fail[stage] <= control_early_fail[stage-1];
     end
   end
 
@@ -242,10 +245,38 @@ module rs_chien_forney
     end
   end
 
-  // error values
+  // the next pass can start while this one is still in the pipeline, so the flags follow it
   always_ff @(posedge clk) begin
+    if (control_start[CONTROL_STAGES-2]) begin
+      value_degree <= pass_degree;
+      value_early_fail <= pass_early_fail;
+      value_tag <= pass_tag;
+      value_sequence <= sequence_bit;
+    end
+  end
+
+  // error values, one entry for each group with a root
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      value_group <= '0;
+    end else if (control_valid[CONTROL_STAGES-1]) begin
+      value_group <= control_start[CONTROL_STAGES-1] ? 8'd1 : value_group + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= control_valid[CONTROL_STAGES-1] && !value_early_fail && (root[INVERSION_STAGES-1] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_sequence <= value_sequence;
+    error_group <= control_start[CONTROL_STAGES-1] ? 8'd0 : value_group;
     for (int slot = 0; slot < GROUP_SYMBOLS; slot++) begin
-      if (control_correct[CONTROL_STAGES-1] && root[INVERSION_STAGES-1][slot]) begin
+      if (root[INVERSION_STAGES-1][slot]) begin
         error_data[SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] <= gf_multiply(gf_apply(SQUARE, inverse_power[INVERSION_STAGES-1][slot]),
                                                                    omega_delayed[INVERSION_STAGES-1][slot]);
       end else begin
@@ -258,52 +289,28 @@ module rs_chien_forney
   always_comb begin
     group_roots = '0;
     for (int slot = 0; slot < GROUP_SYMBOLS; slot++) begin
-      group_roots = group_roots + 3'(root[0][slot] && control_correct[1]);
+      group_roots = group_roots + 3'(root[INVERSION_STAGES-1][slot]);
     end
   end
 
-  assign root_count_next = (control_start[1] ? 5'd0 : root_count) + 5'(group_roots);
+  assign root_count_next = (control_start[CONTROL_STAGES-1] ? 5'd0 : root_count) + 5'(group_roots);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       root_count <= '0;
       verdict_valid <= 1'b0;
     end else begin
-      verdict_valid <= control_end[1];
-      root_count <= (root_count_next > 5'd16) ? 5'd16 : root_count_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    verdict_fail <= control_early_fail[1] || (root_count_next != control_degree[1]);
-    verdict_count <= root_count_next;
-  end
-
-  // align the verdict with the codeword's last error group
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int stage = 0; stage < VERDICT_DELAY; stage++) begin
-        verdict_valid_delayed[stage] <= 1'b0;
-      end
-    end else begin
-      verdict_valid_delayed[0] <= verdict_valid;
-      for (int stage = 1; stage < VERDICT_DELAY; stage++) begin
-        verdict_valid_delayed[stage] <= verdict_valid_delayed[stage-1];
+      verdict_valid <= control_end[CONTROL_STAGES-1];
+      if (control_valid[CONTROL_STAGES-1]) begin
+        root_count <= (root_count_next > 5'd16) ? 5'd16 : root_count_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    verdict_fail_delayed[0] <= verdict_fail;
-    verdict_count_delayed[0] <= verdict_fail ? 5'd0 : verdict_count;
-    for (int stage = 1; stage < VERDICT_DELAY; stage++) begin
-      verdict_fail_delayed[stage] <= verdict_fail_delayed[stage-1];
-      verdict_count_delayed[stage] <= verdict_count_delayed[stage-1];
-    end
+    verdict_tag <= value_tag;
+    verdict_fail <= value_early_fail || (root_count_next != value_degree);
+    verdict_count <= (value_early_fail || (root_count_next != value_degree)) ? 5'd0 : root_count_next;
   end
-
-  assign status_valid = verdict_valid_delayed[VERDICT_DELAY-1];
-  assign status_fail = verdict_fail_delayed[VERDICT_DELAY-1];
-  assign status_count = verdict_count_delayed[VERDICT_DELAY-1];
 
 endmodule

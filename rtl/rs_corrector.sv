@@ -1,6 +1,8 @@
 module rs_corrector
   import jrx_pkg::*;
-(
+#(
+  parameter int TAG_WIDTH = 9
+) (
   input  logic                   clk,
   input  logic                   rst_n,
 
@@ -8,11 +10,16 @@ module rs_corrector
   input  logic                   read_valid,
   input  logic                   read_start,
   input  logic                   read_first,
+  input  logic [TAG_WIDTH-1:0]   read_tag,
 
+  input  logic                   error_valid,
+  input  logic                   error_sequence,
+  input  logic [7:0]             error_group,
   input  logic [GROUP_WIDTH-1:0] error_data,
-  input  logic                   status_valid,
-  input  logic                   status_fail,
-  input  logic [4:0]             status_count,
+  input  logic                   verdict_valid,
+  input  logic [TAG_WIDTH-1:0]   verdict_tag,
+  input  logic                   verdict_fail,
+  input  logic [4:0]             verdict_count,
 
   output logic [GROUP_WIDTH-1:0] cor_data,
   output logic                   cor_valid,
@@ -24,72 +31,125 @@ module rs_corrector
   output logic                   cor_fail
 );
 
-  localparam int COUNT_WIDTH = $clog2(CODEWORD_GROUPS);
-  localparam logic [COUNT_WIDTH-1:0] LAST_MESSAGE_GROUP = COUNT_WIDTH'(HALF_GROUP);
-  localparam logic [COUNT_WIDTH-1:0] LAST_GROUP = COUNT_WIDTH'(CODEWORD_GROUPS - 1);
+  localparam logic [7:0] LAST_MESSAGE_GROUP = 8'(HALF_GROUP);
+  localparam logic [7:0] LAST_GROUP = 8'(CODEWORD_GROUPS - 1);
+  localparam int POINTER_WIDTH = $clog2(ERROR_QUEUE_DEPTH);
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(ERROR_QUEUE_DEPTH - 1);
 
-  logic [GROUP_WIDTH-1:0] data_delayed [FORNEY_LATENCY];
-  logic valid_delayed [FORNEY_LATENCY];
-  logic start_delayed [FORNEY_LATENCY];
-  logic first_delayed [FORNEY_LATENCY];
+  // error queue
+  logic entry_sequence [ERROR_QUEUE_DEPTH];
+  logic [7:0] entry_group [ERROR_QUEUE_DEPTH];
+  logic [GROUP_WIDTH-1:0] entry_data [ERROR_QUEUE_DEPTH];
+  logic [POINTER_WIDTH-1:0] entry_write;
+  logic [POINTER_WIDTH-1:0] entry_read;
+  logic [POINTER_WIDTH:0] entry_count;
 
-  logic group_valid;
-  logic group_start;
-  logic in_codeword;
+  // verdicts, at most two codewords apart
+  logic [TAG_WIDTH-1:0] verdict_tags [2];
+  logic [1:0] verdict_fails;
+  logic [4:0] verdict_counts [2];
+  logic verdict_write;
+  logic verdict_read;
+  logic [1:0] verdict_stored;
+
   logic active;
-  logic [COUNT_WIDTH-1:0] group_index;
-  logic [COUNT_WIDTH-1:0] index_now;
+  logic decoding;
+  logic read_sequence;
+  logic [7:0] group_index;
+  logic [7:0] index_now;
+  logic in_codeword;
+  logic match;
+  logic decoding_now;
+  logic last_group;
+  logic hit;
 
-  // wait for the error values
+  assign match = (verdict_stored != '0) && (verdict_tags[verdict_read] == read_tag);
+  assign index_now = read_start ? 8'd0 : group_index;
+  assign in_codeword = read_valid && (active || read_start);
+  assign decoding_now = read_start ? match : decoding;
+  assign last_group = in_codeword && decoding_now && (index_now == LAST_GROUP);
+  assign hit = in_codeword && decoding_now && (entry_count != '0)
+               && (entry_sequence[entry_read] == (read_start ? !read_sequence : read_sequence))
+               && (entry_group[entry_read] == index_now);
+
+  // queue writes from the search
   always_ff @(posedge clk) begin
-    data_delayed[0] <= read_data;
-    for (int stage = 1; stage < FORNEY_LATENCY; stage++) begin
-      data_delayed[stage] <= data_delayed[stage-1];
+    if (error_valid) begin
+      entry_sequence[entry_write] <= error_sequence;
+      entry_group[entry_write] <= error_group;
+      entry_data[entry_write] <= error_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < FORNEY_LATENCY; stage++) begin
-        valid_delayed[stage] <= 1'b0;
-        start_delayed[stage] <= 1'b0;
-        first_delayed[stage] <= 1'b0;
-      end
+      entry_write <= '0;
+      entry_read <= '0;
+      entry_count <= '0;
     end else begin
-      valid_delayed[0] <= read_valid;
-      start_delayed[0] <= read_valid && read_start;
-      first_delayed[0] <= read_valid && read_start && read_first;
-      for (int stage = 1; stage < FORNEY_LATENCY; stage++) begin
-        valid_delayed[stage] <= valid_delayed[stage-1];
-        start_delayed[stage] <= start_delayed[stage-1];
-        first_delayed[stage] <= first_delayed[stage-1];
+      if (error_valid) begin
+        entry_write <= (entry_write == LAST_ENTRY) ? '0 : entry_write + 1'b1;
       end
+      if (hit) begin
+        entry_read <= (entry_read == LAST_ENTRY) ? '0 : entry_read + 1'b1;
+      end
+      entry_count <= entry_count + (POINTER_WIDTH + 1)'(error_valid) - (POINTER_WIDTH + 1)'(hit);
     end
   end
 
-  assign group_valid = valid_delayed[FORNEY_LATENCY-1];
-  assign group_start = start_delayed[FORNEY_LATENCY-1];
-  assign index_now = group_start ? '0 : group_index;
-  assign in_codeword = group_valid && (active || group_start);
+  // verdict store
+  always_ff @(posedge clk) begin
+    if (verdict_valid) begin
+      verdict_tags[verdict_write] <= verdict_tag;
+      verdict_fails[verdict_write] <= verdict_fail;
+      verdict_counts[verdict_write] <= verdict_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_write <= 1'b0;
+      verdict_read <= 1'b0;
+      verdict_stored <= '0;
+    end else begin
+      if (verdict_valid) begin
+        verdict_write <= !verdict_write;
+      end
+      if (last_group) begin
+        verdict_read <= !verdict_read;
+      end
+      verdict_stored <= verdict_stored + 2'(verdict_valid) - 2'(last_group);
+    end
+  end
 
   // group position in the codeword
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
+      decoding <= 1'b0;
+      read_sequence <= 1'b0;
       group_index <= '0;
-    end else if (group_valid) begin
+    end else if (read_valid) begin
       group_index <= index_now + 1'b1;
-      if (group_start) begin
+      if (read_start) begin
         active <= 1'b1;
+        decoding <= match;
+        if (match) begin
+          read_sequence <= !read_sequence;
+        end
       end else if (index_now == LAST_GROUP) begin
         active <= 1'b0;
       end
     end
   end
 
-  // corrected groups, parity dropped
+  // values of a failed codeword are taken off the queue but never added, so it leaves as received
   always_ff @(posedge clk) begin
-    cor_data <= data_delayed[FORNEY_LATENCY-1] ^ error_data;
+    if (hit && !verdict_fails[verdict_read]) begin
+      cor_data <= read_data ^ entry_data[entry_read];
+    end else begin
+      cor_data <= read_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -103,13 +163,13 @@ module rs_corrector
       cor_fail <= 1'b0;
     end else begin
       cor_valid <= in_codeword && (index_now <= LAST_MESSAGE_GROUP);
-      cor_start <= group_start;
-      cor_first <= first_delayed[FORNEY_LATENCY-1];
+      cor_start <= read_valid && read_start;
+      cor_first <= read_valid && read_start && read_first;
       cor_half <= in_codeword && (index_now == LAST_MESSAGE_GROUP);
-      cor_done <= status_valid;
-      if (status_valid) begin
-        cor_corrected <= status_count;
-        cor_fail <= status_fail;
+      cor_done <= last_group;
+      if (last_group) begin
+        cor_corrected <= verdict_counts[verdict_read];
+        cor_fail <= verdict_fails[verdict_read];
       end
     end
   end

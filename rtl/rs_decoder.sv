@@ -46,10 +46,14 @@ module rs_decoder
   logic [4:0] locator_length;
   logic [TAG_WIDTH-1:0] solution_tag;
 
+  logic error_valid;
+  logic error_sequence;
+  logic [7:0] error_group;
   logic [GROUP_WIDTH-1:0] error_data;
-  logic status_valid;
-  logic status_fail;
-  logic [4:0] status_count;
+  logic verdict_valid;
+  logic [TAG_WIDTH-1:0] verdict_tag;
+  logic verdict_fail;
+  logic [4:0] verdict_count;
 
   // input register
   always_ff @(posedge clk) begin
@@ -124,34 +128,43 @@ module rs_decoder
     .omega          (omega),
     .locator_length (locator_length),
     .solution_tag   (solution_tag),
-    .read_valid     (read_valid),
-    .read_start     (read_start),
-    .read_tag       (read_tag),
+    .write_tag      (write_tag),
+    .error_valid    (error_valid),
+    .error_sequence (error_sequence),
+    .error_group    (error_group),
     .error_data     (error_data),
-    .status_valid   (status_valid),
-    .status_fail    (status_fail),
-    .status_count   (status_count)
+    .verdict_valid  (verdict_valid),
+    .verdict_tag    (verdict_tag),
+    .verdict_fail   (verdict_fail),
+    .verdict_count  (verdict_count)
   );
 
-  rs_corrector u_corrector (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .read_data     (read_data),
-    .read_valid    (read_valid),
-    .read_start    (read_start),
-    .read_first    (read_first),
-    .error_data    (error_data),
-    .status_valid  (status_valid),
-    .status_fail   (status_fail),
-    .status_count  (status_count),
-    .cor_data      (cor_data),
-    .cor_valid     (cor_valid),
-    .cor_start     (cor_start),
-    .cor_first     (cor_first),
-    .cor_half      (cor_half),
-    .cor_done      (cor_done),
-    .cor_corrected (cor_corrected),
-    .cor_fail      (cor_fail)
+  rs_corrector #(
+    .TAG_WIDTH (TAG_WIDTH)
+  ) u_corrector (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .read_data      (read_data),
+    .read_valid     (read_valid),
+    .read_start     (read_start),
+    .read_first     (read_first),
+    .read_tag       (read_tag),
+    .error_valid    (error_valid),
+    .error_sequence (error_sequence),
+    .error_group    (error_group),
+    .error_data     (error_data),
+    .verdict_valid  (verdict_valid),
+    .verdict_tag    (verdict_tag),
+    .verdict_fail   (verdict_fail),
+    .verdict_count  (verdict_count),
+    .cor_data       (cor_data),
+    .cor_valid      (cor_valid),
+    .cor_start      (cor_start),
+    .cor_first      (cor_first),
+    .cor_half       (cor_half),
+    .cor_done       (cor_done),
+    .cor_corrected  (cor_corrected),
+    .cor_fail       (cor_fail)
   );
 
 endmodule

@@ -4,7 +4,8 @@ module rs_decoder_tb;
 
   localparam int SIZES = 3;
   localparam int CELL_COUNTS [SIZES] = '{12, 16, 24};
-  localparam int DECODER_LATENCY = BUFFER_DELAY + FORNEY_LATENCY + 2;
+  localparam int DECODER_LATENCY = BUFFER_DELAY + 2;
+  localparam int LINE_RATE_GAPS = 16;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -19,6 +20,8 @@ module rs_decoder_tb;
   int reset_cycle = 0;
   int codewords_done [SIZES];
   int failures_flagged [SIZES];
+  int deepest_queue [SIZES] = '{default: 0};
+  int passed_as_received = 0;
   int errors_seen = 0;
 
   always #5 clk = ~clk;
@@ -58,6 +61,23 @@ module rs_decoder_tb;
         end
       end
     end
+
+    // a solution must come before its search slot and never overwrite one still waiting
+    always @(posedge clk) begin
+      if (rst_n && u_dut.u_chien_forney.solution_done) begin
+        if (u_dut.u_chien_forney.pending || !u_dut.u_chien_forney.in_time) begin
+          $error("cells %0d cycle %0d: solution late or overwriting one that waits", CELL_COUNTS[size], cycle);
+          errors_seen++;
+        end
+      end
+      if (rst_n && u_dut.u_corrector.entry_count > deepest_queue[size]) begin
+        deepest_queue[size] = u_dut.u_corrector.entry_count;
+      end
+      if (rst_n && u_dut.u_corrector.entry_count > ERROR_QUEUE_DEPTH) begin
+        $error("cells %0d cycle %0d: error queue overflow", CELL_COUNTS[size], cycle);
+        errors_seen++;
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -67,18 +87,41 @@ module rs_decoder_tb;
     end
   end
 
-  // sends groups with idle cycles and records what the cor bus must show
-  task automatic send(input int errors, input int groups, input int idle_percent, input bit first);
+  // sends groups with idle cycles and records what the cor bus must show. A positive gaps
+  // spreads that many idle cycles at random inside the codeword, as the gearbox does at line rate.
+  task automatic send(input int errors, input int groups, input int gaps, input bit first);
     decoded_case item;
     item = new(errors);
-    send_case(item, groups, idle_percent, first);
+    send_case(item, groups, gaps, first);
   endtask
 
-  task automatic send_case(input decoded_case item, input int groups, input int idle_percent, input bit first);
+  task automatic send_case(input decoded_case item, input int groups, input int gaps, input bit first);
     cor_bus_t result;
+    bit gap_before [CODEWORD_GROUPS];
+    bit corrected;
+    int placed;
+
+    foreach (gap_before[group]) begin
+      gap_before[group] = 1'b0;
+    end
+    placed = 0;
+    while (placed < gaps) begin
+      int group;
+      group = $urandom_range(CODEWORD_GROUPS - 1, 1);
+      if (!gap_before[group]) begin
+        gap_before[group] = 1'b1;
+        placed++;
+      end
+    end
+
+    // only a whole codeword that the decoder can correct is changed
+    corrected = (groups == CODEWORD_GROUPS) && !item.fail;
+    if (groups == CODEWORD_GROUPS && item.fail && item.roots > 0) begin
+      passed_as_received++;
+    end
 
     for (int group = 0; group < groups; group++) begin
-      while ($urandom_range(99) < idle_percent) begin
+      if (gap_before[group]) begin
         @(negedge clk);
         sym_valid = 1'b0;
         sym_start = 1'b0;
@@ -94,7 +137,7 @@ module rs_decoder_tb;
         int position;
         position = CODE_LENGTH - 1 - GROUP_SYMBOLS * group - slot;
         sym_data[SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] = item.word[position];
-        if (groups == CODEWORD_GROUPS && !item.early_fail) begin
+        if (corrected) begin
           result.data[SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] = item.word[position] ^ item.correction[position];
         end else begin
           result.data[SYMBOL_WIDTH*slot+:SYMBOL_WIDTH] = item.word[position];
@@ -130,9 +173,9 @@ module rs_decoder_tb;
     rst_n = 1'b1;
 
     // line rate with the first codeword after lock
-    send(3, CODEWORD_GROUPS, 10, 1'b1);
+    send(3, CODEWORD_GROUPS, LINE_RATE_GAPS, 1'b1);
     for (int codeword = 0; codeword < 6; codeword++) begin
-      send($urandom_range(CORRECTABLE), CODEWORD_GROUPS, 10, 1'b0);
+      send($urandom_range(CORRECTABLE), CODEWORD_GROUPS, LINE_RATE_GAPS, 1'b0);
     end
 
     // full rate, back to back
@@ -140,11 +183,17 @@ module rs_decoder_tb;
       send((codeword == 0) ? CORRECTABLE : $urandom_range(CORRECTABLE + 4), CODEWORD_GROUPS, 0, 1'b0);
     end
 
+    // uncorrectable among correctable, at both rates
+    for (int codeword = 0; codeword < 12; codeword++) begin
+      send((codeword % 2 == 0) ? $urandom_range(CORRECTABLE + 5, CORRECTABLE + 1) : $urandom_range(CORRECTABLE),
+           CODEWORD_GROUPS, (codeword < 6) ? 0 : LINE_RATE_GAPS, 1'b0);
+    end
+
     // lock lost in mid-codeword, relock
-    send(2, 60, 10, 1'b0);
+    send(2, 60, 6, 1'b0);
     idle(400);
-    send(5, CODEWORD_GROUPS, 10, 1'b1);
-    send(0, CODEWORD_GROUPS, 10, 1'b0);
+    send(5, CODEWORD_GROUPS, LINE_RATE_GAPS, 1'b1);
+    send(0, CODEWORD_GROUPS, LINE_RATE_GAPS, 1'b0);
 
     // cut short by a new start
     send(1, 3, 0, 1'b0);
@@ -170,7 +219,7 @@ module rs_decoder_tb;
     end
     idle(3);
     rst_n = 1'b1;
-    send(5, CODEWORD_GROUPS, 10, 1'b1);
+    send(5, CODEWORD_GROUPS, LINE_RATE_GAPS, 1'b1);
     send(9, CODEWORD_GROUPS, 0, 1'b0);
     idle(DECODER_LATENCY + 10);
 
@@ -186,6 +235,14 @@ module rs_decoder_tb;
                expected_done);
         errors_seen++;
       end
+    end
+    for (int size = 0; size < SIZES; size++) begin
+      $display("cells %0d: at most %0d error groups queued", CELL_COUNTS[size], deepest_queue[size]);
+    end
+    $display("%0d uncorrectable codewords with roots found passed as received", passed_as_received);
+    if (passed_as_received == 0) begin
+      $error("no uncorrectable codeword had roots, so none could have been partly corrected");
+      errors_seen++;
     end
     $display("latency %0d cycles from sym to cor", DECODER_LATENCY);
     report(errors_seen);
