@@ -12,6 +12,17 @@ SYMBOLS_PER_STEP = 4
 KES_BUDGET = 137
 KES_SETUP = 4
 
+# symbol buffer and corrector timing, in core cycles
+GROUPS = N // SYMBOLS_PER_STEP
+LINE_RATE_SPAN = 152
+FULL_RATE_SPAN = GROUPS
+SEARCH_PIPELINE = 7
+CHIEN_LEAD = GROUPS + SEARCH_PIPELINE
+BUFFER_MARGIN = 5
+BUFFER_DELAY = 424
+BUFFER_ENTRIES = 512
+DECODER_LATENCY = BUFFER_DELAY + 2
+
 
 def position_of(index):
     return N - 1 - index
@@ -184,6 +195,7 @@ def solve(syndrome_values):
 def decode(received):
     solution = solve(syndromes(received))
     output = list(received)
+    # a failed codeword leaves exactly as received, even where roots were found
     if not solution.fail:
         for position, value in zip(solution.roots, solution.values):
             output[position_of(position)] ^= value
@@ -202,3 +214,9 @@ def kes_schedule(cells, setup=KES_SETUP):
         "cycles_with_setup": cycles + setup,
         "fits": cycles + setup <= KES_BUDGET,
     }
+
+
+def buffer_delay_needed(cells, span):
+    """Least symbol buffer delay at which the search of a codeword whose groups span
+    the given cycles ends before its first group is read."""
+    return span + kes_schedule(cells)["cycles_with_setup"] + CHIEN_LEAD

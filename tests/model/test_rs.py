@@ -225,3 +225,33 @@ def test_kes_schedule_limits():
     for cells in (11, 25):
         with pytest.raises(ValueError):
             rs.kes_schedule(cells)
+
+
+@pytest.mark.parametrize("cells, span, needed", [
+    (12, rs.LINE_RATE_SPAN, 419), (12, rs.FULL_RATE_SPAN, 403),
+    (24, rs.LINE_RATE_SPAN, 359), (24, rs.FULL_RATE_SPAN, 343),
+])
+def test_buffer_delay_needed(cells, span, needed):
+    assert rs.buffer_delay_needed(cells, span) == needed
+
+
+def test_buffer_delay_covers_every_array():
+    worst = max(rs.buffer_delay_needed(cells, span)
+                for cells in range(12, 25) for span in (rs.LINE_RATE_SPAN, rs.FULL_RATE_SPAN))
+    assert rs.BUFFER_DELAY == worst + rs.BUFFER_MARGIN
+    assert rs.BUFFER_DELAY < rs.BUFFER_ENTRIES
+    assert rs.DECODER_LATENCY == 426
+
+
+def test_failed_codeword_with_roots_leaves_as_received(rng):
+    found = 0
+    for _ in range(200):
+        codeword = random_codeword(rng)
+        received, _ = add_errors(codeword, rng.sample(range(rs.N), 16), rng)
+        result = rs.decode(received)
+        assert result.fail
+        assert result.output == received
+        found += len(result.roots) > 0
+        if found >= 3:
+            break
+    assert found >= 3
