@@ -389,7 +389,7 @@ module gazelle_jrx_tb;
 
   // From a codeword's first payload bit at the PHY to the release point that finds its start about
   // 30 beats old. The first release is placed by it, and the offset is corrected when it is wrong.
-  localparam int START_TO_RELEASE_CYCLES = 376;
+  localparam int START_TO_RELEASE_CYCLES = 473;
 
   task automatic bring_up(bit [3:0] lanes, int first_codeword);
     logic [31:0] status;
