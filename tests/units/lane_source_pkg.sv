@@ -12,30 +12,26 @@ package lane_source_pkg;
   localparam int FRAME_BITS = 5450;
   localparam logic [9:0] HEADER = 10'h01F;
 
-  // GF(2^10) with p(x) = x^10 + x^3 + 1
-  function automatic symbol_t gf_mul(symbol_t a, symbol_t b);
-    logic [19:0] product;
-    product = '0;
-    for (int index = 0; index < 10; index++) begin
-      if (b[index]) begin
-        product = product ^ (20'(a) << index);
-      end
+  // GF(2^10) with p(x) = x^10 + x^3 + 1, by tables
+  symbol_t exponent_table[1023];
+  int      log_table[1024];
+  bit      tables_ready = 1'b0;
+
+  function automatic void build_tables();
+    logic [10:0] value;
+    value = 11'd1;
+    for (int power = 0; power < 1023; power++) begin
+      exponent_table[power] = value[9:0];
+      log_table[value[9:0]] = power;
+      value = value << 1;
+      if (value[10]) value = value ^ 11'h409;
     end
-    for (int index = 19; index >= 10; index--) begin
-      if (product[index]) begin
-        product = product ^ (20'h409 << (index - 10));
-      end
-    end
-    return product[9:0];
+    tables_ready = 1'b1;
   endfunction
 
-  function automatic symbol_t gf_power(int exponent);
-    symbol_t value;
-    value = 10'd1;
-    for (int index = 0; index < exponent; index++) begin
-      value = gf_mul(value, 10'd2);
-    end
-    return value;
+  function automatic symbol_t gf_mul(symbol_t a, symbol_t b);
+    if (a == '0 || b == '0) return '0;
+    return exponent_table[(log_table[a] + log_table[b]) % 1023];
   endfunction
 
   class line_source;
@@ -48,10 +44,11 @@ package lane_source_pkg;
     function new();
       symbol_t root;
       symbol_t next[PARITY_SYMBOLS + 1];
+      if (!tables_ready) build_tables();
       foreach (generator[index]) generator[index] = '0;
       generator[0] = 10'd1;
       for (int degree = 0; degree < PARITY_SYMBOLS; degree++) begin
-        root = gf_power(degree);
+        root = exponent_table[degree];
         next[0] = gf_mul(generator[0], root);
         for (int index = 1; index <= PARITY_SYMBOLS; index++) begin
           next[index] = generator[index - 1] ^ gf_mul(generator[index], root);
@@ -83,7 +80,7 @@ package lane_source_pkg;
       symbol_t root;
       symbol_t sum;
       for (int degree = 0; degree < PARITY_SYMBOLS; degree++) begin
-        root = gf_power(degree);
+        root = exponent_table[degree];
         sum = '0;
         for (int position = 0; position < CODE_SYMBOLS; position++) begin
           sum = gf_mul(sum, root) ^ codeword[position];
