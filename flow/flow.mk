@@ -36,7 +36,7 @@ build/$(1)/3_2_place_detail.odb: build/$(1)/3_1_place_global.odb constraints/$(1
 	$$(call layout_stage,$(1),place_detail,3_2_place_detail)
 
 build/$(1)/reports/timing_summary.rpt: build/$(1)/3_2_place_detail.odb constraints/$(1).sdc \
-    flow/report_timing.tcl
+    flow/report_timing.tcl $(layout_settings)
 	$$(call layout_stage,$(1),report_timing,3_3_report_timing)
 
 floorplan-$(1): build/$(1)/2_3_pdn.odb

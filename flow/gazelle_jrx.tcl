@@ -51,4 +51,4 @@ set setup_margin 0
 set repair_tns 100
 
 # reports
-set unit_report_slack 60.0
+set unit_report_slack 100.0
