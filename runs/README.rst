@@ -39,6 +39,24 @@ rest on their typical-only model and are estimates.
      - none
      - not routed
      - 50,581
+   * - :doc:`build_netlists_placement`, lane
+     - ``jrx_lane``
+     - detailed placement, chains stitched
+     - +83.1
+     - 0
+     - +18.3
+     - none
+     - not routed
+     - 5,706
+   * - :doc:`build_netlists_placement`, top
+     - ``gazelle_jrx``
+     - detailed placement, chains stitched
+     - +44.2
+     - 0
+     - +14.4
+     - none
+     - not routed
+     - 49,454
    * - :doc:`layout_checks`
      - ``jrx_lane``
      - global placement, stopped by the checks

@@ -95,7 +95,8 @@ These belong to the constraints. The layout mode needs an output budget on the
 scan outputs in place of the false path, so that they stay constrained once
 the chains are stitched, and a bound on ``scan_en`` that does not ask for the
 functional period across clocks. The lane's reset ports need an input delay
-that its view can carry.
+that its view can carry. The first two were made, and
+:doc:`build_netlists_placement` shows the result.
 
 Not checked
 -----------
