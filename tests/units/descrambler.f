@@ -1,0 +1,2 @@
+rtl/descrambler.sv
+tests/units/descrambler_tb.sv
