@@ -61,7 +61,7 @@ equiv-$(1): $$(EQUIV_NETLIST_$(1)) tools/equiv.yaml tools/equiv_job.py
 	  $(call synth_files,$(1)) > build/$(1)/equiv/ref.log 2>&1 || { cat build/$(1)/equiv/ref.log; exit 1; }
 	cp -r build/$(1)/synth_stages build/$(1)/equiv/in/stages
 	python3 tools/equiv_job.py --top $(1) --netlist $$< --folder build/$(1)/equiv --template tools/equiv.yaml \
-	  --clocks $(synth_clocks_$(1)) --resets $(synth_resets_$(1)) --libs $(CELL_LIBS) $(synth_libs_$(1)) --drop scan_out \
+	  --clocks $(synth_clocks_$(1)) --resets $(synth_resets_$(1)) --libs $(realpath $(CELL_LIBS) $(synth_libs_$(1))) --drop scan_out \
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
 	cd $$$$(realpath build/$(1)/equiv) && $(EQUIV) --config job.yaml > equiv.out 2>&1; \
 	  status=$$$$?; grep -E 'Verdict|error' equiv.out | tail -5; exit $$$$status
