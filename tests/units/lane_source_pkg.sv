@@ -39,6 +39,7 @@ package lane_source_pkg;
     logic [57:0] scrambler;
     bit bits[$];
     bit payloads[$][$];
+    int frame_errors[$];
     symbol_t codewords[$][$];
 
     function new();
@@ -110,6 +111,7 @@ package lane_source_pkg;
         message[index / 10][index % 10] = scrambled;
       end
       payloads.push_back(payload);
+      frame_errors.push_back(errors);
 
       encode(message, codeword);
       foreach (codeword[index]) sent.push_back(codeword[index]);
