@@ -189,7 +189,11 @@ Equivalence and constraints
 ---------------------------
 
 ``make equiv-jrx_lane`` proved the netlists at 12 and 16 cells equal to the
-RTL, and ``make equiv-gazelle_jrx`` proved the top with the lane as a box.
+RTL, and ``make equiv-gazelle_jrx`` proved the top with the lane as a box. The
+lane at 16 cells was also taken through global placement by the layout flow,
+with its flops swapped for scan flops, its chains stitched, port buffers and
+taps, and that netlist (written from ``3_1_place_global.odb``) was proved with
+``EQUIV_NETLIST_jrx_lane`` pointing at it.
 A copy of the lane netlist with one AND gate of the descrambler changed to an
 OR gate was reported not equivalent (exit 1). The proofs hold ``scan_en`` at
 0, start from reset and let an unknown value of the RTL match either value,
@@ -207,5 +211,4 @@ in a scratch copy of the configuration, ``exceptions`` and ``constrained``
 passed at the top, and ``sdc`` failed only on the 5% derate of the lanes, which
 that copy made typical-only.
 
-Not checked here: the decoder's rate at 12 cells in the top-level bench, and
-the equivalence of the flow's netlist after global placement.
+Not checked here: the decoder's rate at 12 cells in the top-level bench.
