@@ -14,16 +14,21 @@ module boundary_shifter (
 
   localparam logic [7:0] LAST_GROUP = 8'd135;
 
-  logic [39:0] previous;
-  logic [79:0] window;
-  logic [5:0]  offset;
+  logic [39:0]  previous;
+  logic [127:0] window;
+  logic [5:0]   offset;
+  logic [46:0]  coarse;
+  logic [2:0]   fine;
+  logic         coarse_valid;
+  logic         coarse_start;
+  logic         coarse_first;
   logic        active;
   logic        pending;
   logic        first;
   logic [7:0]  group_index;
   logic        emit;
 
-  assign window = {frame_data, previous};
+  assign window = {48'd0, frame_data, previous};
   assign emit = active && frame_valid && frame_lock;
 
   always_ff @(posedge clk) begin
@@ -32,21 +37,35 @@ module boundary_shifter (
     end
   end
 
+  // shift by whole bytes, then by bits
   always_ff @(posedge clk) begin
     if (emit) begin
-      sym_data <= window[{1'b0, offset} +: 40];
+      coarse <= window[{1'b0, offset[5:3], 3'b000} +: 47];
+      fine <= offset[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coarse_valid) begin
+      sym_data <= coarse[{3'b000, fine} +: 40];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      coarse_valid <= 1'b0;
+      coarse_start <= 1'b0;
+      coarse_first <= 1'b0;
       sym_valid <= 1'b0;
       sym_start <= 1'b0;
       sym_first <= 1'b0;
     end else begin
-      sym_valid <= emit;
-      sym_start <= emit && group_index == 8'd0;
-      sym_first <= emit && group_index == 8'd0 && first;
+      coarse_valid <= emit;
+      coarse_start <= emit && group_index == 8'd0;
+      coarse_first <= emit && group_index == 8'd0 && first;
+      sym_valid <= coarse_valid;
+      sym_start <= coarse_start;
+      sym_first <= coarse_first;
     end
   end
 

@@ -27,6 +27,7 @@ module sh_search (
   logic [39:0] match_next;
 
   logic [39:0] match;
+  logic [63:0] match_wide;
   logic [39:0] data;
   logic        valid;
 
@@ -80,7 +81,8 @@ module sh_search (
 
   // header position
   assign at_header = state != HUNT && groups_left == 8'd0;
-  assign header_hit = match[expected_end];
+  assign match_wide = {24'd0, match};
+  assign header_hit = match_wide[expected_end];
 
   always_comb begin
     for (int position = 0; position < 40; position++) begin
