@@ -1,0 +1,2 @@
+rtl/lane_status.sv
+tests/units/lane_status_tb.sv
