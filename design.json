@@ -125,11 +125,13 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/gazelle_jrx.sdc"
+    ]
   },
   "goal": {
-    "figure": "decode_cycles",
+    "figure": "bench_decode_cycles",
     "claimed": null
   },
   "lineage": {

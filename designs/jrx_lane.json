@@ -65,7 +65,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fullrate",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_rx",
+      "+test=drift",
+      "+test=errors",
+      "+test=bitrev",
+      "+test=missing",
+      "+test=axi",
+      "+test=skew"
     ]
   },
   "spec": "doc/specification.rst",
@@ -75,11 +85,13 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/jrx_lane.sdc"
+    ]
   },
   "goal": {
-    "figure": "decode_cycles",
+    "figure": "bench_decode_cycles",
     "claimed": null
   },
   "lineage": {

@@ -1,5 +1,6 @@
 include = "signoff/gazelle_jrx.limits.toml"
 design = "design.json"
+related_clocks = [["core_clk", "cfg_clk"]]
 
 [[macro]]
 name = "fakeregfile_128x64"
