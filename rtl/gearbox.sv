@@ -10,10 +10,9 @@ module gearbox (
 );
 
   logic [103:0] buffer;
-  logic [6:0]   fill;
-
   logic         emit;
   logic [6:0]   remaining;
+  logic [6:0]   fill_next;
   logic [63:0]  word;
   logic [63:0]  shifted;
   logic [103:0] keep_mask;
@@ -27,14 +26,17 @@ module gearbox (
   end
 
   // group out, word in
-  assign emit = fill >= 7'd40;
-  assign remaining = emit ? fill - 7'd40 : fill;
   assign fifo_read = !fifo_empty && remaining <= 7'd40;
   assign shifted = emit ? buffer[103:40] : buffer[63:0];
 
   // Masking the kept bits, rather than or-ing over them, keeps unfilled bits
   // from reaching a group.
-  assign keep_mask = (104'd1 << remaining) - 104'd1;
+  always_comb begin
+    for (int index = 0; index < 104; index++) begin
+      keep_mask[index] = 7'(index) < remaining;
+    end
+  end
+
   assign placed = {40'd0, word} << remaining;
 
   always_ff @(posedge clk) begin
@@ -45,12 +47,16 @@ module gearbox (
     end
   end
 
+  assign fill_next = fifo_read ? remaining + 7'd64 : remaining;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill <= 7'd0;
+      emit <= 1'b0;
+      remaining <= 7'd0;
       grp_valid <= 1'b0;
     end else begin
-      fill <= fifo_read ? remaining + 7'd64 : remaining;
+      emit <= fill_next >= 7'd40;
+      remaining <= fill_next >= 7'd40 ? fill_next - 7'd40 : fill_next;
       grp_valid <= emit;
     end
   end
