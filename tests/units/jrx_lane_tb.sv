@@ -7,7 +7,8 @@ module jrx_lane_tb;
 
   localparam int CORE_PERIOD = 891;
   localparam int RX_PERIOD = 1584;
-  localparam int FRAMES = 40;
+  localparam int FRAMES_PER_RUN = 30;
+  localparam int FRAMES = 3 * FRAMES_PER_RUN + 10;
 
   logic        rx_clk = 1'b0;
   logic        rx_rst_n = 1'b0;
@@ -35,10 +36,12 @@ module jrx_lane_tb;
   int          lead;
   bit          reverse;
   longint      word_time[$];
-  longint      start_time[$];
-  bit          out_bits[$];
-  bit          collecting = 1'b0;
-  int          decoded = 0;
+  bit          out_bits[$][$];
+  longint      start_times[$][$];
+  int          done_counts[$][$];
+  bit          restarted = 1'b0;
+  longint      corrected_since_reset = 0;
+  int          lock_losses_before = -1;
   int          errors = 0;
 
   jrx_lane dut (.*);
@@ -58,40 +61,106 @@ module jrx_lane_tb;
     end
   end
 
-  // payload bits from the first frame start on
+  // Output segments, one from each lock. Codewords already in the decoder
+  // still come out after lock is lost, so a segment ends where the decoder
+  // starts again with a first codeword.
   always @(posedge core_clk) begin
-    if (lane_valid && lane_frame_start && !collecting) begin
+    automatic bit empty[$];
+    automatic longint no_times[$];
+    automatic int no_counts[$];
+    if (dut.cor_valid && dut.cor_start && dut.cor_first) restarted = 1'b1;
+    if (lane_valid && lane_frame_start && restarted) begin
       if (lane_frame_half) begin
-        $error("first frame start on the half beat");
+        $error("output starts on a half beat");
         errors++;
       end
-      collecting = 1'b1;
+      out_bits.push_back(empty);
+      start_times.push_back(no_times);
+      restarted = 1'b0;
     end
-    if (lane_valid && lane_frame_start) start_time.push_back($time);
-    if (dut.cor_done) decoded++;
-    if (lane_valid && collecting) begin
-      for (int index = 0; index < 40; index++) out_bits.push_back(lane_data[index]);
+    if (lane_valid && lane_frame_start && start_times.size() != 0) begin
+      start_times[start_times.size() - 1].push_back($time);
     end
+    if (lane_valid && out_bits.size() != 0) begin
+      for (int index = 0; index < 40; index++) out_bits[out_bits.size() - 1].push_back(lane_data[index]);
+    end
+
+    // corrected symbols of each codeword, in decoder order
+    if (dut.cor_valid && dut.cor_start && dut.cor_first) done_counts.push_back(no_counts);
+    if (dut.cor_done && done_counts.size() != 0) begin
+      done_counts[done_counts.size() - 1].push_back(int'(dut.cor_corrected));
+    end
+    if (dut.cor_done) corrected_since_reset += dut.cor_corrected;
+    if (!core_rst_n) corrected_since_reset = 0;
   end
 
   function automatic int first_payload_bit(int frame);
     return lead + frame * FRAME_BITS + 10;
   endfunction
 
-  initial begin
+  task automatic check_segment(int segment);
     int first;
     int compared;
-    int expected_corrected;
     real latency;
     real latency_min;
     real latency_max;
 
+    first = -1;
+    for (int frame = 0; frame < FRAMES && first < 0; frame++) begin
+      automatic bit same = out_bits[segment].size() >= 64;
+      for (int index = 0; index < 64 && same; index++) begin
+        same = out_bits[segment][index] == source.payloads[frame][index];
+      end
+      if (same) first = frame;
+    end
+    if (first < 0) begin
+      $error("segment %0d: no payload out, %0d bits", segment, out_bits[segment].size());
+      errors++;
+      return;
+    end
+
+    compared = 0;
+    for (int frame = first; frame < FRAMES && compared + PAYLOAD_BITS <= out_bits[segment].size(); frame++) begin
+      for (int index = 0; index < PAYLOAD_BITS; index++) begin
+        if (out_bits[segment][compared + index] != source.payloads[frame][index]) begin
+          if (errors < 10) $error("segment %0d: codeword %0d payload bit %0d differs", segment, frame, index);
+          errors++;
+        end
+      end
+      compared += PAYLOAD_BITS;
+    end
+    if (compared < 10 * PAYLOAD_BITS) begin
+      $error("segment %0d: only %0d payload bits out", segment, compared);
+      errors++;
+    end
+
+    // the first codeword after lock is decoded but not sent out
+    for (int index = 0; index <= compared / PAYLOAD_BITS && index < done_counts[segment].size(); index++) begin
+      if (done_counts[segment][index] != source.frame_errors[first - 1 + index]) begin
+        $error("segment %0d: codeword %0d corrected %0d symbols, %0d were sent", segment, first - 1 + index,
+               done_counts[segment][index], source.frame_errors[first - 1 + index]);
+        errors++;
+      end
+    end
+
+    // from the rx edge that captures the first payload bit to its frame start
+    for (int index = 0; index < compared / PAYLOAD_BITS; index++) begin
+      latency = real'(start_times[segment][index] - word_time[first_payload_bit(first + index) / 64]) / CORE_PERIOD;
+      if (index == 0 || latency < latency_min) latency_min = latency;
+      if (index == 0 || latency > latency_max) latency_max = latency;
+    end
+    $display("segment %0d: codewords %0d to %0d out, %0d bits after them, latency %0.2f to %0.2f core cycles",
+             segment, first, first + compared / PAYLOAD_BITS - 1, out_bits[segment].size() - compared, latency_min,
+             latency_max);
+  endtask
+
+  initial begin
     reverse = $urandom_range(1);
     ctl_bit_reverse = reverse;
     source = new();
     lead = $urandom_range(3000);
     source.add_random_bits(lead);
-    for (int frame = 0; frame < FRAMES + 8; frame++) source.add_frame($urandom_range(15));
+    for (int frame = 0; frame < FRAMES; frame++) source.add_frame($urandom_range(15));
 
     #20000;
     rx_rst_n = 1'b1;
@@ -99,60 +168,35 @@ module jrx_lane_tb;
     #5000;
     ctl_enable = 1'b1;
 
-    #(longint'(FRAMES) * 152 * CORE_PERIOD + 600 * CORE_PERIOD);
+    // rx reset alone in mid-traffic
+    #(longint'(FRAMES_PER_RUN) * 152 * CORE_PERIOD + $urandom_range(152 * CORE_PERIOD));
+    rx_rst_n = 1'b0;
+    #10000;
+    rx_rst_n = 1'b1;
 
-    // which codeword came out first
-    first = -1;
-    for (int frame = 0; frame < FRAMES && first < 0; frame++) begin
-      automatic bit same = out_bits.size() >= 64;
-      for (int index = 0; index < 64 && same; index++) same = out_bits[index] == source.payloads[frame][index];
-      if (same) first = frame;
-    end
-    if (first < 0) begin
-      $error("no payload out, %0d bits", out_bits.size());
-      errors++;
-    end else begin
-      compared = 0;
-      for (int frame = first; frame < FRAMES && compared + PAYLOAD_BITS <= out_bits.size(); frame++) begin
-        for (int index = 0; index < PAYLOAD_BITS; index++) begin
-          if (out_bits[compared + index] != source.payloads[frame][index]) begin
-            if (errors < 10) $error("codeword %0d payload bit %0d differs", frame, index);
-            errors++;
-          end
-        end
-        compared += PAYLOAD_BITS;
-      end
-      if (compared < (FRAMES - first - 3) * PAYLOAD_BITS) begin
-        $error("only %0d payload bits out", compared);
-        errors++;
-      end
+    // core reset alone in mid-traffic
+    #(longint'(FRAMES_PER_RUN) * 152 * CORE_PERIOD + $urandom_range(152 * CORE_PERIOD));
+    lock_losses_before = sts_lock_losses;
+    core_rst_n = 1'b0;
+    #10000;
+    core_rst_n = 1'b1;
 
-      // counters cover every codeword that entered the decoder
-      expected_corrected = 0;
-      for (int frame = first - 1; frame < first - 1 + decoded; frame++) begin
-        expected_corrected += source.frame_errors[frame];
-      end
-      if (sts_corrected != 24'(expected_corrected) || sts_failed != 0 || sts_slips != 0 || sts_lock_losses != 0) begin
-        $error("status %0d corrected (expected %0d), %0d failed, %0d slips, %0d lock losses", sts_corrected,
-               expected_corrected, sts_failed, sts_slips, sts_lock_losses);
-        errors++;
-      end
+    #(longint'(FRAMES_PER_RUN) * 152 * CORE_PERIOD);
 
-      // from the rx edge that captures the first payload bit to its frame start
-      for (int index = 0; index < compared / PAYLOAD_BITS; index++) begin
-        latency = real'(start_time[index] - word_time[first_payload_bit(first + index) / 64]) / CORE_PERIOD;
-        if (index == 0 || latency < latency_min) latency_min = latency;
-        if (index == 0 || latency > latency_max) latency_max = latency;
-      end
-      $display("codewords %0d to %0d out, reversal %0d, %0d symbols corrected", first,
-               first + compared / PAYLOAD_BITS - 1, reverse, sts_corrected);
-      $display("latency from phy_data to lane_frame_start: %0.2f to %0.2f core cycles", latency_min, latency_max);
-    end
-
-    if (!sts_lock) begin
-      $error("no lock at the end");
+    if (out_bits.size() != 3 || done_counts.size() != 3) begin
+      $error("%0d output segments and %0d decoder segments, expected 3", out_bits.size(), done_counts.size());
       errors++;
     end
+    foreach (out_bits[segment]) check_segment(segment);
+
+    if (sts_corrected != 24'(corrected_since_reset) || sts_failed != 0 || sts_slips != 0 ||
+        sts_lock_losses != 0 || lock_losses_before != 1 || !sts_lock) begin
+      $error("status %0d corrected (expected %0d), %0d failed, %0d slips, %0d lock losses (%0d before the core reset), lock %0d",
+             sts_corrected, corrected_since_reset, sts_failed, sts_slips, sts_lock_losses, lock_losses_before, sts_lock);
+      errors++;
+    end
+    $display("reversal %0d, %0d symbols corrected since the core reset", reverse, sts_corrected);
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
