@@ -1,5 +1,5 @@
 module jrx_lane #(
-  parameter int KES_CELLS = 16
+  parameter int KES_CELLS = 12
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,

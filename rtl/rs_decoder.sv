@@ -1,7 +1,7 @@
 module rs_decoder
   import jrx_pkg::*;
 #(
-  parameter int KES_CELLS = 16
+  parameter int KES_CELLS = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

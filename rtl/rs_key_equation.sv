@@ -1,7 +1,7 @@
 module rs_key_equation
   import jrx_pkg::*;
 #(
-  parameter int KES_CELLS = 16,
+  parameter int KES_CELLS = 12,
   parameter int TAG_WIDTH = 9
 ) (
   input  logic                                   clk,
