@@ -9,8 +9,8 @@ top holds the four lanes until SYSREF sets a common release point and then
 drives a 160-bit output at a latency that SYSREF fixes. The process kit is
 ASAP7, and the core clock runs at 1.125 GHz.
 
-Sizes and margins in this document are derived from the plan's estimates.
-Synthesis and layout replace them, and results are recorded with their runs.
+Sizes and margins in this document are derived from the plan's estimates, and
+the figures measured since are given beside them with the run that made them.
 Figures that rest on the SRAM's typical-only model are estimates.
 
 Levels
@@ -18,16 +18,23 @@ Levels
 
 The lane is hardened once and placed four times in the top.
 
-==============  ===============  ======================================  ==========================
-Level           Module           Instances                               Planned cells
-==============  ===============  ======================================  ==========================
-lane partition  ``jrx_lane``     ``u_lane0`` (north) to ``u_lane3``      27,000 each
-top             ``gazelle_jrx``  one                                     10,000 own, 118,000 in all
-==============  ===============  ======================================  ==========================
+==============  ===============  ==================================  ==========================  ==================
+Level           Module           Instances                           Planned cells               Synthesized cells
+==============  ===============  ==================================  ==========================  ==================
+lane partition  ``jrx_lane``     ``u_lane0`` (north) to ``u_lane3``  27,000 each                 32,732 each
+top             ``gazelle_jrx``  one                                 10,000 own, 118,000 in all  5,198 own
+==============  ===============  ==================================  ==========================  ==================
+
+The lane count is from the synthesis sweep of ``KES_CELLS`` (run record
+"Synthesis of the lane and choice of KES_CELLS") and includes the four
+symbol-buffer SRAMs. The top count is that of the netlist placed in the run
+record "Placement of the build netlists".
 
 The parameter ``KES_CELLS`` sets the number of processing cells in the
-key-equation array. It defaults to 16 and is legal from 12 to 24. The lanes are
-instantiated without a parameter override.
+key-equation array. It is legal from 12 to 24 and defaults to 12. The lanes are
+instantiated without a parameter override. Synthesis gave 32,732 lane cells at
+12, 33,951 at 16, 36,348 at 20 and 36,897 at 24. Every legal size lies above the
+planned 27,000 cells, and 12 is the size nearest to it.
 
 Clocks and rates
 ----------------
@@ -50,7 +57,7 @@ constraints time it at 1.580 ns. In that ratio 18 frames (98,100 bits) take
 2,725 core cycles, and the release period and read pacing rest on this.
 Phase may wander, and the elastic FIFO absorbs it. A lasting frequency offset is
 a system fault. The block detects it at the release points and reports it as
-drift (see `Drift check`_).
+drift (see `Drift`_).
 
 A frame takes 151.39 core cycles at line rate. The gearbox can deliver at most
 40 bits per core cycle and saturates at an ``rx_clk`` of 703.125 MHz, where a
@@ -100,22 +107,27 @@ Sync header search
 
 The search runs on each valid group and tests all 40 bit positions, each with
 the nine bits before it. While hunting, the lowest matching position becomes
-the candidate. The candidate is checked at the position 5,450 bits later. A
-mismatch returns the search to hunting, which resumes in the same group after
-the position just checked. The hunt thus moves on through the frame phase.
+the candidate. The candidate is checked at the position 5,450 bits later, which
+lies 136 or 137 valid groups on. When a candidate is rejected, or when lock is
+lost, the hunt resumes in the same group at the positions after the one just
+checked, and a match there becomes the next candidate at once. The hunt thus
+moves on through the frame phase.
 
 =======================  =====================================================
 Condition                Rule
 =======================  =====================================================
 lock                     six headers in a row match exactly (the candidate and five checks)
 loss                     four header positions in a row without an exact match
-restart                  FIFO slip, lane disabled, ``rx`` reset, ``core`` reset
+restart                  FIFO slip, lane disabled, ``rx`` reset seen on ``core_clk``, ``core`` reset
 =======================  =====================================================
 
-A restart drops lock at once and returns to hunting. Only exact matches count.
+A restart drops lock at once and returns to hunting from the next group. Only
+exact matches count. While locked, a header position that matches clears the
+miss count.
 
 Scrambled data matches the 10-bit header at a given position with probability
-2^-10, which is 5,450 x 2^-10 = 5.3 random matches per frame. A random
+2^-10, which is 5,450 x 2^-10 = 5.3 random matches per frame. The lane bench
+sees 5.9 to 6.7 matches per frame, the true header included. A random
 candidate passes the five checks with probability 2^-50 = 8.9 x 10^-16. Counting
 each random match as a candidate, a lane that hunts without pause at 7.43
 million frames per second locks falsely at most 3.5 x 10^-8 times per second,
@@ -130,35 +142,47 @@ Lane datapath
 -------------
 
 Data flows from west to east. The capture register and the FIFO write side run
-on ``rx_clk`` and the later units on ``core_clk``.
+on ``rx_clk`` and the later units on ``core_clk``. The synthesized counts are
+those at 12 cells from the synthesis run record.
 
-======================  ===================================================================  ==============
-Unit                    Function                                                             Planned cells
-======================  ===================================================================  ==============
-``rx_capture``          port register for ``phy_data`` on ``rx_clk``                         1,200 with FIFO
+======================  ===================================================================  ===============  ===========
+Unit                    Function                                                             Planned cells    Synthesized
+======================  ===================================================================  ===============  ===========
+``rx_capture``          port register for ``phy_data`` on ``rx_clk``                         1,200 with FIFO  2,097
 ``elastic_fifo``        8 x 64 asynchronous FIFO with Gray pointers
-``gearbox``             bit reversal, 64 to 40 bits with a valid (about 90% at line rate)    1,500
-``sh_search``           sync header search, lock and loss                                    1,500
-``boundary_shifter``    40 of 80 bits at the frame offset, header slot removed               1,000
-``rs_syndrome``         30 syndromes, four symbols per cycle                                 5,000
-``symbol_buffer``       four SRAMs as one 512 x 40 circular buffer                           500
-``rs_key_equation``     reformulated inversionless Berlekamp-Massey on ``KES_CELLS`` cells   6,000
-``rs_chien_forney``     Chien search and Forney, four positions per cycle                    7,500
-``rs_corrector``        error values added, parity dropped                                   1,500 with descrambler
-``descrambler``         descrambling and packing of 40-bit beats
-``lane_status``         lock and saturating counters                                         1,300
-======================  ===================================================================  ==============
+``gearbox``             bit reversal, 64 to 40 bits with a valid (about 90% at line rate)    1,500            1,081
+``sh_search``           sync header search, lock and loss                                    1,500            910
+``boundary_shifter``    40 of 80 bits at the frame offset, header slot removed               1,000            603
+``rs_syndrome``         30 syndromes, four symbols per cycle                                 5,000            3,262
+``symbol_buffer``       four SRAMs as one 512 x 40 circular buffer                           500              322
+``rs_key_equation``     reformulated inversionless Berlekamp-Massey on ``KES_CELLS`` cells   6,000            8,995
+``rs_chien_forney``     Chien search and Forney, four positions per cycle                    7,500            8,666
+``rs_corrector``        error queue, error values added, parity dropped                      1,500 with       6,349
+``descrambler``         descrambling and packing of 40-bit beats                             descrambler
+``lane_status``         lock and saturating counters                                         1,300            316
+======================  ===================================================================  ===============  ===========
 
 The FIFO is written in each ``rx_clk`` cycle and read by the gearbox whenever
 it holds a word and the gearbox has room. A write to a full FIFO drops the word
 and counts one slip. At line rate the FIFO cannot fill, and a slip means that
 ``rx_clk`` has run above 703 MHz or that the ratio to ``core_clk`` is broken.
+Each Gray pointer bit and the slip toggle cross through two flops.
+
+While the lane's ``rx`` reset is seen on ``core_clk``, and for 8 core cycles
+after it is seen to end, the read pointer follows the synchronized write
+pointer and the FIFO reads as empty. The same holds during a ``core`` reset
+and for 8 cycles after it. A short ``rx`` reset can end on the core side
+before the cleared write pointer has crossed, and without the extra cycles the
+gearbox would read stale words. No slip is reported during the flush.
 
 The boundary shifter passes only whole codewords whose header was seen while
-locked. The first one is the codeword after the sixth matching header. Each
-codeword is 136 groups, marked at group 0 as a start and, for the first
-codeword after each lock, as first. A codeword cut short by loss of lock is
-abandoned, and the next start restarts the decoder.
+locked. The search marks the header position at the sixth matching header and
+at every header position while locked, missed ones included, so a codeword
+that follows up to three bad headers is still passed. The first codeword is the
+one after the sixth matching header. Each codeword is 136 groups, marked at
+group 0 as a start and, for the first codeword after each lock, as first. A
+codeword cut short by loss of lock is abandoned, and the next start restarts
+the decoder.
 
 Decoder and its latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,39 +194,66 @@ positions of the reformulated algorithm on ``KES_CELLS`` cells. Each of the
 (broadcast to all cells, a GF(2^10) multiply, an add and a select) takes one
 cycle and adds no pipeline stage.
 
-=============  ======  =========================================
+=============  ======  ===========================================
 ``KES_CELLS``  Passes  Key-equation time (30 x passes + 4 setup)
-=============  ======  =========================================
+=============  ======  ===========================================
 11             5       154 cycles, too slow
 12 to 15       4       124 cycles
 16 to 22       3       94 cycles
 23, 24         2       64 cycles
-=============  ======  =========================================
+=============  ======  ===========================================
 
 The array must take a new syndrome set for each frame, and frames come at
 most once per 136.25 cycles, when the gearbox saturates. Twelve cells are
-therefore the least that keeps the rate, and 16 is the least that gives three
-passes.
+therefore the least that keeps the rate. At 12 cells the key-equation bench
+(``make unit-rs_key_equation``) measures 122 cycles from the syndromes to the
+result, and the array takes a new syndrome set every 136 cycles.
 
 Each group, valid or not, is written into the symbol buffer with its valid,
-start and first marks, and it is read L = 320 core cycles later. The read side
-thus repeats the valid pattern of the input. L must cover, for one codeword:
+start and first marks, and it is read L = 424 core cycles later. The read side
+thus repeats the valid pattern of the input. The Chien search and Forney
+evaluation of a codeword start a fixed 143 cycles before its first group is
+read, which is the 136-group pass and a pipeline of 7 stages. Their error
+values wait in a queue of 30 entries, one for each group that holds a root,
+with the group index, the 40-bit error value and a pass flag. A store of two
+verdicts holds the outcome of each codeword. The start of the search does not
+depend on ``KES_CELLS``.
 
-* the span of its 136 groups at line rate, at most 152 cycles (136 / 0.9 = 151.1)
-* the key-equation time, 124 cycles at 12 cells
-* the syndrome unit's drain and the Chien and Forney pipeline with its GF(2^10)
-  inversion, which together get the remaining 44 cycles of 320
+The least L is the span of the codeword's 136 groups, the key-equation time
+and the 143 cycles of the search. The span is 152 cycles at line rate
+(136 / 0.9 = 151.1) and 136 at the full rate.
 
-Then 320 of the 512 entries are in flight. The Chien search of a codeword runs
-while its groups are read, that is up to L + 152 = 472 cycles after its first
-group was written, while the next codeword's locator is ready after about
-151 + 152 + 124 = 427 cycles. The Chien and Forney unit therefore keeps a second
-copy of the locator and evaluator. The delay from a group on the decoder's
-input to the same group at the corrector's output is fixed and the same for
-all codewords.
+=============  =========================  =========================
+``KES_CELLS``  Least L at line rate       Least L at full rate
+=============  =========================  =========================
+12             152 + 124 + 143 = 419      136 + 124 + 143 = 403
+16             389                        373
+24             359                        343
+=============  =========================  =========================
 
-A codeword whose locator degree differs from the number of roots found, or
-exceeds 15, is passed on uncorrected and counted as failed.
+L = 424 covers the worst case, 419 cycles, with 5 cycles of margin, and 424
+of the 512 entries are in flight. A solution that reaches the search after its
+start cycle would be dropped and its codeword passed without a verdict. That
+cannot happen at a legal size, and the decoder bench checks it. Each solution
+is tagged with its codeword's buffer address, so a codeword cut short never
+takes the next codeword's solution. A codeword cut short passes uncorrected
+and gives no verdict.
+
+A group leaves the corrector 426 cycles after it enters the decoder (an input
+register, L and the corrector's register), the same for every codeword.
+
+============================================  ====================================================
+Outcome                                       Output
+============================================  ====================================================
+corrected (locator degree up to 15, one root  error values added, the number of corrected symbols
+at a codeword position per degree)            counted, parity symbols included
+uncorrectable (degree above 15, or a root     the codeword exactly as received, counted as failed,
+count other than the degree)                  no symbol counted as corrected
+============================================  ====================================================
+
+Roots are counted at positions 543 to 0 only. A locator with a zero constant
+term is judged uncorrectable at once. The verdict of each codeword is given
+with its last group, group 135.
 
 Descrambling and packing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,15 +268,25 @@ codeword, and ``lane_frame_half`` is set with it when that bit is bit 20.
 The first codeword after each lock is descrambled only to fill the 58-bit
 history and is not output, because up to 58 of its bits would be descrambled
 with a wrong history. Output starts with the next codeword at bit 0 of a beat.
-On loss of lock the output stops after the last complete beat, and after a
-relock packing starts again at bit 0 with the second codeword after the lock.
+
+``sts_lock`` falls in the cycle after the search loses lock, but the codewords
+already in the decoder still leave the lane for up to about 440 cycles. The
+last of them may be cut short, and it leaves uncorrected. A half beat left at
+the end is not output. After a relock, packing starts again at bit 0 with the
+second codeword after the lock.
+
+The lane latency, from the ``rx_clk`` edge that captures the PHY word holding a
+codeword's first payload bit to ``lane_frame_start``, is 438.3 to 441.8 core
+cycles at line rate. It was measured by the lane bench (``make unit-jrx_lane
+SEED=N``, seeds 1 to 6) and is the same after ``rx`` and ``core`` resets.
 
 Lane status
 ~~~~~~~~~~~
 
 ``sts_lock`` follows the search's lock. The counters saturate and are cleared
 by ``ctl_clear`` and by a ``core`` reset. A clear takes precedence over a count
-in the same cycle.
+in the same cycle. The corrected count is added over two cycles, which verdicts
+at least 136 cycles apart allow.
 
 ====================  =====  =====================================================
 Counter               Bits   Counts
@@ -233,112 +294,162 @@ Counter               Bits   Counts
 ``sts_corrected``     24     symbols corrected
 ``sts_failed``        16     uncorrectable codewords
 ``sts_slips``         8      FIFO slips (writes to a full FIFO)
-``sts_lock_losses``   8      drops of lock after the lane was locked
+``sts_lock_losses``   8      falls of lock, including one caused by disabling the lane
 ====================  =====  =====================================================
 
 Deskew and release
 ------------------
 
-===================================  ===========================================================  ==============
+===================================  ===========================================================  =============
 Unit                                 Function                                                     Planned cells
-===================================  ===========================================================  ==============
-``axi_regs``                         AXI4-Lite slave and register mirror on ``cfg_clk``           3,000
-``cfg_bridge``                       timed transfer of controls to ``core_clk``, status back      1,500
+===================================  ===========================================================  =============
+``axi_regs``                         AXI4-Lite slave on ``cfg_clk``                               3,000
+``cfg_bridge``                       working copies, events, write strobe, register mirror        1,500
 ``sysref_align``                     SYSREF port register and release counter                     800
 ``deskew_buffer`` x 4                one SRAM per lane, 128 beats with start and half flag        2,400
 ``release_ctrl``, ``output_pipe``    release, pacing, half-beat realignment, output registers     2,300
-===================================  ===========================================================  ==============
+===================================  ===========================================================  =============
+
+In the rules below, *r* is the cycle of a release point.
 
 Release counter
 ~~~~~~~~~~~~~~~
 
-SYSREF is sampled by a port register on ``core_clk``. The release counter
-counts from 0 to RELEASE_PERIOD - 1 and wraps. It stands still after a ``core``
-reset, and the first rising SYSREF edge starts it. The counter is 0 in the
-cycle after the registered edge. The port register samples SYSREF during a
-reset too, and an edge seen while ``core`` logic is in reset is ignored. A
-SYSREF that is already high when the reset ends is therefore not taken, while
-one that rises in the first cycle after the reset is. A later edge that does
-not fall on counter value 0 sets the off-grid event and changes nothing. A re-
-arm command makes the next rising edge restart the counter at 0 whatever its
-value, and the counter keeps running until that edge. SYSREF must come at a
-multiple of the release period, and it is needed again only after a ``core``
-reset or a re-arm.
+SYSREF is sampled by a port register on ``core_clk``, and a rising edge is
+seen one cycle later. The release counter counts from 0 to RELEASE_PERIOD - 1
+and wraps. It stands still after a ``core`` reset, and the first rising edge
+seen after the reset starts it, so that the counter is 0 in the cycle after
+the one in which the edge is seen. The port register samples SYSREF during the
+reset too. A SYSREF that is already high when the top's ``core`` logic leaves
+reset is therefore not taken, while one that rises in the first cycle after
+is.
+
+A later edge is on the grid when it is seen while the counter is at
+RELEASE_PERIOD - 1, so that the counter would be 0 in the next cycle anyway.
+An edge off the grid sets EVENTS bit 20 and changes nothing. SYSREF must come
+at a multiple of the release period, and it is needed again only after a
+``core`` reset or a re-arm.
+
+A re-arm command leaves the counter running. The next edge restarts it at 0,
+whatever its value, and is never flagged off the grid. An edge seen in the
+cycle in which the re-arm arrives is judged as if no re-arm had come, and the
+re-arm then applies to the edge after it.
 
 A release point is the cycle in which the counter equals RELEASE_OFFSET. A
 period below 256 behaves as 256, and an offset at or above the period gives no
-release point. A pacing value above the period behaves as the period.
+release point.
 
-Deskew buffer and the young-start rule
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Deskew buffer
+~~~~~~~~~~~~~
 
-Only valid lane beats are written into a lane's deskew buffer, 128 entries of
-40 data bits with the frame start and half flags. The buffer keeps the address
-of its newest codeword start and the age of that start, in beats written since.
-A start arrives once per 128.5 beats, so a 128-beat buffer almost always holds
-one, and its presence alone does not tell which codeword it begins. A start
-therefore counts at a release point only while it is younger than 64 beats
-(age 0 to 63). The age saturates at 127, which it also shows before the first
-start after the lane became active.
+Lane beats are registered once at the deskew buffer, and only valid beats are
+then written into it, 128 entries of 40 data bits with the frame start and
+half flags. The buffer keeps the address of its newest codeword start and the
+age of that start, in beats written since. A start arrives once per 128.5
+beats, so a 128-beat buffer almost always holds one, and its presence alone
+does not tell which codeword it begins. A start therefore counts at a release
+point only while it is younger than 64 beats (age 0 to 63). The age saturates
+at 127. It is held at 127 while the lane is disabled or unlocked, so a start
+counts only when it arrived while the lane was enabled and locked. While a
+lane is not running, its read pointer follows its write pointer and its fill
+reads 0.
 
-At a release point, a lane that is enabled, locked and not running is
-released when its newest start is younger than 64 beats. Its read pointer is
-set to that start. Otherwise the lane is missing, and the missing event and
-its out bit are set. LANE_DESKEW reports each lane's age at the last release
-point.
+Release and check
+~~~~~~~~~~~~~~~~~
+
+At release point *r* each lane is handled by the first rule that applies:
+
+==========================================  ======================================================
+Lane at *r*                                 Action
+==========================================  ======================================================
+enabled, locked, not running, age below 64  released, runs from *r* + 1
+enabled, not running, not released          missing: missing event and out bit set
+running, check passes                       keeps running
+running, check fails                        taken out from *r* + 1, drift event if it is enabled
+                                            and locked
+==========================================  ======================================================
+
+A lane released on a start at bit 0 has its read pointer set to that start. A
+lane released on a start at bit 20 reads the start beat at *r* to prime its
+realignment, and its pointer is set to the beat after it. The check of a
+running lane passes when its read pointer, after any read in cycle *r*,
+stands on its newest start (the beat after it for a bit-20 lane), that start's
+half flag matches the lane's mode, and its age is below 64. LANE_DESKEW reports
+each lane's age at the last release point.
+
+A running lane is also taken out in the cycle after any of these:
+
+* its lock falls
+* it is disabled
+* overflow, a write while 128 beats are held, whether or not the same cycle reads
+* underflow, a paced read while the buffer is empty, whether or not the same cycle writes
+
+A lane that is taken out reads as zero while the other lanes keep flowing, and
+its out bit is set unless it was disabled. It is released again at a later
+release point under the same rule, with the same latency as before.
+
+Skew window
+~~~~~~~~~~~
 
 At line rate the buffer is written at 2,313 / 2,725 = 0.849 beats per cycle,
 and the 64-beat window is 75.4 core cycles wide (68.0 at the full-rate
-settings), as the reference model prints. Each lane's codeword start must reach
-its buffer within that window before the release point, and RELEASE_OFFSET
-places the window. The supported lane-to-lane skew is the window less the
-spread of a start's arrival caused by the valid pattern, and a lane released
-with an age near 0 has no room for that spread. The integration notes give the
-programming.
+settings), as the reference model prints. Every lane's codeword start must
+reach its buffer within the 64 beats before the release point, and
+RELEASE_OFFSET places the window. A lane whose start arrives up to about 64.5
+beats after the release point finds only the previous start, older than 64
+beats, and is reported missing with its age. A lane later than that finds the
+previous codeword's start inside the window and would be released one codeword
+behind the others with clean status. No rule without codeword indices can tell
+the two apart, so the offset must put every lane's start inside the window.
+The integration notes give the programming.
 
 Pacing
 ~~~~~~
 
-All lanes are read together under one accumulator, cleared at each release
-point. In each cycle PACING_BEATS is added to it, and when the sum reaches
-RELEASE_PERIOD the cycle reads one beat from each running lane and
-RELEASE_PERIOD is subtracted. Reading starts at the first release point at
-which a lane is released and goes on while any lane runs. The defaults, 2,313
-beats in 2,725 cycles, are 18 codewords per period at line rate. Over one
-period PACING_BEATS beats are read with no remainder. The reference model gives
-at most two cycles between reads, at line rate and at the full-rate settings.
+All lanes are read together under one accumulator. At *r* the sum is
+PACING_BEATS, and in every other cycle it is the accumulator plus
+PACING_BEATS. When the sum reaches RELEASE_PERIOD, RELEASE_PERIOD is
+subtracted and the read enable is set in the next cycle, which reads one beat
+from each running lane. Exactly PACING_BEATS reads fall in *r* + 1 to
+*r* + RELEASE_PERIOD, and the last lands on the next release point. Reading
+starts at the first release point at which a lane is released and goes on
+while any lane runs. The defaults, 2,313 beats in 2,725 cycles, are 18
+codewords per period at line rate, and the reference model gives at most two
+cycles between reads at line rate and at the full-rate settings. A pacing
+value above the period behaves as the period.
 
-Drift check
-~~~~~~~~~~~
+Drift
+~~~~~
 
-At each release point a running lane must have its read pointer on its newest
-codeword start, and that start must be younger than 64 beats. Otherwise the
-drift event is set and the lane is taken out. With clocks in the exact ratio
-the age of a running lane is the same at each release point. A lasting offset
-of *f* ppm moves it by 2,313 x *f* x 10^-6 beats per period. The drift is
-flagged when the age leaves 0 to 63, or earlier by a buffer fault.
-
-A running lane is also taken out on loss of lock, on overflow (a write while
-128 beats are held, whether or not the same cycle reads) and on underflow (a
-paced read while the buffer is empty, whether or not the same cycle writes). A
-lane that is taken out reads as zero and its out bit is set, while the other
-lanes keep flowing. It is released again at a later release point under the
-same rule, with the same latency as before.
+With clocks in the exact ratio the age of a running lane is the same at each
+release point. A lasting offset of *f* ppm moves it by 2,313 x *f* x 10^-6
+beats per period. The drift is flagged when the age leaves 0 to 63. A slow
+drift usually empties or fills the buffer first, and it then shows as an
+underflow or overflow before the check fires.
 
 Output
 ~~~~~~
 
 A lane whose released codeword starts at bit 20 is shifted by 20 bits, which
-puts the released codeword of each lane at bit 0 of an output beat. Lane N
-occupies ``out_data`` bits 40N+39:40N, and a lane that is not running gives
-zero. ``out_valid`` is set for each paced beat while any lane runs, and
-``out_frame_start`` marks the beat that holds the first payload bit of each
-codeword. After realignment codewords start at bit 0 and bit 20 in turn. From
-the deskew read enable to the east port takes at most four core cycles.
+puts the released codeword of each lane at bit 0 of an output beat. Each
+output beat of such a lane is the low half of the beat just read above the
+high half of the beat read before it. Lane N occupies ``out_data`` bits
+40N+39:40N, and a lane that is not running gives zero. ``out_valid`` is set for
+each paced read while any lane runs, and ``out_frame_start`` is the OR of the
+running lanes' realigned start flags. It marks the beat that holds the first
+payload bit of each codeword, and codewords start at bit 0 and bit 20 in turn.
+
+The read enable is registered. From the cycle in which it is high to the east
+port takes 3 core cycles: the SRAM latches the word at the end of that cycle,
+the realigned beat is registered at the end of the next, and the port
+registers at the end of the third. At the default settings the first read
+follows the release point by two cycles, so the first ``out_valid`` comes
+exactly 5 cycles after the release point.
 
 The PHY-to-output latency is fixed by SYSREF, RELEASE_OFFSET and the lane skew.
 It is the same after any reset, as long as SYSREF keeps its grid and the
-registers are programmed alike.
+registers are programmed alike. The top-level bench measures 481 core cycles
+(see `Measured results`_).
 
 Resets
 ------
@@ -353,18 +464,36 @@ synchronous-reset logic directly would put part of a running domain into reset
 in mid-cycle (for example an AXI write caught half-reset in ``cfg_bridge``), so
 both assertion and release are timed paths.
 
-The logic enters reset at the second clock edge after the pin asserts and
-leaves it after the fourth edge after the pin releases, one edge later when the
-first flop resolves late. The clock must run during the reset. In
-``test_mode`` the output is forced inactive. These are the only flops with an
-asynchronous reset (``DFFASRHQNx1_ASAP7_75t_R``), and they are kept out of the
-scan chains. All other logic uses synchronous active-low reset.
+The top's ``core`` logic takes its reset from a second synchronizer
+(``u_core_logic_reset``) behind the first (``u_core_reset``). The register
+slave watches the first, so it stops offering readies two cycles before the
+working copies enter reset. The lane's ``core`` side also watches the lane's
+``rx`` reset through a synchronizer on ``core_clk``.
+
+=========================================  ==============  ============================  ===============================
+Synchronizer                               Clock           Logic enters reset at edge    Logic leaves reset after edge
+=========================================  ==============  ============================  ===============================
+lane ``rx``                                ``rx_clk``      2                             4
+lane ``core``                              ``core_clk``    2                             4
+lane ``rx`` seen on ``core_clk``           ``core_clk``    2                             4, then 8 cycles of FIFO flush
+top ``u_core_reset`` (register slave)      ``core_clk``    2                             4
+top ``u_core_logic_reset``                 ``core_clk``    4                             8
+top ``cfg``                                ``cfg_clk``     2                             4
+=========================================  ==============  ============================  ===============================
+
+Edges are counted from the pin's fall and from its rise. Release is one edge
+later when the first flop resolves late. The clock must run during the reset.
+In ``test_mode`` the outputs are forced inactive. These are the only flops
+with an asynchronous reset (``DFFASRHQNx1_ASAP7_75t_R``), and all three top
+synchronizers, plain stages included, are kept out of the scan chains. All
+other logic uses synchronous active-low reset.
 
 The working copies of the controls that the datapath uses (lane enable, bit
 reversal, release period and offset, pacing) are ``core_clk`` registers. They
 change only on a write strobe carried by ``cfg_bridge`` and reset only with
-``core_rst_n``. The EVENTS bits are ``core_clk`` registers too. The register
-mirror on ``cfg_clk`` samples the working copies and the status in each
+``core_rst_n``. The EVENTS bits are ``core_clk`` registers too, so they clear on
+a ``core`` reset and survive a ``cfg`` reset. The register mirror on
+``cfg_clk`` has no reset and samples the working copies and the status in each
 ``cfg_clk`` cycle.
 
 Reset of one domain alone
@@ -375,10 +504,9 @@ A reset of one domain leaves the other domains running.
 =========================  ===============================================================================
 Reset                      Outcome
 =========================  ===============================================================================
-lane ``rx_rst_n``          Capture and FIFO write side reset. The core side sees the reset through its
-                           synchronizer, empties the FIFO with the read pointer following the write
-                           pointer, and restarts the search. The lane drops lock and counts a lock
-                           loss if it was locked. No slip is counted.
+lane ``rx_rst_n``          Capture and FIFO write side reset. The core side flushes the FIFO as described
+                           above and restarts the search. The lane drops lock and counts a lock loss if
+                           it was locked. No slip is counted.
 lane ``core_rst_n``        All core-side logic resets and the counters clear. The FIFO read pointer
                            restarts from the synchronized write pointer, never from zero. Words dropped
                            while the core side is in reset are not counted as slips. The lane hunts again.
@@ -390,19 +518,15 @@ top ``core_rst_n``         The core sides of all lanes and the top's core logic 
                            to their defaults, EVENTS and counters clear, the release counter stops until
                            a SYSREF, the deskew buffers empty and the output is idle (``out_valid``,
                            ``out_frame_start`` and ``out_data`` at 0). The ``rx`` sides keep running.
-top ``cfg_rst_n``          The AXI slave and the mirror reset. The working copies, EVENTS, counters and
-                           the link are unchanged, and the mirror reads the working copies back.
+top ``cfg_rst_n``          The AXI slave resets. The working copies, EVENTS, counters and the link are
+                           unchanged, and the mirror keeps sampling them.
 =========================  ===============================================================================
 
-No port accepts a transfer while the logic behind it is in reset. All AXI
-readies are low while either ``cfg`` or ``core`` logic is in reset and until
-the mirror has been refilled, which takes the first ``cfg_clk`` cycle after
-both resets have ended. This holds after a ``core`` reset alone too, because
-the registers would otherwise read back settings that the datapath has lost,
-and a write could be accepted and then lost. PHY words are not taken while the
-lane's ``rx`` logic is in reset, the ``ctl_*`` inputs are ignored while the
-lane's core logic is in reset, and SYSREF is ignored while ``core`` logic is in
-reset.
+No port accepts a transfer while the logic behind it is in reset. The AXI
+readies after each reset are given in the interface manual. PHY words are not
+taken while the lane's ``rx`` logic is in reset, the ``ctl_*`` inputs are
+ignored while the lane's core logic is in reset, and SYSREF is ignored while
+the top's ``core`` logic is in reset.
 
 Scan
 ----
@@ -452,8 +576,11 @@ sum                                    5,160
 core area at 53%                       9,736
 =====================================  =============
 
-A 2:1 rectangle of 9,736 um^2 is 139.5 x 69.8 um, and the lane is 140 x 70 um
-(52.7%), long side east-west, and routes on M1 to M5 with M5 supply straps.
+A 2:1 rectangle of 9,736 um^2 is 139.5 x 69.8 um, and the plan's lane is
+140 x 70 um (52.7%), long side east-west, routed on M1 to M5 with M5 supply
+straps. Synthesis at 12 cells gave 5,703 um^2 with the SRAMs, and the placed
+lane has a core of 150.23 x 75.33 um, which the cells, taps and SRAMs fill to
+50.4% after detailed placement (run record "Placement of the build netlists").
 
 The four SRAMs stand unrotated in two back-to-back pairs along the north edge
 near the middle, pin edges facing out into logic. Rows under 14 um beside a
@@ -490,8 +617,9 @@ outline     with the north band and edge margins     200 x 320 um
 
 The top's logic is about 10,000 x 0.13 x 1.15 = 1,495 um^2 of cells and
 1,124 um^2 of SRAM. The top routes on M1 to M7, and M8 and M9 carry power. The
-north edge carries 123 pins, the west edge 264 and the east edge 162. Both
-outlines are recomputed from the routed cell area at RTL freeze.
+north edge carries 123 pins, the west edge 264 and the east edge 162. The
+placed top has a core of 203.42 x 334.26 um around the four lane abstracts.
+Both outlines are recomputed from the routed cell area at RTL freeze.
 
 Clocking
 --------
@@ -604,7 +732,8 @@ Verification
 The testbench transmits from this specification (random payload, scrambler,
 RS encoder, header, error injection, PHY word serializer) and checks the output
 against the payload. Its clocks come from one base in the exact ratio: core
-891 ps, ``cfg`` 1,782 ps and ``rx`` 1,584 ps.
+891 ps, ``cfg`` 1,782 ps and ``rx`` 1,584 ps. Each run is started with
+``make bench-NAME``.
 
 ==============  ==============================================================================
 Bench run       Shows
@@ -619,8 +748,9 @@ reset_cfg       ``cfg_rst_n`` in mid-traffic, output and latency unchanged, regi
                 the working copies, AXI access in the first cycle after the reset
 reset_rx        each ``rx_rst_nN`` alone in mid-traffic with one SYSREF pulse, the lane returns
                 at the same latency and the others are undisturbed
-drift           a lasting frequency offset on one lane raises drift, the lane is taken out, and
-                the first codeword after relock is not output
+drift           a lasting frequency offset on one lane raises drift and takes the lane out, a
+                clock above gearbox saturation slips the FIFO, and the lane returns at its
+                former latency
 errors          up to 15 symbol errors corrected, more counted as failed, counters
 bitrev          reversed PHY words received with bit reversal set
 missing         a lane absent at the release point is missing, the others flow, it is released later
@@ -631,3 +761,27 @@ skew            lanes skewed within the window released together, a late lane re
 
 A four-state simulation checks that no control output is unknown after reset,
 and a scan shift simulation runs through each chain.
+
+Measured results
+~~~~~~~~~~~~~~~~
+
+All eleven bench runs pass. The sign-off figures come from ``signoff run
+signoff/gazelle_jrx.toml --only lock,design,bench`` at commit ``d55e2b7``,
+which set ``KES_CELLS`` to 12.
+
+================================  ==================  ===============================================
+Figure                            Value               Source
+================================  ==================  ===============================================
+PHY-to-output latency             481 core cycles     ``bench_latency_cycles`` of that sign-off run
+decoder rate                      136.52 cycles       ``bench_decode_cycles`` of that run, 28 codewords
+lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
+                                  core cycles
+lane cells at ``KES_CELLS`` 12    32,732              synthesis run record
+key-equation time at 12 cells     122 cycles          ``make unit-rs_key_equation``
+first AXI access after a reset    7th ``cfg_clk``     ``make bench-reset_cfg`` and
+                                  edge after the pin  ``make bench-reset_core``
+================================  ==================  ===============================================
+
+No layout has been routed, so no timing, clock-tree, power or IR figure of a
+routed design exists yet. The layout runs and their figures through detailed
+placement are kept with the run records.
