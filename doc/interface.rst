@@ -52,14 +52,17 @@ first. The bits of a lane that is not running are zero. ``out_frame_start``
 marks the beat that holds the first payload bit of a codeword, and codewords
 start at bit 0 and bit 20 of such beats in turn. ``out_valid`` follows the
 pacing, 2,313 beats per 2,725 cycles by default, from the first release until
-no lane runs. After a ``core`` reset ``out_valid``, ``out_frame_start`` and
+no lane runs. A beat reaches the port 3 core cycles after its read enable, and
+at the default settings the first ``out_valid`` comes 5 cycles after the
+release point. After a ``core`` reset ``out_valid``, ``out_frame_start`` and
 ``out_data`` are 0.
 
 The PHY-to-output latency is the time from the ``phy_data`` word that holds a
 codeword's first payload bit to the ``out_frame_start`` beat that holds the
 same bit. With the clocks in their exact ratio and SYSREF on its grid, it is
 the same number of core cycles before and after any reset, as long as the
-registers are programmed alike.
+registers are programmed alike. The top-level bench measures 481 core cycles
+at the default settings.
 
 PHY input
 ~~~~~~~~~
@@ -72,26 +75,43 @@ SYSREF
 ~~~~~~
 
 ``sysref`` is sampled on ``core_clk`` at the pin, and only its rising edges
-count. The rules for starting the release counter, the grid and re-arming are
-in the specification's section on the release counter. A pulse must be high for
-at least one ``core_clk`` cycle.
+count. A pulse must be high for at least one ``core_clk`` cycle. The rules for
+starting the release counter, the grid and re-arming are in the
+specification's section on the release counter.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 
-The slave handles one transaction at a time. It raises ``axi_awready`` and
-``axi_wready`` together, and only when both ``axi_awvalid`` and ``axi_wvalid``
-are high. A write is answered after the ``core_clk`` working copy has taken
-the value, so a read accepted after the B handshake returns the new value. A
-read returns a sample of the register taken by the mirror, which copies the
-working copies and the status in each ``cfg_clk`` cycle. The next transaction
-is accepted only after the response handshake of the last one.
+The slave handles one transaction at a time. Readies are registered. In an
+idle cycle in which it sees both ``axi_awvalid`` and ``axi_wvalid``, it raises
+``axi_awready`` and ``axi_wready`` together in the next cycle. A write address
+without its data raises no ready and does not hold back a read. In an idle
+cycle with ``axi_arvalid`` and no complete write, ``axi_arready`` rises in the
+next cycle, and ``axi_rvalid`` follows two cycles after the read handshake. A
+write is answered after the ``core_clk`` working copy has taken the value, so a
+read accepted after the B handshake returns the new value. A read returns a
+sample taken by the mirror, which copies the working copies and the status in
+each ``cfg_clk`` cycle. The next transaction is accepted only after the
+response handshake of the last one.
 
-All readies are low while ``cfg`` or ``core`` logic is in reset and in the
-first ``cfg_clk`` cycle after both resets have ended, while the mirror refills.
-An access presented in that time waits and then completes normally. A
-transaction in progress when ``cfg_rst_n`` asserts is abandoned without a
-response.
+No ready is high while the logic behind it is in reset. The readies fall in
+the cycle in which the ``cfg`` logic enters reset. A ``core`` reset closes the
+slave two core cycles before the working copies enter reset, and a ready
+already offered completes its handshake before them. After either reset the
+slave opens again only once it has seen the ``core`` side out of reset for two
+``cfg_clk`` cycles, so the mirror then holds the working copies.
+
+=========================  ========================================================================
+Reset                      Earliest ready for a request held from the pin's release
+=========================  ========================================================================
+``cfg_rst_n``              after the 6th ``cfg_clk`` edge, handshake at the 7th
+``core_rst_n``             after the 11th or 12th ``core_clk`` edge (the 6th ``cfg_clk`` edge when the
+                           pin rises at a ``cfg_clk`` edge), handshake at the next ``cfg_clk`` edge
+=========================  ========================================================================
+
+Edges are counted from the pin's rise. The reset runs accept their first
+access at the 7th ``cfg_clk`` edge in both cases. A transaction in progress
+when the ``cfg`` logic enters reset is abandoned without a response.
 
 Registers
 ---------
@@ -119,7 +139,7 @@ Address           Name              Access  Reset         Bits
 
 A read of 0x60 to 0xFC returns 0 with SLVERR, and a write there is ignored
 with SLVERR. A write to a read-only register within 0x00 to 0x5C is ignored
-with OKAY.
+with OKAY. A read of COMMAND returns 0 with OKAY.
 
 Controls
 ~~~~~~~~
@@ -172,7 +192,8 @@ EVENTS
 
 Each bit is set by a ``core_clk`` event and stays set until a write with a 1 in
 that bit clears it. When an event and a clear meet in one cycle, the event
-wins and the bit stays set.
+wins and the bit stays set. EVENTS clears on a ``core`` reset and keeps its
+bits through a ``cfg`` reset.
 
 =========  ==================  ==============================================================================
 Bits       Event               Set when
@@ -182,7 +203,8 @@ Bits       Event               Set when
 [11:8]     deskew underflow    running lane N is read by the pacing while its buffer is empty
 [15:12]    lock lost           enabled lane N drops lock
 [19:16]    missing             enabled lane N is not running and is not released at a release point
-[20]       SYSREF off grid     a rising SYSREF edge does not fall on counter value 0 while the counter runs
+[20]       SYSREF off grid     a rising edge is seen while the counter runs, is not at RELEASE_PERIOD - 1,
+                               and no re-arm is pending
 =========  ==================  ==============================================================================
 
 Lane counters
@@ -193,9 +215,10 @@ counters. They clear on a ``core`` reset and on COMMAND bit 0. LANE_DESKEW
 bits [6:0] give the age, in beats, of the lane's newest codeword start at the
 last release point, for every lane whether or not it was released. The age
 saturates at 127, and 127 also means that no start was seen since the lane
-became active. Bits [15:8] give the current fill of the lane's deskew buffer,
-0 to 128 beats. Each register is one sample, but different registers are
-sampled in different ``cfg_clk`` cycles.
+was last enabled and locked. Bits [15:8] give the current fill of the lane's
+deskew buffer, 0 to 128 beats, and read 0 while the lane is not running. Each
+register is one sample, but different registers are sampled in different
+``cfg_clk`` cycles.
 
 Lane ports
 ----------
@@ -234,9 +257,13 @@ A beat is transferred in each cycle with ``lane_valid`` high. The two beats of
 each 257-beat pair that carry codeword starts are the first beat (start at bit
 0) and beat 128 (start at bit 20, ``lane_frame_half`` set). The first codeword
 after each lock is not output, and output begins at bit 0 with the codeword
-after it. On loss of lock the output stops after the last complete beat. The
-counters saturate at their maximum, and a ``ctl_clear`` and a count in the same
-cycle leave the counter at 0.
+after it. ``sts_lock`` falls at once on loss of lock, while the codewords
+already in the decoder go on leaving the lane for up to about 440 cycles, the
+last possibly cut short and uncorrected. A user of the lane must ignore its
+beats from the fall of ``sts_lock``, as the top does. The counters saturate at
+their maximum, and a ``ctl_clear`` and a count in the same cycle leave the
+counter at 0. ``sts_lock_losses`` counts every fall of lock, one caused by
+clearing ``ctl_enable`` included.
 
 Where requests meet
 -------------------
@@ -245,7 +272,8 @@ Where requests meet
 Case                                                        Outcome
 ==========================================================  ==============================================================
 AXI write and read both pending in an idle cycle            the write is taken first
-AXI write address without write data, or the reverse        neither ready rises until both are valid
+AXI write address without write data, or the reverse        no write ready rises until both are valid, and a read
+                                                            can be taken meanwhile
 new AXI request during a transaction                        waits until the last response handshake is done
 AXI read of a register just written                         returns the new value once the B handshake is done
 AXI write waiting for the core side at a ``core`` reset     the write is lost and answered with SLVERR
@@ -256,11 +284,15 @@ EVENTS bit set by an event and cleared in the same cycle    stays set
 EVENTS write with 0 in a bit                                no effect on that bit
 COMMAND clear and a counter increment in the same cycle     the counter is 0
 COMMAND re-arm and a SYSREF edge                            an edge after the B response of the re-arm write restarts
-                                                            the counter, and an edge before it may or may not
-SYSREF edge while ``core`` logic is in reset                ignored
+                                                            the counter. An edge seen in the cycle the re-arm
+                                                            arrives is judged without it, and the re-arm waits for
+                                                            the next edge
+SYSREF edge while ``core`` logic is in reset                ignored, and a SYSREF still high when the reset ends
+                                                            is not taken
 deskew buffer write while 128 beats are held                overflow, even when the same cycle reads
 paced read of an empty deskew buffer                        underflow, even when the same cycle writes
 SRAM read and write of one address in one cycle             the read returns the old word
 lane drops lock in the cycle of a release point             the lane is not released, and it is missing
 release point and a lane fault in one cycle                 the lane is taken out and flagged
+running lane disabled                                       taken out, no event, out bit clear
 ==========================================================  ==============================================================
