@@ -50,8 +50,10 @@ low and asynchronous at the pin. They can be asserted and released in any
 order and at any time, and each can be used alone in operation. The outcome of
 each reset alone is given in the specification. The clock of a domain must run
 while its reset is asserted, because the domain enters reset only at the
-second clock edge after assertion. The domain leaves reset four or five clock
-edges after release. In ``test_mode`` the resets have no effect.
+second clock edge after assertion. A domain leaves reset four or five clock
+edges after release. The top's ``core`` logic sits behind a second
+synchronizer and enters reset at the fourth ``core_clk`` edge and leaves it
+after the eighth or ninth. In ``test_mode`` the resets have no effect.
 
 A ``core`` reset returns the registers to their defaults and stops the release
 counter. After it the registers are programmed and SYSREF is given again. A
@@ -77,8 +79,9 @@ SYSREF
 the specification's port budget, and it must be high for at least one
 ``core_clk`` cycle. Its rising edges must come at a multiple of RELEASE_PERIOD,
 2,725 core cycles (2.422 us) by default. One edge after each ``core`` reset is
-enough, and a periodic SYSREF is accepted. An edge off that grid sets EVENTS
-bit 20 and is otherwise ignored.
+enough, and a periodic SYSREF is accepted. That edge must rise after the top's
+``core`` logic has left reset, because a SYSREF that is already high then is
+not taken. An edge off the grid sets EVENTS bit 20 and is otherwise ignored.
 
 The grid can be moved only by COMMAND bit 1 (re-arm), after which the next
 rising edge restarts the counter. Re-arming while lanes run moves their release
@@ -94,8 +97,13 @@ younger than 64 beats. This window is 75.4 core cycles (67 ns) at line rate,
 and RELEASE_OFFSET places it. The lane-to-lane skew that the block supports is
 therefore the window less a margin for each start's arrival, which varies with
 the valid pattern. A lane released with an age near 0 or 63 has no margin, and
-the offset is chosen to put the lanes' ages near the middle of the window. Skew beyond the window leaves the late or early lanes missing,
-and they are reported with their ages rather than released a codeword apart.
+the offset is chosen to put the lanes' ages near the middle of the window.
+
+A lane whose start arrives up to about 64.5 beats after the release point is
+reported missing with its age. A lane later than that is released one codeword
+behind the others without any flag, because its previous start then lies in
+the window. The offset must therefore be found as below, and the skew between
+lanes must stay well below 64 beats.
 
 RELEASE_OFFSET is found once per board from the ages that LANE_DESKEW reports,
 which do not change while the clocks stay in their ratio:
@@ -140,15 +148,20 @@ The slave uses ``cfg_clk`` as its clock and ``cfg_rst_n`` as its reset, with
 an 8-bit byte address. It has no AWPROT or ARPROT input and treats all accesses
 alike. The master's AxPROT outputs are left unconnected at this slave, and
 where accesses must be restricted by protection type the interconnect must do
-it. The slave also holds its readies low during a ``core`` reset. A master
-that times out on a missing ready must allow for the length of that reset.
+it. The slave also holds its readies low during a ``core`` reset and for
+about 12 ``core_clk`` cycles after the pin rises. A master that times out on a
+missing ready must allow for the length of that reset.
 
 Transport output
 ----------------
 
 ``out_valid`` has no back-pressure, and the transport layer must take each
 beat in the cycle it is valid. At the default settings it is high in 2,313 of
-each 2,725 cycles with at most two cycles between beats.
+each 2,725 cycles with at most two cycles between beats, and the first beat
+comes 5 cycles after the first release point. The PHY-to-output latency is
+481 core cycles in the top-level bench at the default settings. A lane that
+loses lock is taken out at once, reads as zero and returns by itself after it
+relocks.
 
 SRAM figures
 ------------
