@@ -5,7 +5,10 @@ The plan was reviewed from the requirements and the plan alone, with concrete
 cases worked through it and its budgets recomputed. Each finding below was
 shown with a failing case, and the plan was fixed before design work began. A
 bench run is named by its test (``test=NAME``) in the top-level testbench, and
-a flow run by the stage and report that shows it.
+a flow run by the stage and report that shows it. A status of "passes" means
+that the run passes on the complete RTL, in the sign-off command's bench runs
+at commit ``d55e2b7`` and in each ``make bench-NAME`` run. The layout has been run
+through detailed placement at both levels, and nothing is routed yet.
 
 Review findings
 ---------------
@@ -33,7 +36,7 @@ Review findings
        ``core_rst_n``. A ``cfg`` reset resets the slave and mirror, and the
        mirror reads the working copies back.
      - ``test=reset_cfg``
-     - open
+     - passes
    * - R2
      - The top could not show the decoder's rate.
      - Fixed pacing of 2,313 beats per 2,725 cycles puts codeword starts 151.4
@@ -45,7 +48,7 @@ Review findings
      - Release period and pacing are registers. The full-rate run programs
        2,313 beats per 2,457 cycles.
      - ``test=fullrate``, ``FIGURE decode_cycles``
-     - open
+     - passes, ``decode_cycles`` 136.52
    * - R3
      - The full-rate figure sat on its limit.
      - Frames every 137 cycles give a figure of 137. With clocks in 1 ps steps
@@ -55,7 +58,7 @@ Review findings
      - Frames every 136.5 cycles (``rx`` about 702 MHz, below the gearbox
        limit of 703 MHz). The bench uses 1,428 ps, 136.48 cycles.
      - ``test=fullrate``, figure 136.5 with correct output
-     - open
+     - passes, 136.52 with correct output
    * - R4
      - Late scheduled offsets broke the 595 ps insertion limit.
      - 300 ps in the top and 250 ps in the lane put sinks at 550 ps. A late
@@ -65,7 +68,7 @@ Review findings
        lane), and (440 + 120) x 1.05 = 588 ps. Early offsets hang their sinks
        higher in the tree and delay no other sink.
      - routed clock report, insertion and offsets flat across both levels
-     - not run
+     - not run, nothing is routed
    * - R5
      - Read pacing assumed a clock ratio that was not stated.
      - Periods of 0.8889 and 1.580 ns give 36.006 bits per cycle, 169 ppm
@@ -76,7 +79,7 @@ Review findings
        bench derives both from one base. Each release point checks every
        running lane's codeword start and flags drift.
      - ``test=drift``, latency in ``test=reset_core`` and ``test=reset_rx``
-     - open
+     - passes
    * - R6
      - A lane that recovered waited for a SYSREF that never came.
      - One SYSREF after start-up, then an ``rx_rst_n2`` pulse in mid-traffic.
@@ -87,7 +90,7 @@ Review findings
        status set) and released again at the first counter wrap with a young
        codeword start. SYSREF is needed again only after ``core_rst_n``.
      - ``test=reset_rx``
-     - open
+     - passes
    * - R7
      - The top's IR share was likely too small.
      - 85 to 100 mW over 0.059 mm^2, fed at one point per bump 50 um apart,
@@ -107,7 +110,7 @@ Review findings
      - A column of rows at least 14 um wide west of the lanes holds the port
        and hold buffers.
      - sign-off electrical checks of the top, floorplan check in CI
-     - not run
+     - floorplan check passes at placement, electrical checks not run
    * - R9
      - The channel between the SRAM pairs was too narrow for taps.
      - Two pairs in the middle third left at most 13.2 um between facing pin
@@ -117,7 +120,7 @@ Review findings
      - Each SRAM pin edge faces a channel of at least 14 um, or its rows get
        taps by script.
      - sign-off placement and early tap check of the lane
-     - not run
+     - early tap check passes on the placed lane, sign-off placement not run
    * - R10
      - The cell ceilings were three times the estimates.
      - Ceilings of 54,000 and 20,000 cells, with the size check passing up to
@@ -128,7 +131,7 @@ Review findings
        and 10,000, ``KES_CELLS`` is set to come nearest them, and each unit's
        count is reported against the plan.
      - synthesis report per unit in the run records
-     - not run
+     - done, 32,732 lane cells at 12 cells against 27,000
 
 Cases found in the plan after the review
 ----------------------------------------
@@ -143,7 +146,7 @@ and each now has a rule in the specification.
    * - ID
      - Failing case
      - Severity
-     - Rule
+     - Resolution
      - Covered by
      - Status
    * - C1
@@ -151,52 +154,54 @@ and each now has a rule in the specification.
        status, because a 128-beat buffer that gets a start every 128.5 beats
        almost always holds one.
      - high
-     - Only a start younger than 64 beats counts at a release point. LANE_DESKEW
-       reports the age, and the supported skew is the 64-beat window (75.4 core
-       cycles) placed by RELEASE_OFFSET.
+     - Fixed. Only a start younger than 64 beats counts at a release point.
+       LANE_DESKEW reports the age, and the supported skew is the 64-beat
+       window (75.4 core cycles) placed by RELEASE_OFFSET. A lane more than
+       about 64.5 beats late still pairs with the previous codeword, which the
+       integration notes tell the user to avoid with the offset.
      - ``test=skew``
-     - open
+     - passes
    * - C2
      - An asynchronous reset assertion reaching synchronous-reset flops could
        put part of a running domain into reset mid-cycle, for example an AXI
        write caught half-reset in ``cfg_bridge``.
      - high
-     - Each synchronizer is followed by two flops without reset on the same
-       clock, and only their output drives synchronous resets, so assertion and
-       release are both timed.
-     - ``test=reset_cfg``, ``test=reset_core``, sign-off timing of the reset
-       paths
-     - open
+     - Fixed. Each synchronizer is followed by two flops without reset on the
+       same clock, and only their output drives synchronous resets, so
+       assertion and release are both timed.
+     - ``test=reset_cfg``, ``test=reset_core``, and the flow's timing of the
+       reset paths once the clock tree exists
+     - bench runs pass, reset paths not yet timed with a tree
    * - C3
      - After a ``core`` reset alone the registers could read back settings that
        the datapath had lost, and an AXI write during the reset could be
        accepted and lost.
      - medium
-     - All AXI readies are low while either domain is in reset and until the
-       mirror is refilled, and the mirror samples the working copies in each
-       ``cfg_clk`` cycle. A write waiting for the core side at a ``core`` reset
-       is answered with SLVERR.
-     - ``test=reset_core``, ``test=reset_cfg``
-     - open
+     - Fixed. The readies are held low while either domain is in reset, and
+       the top's ``core`` logic sits behind a second synchronizer, so the
+       slave closes two cycles before the working copies reset. It opens
+       after it has seen the ``core`` side out of reset for two ``cfg_clk``
+       cycles. The mirror samples the working copies in each ``cfg_clk``
+       cycle, and a write waiting for the core side at a ``core`` reset is
+       answered with SLVERR.
+     - ``test=reset_core``, ``test=reset_cfg``, ``test=axi``
+     - passes
    * - C4
      - A lane released on its first codeword after lock would output up to 58
        bits descrambled with a wrong history.
      - high
-     - The first codeword after each lock only fills the descrambler history
-       and is not output.
+     - Fixed. The first codeword after each lock only fills the descrambler
+       history and is not output.
      - ``test=skew`` (relock), ``test=drift``
-     - open
+     - passes
    * - C5
      - The output registers were clocked after their data was due. The east
        port leaves 888.9 - 30 - 400 = 459 ps, against 440 x 1.05 = 462 ps of
        planned insertion.
      - high
-     - The output registers are scheduled early by up to 120 ps (about 320 ps
-       of insertion), and the logic before them is budgeted shorter by the same
-       offset. This is part of the clock tree and its skew schedule.
+     - The output registers are to be scheduled early by up to 120 ps (about
+       320 ps of insertion), and the logic before them is budgeted shorter by
+       the same offset. This belongs to the clock tree and its skew schedule,
+       which are not built yet.
      - routed clock report
-     - not run
-
-Status "open" means that the bench run is defined in the testbench and has not
-yet been recorded as passing on the complete RTL. "Not run" means that the flow has not reached the
-stage that reports it.
+     - open
