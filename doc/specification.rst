@@ -772,7 +772,8 @@ which set ``KES_CELLS`` to 12.
 ================================  ==================  ===============================================
 Figure                            Value               Source
 ================================  ==================  ===============================================
-PHY-to-output latency             481 core cycles     ``bench_latency_cycles`` of that sign-off run
+PHY-to-output latency             481 core cycles     ``bench_latency_cycles`` of that sign-off run,
+                                                      481.48 at most in ``make bench-workload``
 decoder rate                      136.52 cycles       ``bench_decode_cycles`` of that run, 28 codewords
 lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
                                   core cycles
