@@ -20,6 +20,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 detailed_placement
 
+global_connect
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

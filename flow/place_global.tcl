@@ -12,6 +12,7 @@ set_dont_use $dont_use
 buffer_ports -buffer_cell $port_buffer
 
 global_placement -timing_driven -density $place_density
+global_connect
 estimate_parasitics -placement
 
 source flow/check_design.tcl

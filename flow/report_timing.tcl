@@ -32,7 +32,6 @@ foreach clock [get_clocks *] {
   set clock_name [get_name $clock]
   set setup [find_timing_paths -path_group $clock_name -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -sort_by_slack]
-  set hold [find_timing_paths -path_group $clock_name -path_delay min -group_path_count 1]
   if {$setup eq ""} {
     continue
   }
@@ -56,6 +55,9 @@ foreach clock [get_clocks *] {
     dict set unit_paths $key [lreplace [dict get $unit_paths $key] 0 0 \
       [expr {[lindex [dict get $unit_paths $key] 0] + 1}]]
   }
+
+  # Each search frees the paths of the one before, so hold is searched only once setup is read.
+  set hold [find_timing_paths -path_group $clock_name -path_delay min -group_path_count 1]
   set hold_wns [expr {$hold eq "" ? "-" : [format %.1f [get_property [lindex $hold 0] slack]]}]
   puts $summary [format "%-12s %10.1f %12.1f %10d %10s" $clock_name $wns $tns $failing $hold_wns]
 }
@@ -82,7 +84,9 @@ foreach clock [get_clocks *] {
   report_checks -path_group [get_name $clock] -path_delay min -group_path_count 2 -format full_clock_expanded \
     -digits 1 >> $reports/timing_paths.rpt
 }
-report_design_area > $reports/area.rpt
+with_output_to_variable area {
+  report_design_area
+}
 
 # congestion
 file delete $reports/congestion.rpt
@@ -95,7 +99,7 @@ if {[file exists $reports/congestion.rpt]} {
 } else {
   puts $summary "global route: no overflow"
 }
-puts $summary [string trim [read [open $reports/area.rpt]]]
+puts $summary [string trim $area]
 close $summary
 
 puts [read [open $reports/timing_summary.rpt]]
