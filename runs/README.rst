@@ -57,6 +57,15 @@ rest on their typical-only model and are estimates.
      - none
      - not routed
      - 49,454
+   * - :doc:`open_placer_run`
+     - ``jrx_lane``
+     - detailed placement, chains stitched
+     - +8.3
+     - 0
+     - +19.0
+     - none
+     - not routed
+     - 5,725
    * - :doc:`layout_checks`
      - ``jrx_lane``
      - global placement, stopped by the checks
