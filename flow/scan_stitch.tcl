@@ -23,6 +23,9 @@ set band [expr {round($scan_band * $dbu)}]
 set chain_flops {}
 foreach chain $scan_chains {
   lassign $chain index clock tail
+  dict lappend chain_flops $clock $index
+}
+dict for {clock indexes} $chain_flops {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
@@ -31,7 +34,6 @@ foreach chain $scan_chains {
       lappend flops [list $inst $x $y]
     }
   }
-  dict lappend chain_flops $clock $index
   dict set clock_flops $clock $flops
 }
 
