@@ -19,3 +19,4 @@ source flow/check_design.tcl
 
 write_db $build/3_1_place_global.odb
 write_def $build/3_1_place_global.def
+write_verilog $build/3_1_place_global.v
