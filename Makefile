@@ -19,3 +19,8 @@ bench: $(addprefix bench-,$(BENCH_RUNS))
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 	$(call simulate,tb/gazelle_jrx.f,gazelle_jrx_tb,+test=$* $(PLUSARGS))
+
+.PHONY: ci
+
+ci:
+	python3 tests/ci.py
