@@ -1,6 +1,7 @@
 include tools/sim.mk
 -include flow/flow.mk
 -include tools/synth.mk
+-include scripts/checks.mk
 
 UNIT_BENCHES := $(patsubst tests/units/%.f,%,$(wildcard tests/units/*.f))
 

@@ -1,0 +1,116 @@
+include tools/checks.mk
+
+CHECK_LEVELS := jrx_lane gazelle_jrx
+CHECK_STAGE ?= 5_2_route
+CHECK_SCHEDULE ?= flow/skew_schedule.tcl
+CHECK_BUILD := build/checks
+CHECKS := flat-timing clocks utilization hold-buffers slvt reset scan latency
+
+check_database = build/$(1)/$(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE)).odb
+check_level_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR)
+check_flat_env = CHECK_EXPORTS=$(CHECK_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+check_cells := $(CHECK_BUILD)/cells/asap7_cells.v
+check_sram := models/fakeregfile_128x64.sv
+
+.PHONY: checks signoff check-exports $(addprefix check-,$(CHECKS))
+
+checks: $(addprefix check-,$(CHECKS))
+
+$(check_cells): scripts/cell_models.py
+	python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+# netlist and parasitics of each level's layout
+check-exports:
+	@$(foreach level,$(CHECK_LEVELS),rm -rf $(CHECK_BUILD)/$(level) && mkdir -p $(CHECK_BUILD)/$(level) && \
+	  $(call check_level_env,$(level)) CHECK_DB=$(call check_database,$(level)) CHECK_OUT=$(CHECK_BUILD)/$(level) \
+	  $(call check_layout,scripts/export_layout.tcl,$(CHECK_BUILD)/$(level)/export.log) || \
+	  { tail -3 $(CHECK_BUILD)/$(level)/export.log; echo "FAIL: no netlist of $(level)"; exit 1; };)
+
+# flat timing over both levels, both modes, slow and fast
+check-flat-timing: check-exports
+	@rm -rf $(CHECK_BUILD)/flat && mkdir -p $(CHECK_BUILD)/flat
+	@$(foreach mode,func shift,$(foreach corner,SS FF,$(check_flat_env) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
+	  CHECK_REPORT=$(CHECK_BUILD)/flat/$(mode)_$(corner).rpt \
+	  $(call check_layout,scripts/flat_timing.tcl,$(CHECK_BUILD)/flat/$(mode)_$(corner).log);)) \
+	python3 scripts/verdict.py --show "flat timing" $(foreach mode,func shift,$(foreach corner,SS FF,\
+	  $(CHECK_BUILD)/flat/$(mode)_$(corner).rpt))
+
+# insertion, skew and scheduled offsets at SS, flat over both levels
+check-clocks: check-exports
+	@rm -rf $(CHECK_BUILD)/clocks && mkdir -p $(CHECK_BUILD)/clocks
+	@$(check_flat_env) CHECK_MODE=func CHECK_CORNER=SS CHECK_OUT=$(CHECK_BUILD)/clocks CHECK_SCHEDULE=$(CHECK_SCHEDULE) \
+	  $(call check_layout,scripts/clock_arrivals.tcl,$(CHECK_BUILD)/clocks/arrivals.log) || \
+	  { tail -3 $(CHECK_BUILD)/clocks/arrivals.log; echo "FAIL: clock report"; exit 1; }
+	@python3 scripts/check_clocks.py --arrivals $(CHECK_BUILD)/clocks/arrivals.tsv \
+	  --offsets $(CHECK_BUILD)/clocks/offsets.tsv
+
+# $(call check_each_level,SCRIPT,NAME,TITLE)
+check_each_level = rm -rf $(CHECK_BUILD)/$(2) && mkdir -p $(CHECK_BUILD)/$(2) && \
+  $(foreach level,$(CHECK_LEVELS),$(call check_level_env,$(level)) CHECK_DB=$(call check_database,$(level)) \
+  CHECK_REPORT=$(CHECK_BUILD)/$(2)/$(level).rpt $(call check_layout,scripts/$(1),$(CHECK_BUILD)/$(2)/$(level).log);) \
+  python3 scripts/verdict.py --show "$(3)" $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/$(2)/$(level).rpt)
+
+check-utilization:
+	@$(call check_each_level,check_utilization.tcl,utilization,utilization)
+
+check-hold-buffers:
+	@$(call check_each_level,check_hold_buffers.tcl,hold_buffers,hold buffer area)
+
+check-slvt:
+	@$(call check_each_level,check_slvt.tcl,slvt,SLVT share)
+
+# control outputs after reset, from unknown states, in the RTL and the synthesized netlists
+CHECK_SYNTH_jrx_lane ?= build/jrx_lane/1_synth.v
+CHECK_SYNTH_gazelle_jrx ?= build/gazelle_jrx/1_synth.v
+check_reset_bench := $(check_cells) $(check_sram) scripts/unknown_watch_pkg.sv scripts/reset_state_tb.sv
+
+check-reset: $(check_cells)
+	@rm -rf $(CHECK_BUILD)/reset && mkdir -p $(CHECK_BUILD)/reset
+	-$(call check_simulate,reset_state_tb,$(CHECK_SYNTH_jrx_lane) $(check_reset_bench),\
+	  $(CHECK_BUILD)/reset/lane_netlist.log,,scripts)
+	-$(call check_simulate,reset_state_tb,$(CHECK_SYNTH_jrx_lane) $(CHECK_SYNTH_gazelle_jrx) $(check_reset_bench),\
+	  $(CHECK_BUILD)/reset/top_netlist.log,TOP_LEVEL,scripts)
+	-$(call check_simulate,reset_state_tb,$(call check_rtl,designs/jrx_lane.json) $(check_reset_bench),\
+	  $(CHECK_BUILD)/reset/lane_rtl.log,,scripts)
+	-$(call check_simulate,reset_state_tb,$(call check_rtl,design.json) $(check_reset_bench),\
+	  $(CHECK_BUILD)/reset/top_rtl.log,TOP_LEVEL,scripts)
+	@python3 scripts/verdict.py "reset to known outputs" $(foreach run,lane_netlist top_netlist lane_rtl top_rtl,\
+	  $(CHECK_BUILD)/reset/$(run).log)
+
+# shift through every chain of the stitched layouts
+check-scan: check-exports $(check_cells)
+	@rm -rf $(CHECK_BUILD)/scan && mkdir -p $(CHECK_BUILD)/scan/jrx_lane $(CHECK_BUILD)/scan/gazelle_jrx
+	-python3 scripts/scan_chains.py --netlist $(CHECK_BUILD)/jrx_lane/jrx_lane.v --top jrx_lane --chains 2 \
+	  --table $(CHECK_BUILD)/scan/jrx_lane.json --include $(CHECK_BUILD)/scan/jrx_lane/chains.svh \
+	  > $(CHECK_BUILD)/scan/jrx_lane_chains.log
+	-python3 scripts/scan_chains.py --netlist $(CHECK_BUILD)/gazelle_jrx/gazelle_jrx.v --top gazelle_jrx --chains 9 \
+	  --block 'u_lane[0-3]' $(CHECK_BUILD)/scan/jrx_lane.json --table $(CHECK_BUILD)/scan/gazelle_jrx.json \
+	  --include $(CHECK_BUILD)/scan/gazelle_jrx/chains.svh > $(CHECK_BUILD)/scan/gazelle_jrx_chains.log
+	-$(call check_simulate,scan_shift_tb,$(check_cells) $(check_sram) $(CHECK_BUILD)/jrx_lane/jrx_lane.v \
+	  scripts/scan_shift_tb.sv,$(CHECK_BUILD)/scan/jrx_lane.log,SCAN_DUT=jrx_lane,$(CHECK_BUILD)/scan/jrx_lane scripts)
+	-$(call check_simulate,scan_shift_tb,$(check_cells) $(check_sram) $(CHECK_BUILD)/jrx_lane/jrx_lane.v \
+	  $(CHECK_BUILD)/gazelle_jrx/gazelle_jrx.v scripts/scan_shift_tb.sv,$(CHECK_BUILD)/scan/gazelle_jrx.log,\
+	  SCAN_DUT=gazelle_jrx,$(CHECK_BUILD)/scan/gazelle_jrx scripts)
+	@python3 scripts/verdict.py --show "scan shift" $(foreach level,$(CHECK_LEVELS),\
+	  $(CHECK_BUILD)/scan/$(level)_chains.log $(CHECK_BUILD)/scan/$(level).log)
+
+check-latency:
+	@python3 scripts/check_latency.py --logs $(CHECK_BUILD)/latency
+
+# every level to its routed database, the sign-off command on each, then the checks above
+SIGNOFF_LAYOUTS ?= $(foreach level,$(CHECK_LEVELS),$(call check_database,$(level)))
+
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	@mkdir -p $(CHECK_BUILD); \
+	status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  signoff run signoff/$$level.toml > $(CHECK_BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  echo "$$level: $$(grep -E '^SIGNOFF ' $(CHECK_BUILD)/signoff_$$level.log | tail -1)"; \
+	done; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check || status=1; \
+	done; \
+	if [ -s signoff/pending ]; then echo "pending:"; cat signoff/pending; fi; \
+	exit $$status

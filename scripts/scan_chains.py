@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pathlib
+import re
+import sys
+from collections import defaultdict
+
+SCAN_FLOP = re.compile(r"^SDFH")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
+NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+INSTANCE = re.compile(rf"^\s*({NAME})\s+({NAME})\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(rf"\.({NAME})\s*\(\s*(\{{[^}}]*\}}|{NAME})?\s*\)")
+ASSIGN = re.compile(rf"^\s*assign\s+({NAME})\s*=\s*({NAME})\s*$")
+
+
+class Netlist:
+    def __init__(self, path, top):
+        self.cells = {}
+        self.pins = {}
+        self.loads = defaultdict(list)
+        self.aliases = defaultdict(list)
+        text = path.read_text()
+        match = re.search(rf"^module\s+{re.escape(top)}\b(.*?)^endmodule", text, re.S | re.M)
+        if not match:
+            raise ValueError(f"{path} has no module {top}")
+        for statement in match.group(1).split(";"):
+            statement = statement.strip()
+            if not statement or statement.split()[0] in ("input", "output", "inout", "wire"):
+                continue
+            assign = ASSIGN.match(statement)
+            if assign:
+                self.aliases[self.net(assign.group(2))].append(self.net(assign.group(1)))
+                continue
+            instance = INSTANCE.match(statement)
+            if not instance:
+                continue
+            cell, name, body = instance.groups()
+            name = self.net(name)
+            self.cells[name] = cell
+            for pin, value in CONNECTION.findall(body):
+                if not value:
+                    continue
+                if value.startswith("{"):
+                    nets = [self.net(part) for part in value[1:-1].split(",")]
+                    for bit, net in enumerate(reversed(nets)):
+                        self.pins[(name, f"{pin}[{bit}]")] = net
+                        self.loads[net].append((name, f"{pin}[{bit}]"))
+                else:
+                    self.pins[(name, pin)] = self.net(value)
+                    self.loads[self.net(value)].append((name, pin))
+
+    @staticmethod
+    def net(name):
+        name = name.strip()
+        return name[1:] if name.startswith("\\") else name
+
+    def follow(self, net, blocks):
+        """Searches forward through buffers and inverters for the one next element of a chain."""
+        found = []
+        pending = [(net, False)]
+        seen = set()
+        while pending:
+            net, inverted = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net.startswith("scan_out["):
+                found.append(("port", net, None, inverted))
+            for alias in self.aliases.get(net, []):
+                pending.append((alias, inverted))
+            for instance, pin in self.loads.get(net, []):
+                cell = self.cells[instance]
+                if SCAN_FLOP.match(cell) and pin == "SI":
+                    found.append(("flop", instance, None, inverted))
+                elif instance in blocks and pin.startswith("scan_in["):
+                    found.append(("block", instance, pin, inverted))
+                elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A" and (instance, "Y") in self.pins:
+                    pending.append((self.pins[(instance, "Y")], inverted ^ bool(INVERTER.match(cell))))
+        if len(found) != 1:
+            raise ValueError(f"net {net} leads to {len(found)} chain elements: {found[:4]}")
+        return found[0]
+
+
+def trace(netlist, chains, blocks):
+    table = {}
+    for index in range(chains):
+        net = f"scan_in[{index}]"
+        length = 0
+        inverted = False
+        path = []
+        while True:
+            kind, name, pin, inverting = netlist.follow(net, blocks)
+            inverted ^= inverting
+            if kind == "port":
+                if name != f"scan_out[{index}]":
+                    raise ValueError(f"chain {index} ends at {name}")
+                break
+            if kind == "flop":
+                length += 1
+                inverted = not inverted
+                net = netlist.pins[(name, "QN")]
+            else:
+                block_chain = int(pin[len("scan_in["):-1])
+                inner = blocks[name][block_chain]
+                length += inner["length"]
+                inverted ^= inner["inverted"]
+                path.append(f"{name} chain {block_chain}")
+                net = netlist.pins[(name, f"scan_out[{block_chain}]")]
+            if length > 1_000_000:
+                raise ValueError(f"chain {index} loops")
+        table[index] = {"length": length, "inverted": inverted, "through": path}
+    return table
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", type=pathlib.Path, required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("PATTERN", "TABLE"),
+                        help="instances of a hardened block and the chain table of its own netlist")
+    parser.add_argument("--table", type=pathlib.Path, required=True)
+    parser.add_argument("--include", type=pathlib.Path, required=True)
+    arguments = parser.parse_args()
+
+    try:
+        netlist = Netlist(arguments.netlist, arguments.top)
+        blocks = {}
+        for pattern, table in arguments.block:
+            inner = {int(index): chain for index, chain in json.loads(pathlib.Path(table).read_text()).items()}
+            for instance in netlist.cells:
+                if re.fullmatch(pattern, instance):
+                    blocks[instance] = inner
+        table = trace(netlist, arguments.chains, blocks)
+    except (OSError, ValueError) as error:
+        print(f"FAIL: scan chains of {arguments.top}: {error}")
+        sys.exit(1)
+
+    arguments.table.parent.mkdir(parents=True, exist_ok=True)
+    arguments.table.write_text(json.dumps(table, indent=1))
+    lengths = ", ".join(str(table[index]["length"]) for index in range(arguments.chains))
+    inversions = ", ".join(str(int(table[index]["inverted"])) for index in range(arguments.chains))
+    arguments.include.write_text(
+        f"localparam int CHAINS = {arguments.chains};\n"
+        f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n"
+        f"localparam bit CHAIN_INVERTED [CHAINS] = '{{{inversions}}};\n")
+    for index in range(arguments.chains):
+        chain = table[index]
+        through = f", through {', '.join(chain['through'])}" if chain["through"] else ""
+        print(f"{arguments.top} chain {index}: {chain['length']} flops, "
+              f"{'inverted' if chain['inverted'] else 'not inverted'}{through}")
+    print(f"PASS: {arguments.chains} scan chains of {arguments.top} traced")
+
+
+if __name__ == "__main__":
+    main()
