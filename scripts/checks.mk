@@ -1,12 +1,12 @@
 include tools/checks.mk
 
 CHECK_LEVELS := jrx_lane gazelle_jrx
-CHECK_STAGE ?= 5_2_route
+CHECK_STAGE ?= 6_final
 CHECK_SCHEDULE ?= flow/skew_schedule.tcl
 CHECK_BUILD := build/checks
 CHECKS := flat-timing clocks utilization hold-buffers slvt reset scan latency
 
-check_database = build/$(1)/$(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE)).odb
+check_database = $(or $(CHECK_DB_$(1)),build/$(1)/$(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE)).odb)
 check_level_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR)
 check_flat_env = CHECK_EXPORTS=$(CHECK_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -98,8 +98,8 @@ check-scan: check-exports $(check_cells)
 check-latency:
 	@python3 scripts/check_latency.py --logs $(CHECK_BUILD)/latency
 
-# every level to its routed database, the sign-off command on each, then the checks above
-SIGNOFF_LAYOUTS ?= $(foreach level,$(CHECK_LEVELS),$(call check_database,$(level)))
+# every level to GDS, the sign-off command on each, then the checks above
+SIGNOFF_LAYOUTS ?= $(foreach level,$(CHECK_LEVELS),build/$(level)/$(level).gds)
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
