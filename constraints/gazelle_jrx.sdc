@@ -64,6 +64,13 @@ set_load 10 [all_outputs]
 set_max_delay -ignore_clock_latency 888.9 -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 
+# lane reset pins
+# the lane's timing view carries no check at its reset pins, so the way to them is bounded here at the share of the
+# core period that the lane leaves to the top, and has no hold check for the same reason as the ports
+set lane_resets [get_pins {u_lane*/core_rst_n u_lane*/rx_rst_n}]
+set_max_delay -ignore_clock_latency 400 -from [get_ports {core_rst_n rx_rst_n*}] -to $lane_resets
+set_false_path -hold -to $lane_resets
+
 # port budgets
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]

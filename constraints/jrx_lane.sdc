@@ -54,7 +54,8 @@ set_load 10 [all_outputs]
 
 # resets
 # each reset port reaches only the first stages of its synchronizers, which assert at once and release on their own clock
-set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rx_rst_n core_rst_n}]
+# the top spends 400 ps of the core period on the way to these ports, so the lane keeps the rest
+set_max_delay -ignore_clock_latency 480 -from [get_ports {rx_rst_n core_rst_n}]
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
 
 # elastic fifo crossing
