@@ -13,8 +13,26 @@ layout_stage = mkdir -p build/$(1)/logs && \
   $(call layout_env,$(1)) $(4) $(call pnr_run,flow/$(2).tcl,build/$(1)/logs/$(3).log)
 
 layout_settings = flow/setup.tcl flow/kit.tcl flow/parasitics.tcl flow/$(1).tcl
+clock_settings = $(layout_settings) flow/clock_tree.tcl flow/skew_schedule.tcl flow/apply_skew.tcl flow/report_stage.tcl
 
-.PHONY: layout-ci views-jrx_lane $(foreach level,$(LAYOUT_LEVELS),place-$(level) floorplan-$(level) timing-$(level) check-floorplan-$(level) picture-$(level))
+# timing repair after the tree sees both corners at once
+REPAIR_CORNERS := SS FF
+
+# GDS merge
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+macro_lefs_jrx_lane := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+macro_lefs_gazelle_jrx := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/jrx_lane/jrx_lane.lef
+macro_gds_gazelle_jrx := build/jrx_lane/jrx_lane.gds
+# the kit's register file has no layout, only its abstract
+GDS_MERGE = klayout -zz -r flow/merge_gds.py -rd layer_tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd allow_empty=fakeregfile_128x64
+
+.DEFAULT_GOAL := handoff
+
+.PHONY: layout-ci views-jrx_lane handoff $(foreach level,$(LAYOUT_LEVELS),place-$(level) floorplan-$(level) \
+  timing-$(level) check-floorplan-$(level) picture-$(level) route-$(level) routed-picture-$(level))
 
 define layout_rules
 build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v flow/floorplan.tcl \
@@ -51,19 +69,66 @@ check-floorplan-$(1): build/$(1)/3_2_place_detail.odb
 picture-$(1): build/$(1)/3_2_place_detail.odb
 	$(call layout_env,$(1)) FLOW_DEF=build/$(1)/3_2_place_detail.def FLOW_IMAGE=runs/$(1)_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
+
+build/$(1)/4_1_cts.odb: build/$(1)/3_2_place_detail.odb constraints/$(1).sdc $(clock_settings)
+	$$(call layout_stage,$(1),clock_tree,4_1_cts,FLOW_CORNERS="$(REPAIR_CORNERS)")
+
+build/$(1)/5_1_grt.odb: build/$(1)/4_1_cts.odb constraints/$(1).sdc flow/route_global.tcl $(clock_settings)
+	$$(call layout_stage,$(1),route_global,5_1_grt,FLOW_CORNERS="$(REPAIR_CORNERS)")
+
+build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb constraints/$(1).sdc flow/route_detail.tcl $(layout_settings)
+	$$(call layout_stage,$(1),route_detail,5_2_route)
+
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef &: \
+    build/$(1)/5_2_route.odb constraints/$(1).sdc flow/final.tcl $(clock_settings)
+	$$(call layout_stage,$(1),final,6_final,FLOW_CORNERS="$(REPAIR_CORNERS)")
+
+build/$(1)/$(1).gds: build/$(1)/6_final.def flow/merge_gds.py
+	$(GDS_MERGE) -rd def_file=$$< -rd top_name=$(1) -rd out_file=$$@ \
+	  -rd "lefs=$(KIT_LEFS) $(macro_lefs_$(1))" -rd "gds_files=$(KIT_GDS) $(macro_gds_$(1))" \
+	  > build/$(1)/logs/6_gds.log 2>&1 || { tail -20 build/$(1)/logs/6_gds.log; exit 1; }
+
+build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc &: build/$(1)/6_final.odb constraints/$(1).sdc flow/write_sdc.tcl
+	$$(call layout_stage,$(1),write_sdc,6_sdc_func,SIGNOFF_MODE=func FLOW_SDC_OUT=build/$(1)/$(1)_func.sdc)
+	$$(call layout_stage,$(1),write_sdc,6_sdc_shift,SIGNOFF_MODE=shift FLOW_SDC_OUT=build/$(1)/$(1)_shift.sdc)
+
+route-$(1): build/$(1)/$(1).gds
+
+routed-picture-$(1): build/$(1)/6_final.def
+	$(call layout_env,$(1)) FLOW_DEF=build/$(1)/6_final.def FLOW_IMAGE=runs/$(1)_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
-# lane views for the top, one corner a session
-build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane.lef &: build/jrx_lane/3_2_place_detail.odb flow/write_views.tcl
-	$(call layout_stage,jrx_lane,write_views,3_4_views_SS,FLOW_CORNER=SS)
+# lane views for the top from the routed lane, one corner a session
+lane_views_from := build/jrx_lane/6_final.odb build/jrx_lane/jrx_lane.spef flow/write_views.tcl
 
-build/jrx_lane/jrx_lane_FF.lib: build/jrx_lane/3_2_place_detail.odb flow/write_views.tcl
-	$(call layout_stage,jrx_lane,write_views,3_4_views_FF,FLOW_CORNER=FF)
+build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane.lef &: $(lane_views_from)
+	$(call layout_stage,jrx_lane,write_views,6_views_SS,FLOW_CORNER=SS)
 
-views-jrx_lane: build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane_FF.lib
+build/jrx_lane/jrx_lane_TT.lib: $(lane_views_from)
+	$(call layout_stage,jrx_lane,write_views,6_views_TT,FLOW_CORNER=TT)
+
+build/jrx_lane/jrx_lane_FF.lib: $(lane_views_from)
+	$(call layout_stage,jrx_lane,write_views,6_views_FF,FLOW_CORNER=FF)
+
+views-jrx_lane: build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane_TT.lib build/jrx_lane/jrx_lane_FF.lib
 
 build/gazelle_jrx/2_1_floorplan.odb: build/jrx_lane/jrx_lane.lef build/jrx_lane/jrx_lane_SS.lib
+build/gazelle_jrx/4_1_cts.odb: build/jrx_lane/jrx_lane_FF.lib
+build/gazelle_jrx/gazelle_jrx.gds: build/jrx_lane/jrx_lane.gds
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+handoff_files := $(foreach level,$(LAYOUT_LEVELS),build/$(level)/$(level).gds build/$(level)/6_final.v \
+  build/$(level)/$(level).spef build/$(level)/$(level)_func.sdc build/$(level)/$(level)_shift.sdc) \
+  build/jrx_lane/jrx_lane.lef build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane_TT.lib build/jrx_lane/jrx_lane_FF.lib
+
+handoff: $(handoff_files) flow/skew_schedule.tcl
+	mkdir -p $(HANDOFF)
+	$(foreach level,$(LAYOUT_LEVELS),cp build/$(level)/6_final.v $(HANDOFF)/$(level).v &&) true
+	cp $(filter-out %/6_final.v flow/%,$^) flow/skew_schedule.tcl $(HANDOFF)/
+	ls $(HANDOFF)
 
 layout-ci: build/jrx_lane/3_1_place_global.odb check-floorplan-jrx_lane

@@ -2,6 +2,7 @@
 set lane_views build/jrx_lane
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $lane_views/jrx_lane.lef]
 set macro_libs(SS) [list $platform/lib/NLDM/fakeregfile_128x64.lib $lane_views/jrx_lane_SS.lib]
+set macro_libs(TT) [list $platform/lib/NLDM/fakeregfile_128x64.lib $lane_views/jrx_lane_TT.lib]
 set macro_libs(FF) [list $platform/lib/NLDM/fakeregfile_128x64.lib $lane_views/jrx_lane_FF.lib]
 
 # floorplan
@@ -19,6 +20,7 @@ set strip_width 35.0
 # deskew SRAMs
 # The vertical halo also cuts the rows out of the channels between the lanes, which must hold no cells.
 set sram_master fakeregfile_128x64
+set sram_clock_pins {rclk wclk}
 set sram_min_channel 14.0
 set macro_halo_x 2.0
 set macro_halo_y 8.5
@@ -52,3 +54,15 @@ set repair_tns 100
 
 # reports
 set unit_report_slack 100.0
+
+# clock tree
+set clock_max_skew 40
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# timing repair after the tree
+set hold_margin 15
+
+# routing
+set routing_adjustment {M2-M7 0.1}
+set route_seed 0

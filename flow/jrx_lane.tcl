@@ -1,6 +1,7 @@
 # libraries
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef]
 set macro_libs(SS) [list $platform/lib/NLDM/fakeregfile_128x64.lib]
+set macro_libs(TT) $macro_libs(SS)
 set macro_libs(FF) $macro_libs(SS)
 
 # floorplan
@@ -14,6 +15,7 @@ set core_margin 1.08
 
 # symbol buffer SRAMs
 set sram_master fakeregfile_128x64
+set sram_clock_pins {rclk wclk}
 set sram_channel 20.0
 set sram_min_channel 14.0
 set macro_halo_x 2.0
@@ -46,3 +48,15 @@ set repair_tns 100
 
 # reports
 set unit_report_slack 100.0
+
+# clock tree
+set clock_max_skew 40
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# timing repair after the tree
+set hold_margin 15
+
+# routing
+set routing_adjustment {M2-M5 0.1}
+set route_seed 3

@@ -18,3 +18,20 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_skip_pattern {*.hold_stage*}
 set scan_sync_pattern {*.first_stage*}
 set scan_band 10.0
+
+# clock tree
+# Clock wires are estimated on M5, where the tree is routed, instead of at the platform's default resistance.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_R
+
+# An SRAM clock pin loads its gate with 25 fF, which the wrapper's ICGx1 drives with a slew of 160 ps.
+set sram_gate_cell ICGx5_ASAP7_75t_SL
+
+# hold repair stays under the specification's share of cell area
+set hold_buffer_percent 10
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

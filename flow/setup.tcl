@@ -2,6 +2,7 @@ set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
 
 source flow/kit.tcl
 source flow/$level.tcl
@@ -15,12 +16,18 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# timing libraries of one corner
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
-  }
+# timing libraries, one corner or several
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $macro_libs($corner) {
-  read_liberty $lib
+foreach library_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_${date}.lib*]
+    }
+  }
+  foreach lib $macro_libs($library_corner) {
+    read_liberty {*}$corner_option $lib
+  }
 }

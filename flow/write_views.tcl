@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/3_2_place_detail.odb
+read_db $build/6_final.odb
 
 # The views are written without the ports' driving cells, which would otherwise be counted
 # into every arc of the model and hide hold at the top.
@@ -14,9 +14,10 @@ foreach line [split $sdc_text "\n"] {
   }
 }
 close $sdc_out
+set ::clock_tree_built 1
 read_sdc $views_sdc
 source flow/parasitics.tcl
-estimate_parasitics -placement
+read_spef $build/$level.spef
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 if {$corner eq "SS"} {

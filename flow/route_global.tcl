@@ -1,0 +1,40 @@
+source flow/setup.tcl
+read_db $build/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source flow/parasitics.tcl
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $dont_use
+foreach {layers adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+set stage 5_1_grt_before_repair
+source flow/report_stage.tcl
+
+# repair on global routes
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt
+check_placement -verbose
+
+# The kit's technology LEF has no antenna rules, so this only confirms that nothing is found.
+if {[check_antennas] > 0} {
+  error "antenna violations after global route"
+}
+
+estimate_parasitics -global_routing
+source flow/skew_schedule.tcl
+source flow/apply_skew.tcl
+report_skew_schedule
+set stage 5_1_grt
+source flow/report_stage.tcl
+
+write_db $build/5_1_grt.odb

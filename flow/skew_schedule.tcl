@@ -1,0 +1,24 @@
+# Each offset names its level, the registers that it moves, its size in ps, its direction and the paths that it
+# serves. Early offsets hang the registers on a net higher up the tree, late ones put a delay into their own branch.
+set skew_schedule {
+  {
+    level gazelle_jrx
+    name output_registers
+    clock core_clk
+    registers {u_output_pipe.out_data* u_output_pipe.out_valid* u_output_pipe.out_frame_start*}
+    amount 120
+    direction early
+    paths {clock to out_data, out_valid and out_frame_start at the east edge, where 888.9 - 30 - 400 = 459 ps
+      remain from the core_clk pin, less than the insertion of a sink without offset}
+  }
+  {
+    level jrx_lane
+    name symbol_buffer_gates
+    clock core_clk
+    registers {u_rs_decoder.u_symbol_buffer.g_bank*.u_*_gate.u_cell}
+    amount 60
+    direction early
+    paths {SRAM read to the first register, and hold at the SRAM inputs, which a gate after a balanced clock pin
+      would clock later than the registers that feed them}
+  }
+}
