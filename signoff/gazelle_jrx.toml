@@ -10,7 +10,7 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "jrx_lane"
 lef = "build/jrx_lane/jrx_lane.lef"
 gds = "build/jrx_lane/jrx_lane.gds"
-lib = { slow = "build/jrx_lane/jrx_lane_SS.lib", fast = "build/jrx_lane/jrx_lane_FF.lib" }
+lib = { slow = "build/jrx_lane/jrx_lane_SS.lib", typical = "build/jrx_lane/jrx_lane_TT.lib", fast = "build/jrx_lane/jrx_lane_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -22,3 +22,5 @@ sdc = ["constraints/gazelle_jrx.sdc"]
 
 [files]
 synth = "build/gazelle_jrx/1_synth.v"
+def = "build/gazelle_jrx/6_final.def"
+gds = "build/gazelle_jrx/gazelle_jrx.gds"

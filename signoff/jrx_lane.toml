@@ -15,6 +15,8 @@ sdc = ["constraints/jrx_lane.sdc"]
 
 [files]
 synth = "build/jrx_lane/1_synth.v"
+def = "build/jrx_lane/6_final.def"
+gds = "build/jrx_lane/jrx_lane.gds"
 
 # lane port budgets, derived from the top's in constraints/jrx_lane.sdc
 [[timing.port]]
