@@ -27,3 +27,4 @@ check_power_grid -net VSS
 
 write_db $build/3_2_place_detail.odb
 write_def $build/3_2_place_detail.def
+write_verilog $build/3_2_place_detail.v

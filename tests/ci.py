@@ -20,9 +20,9 @@ function_steps = [
 layout_steps = [
     ("lane synthesis", ["make", "synth-jrx_lane"]),
     ("lane placement and checks", ["make", "layout-ci"]),
-    ("lane equivalence", ["make", "equiv-jrx_lane", "EQUIV_NETLIST_jrx_lane=build/jrx_lane/3_1_place_global.v"]),
+    ("lane equivalence", ["make", "equiv-jrx_lane", "EQUIV_NETLIST_jrx_lane=build/jrx_lane/3_2_place_detail.v"]),
     ("lane early sign-off", ["signoff", "run", "signoff/jrx_lane.toml", "--early",
-                             "build/jrx_lane/3_1_place_global.def"]),
+                             "build/jrx_lane/3_2_place_detail.def"]),
     ("top synthesis", ["make", "synth-gazelle_jrx"]),
     ("top early sign-off", ["signoff", "run", "signoff/gazelle_jrx.toml", "--early",
                             "build/gazelle_jrx/1_synth.v"]),
