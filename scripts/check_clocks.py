@@ -13,6 +13,7 @@ RX_SKEW_PS = 80.0
 OFFSET_MAX_PS = 120.0
 OFFSET_TOLERANCE_PS = 15.0
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
+SRAM_CLOCKS = ("/rclk", "/wclk")
 
 
 def scope(pin):
@@ -63,8 +64,19 @@ def main():
         sys.exit(1)
     latest = max(core, key=lambda row: row["arrival_ps"])
     print(f"core_clk: {len(core)} sinks, {len(free)} without offset, latest {latest['sink']}")
+    by_scope = defaultdict(list)
+    for row in core:
+        if row["offset"] == "-":
+            by_scope[scope(row["sink"])].append(row)
+    for where, rows in sorted(by_scope.items()):
+        first = min(rows, key=lambda row: row["arrival_ps"])
+        last = max(rows, key=lambda row: row["arrival_ps"])
+        print(f"core_clk without offset in {where}: {len(rows)} sinks, {first['arrival_ps']:.1f} to "
+              f"{last['arrival_ps']:.1f} ps, earliest {first['sink']}, latest {last['sink']}")
     limit("core_clk insertion", latest["arrival_ps"], CORE_INSERTION_PS)
     limit("core_clk skew without offset", spread(free), CORE_SKEW_PS)
+    registers = [row["arrival_ps"] for row in core if row["offset"] == "-" and not row["sink"].endswith(SRAM_CLOCKS)]
+    print(f"core_clk skew without offset among registers alone, SRAM clock pins left out: {spread(registers):.1f} ps")
 
     # each lane's rx_clk
     for lane in range(len(LANES)):
