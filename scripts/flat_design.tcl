@@ -34,12 +34,11 @@ foreach lane $lanes {
   read_spef -path $lane $exports/jrx_lane/jrx_lane.spef
 }
 
-# Registers are read with propagated clocks only once the layouts carry a clock tree, which their
-# extracted parasitics show.
+# clocks are propagated once both levels carry a tree
 set tree_built 1
 foreach level {jrx_lane gazelle_jrx} {
   set source [open $exports/$level/source.txt]
-  if {![string match *extracted* [read $source]]} {
+  if {![string match "* tree" [string trim [read $source]]]} {
     set tree_built 0
   }
   close $source

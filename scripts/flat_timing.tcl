@@ -1,13 +1,17 @@
 source scripts/flat_design.tcl
 
-# worst slack by group
+# Port budgets count from the mean arrival at the level's own registers, which the lanes' registers move
+# in a flat design. Paths from and to ports are therefore shown but judged by sign-off at each level.
+set registers [all_registers]
 set groups [lmap clock [get_clocks *] {get_name $clock}]
 lappend groups asynchronous
+
 set failures {}
 foreach check {setup hold} delay {max min} {
   set negative 0
   foreach group $groups {
-    set paths [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1]
+    set paths [find_timing_paths -path_group $group -path_delay $delay -from $registers -to $registers \
+      -group_path_count 1]
     if {$paths eq ""} {
       continue
     }
@@ -19,12 +23,23 @@ foreach check {setup hold} delay {max min} {
       incr negative
     }
   }
-  set worst_path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-  set worst [worst_slack -$delay]
+
+  set worst_path [lindex [find_timing_paths -path_delay $delay -from $registers -to $registers \
+    -group_path_count 1 -sort_by_slack] 0]
+  set worst [get_property $worst_path slack]
   report [format "%s %s %s worst: %.1f ps at %s" $mode $corner $check $worst \
     [get_full_name [get_property $worst_path endpoint]]]
   if {$worst < 0 && !$negative} {
-    lappend failures "$check outside the groups"
+    lappend failures "$check outside the clock groups"
+  }
+
+  foreach {direction ports} [list from [all_inputs] to [all_outputs]] {
+    set port_path [lindex [find_timing_paths -path_delay $delay -$direction $ports -group_path_count 1 \
+      -sort_by_slack] 0]
+    if {$port_path ne ""} {
+      report [format "%s %s %s %s ports, judged at each level: %.1f ps at %s" $mode $corner $check $direction \
+        [get_property $port_path slack] [get_full_name [get_property $port_path endpoint]]]
+    }
   }
 }
 
