@@ -13,19 +13,25 @@ check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 check_cells := $(CHECK_BUILD)/cells/asap7_cells.v
 check_sram := models/fakeregfile_128x64.sv
 
-.PHONY: checks signoff check-exports $(addprefix check-,$(CHECKS))
+.PHONY: checks signoff check-exports check-netlists $(addprefix check-,$(CHECKS))
 
 checks: $(addprefix check-,$(CHECKS))
 
 $(check_cells): scripts/cell_models.py
 	python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --output $@
 
-# netlist and parasitics of each level's layout
+# netlist of each level's layout, with or without its parasitics
+# $(call check_export,PARASITICS)
+check_export = $(foreach level,$(CHECK_LEVELS),rm -rf $(CHECK_BUILD)/$(level) && mkdir -p $(CHECK_BUILD)/$(level) && \
+  $(call check_level_env,$(level)) CHECK_DB=$(call check_database,$(level)) CHECK_OUT=$(CHECK_BUILD)/$(level) \
+  CHECK_PARASITICS=$(1) $(call check_layout,scripts/export_layout.tcl,$(CHECK_BUILD)/$(level)/export.log) || \
+  { tail -3 $(CHECK_BUILD)/$(level)/export.log; echo "FAIL: no export of $(level)"; exit 1; };)
+
 check-exports:
-	@$(foreach level,$(CHECK_LEVELS),rm -rf $(CHECK_BUILD)/$(level) && mkdir -p $(CHECK_BUILD)/$(level) && \
-	  $(call check_level_env,$(level)) CHECK_DB=$(call check_database,$(level)) CHECK_OUT=$(CHECK_BUILD)/$(level) \
-	  $(call check_layout,scripts/export_layout.tcl,$(CHECK_BUILD)/$(level)/export.log) || \
-	  { tail -3 $(CHECK_BUILD)/$(level)/export.log; echo "FAIL: no netlist of $(level)"; exit 1; };)
+	@$(call check_export,1)
+
+check-netlists:
+	@$(call check_export,0)
 
 # flat timing over both levels, both modes, slow and fast
 check-flat-timing: check-exports
@@ -79,7 +85,7 @@ check-reset: $(check_cells)
 	  $(CHECK_BUILD)/reset/$(run).log)
 
 # shift through every chain of the stitched layouts
-check-scan: check-exports $(check_cells)
+check-scan: check-netlists $(check_cells)
 	@rm -rf $(CHECK_BUILD)/scan && mkdir -p $(CHECK_BUILD)/scan/jrx_lane $(CHECK_BUILD)/scan/gazelle_jrx
 	-python3 scripts/scan_chains.py --netlist $(CHECK_BUILD)/jrx_lane/jrx_lane.v --top jrx_lane --chains 2 \
 	  --table $(CHECK_BUILD)/scan/jrx_lane.json --include $(CHECK_BUILD)/scan/jrx_lane/chains.svh \

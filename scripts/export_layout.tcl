@@ -31,7 +31,10 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+set parasitics [expr {$routed ? "extracted" : "estimated"}]
+if {!$::env(CHECK_PARASITICS)} {
+  set parasitics none
+} elseif {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/$level.spef
 } else {
@@ -48,6 +51,6 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
 }
 
 set source [open $out/source.txt w]
-puts $source "$database [expr {$routed ? "extracted" : "estimated"}] [expr {$tree ? "tree" : "ideal"}]"
+puts $source "$database $parasitics [expr {$tree ? "tree" : "ideal"}]"
 close $source
-puts "PASS: $level netlist and parasitics from $database"
+puts "PASS: $level netlist from $database, parasitics $parasitics"
