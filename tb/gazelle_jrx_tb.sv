@@ -259,19 +259,30 @@ module gazelle_jrx_tb;
       fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, wanted, mask));
   endtask
 
-  // no ready while either side of the slave is in reset
+  // No ready while either side of the slave is in reset. After a fall of core_rst_n a ready
+  // offered before the slave closed may still complete at core edge 4.
   int cfg_edges_in_reset = 0;
+  longint core_fall_cycle = 0;
+
+  always @(negedge core_rst_n)
+    core_fall_cycle = core_cycle;
 
   always @(negedge cfg_clk) begin
+    bit ready;
+
+    #1;
+    ready = axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1;
     if (cfg_rst_n && core_rst_n && axi_awready !== axi_wready)
       fail($sformatf("awready %b and wready %b differ", axi_awready, axi_wready));
-    if (!cfg_rst_n || !core_rst_n) begin
+    if (!cfg_rst_n) begin
       cfg_edges_in_reset++;
-      if (cfg_edges_in_reset > 1 && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1))
-        fail("an AXI channel is ready during a reset");
+      if (cfg_edges_in_reset > 1 && ready)
+        fail("an AXI channel is ready during a cfg reset");
     end
     else
       cfg_edges_in_reset = 0;
+    if (!core_rst_n && core_cycle - core_fall_cycle >= 4 && ready)
+      fail("an AXI channel is ready during a core reset");
   end
 
   // release points
@@ -538,6 +549,8 @@ module gazelle_jrx_tb;
   task automatic stop_errors();
     inject_errors = 1'b0;
     min_correctable = 0;
+    cancelling_errors = 1'b0;
+    alternate_clean = 1'b0;
     wait_cycles(3 * 152 + 500);
   endtask
 
@@ -617,6 +630,16 @@ module gazelle_jrx_tb;
       $display("%0d codewords, mean spacing %.2f core cycles", frame_start_times.size() - first, mean);
       $display("FIGURE decode_cycles %.2f", mean);
     end
+
+    // an error-free codeword, then one with errors in the same groups
+    start_errors(0, 0);
+    alternate_clean = 1'b1;
+    error_groups = {0, 1, 50, 100, 128, 135};
+    run_codewords(12);
+    stop_errors();
+    check_counters("alternating errors");
+    check_events(32'h0, 32'h0, "alternating errors");
+    expect_running(4'hF, "alternating errors");
   endtask
 
   task automatic access_after_reset(string what, logic [31:0] lane_ctrl, bit behind_reset);
@@ -673,6 +696,76 @@ module gazelle_jrx_tb;
     run_codewords(8);
     check_events(32'h0, 32'h0, "after the core reset");
     expect_running(4'hF, "after the core reset");
+
+    short_core_resets();
+  endtask
+
+  // A core reset pulse of 300 ps near the end of lane 0's search of a codeword. Each lane then locks
+  // on scrambled zeros, and its first codeword after lock carries errors that must be corrected and
+  // counted. The search ends about 429 cycles after the codeword's first payload bit is captured.
+  task automatic short_core_reset(int target, int search_end);
+    int header;
+    longint position;
+    real first_bit_ps;
+    longint pulse_cycle;
+    longint done_ps;
+
+    header = target + 3;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_may_drop[lane] = 1'b1;
+      zero_scrambled_first[lane] = header - 2;
+      zero_scrambled_last[lane] = header + 4;
+      lone_error_codeword[lane] = header + 5;
+      if (header - 2 <= transmitted[lane] + 1)
+        fail($sformatf("lane %0d has sent codeword %0d already", lane, header - 2));
+    end
+    max_correctable = 5;
+
+    position = longint'(lead_bits[0]) + longint'(target) * FRAME_BITS + 10;
+    first_bit_ps = real'(line_capture_ps(0, position)) - real'(63 - position % 64) * grid_period_ps[0] / 64.0;
+    pulse_cycle = longint'(first_bit_ps / CORE_PERIOD_PS) + search_end;
+    while (core_cycle < pulse_cycle)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    #300;
+    core_rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      injected_symbols[lane] = 0;
+      injected_failures[lane] = 0;
+    end
+    $display("%0t ps: core reset pulse %0d cycles after the first payload bit of codeword %0d", $time,
+             search_end, target);
+
+    done_ps = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (payload_capture_ps(lane, header + 6) > done_ps)
+        done_ps = payload_capture_ps(lane, header + 6);
+    #(done_ps + 600 * CORE_PERIOD_PS - $time);
+    check_counters("short core reset");
+    expect_register(REG_LINK_STATUS, 32'hF, 32'hF, "after the short core reset");
+    for (int lane = 0; lane < LANES; lane++)
+      lone_error_codeword[lane] = -1;
+  endtask
+
+  // The pulse lands one cycle later in each period, so that one of them meets the last stages of the
+  // search whatever the phase of the lane.
+  task automatic short_core_resets();
+    int target;
+
+    target = transmitted[0] + 3;
+    for (int attempt = 0; attempt < 3; attempt++)
+      short_core_reset(target + attempt * FRAMES_PER_PERIOD, 428 + attempt);
+
+    pulse_sysref();
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_until_running(lane, 2 * release_period);
+      lane_may_drop[lane] = 1'b0;
+    end
+    run_codewords(4);
+    check_events(event_lock_lost(0) | event_lock_lost(1) | event_lock_lost(2) | event_lock_lost(3), 32'h0,
+                 "after the short core resets");
+    expect_running(4'hF, "after the short core resets");
   endtask
 
   task automatic test_reset_cfg();
@@ -780,10 +873,18 @@ module gazelle_jrx_tb;
     stop_errors();
     check_counters("errors");
 
-    // every codeword at the limit
+    // values that cancel in the first syndrome
+    start_errors(CORRECTABLE, 0);
+    min_correctable = 2;
+    cancelling_errors = 1'b1;
+    run_codewords(8);
+    stop_errors();
+    check_counters("cancelling errors");
+
+    // every codeword at the limit, until the corrected count passes 4,095
     start_errors(CORRECTABLE, 0);
     min_correctable = CORRECTABLE;
-    run_codewords(4);
+    run_codewords(280);
     stop_errors();
     check_counters("fifteen errors");
     check_events(32'h0, 32'h0, "errors");
@@ -791,11 +892,16 @@ module gazelle_jrx_tb;
 
   task automatic test_bitrev();
     bit_reverse = 4'b0010;
+
+    // four grid periods, so the period register is used above 8,191
+    release_period = 4 * 2725;
+    pacing_beats = 4 * 2313;
     configure_sources(LINE_RX_PERIOD_PS, 3);
     start_link(4'b0);
     bring_up(4'hF, 9);
     start_errors(4, 0);
-    run_codewords(10);
+    wait_release_point();
+    run_codewords(2);
     stop_errors();
     check_counters("bitrev");
     check_events(32'h0, 32'h0, "bitrev");
@@ -951,6 +1057,160 @@ module gazelle_jrx_tb;
     read_register(REG_EVENTS, events);
     if (!events[20])
       fail("a SYSREF off the grid was not reported");
+
+    // core resets in both cfg_clk phases, with an access offered at each cfg edge after the release
+    for (int phase = 0; phase < 2; phase++)
+      for (int offer = 1; offer <= 8; offer++) begin
+        access_after_core_reset(phase[0], offer, 1'b1);
+        access_after_core_reset(phase[0], offer, 1'b0);
+      end
+
+    // an access taken in the last cfg cycles before a core reset
+    for (int shift = -3; shift <= 1; shift++) begin
+      access_before_core_reset(shift, 1'b1);
+      access_before_core_reset(shift, 1'b0);
+    end
+  endtask
+
+  // core_rst_n pulses with an AXI access beside them, edges counted in core cycles from the pin
+  longint fall_cycle = 0;
+  longint rise_cycle = 0;
+  longint handshake_cycle = 0;
+
+  task automatic offer_access(bit write, logic [31:0] data);
+    if (write) begin
+      axi_awaddr = REG_RELEASE_OFFSET;
+      axi_wdata = data;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+    end
+    else begin
+      axi_araddr = REG_RELEASE_PERIOD;
+      axi_arvalid = 1'b1;
+    end
+  endtask
+
+  // called just after a cfg edge, returns just after the edge before the handshake
+  task automatic wait_rising_edges(int channel, inout int waited);
+    while (!channel_ready(channel) && waited < 200) begin
+      @(posedge cfg_clk);
+      #1;
+      waited++;
+    end
+  endtask
+
+  task automatic complete_access(bit write, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+
+    waited = 0;
+    wait_rising_edges(write ? 0 : 2, waited);
+    @(posedge cfg_clk);
+    #1;
+    handshake_cycle = core_cycle;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+
+    wait_rising_edges(write ? 1 : 3, waited);
+    data = axi_rdata;
+    response = write ? axi_bresp : axi_rresp;
+    axi_bready = write;
+    axi_rready = !write;
+    @(posedge cfg_clk);
+    #1;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (waited >= 200)
+      fail("an access around a core reset did not complete");
+  endtask
+
+  // The pin moves between core edges, because a release at an edge leaves the synchronizer's first
+  // flop to the simulator's event order. Edge 1 after the rise is a cfg edge in the odd phase.
+  // The request is first sampled at the cfg edge numbered offer.
+  task automatic access_after_core_reset(bit odd_phase, int offer, bit write);
+    logic [31:0] data;
+    logic [1:0] response;
+    int accepted;
+
+    write_register(REG_RELEASE_PERIOD, 3000 + offer);
+    @(posedge cfg_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (8) @(posedge cfg_clk);
+    if (odd_phase)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    rise_cycle = core_cycle;
+    repeat (offer - 1) @(posedge cfg_clk);
+    #1;
+    offer_access(write, 200 + offer);
+    complete_access(write, data, response);
+
+    // taken at the 7th cfg edge, or at the edge after the offer when that is later
+    accepted = int'((handshake_cycle - rise_cycle + odd_phase) / 2);
+    if (accepted != (offer >= 6 ? offer + 1 : 7))
+      fail($sformatf("%s offered at cfg edge %0d after a core reset (%0s phase) taken at cfg edge %0d",
+                     write ? "write" : "read", offer, odd_phase ? "odd" : "even", accepted));
+    if (response != 2'b00)
+      fail($sformatf("access after a core reset answered %b", response));
+    if (write)
+      expect_register(REG_RELEASE_OFFSET, 32'hFFFF, 200 + offer, "write after a core reset");
+    else if (data[15:0] != 16'd2725)
+      fail($sformatf("RELEASE_PERIOD reads %0d after a core reset", data[15:0]));
+  endtask
+
+  // The request is first sampled at cfg edge A, and the pin falls just after core edge A + shift.
+  task automatic access_before_core_reset(int shift, bit write);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint taken;
+
+    write_register(REG_RELEASE_PERIOD, 3100 + shift + 8);
+    write_register(REG_RELEASE_OFFSET, 150);
+    @(posedge cfg_clk);
+    fork
+      begin
+        @(posedge cfg_clk);
+        #1;
+        offer_access(write, 300);
+        complete_access(write, data, response);
+      end
+      begin
+        repeat (4 + shift) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        fall_cycle = core_cycle;
+        repeat (8) @(posedge cfg_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        rise_cycle = core_cycle;
+      end
+    join
+
+    // taken at core edge 2 - shift from the fall, or after the reset when that is past edge 4
+    taken = handshake_cycle - fall_cycle;
+    if (shift >= 1 && taken != 2 - shift)
+      fail($sformatf("%s before a core reset (shift %0d) taken at %0d", write ? "write" : "read", shift, taken));
+    if (shift < 1 && shift >= -2 && taken != 2 - shift)
+      fail($sformatf("%s before a core reset (shift %0d) taken at core edge %0d", write ? "write" : "read",
+                     shift, taken));
+    if (shift < -2 && handshake_cycle != rise_cycle + 14)
+      fail($sformatf("%s held over a core reset taken %0d core cycles after the rise", write ? "write" : "read",
+                     handshake_cycle - rise_cycle));
+    $display("%0t ps: %s with shift %0d taken at core edge %0d from the fall, answered %b, data %0d",
+             $time, write ? "write" : "read", shift, taken, response, data[15:0]);
+
+    // a write taken before the reset is lost whatever its answer, and a read returns the old value
+    if (write && shift >= -2)
+      expect_register(REG_RELEASE_OFFSET, 32'hFFFF, 100, "write before a core reset");
+    else if (write)
+      expect_register(REG_RELEASE_OFFSET, 32'hFFFF, 300, "write held over a core reset");
+    else if (shift >= -2 && (response != 2'b00 || data[15:0] != 16'(3100 + shift + 8)))
+      fail($sformatf("read taken before a core reset returned %0d (%b)", data[15:0], response));
+    else if (shift < -2 && (response != 2'b00 || data[15:0] != 16'd2725))
+      fail($sformatf("read held over a core reset returned %0d (%b)", data[15:0], response));
   endtask
 
   task automatic test_skew();

@@ -67,17 +67,41 @@ module jrx_phy_source #(
     foreach (error_value[j])
       error_value[j] = 0;
     errors = 0;
-    if (inject_errors && !quiet) begin
+    if (inject_errors && !quiet && alternate_clean) begin
+      if (codeword_index % 2 == 1)
+        errors = error_groups.size();
+    end
+    else if (inject_errors && !quiet) begin
       if (uncorrectable_every > 0 && codeword_index % uncorrectable_every == 0)
         errors = CORRECTABLE + 1 + $urandom_range(0, 4);
       else
         errors = $urandom_range(min_correctable, max_correctable);
     end
+    else if (codeword_index == lone_error_codeword[LANE])
+      errors = max_correctable;
+
+    // one symbol in each listed group, or anywhere
     for (int e = 0; e < errors; e++) begin
       do
-        position = $urandom_range(0, SYMBOLS - 1);
+        if (alternate_clean)
+          position = SYMBOLS - 1 - 4 * error_groups[e] - $urandom_range(0, 3);
+        else
+          position = $urandom_range(0, SYMBOLS - 1);
       while (error_value[position] != 0);
       error_value[position] = $urandom_range(1, 1023);
+    end
+
+    // values that sum to zero make the first discrepancy zero
+    if (cancelling_errors && errors >= 2) begin
+      int sum;
+
+      sum = 0;
+      foreach (error_value[j])
+        if (error_value[j] != 0 && j != position)
+          sum ^= error_value[j];
+      if (sum == 0)
+        sum = 1;
+      error_value[position] = sum;
     end
     if (errors > CORRECTABLE)
       injected_failures[LANE]++;

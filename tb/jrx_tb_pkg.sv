@@ -134,6 +134,10 @@ package jrx_tb_pkg;
   int max_correctable = 0;
   int uncorrectable_every = 0;
   bit inject_errors = 0;
+  bit cancelling_errors = 0;
+  bit alternate_clean = 0;
+  int error_groups[$];
+  int lone_error_codeword[LANES] = '{default: -1};
 
   // transmitted record, indexed by codeword
   payload_t expected[LANES][$];
