@@ -56,10 +56,10 @@ class Netlist:
         name = name.strip()
         return name[1:] if name.startswith("\\") else name
 
-    def follow(self, net, blocks):
+    def follow(self, start, blocks):
         """Searches forward through buffers and inverters for the one next element of a chain."""
         found = []
-        pending = [(net, False)]
+        pending = [(start, False)]
         seen = set()
         while pending:
             net, inverted = pending.pop()
@@ -79,7 +79,7 @@ class Netlist:
                 elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A" and (instance, "Y") in self.pins:
                     pending.append((self.pins[(instance, "Y")], inverted ^ bool(INVERTER.match(cell))))
         if len(found) != 1:
-            raise ValueError(f"net {net} leads to {len(found)} chain elements: {found[:4]}")
+            raise ValueError(f"net {start} leads to {len(found)} chain elements: {found[:4]}")
         return found[0]
 
 
@@ -91,7 +91,10 @@ def trace(netlist, chains, blocks):
         inverted = False
         path = []
         while True:
-            kind, name, pin, inverting = netlist.follow(net, blocks)
+            try:
+                kind, name, pin, inverting = netlist.follow(net, blocks)
+            except ValueError as error:
+                raise ValueError(f"chain {index} breaks after {length} flops: {error}") from None
             inverted ^= inverting
             if kind == "port":
                 if name != f"scan_out[{index}]":
@@ -134,7 +137,7 @@ def main():
                 if re.fullmatch(pattern, instance):
                     blocks[instance] = inner
         table = trace(netlist, arguments.chains, blocks)
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: scan chains of {arguments.top}: {error}")
         sys.exit(1)
 
