@@ -205,3 +205,76 @@ and each now has a rule in the specification.
        which are not built yet.
      - routed clock report
      - open
+
+Review of the changed plan
+--------------------------
+
+The changed plan (the decoder's error queue, the twelve-cell key-equation array
+and the top's second ``core`` reset synchronizer) was reviewed in the same way,
+from the requirements, the specification and the interface manual alone. Each
+finding was checked against the RTL and given a directed bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 7 27 12 6
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - F1
+     - The rule for reopening the register slave after a ``core`` reset did
+       not give the documented edges.
+     - ``core_rst_n`` rises before core edge 1 with ``cfg_clk`` edges on odd
+       core edges. Reopening after ``u_core_reset`` has been seen released
+       for two ``cfg_clk`` cycles puts a ready after core edge 7, while
+       ``u_core_logic_reset`` releases the working copies only after edge 8.
+     - medium
+     - The RTL was found correct. The slave needs ``u_core_reset`` released
+       at two consecutive ``cfg_clk`` edges, then registers its access enable
+       and its ready, so the first ready comes after core edge 11 or 12,
+       three or four cycles after the working copies leave reset. The
+       specification now gives the closing and opening edges in rows of their
+       own and states the rule as built.
+     - ``test=axi``: an access offered at each of ``cfg_clk`` edges 1 to 8
+       after a ``core`` reset, in both phases. It must be taken at the 7th
+       edge, or at the edge after its offer, and a write must read back.
+     - passes. With the slave reopened on ``u_core_reset`` alone, requests
+       were taken at the 4th edge, and writes in the odd phase were lost.
+   * - F2
+     - The lead of the slave's closing over the working copies' reset was not
+       stated.
+     - ``cfg_clk`` edges on even core edges after the fall. A ready registered
+       at core edge 2 completes at edge 4, the edge at which
+       ``u_core_logic_reset`` asserts, and the write reaches the working copy
+       at edge 5, in reset. A read taken at edge 3 or 4 had no stated outcome.
+     - low
+     - No RTL change. The specification states that no new ready is offered
+       from core edge 3 or 4, that an offered ready completes by edge 4, and
+       that no register stage may stand between ``u_core_reset`` and the ready
+       logic. The interface manual adds the outcome of a read taken in those
+       cycles, which returns the value held before the reset.
+     - ``test=axi``: a write and a read swept across the fall, taken at core
+       edges 1 to 4 or after the reset. The ready monitor fails any ready
+       still offered after core edge 4.
+     - passes. Writes taken at edges 1 to 4 are answered SLVERR and lost,
+       and reads return the old value.
+   * - F3
+     - The specification did not say how a queue entry is matched to its
+       codeword.
+     - Full rate, codeword k error-free and codeword k+1 with an error in
+       group 50. The entry of k+1 for group 50 can be written in the cycle in
+       which k reads group 50, and a match on the group index alone would add
+       it to k.
+     - low
+     - No RTL change. The specification defines the pass flag, which the
+       search inverts at each pass and the corrector at each codeword start
+       with a matching verdict, and explains why codewords cut short or with
+       a dropped solution leave it aligned.
+     - ``test=fullrate``: error-free codewords alternating with codewords
+       that carry errors in groups 0, 1, 50, 100, 128 and 135.
+     - passes. Without the flag and with the search started 4 cycles
+       earlier, the run fails on wrong output.

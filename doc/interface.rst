@@ -95,23 +95,28 @@ each ``cfg_clk`` cycle. The next transaction is accepted only after the
 response handshake of the last one.
 
 No ready is high while the logic behind it is in reset. The readies fall in
-the cycle in which the ``cfg`` logic enters reset. A ``core`` reset closes the
-slave two core cycles before the working copies enter reset, and a ready
-already offered completes its handshake before them. After either reset the
-slave opens again only once it has seen the ``core`` side out of reset for two
-``cfg_clk`` cycles, so the mirror then holds the working copies.
+the cycle in which the ``cfg`` logic enters reset. After a fall of
+``core_rst_n`` the slave offers no new ready from core edge 3 or 4, and a ready
+already offered completes its handshake by core edge 4 at the latest, the edge
+at which the working copies enter reset. The outcome of an access taken in
+those last cycles is given under `Where requests meet`_. After either reset
+the slave opens again only once the working copies are out of reset and the
+mirror holds them. The specification's section on resets gives the edges.
 
 =========================  ========================================================================
-Reset                      Earliest ready for a request held from the pin's release
+Reset                      First handshake for a request held from the pin's release
 =========================  ========================================================================
-``cfg_rst_n``              after the 6th ``cfg_clk`` edge, handshake at the 7th
-``core_rst_n``             after the 11th or 12th ``core_clk`` edge (the 6th ``cfg_clk`` edge when the
-                           pin rises at a ``cfg_clk`` edge), handshake at the next ``cfg_clk`` edge
+``cfg_rst_n``              ready after the 6th ``cfg_clk`` edge, handshake at the 7th
+``core_rst_n``             ready after the 11th ``core_clk`` edge when the 1st is a ``cfg_clk`` edge,
+                           or after the 12th when it is not (the 6th ``cfg_clk`` edge either way),
+                           handshake at the 7th ``cfg_clk`` edge
 =========================  ========================================================================
 
-Edges are counted from the pin's rise. The reset runs accept their first
-access at the 7th ``cfg_clk`` edge in both cases. A transaction in progress
-when the ``cfg`` logic enters reset is abandoned without a response.
+Edges are counted from the pin's rise, which must fall between clock edges
+for the count to be exact. A request first offered after the slave has
+opened is taken at the ``cfg_clk`` edge after the one that first sees it. A
+transaction in progress when the ``cfg`` logic enters reset is abandoned
+without a response.
 
 Registers
 ---------
@@ -278,6 +283,7 @@ new AXI request during a transaction                        waits until the last
 AXI read of a register just written                         returns the new value once the B handshake is done
 AXI write waiting for the core side at a ``core`` reset     the write is lost and answered with SLVERR
 AXI write answered before a ``core`` reset                  lost to the reset, the register reads its default
+AXI read taken by core edge 4 after ``core_rst_n`` falls    returns the value held before the reset
 AXI transaction in progress at ``cfg_rst_n``                abandoned without response, a value already taken by the
                                                             working copy is kept
 EVENTS bit set by an event and cleared in the same cycle    stays set

@@ -216,8 +216,21 @@ evaluation of a codeword start a fixed 143 cycles before its first group is
 read, which is the 136-group pass and a pipeline of 7 stages. Their error
 values wait in a queue of 30 entries, one for each group that holds a root,
 with the group index, the 40-bit error value and a pass flag. A store of two
-verdicts holds the outcome of each codeword. The start of the search does not
-depend on ``KES_CELLS``.
+verdicts holds the outcome of each codeword with its tag. The start of the
+search does not depend on ``KES_CELLS``.
+
+The pass flag is one bit that the search inverts at the start of each pass.
+The corrector keeps a copy of it, which it inverts at each codeword start whose
+tag matches the oldest stored verdict. A queue entry is added to the group
+being read only when both its group index and its pass flag match. Only a
+codeword that is searched changes either copy, so a codeword cut short, which
+gets no solution, and a codeword whose solution is dropped leave the copies
+aligned. At the full rate the entry of codeword k+1 for group n can be written
+in the cycle in which codeword k reads its group n. The entry is visible one
+cycle after it is written, so at L = 424 the group index alone would not
+mislead, but the flag keeps the match independent of that timing. The
+fullrate bench run checks the case with an error-free codeword followed by one
+with errors in the same groups.
 
 The least L is the span of the codeword's 136 groups, the key-equation time
 and the 143 cycles of the search. The span is 152 cycles at line rate
@@ -466,9 +479,9 @@ both assertion and release are timed paths.
 
 The top's ``core`` logic takes its reset from a second synchronizer
 (``u_core_logic_reset``) behind the first (``u_core_reset``). The register
-slave watches the first, so it stops offering readies two cycles before the
-working copies enter reset. The lane's ``core`` side also watches the lane's
-``rx`` reset through a synchronizer on ``core_clk``.
+slave closes on the first and opens again only after the second has released
+the working copies. The lane's ``core`` side also watches the lane's ``rx``
+reset through a synchronizer on ``core_clk``.
 
 =========================================  ==============  ============================  ===============================
 Synchronizer                               Clock           Logic enters reset at edge    Logic leaves reset after edge
@@ -476,13 +489,28 @@ Synchronizer                               Clock           Logic enters reset at
 lane ``rx``                                ``rx_clk``      2                             4
 lane ``core``                              ``core_clk``    2                             4
 lane ``rx`` seen on ``core_clk``           ``core_clk``    2                             4, then 8 cycles of FIFO flush
-top ``u_core_reset`` (register slave)      ``core_clk``    2                             4
+top ``u_core_reset``                       ``core_clk``    2                             4
 top ``u_core_logic_reset``                 ``core_clk``    4                             8
+register slave after a ``core`` reset      ``core_clk``    3 or 4 (no new ready)         11 or 12 (first ready)
 top ``cfg``                                ``cfg_clk``     2                             4
 =========================================  ==============  ============================  ===============================
 
 Edges are counted from the pin's fall and from its rise. Release is one edge
 later when the first flop resolves late. The clock must run during the reset.
+
+The slave samples ``u_core_reset`` at each ``cfg_clk`` edge, with no register
+stage between the synchronizer and the ready logic. From the first
+``cfg_clk`` edge at which it sees the reset asserted it offers no new ready,
+which is core edge 3 when edge 1 is a ``cfg_clk`` edge and core edge 4 when it
+is not. A ready already offered completes its handshake by core edge 3 or 4
+respectively. Core edge 4 is the edge at which ``u_core_logic_reset`` asserts,
+and the interface manual gives the outcome of an access taken there. A
+register stage added in this path would let a handshake fall after the working
+copies enter reset. To open again, the slave must have seen ``u_core_reset``
+released at two consecutive ``cfg_clk`` edges. Its access enable is registered
+at the next edge and the first ready at the edge after that, which is after
+core edge 11 or 12. That is three or four cycles after ``u_core_logic_reset``
+has released the working copies, so the mirror then holds them.
 In ``test_mode`` the outputs are forced inactive. These are the only flops
 with an asynchronous reset (``DFFASRHQNx1_ASAP7_75t_R``), and all three top
 synchronizers, plain stages included, are kept out of the scan chains. All
