@@ -782,7 +782,8 @@ drift           a lasting frequency offset on one lane raises drift and takes th
 errors          up to 15 symbol errors corrected, more counted as failed, counters
 bitrev          reversed PHY words received with bit reversal set
 missing         a lane absent at the release point is missing, the others flow, it is released later
-axi             reset values, strobes, error responses, ordering and the EVENTS set-and-clear rule
+axi             reset values, strobes, error responses, ordering and the EVENTS set-and-clear rule,
+                accesses offered around ``core`` resets in both ``cfg_clk`` phases
 skew            lanes skewed within the window released together, a late lane reported missing
                 with its age, and output after relock
 ==============  ==============================================================================
