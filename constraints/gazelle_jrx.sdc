@@ -65,8 +65,8 @@ set_max_delay -ignore_clock_latency 888.9 -from [get_ports {core_rst_n cfg_rst_n
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 
 # lane reset pins
-# the lane's timing view carries no check at its reset pins, so the way to them is bounded here at the share of the
-# core period that the lane leaves to the top, and has no hold check for the same reason as the ports
+# the lane's view checks its reset pins against the lane clocks, so the way to them is bounded here at the share of
+# the core period that the lane leaves to the top, and has no hold check for the same reason as the ports
 set lane_resets [get_pins {u_lane*/core_rst_n u_lane*/rx_rst_n}]
 set_max_delay -ignore_clock_latency 400 -from [get_ports {core_rst_n rx_rst_n*}] -to $lane_resets
 set_false_path -hold -to $lane_resets
@@ -104,6 +104,17 @@ if {$mode eq "shift"} {
   port_budget output $core_edge 400 [get_ports out_*]
   port_budget input $cfg_edge 890 $axi_inputs
   port_budget output $cfg_edge 890 $axi_outputs
+}
+
+# reset ports
+# these inputs get a clock at its pin only because the timer counts a check with an unclocked arrival as
+# unconstrained, and the lane's reset pins are such checks; the set_max_delay above bounds every path from them,
+# and shift leaves them out, since functional mode times the same paths
+if {$mode ne "shift"} {
+  set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+  foreach lane {0 1 2 3} {
+    set_input_delay 0 -clock rx_clk$lane [get_ports rx_rst_n$lane]
+  }
 }
 
 # scan ports outside shift
