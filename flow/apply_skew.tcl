@@ -31,11 +31,11 @@ proc offset_sinks {offset} {
   return $sinks
 }
 
-# mean arrival of the registers of a clock that carry no offset
+# mean arrival of the registers of a clock that carry no offset, macros aside
 proc balanced_arrival {clock scheduled} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![dict exists $scheduled [get_full_name $pin]]} {
+    if {![dict exists $scheduled [get_full_name $pin]] && ![get_property [get_cells -of_objects $pin] is_macro]} {
       lappend pins $pin
     }
   }
@@ -65,114 +65,87 @@ proc clock_ancestors {net} {
   return $chain
 }
 
-# the net above the leaf from which a branch of the given delay comes nearest the target
-proc nearest_ancestor {leaf_net branch_delay target} {
-  set best ""
-  set best_error 0.0
-  foreach ancestor [lrange [clock_ancestors $leaf_net] 1 end] {
-    lassign $ancestor net arrival
-    set error [expr {abs($arrival + $branch_delay - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  return $best
+proc is_gate {iterm} {
+  return [string match ICG* [[[$iterm getInst] getMaster] getName]]
 }
 
-proc apply_offset {offset} {
-  global clock_leaf_buffer delay_buffer
-  set name [dict get $offset name]
-  set amount [dict get $offset amount]
-  set sinks [offset_sinks $offset]
-  set scheduled {}
-  foreach iterm $sinks {
-    dict set scheduled [get_full_name [sta_pin $iterm]] 1
-  }
-  set reference [balanced_arrival [dict get $offset clock] $scheduled]
-
-  # a branch of its own under each leaf net
-  set by_net {}
-  foreach iterm $sinks {
-    dict lappend by_net [$iterm getNet] $iterm
-  }
-  # Early sinks of one or two to a leaf, such as clock gates, hang on the ancestor net themselves.
-  set branches {}
-  set direct {}
-  set count 0
-  dict for {net iterms} $by_net {
-    set leaf_arrival [lindex [lindex [clock_ancestors $net] 0] 1]
-    if {[dict get $offset direction] eq "early" && [llength $iterms] <= 2} {
-      lappend direct [list $iterms $net $leaf_arrival]
+# Registers get their offset as a latency that the tree builds in, so this runs before the tree.
+proc request_offset_latencies {} {
+  global skew_schedule level
+  foreach offset $skew_schedule {
+    if {[dict get $offset level] ne $level} {
       continue
     }
-    set pins [lmap iterm $iterms {get_full_name [sta_pin $iterm]}]
-    set buffer_cell [expr {[dict get $offset direction] eq "early" ? $clock_leaf_buffer : $delay_buffer}]
-    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pins] \
-      -buffer_name skew_${name}_$count -net_name skew_${name}_$count]
-    lappend branches [list [[ord::get_db_block] findInst [get_full_name $buffer]] $net $leaf_arrival]
-    incr count
-  }
-  estimate_parasitics -placement
-  set target [expr {$reference - $amount}]
-
-  foreach group $direct {
-    lassign $group iterms leaf_net leaf_arrival
-    set sink_delay [expr {[mean_arrival [lmap iterm $iterms {sta_pin $iterm}]] - $leaf_arrival}]
-    set best [nearest_ancestor $leaf_net $sink_delay $target]
-    if {$best ne ""} {
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $best
+    set pins {}
+    foreach iterm [offset_sinks $offset] {
+      if {![is_gate $iterm]} {
+        lappend pins [sta_pin $iterm]
       }
     }
-  }
-
-  if {[dict get $offset direction] eq "early"} {
-    # hang each branch on the ancestor that brings it nearest the target
-    foreach branch $branches {
-      lassign $branch buffer leaf_net leaf_arrival
-      set output_net [[$buffer findITerm Y] getNet]
-      set branch_delay [expr {[mean_arrival [branch_pins $output_net]] - $leaf_arrival}]
-      set best [nearest_ancestor $leaf_net $branch_delay $target]
-      if {$best ne ""} {
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect $best
-      }
+    if {[llength $pins]} {
+      set sign [expr {[dict get $offset direction] eq "early" ? -1 : 1}]
+      set_clock_latency [expr {$sign * [dict get $offset amount]}] $pins
     }
-  } else {
-    # add delay cells in the branch until the offset is reached
-    foreach branch $branches {
-      lassign $branch buffer leaf_net leaf_arrival
-      set stage 0
-      while {$stage < 8} {
-        estimate_parasitics -placement
-        set output_net [[$buffer findITerm Y] getNet]
-        if {[mean_arrival [branch_pins $output_net]] - $reference >= $amount} {
-          break
+  }
+}
+
+# Clock gates are sinks of one pin each, so after the tree each is hung on the net above its leaf whose
+# arrival brings it nearest the planned offset.
+proc hang_offset_gates {} {
+  global skew_schedule level
+  foreach offset $skew_schedule {
+    if {[dict get $offset level] ne $level} {
+      continue
+    }
+    set gates [lmap iterm [offset_sinks $offset] {expr {[is_gate $iterm] ? $iterm : [continue]}}]
+    if {![llength $gates]} {
+      continue
+    }
+    if {[dict get $offset direction] ne "early"} {
+      error "skew offset [dict get $offset name]: a late offset at a clock gate is not supported"
+    }
+    set scheduled {}
+    foreach iterm $gates {
+      dict set scheduled [get_full_name [sta_pin $iterm]] 1
+    }
+    set target [expr {[balanced_arrival [dict get $offset clock] $scheduled] - [dict get $offset amount]}]
+    foreach iterm $gates {
+      set chain [clock_ancestors [$iterm getNet]]
+      set wire [expr {[get_property [sta_pin $iterm] arrival_max_rise] - [lindex $chain 0 1]}]
+      set best [lindex $chain 0 0]
+      set best_error 1e9
+      foreach ancestor [lrange $chain 1 end] {
+        lassign $ancestor net arrival
+        set error [expr {abs($arrival + $wire - $target)}]
+        if {$error < $best_error} {
+          set best $net
+          set best_error $error
         }
-        set buffer [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell $delay_buffer \
-          -net [get_nets [string map {\[ \\\[ \] \\\]} [$output_net getName]]] \
-          -buffer_name skew_${name}_delay_$stage -net_name skew_${name}_delay_$stage]]]
-        incr stage
       }
+      $iterm disconnect
+      $iterm connect $best
     }
-  }
-  foreach branch $branches {
-    set_dont_touch [get_cells [string map {\[ \\\[ \] \\\]} [[lindex $branch 0] getName]]]
   }
   estimate_parasitics -placement
 }
 
-proc branch_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins [sta_pin $iterm]
+# A clock that crosses to another is delayed at its root until its registers meet the other's mean arrival.
+proc balance_clock {clock reference} {
+  global delay_buffer
+  set target [balanced_arrival $reference {}]
+  set pins [all_registers -clock $clock -clock_pins]
+  set root [[[ord::get_db_block] findBTerm $clock] getNet]
+  for {set stage 0} {$stage < 40} {incr stage} {
+    if {[mean_arrival $pins] >= $target - 10} {
+      break
     }
+    set buffer [insert_buffer -buffer_cell $delay_buffer -net [get_nets [$root getName]] \
+      -buffer_name balance_${clock}_$stage -net_name balance_${clock}_$stage]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
   }
-  return $pins
+  puts [format "clock %s balanced to %s: %d delay cells, mean arrival %.1f ps against %.1f ps" \
+    $clock $reference $stage [mean_arrival $pins] $target]
 }
 
 proc report_skew_schedule {} {

@@ -31,22 +31,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scheduled offsets at registers, built into the tree
+source flow/skew_schedule.tcl
+source flow/apply_skew.tcl
+request_offset_latencies
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -latency_as_skew
 
 foreach pair $sram_clocks {
   lassign $pair iterm net
   $iterm connect $net
 }
 
-# scheduled offsets
-source flow/skew_schedule.tcl
-source flow/apply_skew.tcl
-foreach offset $skew_schedule {
-  if {[dict get $offset level] eq $level} {
-    apply_offset $offset
-  }
+estimate_parasitics -placement
+foreach pair $balanced_clocks {
+  balance_clock {*}$pair
 }
+
+# scheduled offsets at clock gates
+hang_offset_gates
 
 # constraints again with the tree, so that port budgets follow the mean arrival
 set ::clock_tree_built 1
@@ -54,10 +58,17 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_skew_schedule
 
+write_db $build/4_0_tree.odb
+
 # setup and hold at both corners
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[llength $hold_cells]} {
+  unset_dont_use $hold_cells
+}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent \
+  -warn_on_max_buffer_count
 detailed_placement
 global_connect
 check_placement -verbose

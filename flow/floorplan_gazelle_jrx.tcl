@@ -32,9 +32,10 @@ source flow/outline.tcl
 
 # lanes stacked north to south, deskew SRAM at the east edge beside each lane
 set lane_left [expr {ceil(($core_left + $phy_column) / $macro_grid_x) * $macro_grid_x}]
-set sram_left [expr {floor(($core_right - $sram_width) / $macro_grid_x) * $macro_grid_x}]
+set sram_left [expr {floor(($core_right - $sram_width - $sram_pin_shift) / $macro_grid_x) * $macro_grid_x + $sram_pin_shift}]
 set south_bottom [expr {ceil($core_bottom / $pin_pitch) * $pin_pitch}]
 set lane_bands {}
+set output_bands {}
 foreach lane $lanes sram $srams index {0 1 2 3} {
   set lane_bottom [expr {$south_bottom + (3 - $index) * $lane_pitch}]
   place_macro -macro_name $lane -location [list $lane_left $lane_bottom] -orientation R0 -exact
@@ -43,6 +44,7 @@ foreach lane $lanes sram $srams index {0 1 2 3} {
   place_macro -macro_name $sram -location [list $sram_left $sram_bottom] -orientation R0 -exact
   [$block findInst $sram] setPlacementStatus FIRM
   lappend lane_bands [list $lane_bottom [expr {$lane_bottom + $lane_height}]]
+  lappend output_bands [list $lane_bottom [expr {$sram_bottom - $macro_halo_y}]]
 }
 
 # pin sides
@@ -54,7 +56,9 @@ proc port_names {patterns} {
   return $names
 }
 set placed {}
-foreach band $lane_bands index {0 1 2 3} {
+# The deskew SRAM fills the east edge in the middle of each lane's band, so that lane's output pins stand
+# south of it, where their wires reach the strip.
+foreach band $lane_bands output_band $output_bands index {0 1 2 3} {
   lassign $band low high
   set west [port_names [list phy_data$index* rx_clk$index rx_rst_n$index]]
   set east {}
@@ -62,11 +66,11 @@ foreach band $lane_bands index {0 1 2 3} {
     lappend east "out_data\[$bit\]"
   }
   set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $low $high]
-  set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $low $high]
+  set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" {*}$output_band]
   set placed [concat $placed $west $east]
 }
 set east [port_names {out_valid out_frame_start}]
-set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" [lindex $lane_bands 2 1] [lindex $lane_bands 1 0]]
 set north {}
 foreach name [port_names *] {
   if {[lsearch -exact $placed $name] < 0 && [lsearch -exact $east $name] < 0} {

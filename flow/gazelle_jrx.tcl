@@ -25,6 +25,9 @@ set sram_min_channel 14.0
 set macro_halo_x 2.0
 set macro_halo_y 8.5
 set macro_orientations {R0}
+# On the macro grid the SRAM's pin column lies on an M5 track, where the vias down to neighbouring pins crowd one
+# another, so each SRAM is set half a track off it.
+set sram_pin_shift 0.024
 
 # scan chains
 # The core_clk chains of the top run through the strip beside each lane and on into the lane's own chain.
@@ -56,13 +59,20 @@ set repair_tns 100
 set unit_report_slack 100.0
 
 # clock tree
+# cfg_clk is delayed at its pin to the mean arrival of the core_clk registers, with which it exchanges data
 set clock_max_skew 40
+set balanced_clocks {{cfg_clk core_clk}}
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 
 # timing repair after the tree
 set hold_margin 15
+# Delay cells, which the kit's list of unused cells bars, give the PHY inputs and the early output registers their
+# hold in about half the area of buffers.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
+# Hold was repaired with margin after the tree, so on global routes only the ends that have lost it are mended.
+set route_hold_margin 5
 set routing_adjustment {M2-M7 0.1}
-set route_seed 0
+set route_seeds {0 5 7 11 13}

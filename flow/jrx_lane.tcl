@@ -51,12 +51,16 @@ set unit_report_slack 100.0
 
 # clock tree
 set clock_max_skew 40
+set balanced_clocks {}
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 
 # timing repair after the tree
 set hold_margin 15
+set hold_cells {}
 
 # routing
+# Hold was repaired with margin after the tree, so on global routes only the ends that have lost it are mended.
+set route_hold_margin 5
 set routing_adjustment {M2-M5 0.1}
-set route_seed 3
+set route_seeds {3 5 7 11 13}

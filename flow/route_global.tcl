@@ -16,10 +16,22 @@ set stage 5_1_grt_before_repair
 source flow/report_stage.tcl
 
 # repair on global routes
+# Sizing would speed up the hold cells placed after the tree and undo their work, so they are kept as they are.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    set_dont_touch [get_cells [string map {\[ \\\[ \] \\\]} [$inst getName]]]
+  }
+}
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+}
+if {[llength $hold_cells]} {
+  unset_dont_use $hold_cells
+}
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent \
+  -warn_on_max_buffer_count
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt

@@ -21,4 +21,14 @@ set skew_schedule {
     paths {SRAM read to the first register, and hold at the SRAM inputs, which a gate after a balanced clock pin
       would clock later than the registers that feed them}
   }
+  {
+    level gazelle_jrx
+    name deskew_gates
+    clock core_clk
+    registers {u_deskew*.u_*_gate.u_cell}
+    amount 120
+    direction early
+    paths {deskew SRAM read to the first register, and hold at the SRAM inputs, which a gate after a balanced clock
+      pin would clock later than the registers that feed them}
+  }
 }
