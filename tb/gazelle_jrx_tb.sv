@@ -888,6 +888,13 @@ module gazelle_jrx_tb;
     stop_errors();
     check_counters("fifteen errors");
     check_events(32'h0, 32'h0, "errors");
+
+    // three bad headers in a row keep lock
+    bad_header_first[0] = transmitted[0] + 2;
+    bad_header_last[0] = transmitted[0] + 4;
+    run_codewords(6);
+    check_events(32'h0, 32'h0, "three bad headers");
+    expect_running(4'hF, "three bad headers");
   endtask
 
   task automatic test_bitrev();
@@ -931,6 +938,21 @@ module gazelle_jrx_tb;
     run_codewords(4);
     check_events(32'h0, 32'h0, "lane 2 joined");
     expect_running(4'hF, "lane 2 joined");
+  endtask
+
+  // the master takes a response four cfg cycles after it is offered
+  task automatic held_response(bit write);
+    logic [31:0] data;
+    logic [1:0] response;
+
+    @(posedge cfg_clk);
+    #1;
+    offer_access(write, 1444);
+    complete_access(write, 4, data, response);
+    if (response != 2'b00 || (!write && data[15:0] != 16'd2725))
+      fail($sformatf("held %s gave %0d with %b", write ? "write" : "read", data[15:0], response));
+    if (write)
+      expect_register(REG_RELEASE_OFFSET, 32'hFFFF, 1444, "held write");
   endtask
 
   task automatic test_axi();
@@ -1003,6 +1025,10 @@ module gazelle_jrx_tb;
     if (read_data[15:0] != 16'd1333)
       fail($sformatf("read beside a write returned %0d", read_data[15:0]));
     write_register(REG_PACING_BEATS, 2313);
+
+    // responses wait for a late bready and rready
+    held_response(1'b1);
+    held_response(1'b0);
 
     // commands act once and read as zero
     write_register(REG_COMMAND, 32'h3);
@@ -1100,7 +1126,7 @@ module gazelle_jrx_tb;
     end
   endtask
 
-  task automatic complete_access(bit write, output logic [31:0] data, output logic [1:0] response);
+  task automatic complete_access(bit write, int hold, output logic [31:0] data, output logic [1:0] response);
     int waited;
 
     waited = 0;
@@ -1115,6 +1141,12 @@ module gazelle_jrx_tb;
     wait_rising_edges(write ? 1 : 3, waited);
     data = axi_rdata;
     response = write ? axi_bresp : axi_rresp;
+    repeat (hold) begin
+      @(posedge cfg_clk);
+      #1;
+      if (!channel_ready(write ? 1 : 3) || axi_rdata !== data || (write ? axi_bresp : axi_rresp) !== response)
+        fail("a response changed before its handshake");
+    end
     axi_bready = write;
     axi_rready = !write;
     @(posedge cfg_clk);
@@ -1122,7 +1154,7 @@ module gazelle_jrx_tb;
     axi_bready = 1'b0;
     axi_rready = 1'b0;
     if (waited >= 200)
-      fail("an access around a core reset did not complete");
+      fail("an access did not complete");
   endtask
 
   // The pin moves between core edges, because a release at an edge leaves the synchronizer's first
@@ -1146,7 +1178,7 @@ module gazelle_jrx_tb;
     repeat (offer - 1) @(posedge cfg_clk);
     #1;
     offer_access(write, 200 + offer);
-    complete_access(write, data, response);
+    complete_access(write, 0, data, response);
 
     // taken at the 7th cfg edge, or at the edge after the offer when that is later
     accepted = int'((handshake_cycle - rise_cycle + odd_phase) / 2);
@@ -1175,7 +1207,7 @@ module gazelle_jrx_tb;
         @(posedge cfg_clk);
         #1;
         offer_access(write, 300);
-        complete_access(write, data, response);
+        complete_access(write, 0, data, response);
       end
       begin
         repeat (4 + shift) @(posedge core_clk);

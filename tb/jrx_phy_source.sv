@@ -46,6 +46,7 @@ module jrx_phy_source #(
     int position;
     bit quiet;
     bit line_quiet;
+    bit bad_header;
 
     quiet = codeword_index < quiet_codewords;
     line_quiet = codeword_index >= zero_scrambled_first[LANE] && codeword_index <= zero_scrambled_last[LANE];
@@ -120,8 +121,9 @@ module jrx_phy_source #(
     expected[LANE].push_back(descrambled);
 
     // header, then c543 first, each symbol least significant bit first
+    bad_header = codeword_index >= bad_header_first[LANE] && codeword_index <= bad_header_last[LANE];
     for (int i = 0; i < 10; i++)
-      line.push_back(i < 5);
+      line.push_back((i < 5) ^ (bad_header && i == 0));
     pending_starts.push_back(line_position + longint'(line.size()));
     for (int j = SYMBOLS - 1; j >= 0; j--)
       for (int i = 0; i < 10; i++)

@@ -138,6 +138,8 @@ package jrx_tb_pkg;
   bit alternate_clean = 0;
   int error_groups[$];
   int lone_error_codeword[LANES] = '{default: -1};
+  int bad_header_first[LANES] = '{default: -1};
+  int bad_header_last[LANES] = '{default: -1};
 
   // transmitted record, indexed by codeword
   payload_t expected[LANES][$];
