@@ -90,9 +90,10 @@ proc request_offset_latencies {} {
 }
 
 # Clock gates are sinks of one pin each, so after the tree each is hung on the net above its leaf whose
-# arrival brings it nearest the planned offset.
+# arrival brings it nearest the planned offset, and then a level up or down while it misses by more than the
+# tolerance.
 proc hang_offset_gates {} {
-  global skew_schedule level
+  global skew_schedule level offset_tolerance
   foreach offset $skew_schedule {
     if {[dict get $offset level] ne $level} {
       continue
@@ -109,21 +110,48 @@ proc hang_offset_gates {} {
       dict set scheduled [get_full_name [sta_pin $iterm]] 1
     }
     set target [expr {[balanced_arrival [dict get $offset clock] $scheduled] - [dict get $offset amount]}]
+    set hung {}
     foreach iterm $gates {
       set chain [clock_ancestors [$iterm getNet]]
       set wire [expr {[get_property [sta_pin $iterm] arrival_max_rise] - [lindex $chain 0 1]}]
-      set best [lindex $chain 0 0]
+      set best 0
       set best_error 1e9
-      foreach ancestor [lrange $chain 1 end] {
-        lassign $ancestor net arrival
-        set error [expr {abs($arrival + $wire - $target)}]
+      for {set index 1} {$index < [llength $chain]} {incr index} {
+        set error [expr {abs([lindex $chain $index 1] + $wire - $target)}]
         if {$error < $best_error} {
-          set best $net
+          set best $index
           set best_error $error
         }
       }
       $iterm disconnect
-      $iterm connect $best
+      $iterm connect [lindex $chain $best 0]
+      lappend hung [list $iterm $chain $best]
+    }
+    for {set round 0} {$round < 3} {incr round} {
+      estimate_parasitics -placement
+      set moved 0
+      set next {}
+      foreach gate $hung {
+        lassign $gate iterm chain index
+        set miss [expr {[get_property [sta_pin $iterm] arrival_max_rise] - $target}]
+        set step 0
+        if {$miss < -$offset_tolerance && $index > 1} {
+          set step -1
+        } elseif {$miss > $offset_tolerance && $index < [llength $chain] - 1} {
+          set step 1
+        }
+        if {$step} {
+          incr index $step
+          $iterm disconnect
+          $iterm connect [lindex $chain $index 0]
+          incr moved
+        }
+        lappend next [list $iterm $chain $index]
+      }
+      set hung $next
+      if {!$moved} {
+        break
+      }
     }
   }
   estimate_parasitics -placement

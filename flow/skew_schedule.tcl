@@ -1,5 +1,8 @@
 # Each offset names its level, the registers that it moves, its size in ps, its direction and the paths that it
 # serves. Early offsets hang the registers on a net higher up the tree, late ones put a delay into their own branch.
+# Routed arrivals must lie within this many ps of the plan.
+set offset_tolerance 15
+
 set skew_schedule {
   {
     level gazelle_jrx
