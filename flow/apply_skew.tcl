@@ -93,7 +93,7 @@ proc request_offset_latencies {} {
 # arrival brings it nearest the planned offset, and then a level up or down while it misses by more than the
 # tolerance.
 proc hang_offset_gates {} {
-  global skew_schedule level offset_tolerance
+  global skew_schedule level offset_tolerance delay_buffer
   foreach offset $skew_schedule {
     if {[dict get $offset level] ne $level} {
       continue
@@ -151,6 +151,18 @@ proc hang_offset_gates {} {
       set hung $next
       if {!$moved} {
         break
+      }
+    }
+
+    # Where the levels of the tree lie further apart than the tolerance, a gate left early gets delay cells.
+    set count 0
+    foreach gate $hung {
+      set iterm [lindex $gate 0]
+      while {[get_property [sta_pin $iterm] arrival_max_rise] - $target < -$offset_tolerance / 2.0 && $count < 32} {
+        set name skew_[dict get $offset name]_$count
+        insert_buffer -buffer_cell $delay_buffer -load_pins [sta_pin $iterm] -buffer_name $name -net_name $name
+        estimate_parasitics -placement
+        incr count
       }
     }
   }

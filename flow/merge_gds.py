@@ -1,4 +1,5 @@
 import fnmatch
+import os
 import sys
 
 import pya
@@ -7,7 +8,8 @@ technology = pya.Technology()
 technology.load(layer_tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lefs.split()
+# the reader takes relative LEF paths from the DEF's folder
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.macro_resolution_mode = 1
 
 layout = pya.Layout()

@@ -29,7 +29,7 @@ set skew_schedule {
     name deskew_gates
     clock core_clk
     registers {u_deskew*.u_*_gate.u_cell}
-    amount 120
+    amount 110
     direction early
     paths {deskew SRAM read to the first register, and hold at the SRAM inputs, which a gate after a balanced clock
       pin would clock later than the registers that feed them}
