@@ -335,9 +335,9 @@ bad input through the variables above.
      - the lane's synthesized netlist with the D input of
        ``u_lane_status.sts_lock`` taken from its own output, so that its reset
        never reaches it (``CHECK_SYNTH_jrx_lane``)
-     - lane: ``sts_lock`` and ``sts_lock_losses`` unknown; top: 6 of 46
-       unknown, the lock bits of LINK_STATUS and the lanes' lock-loss counts
-       among them
+     - lane: ``sts_lock`` and ``sts_lock_losses`` unknown. Top: 6 of 46
+       unknown, which are LINK_STATUS, EVENTS and the lock-loss fields of the
+       four LANE_SLIPS registers
    * - reset
      - a top netlist path that does not exist
      - no verdict line in the run, failed
