@@ -1,0 +1,131 @@
+Mutant runs of both levels
+==========================
+
+The sign-off command draws 50 mutants at each level, 30 over all modules and 20
+more in control logic, and runs the eleven bench runs against each. At the
+top a mutant lives in one instance, so a lane mutant names its lane. The lane
+level runs the same bench with the lane's modules mutated in ``u_lane0``.
+
+The first run of the top left six survivors, four of them reachable. The bench
+was extended in commits ``8771c25`` and ``6700fca``, and both levels were run
+after each with these commands, with the same outcome. The figures below are
+those at ``6700fca``:
+
+.. code-block:: sh
+
+   signoff run signoff/gazelle_jrx.toml --only lock,design,bench,mutants -j 4 --out build/signoff/verif_top2
+   signoff run signoff/jrx_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/verif_lane2
+
+The reports give::
+
+   gazelle_jrx  all      93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   gazelle_jrx  control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   jrx_lane     all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   jrx_lane     control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+===============  =======  ==========  ==========
+Level            Draw     Before      After
+===============  =======  ==========  ==========
+``gazelle_jrx``  all      26 of 30    28 of 30
+``gazelle_jrx``  control  18 of 20    20 of 20
+``jrx_lane``     all      30 of 30    30 of 30
+``jrx_lane``     control  18 of 20    18 of 20
+===============  =======  ==========  ==========
+
+The bench passes with no mutant at both levels. Its eleven runs take 14.2 s
+of simulation together in the top's bench check (walltime lines of the
+Verilator runs), and the longest is ``test=errors`` at 4.7 s.
+
+Survivors at the top and their answers
+--------------------------------------
+
+Mutant 16 stuck the carry of the corrected-symbol counter's low twelve bits
+(``rtl/lane_status.sv:65``, lane 2). No run counted more than about 100
+corrected symbols. The errors run now sends 280 codewords with fifteen errors
+each after one clear, and the count of about 4,200 must match the errors sent. It is
+caught by ``test=errors``.
+
+Mutant 20 stuck bit 13 of the effective release period
+(``rtl/sysref_align.sv:35``). Every run used a period below 8,192. The bitrev
+run now programs 10,900 cycles and 9,252 beats, four grid periods, and runs past
+the second release point, where the lanes' starts are checked. It is caught by
+``test=bitrev``.
+
+Mutant 96 set the sign bit of the key-equation order register in every cycle
+of a solution (``rtl/rs_key_equation.sv:143``, lane 3). A scratch model of the
+key-equation step with the same change, fed with the reference model's
+syndromes, found the right locator for all but about 0.5% of random error
+patterns, and it failed on every pattern whose error values sum to zero, where
+the first discrepancy (S_0) is zero. The errors
+run now sends eight codewords of 2 to 15 errors whose values cancel in S_0. It
+is caught by ``test=errors``.
+
+Mutant 103 removed the reset of one stage of the Chien and Forney unit's end
+marker (``control_end[1]`` in ``rtl/rs_chien_forney.sv:212``, lane 0). A
+``core`` reset in the one cycle in which that stage holds the marker leaves a
+verdict after the reset. The corrector then holds a stale verdict, and the
+first codeword after the next lock leaves uncorrected and uncounted. That
+codeword is never output, so only its count shows the fault. The reset_core
+run now gives three ``core_rst_n`` pulses of 300 ps, one period apart, at 428,
+429 and 430 cycles after the first payload bit of a lane 0 codeword reaches
+the PHY, which spans the lane's phase. Before each pulse the lines are set to
+scrambled zeros so that every lane relocks on a known codeword, whose
+successor carries five errors. The counters must show five corrected symbols
+on every lane. It is caught by ``test=reset_core`` at the second pulse, and
+with seeds 2 to 4 as well.
+
+Mutant 6 lets a write into a full elastic FIFO overwrite the slot at the write
+pointer (``rtl/elastic_fifo.sv:51``, lane 1). It is equivalent at the lane's
+ports as long as ``rx_clk`` is no faster than ``core_clk``, which holds for
+every clock the specification allows, the saturation case of the drift run
+(1,300 ps) included. Proof sketch:
+
+* The write side judges the FIFO full from a read pointer that it sampled at
+  least two ``rx_clk`` cycles before the write. The slot at the write pointer
+  is the one that the read pointer stood on then.
+* The gearbox reads whenever the FIFO holds a word and its fill is at most 40
+  bits, and a read leaves at most 64 bits after the group is taken, so it
+  reads at least once in any two core cycles while the FIFO is not empty.
+* Two ``rx_clk`` cycles are at least two core cycles, so the slot has been
+  read before the write lands, and the write pointer does not move. The next
+  write replaces the word again, and no read returns it.
+* During a flush the read pointer follows the write pointer, and the FIFO is
+  never full. During an ``rx`` reset the mutated enable is low as before.
+
+Mutant 19 holds the write clock gate of symbol-buffer bank 2 enabled
+(``rtl/clock_gate.sv:8``, lane 0). The gate's enable and the macro's write
+enable are one net, ``write_select[2]``. With the gate always enabled the
+macro sees a write clock edge in every cycle, but it writes only while its own
+write enable is high, so its contents and read data do not change. Only power
+changes, and the mutant is equivalent.
+
+Survivors at the lane
+---------------------
+
+Both lane survivors are equivalent at the lane's ports, because the boundary
+shifter fixes the order in which codeword marks reach the decoder. After a
+reset and after each loss of lock, the shifter flags its first codeword as
+first, and it emits exactly 136 valid groups from each start, or fewer when
+lock is lost, with no valid group outside a codeword. The symbol buffer
+repeats these marks 424 cycles later and masks words written before a reset.
+
+Mutant 91 holds the syndrome unit's ``active`` flag at 1 out of reset
+(``rtl/rs_syndrome.sv:75``). The flag matters only in a valid group that is
+not a start, and every such group belongs to a codeword whose start has been
+seen, where the flag is 1 in the unchanged design as well. The group count is
+restarted by each start, so the syndromes and their valid are unchanged.
+
+Mutant 103 holds the descrambler's ``primed`` flag at 1 (``rtl/descrambler.sv:69``).
+The flag decides only at a start that is not flagged first, and after a reset
+such a start always follows a first one, which sets the flag in the unchanged
+design too.
+
+What is not checked
+-------------------
+
+Gate-level runs, coverage of the mutated netlists and a second seed of the
+draw were not run. The answer to mutant 103 at the top rests on the lane's
+timing from the PHY to its search end, about 429 cycles. A change of that
+timing by more than a cycle would let all three pulses miss the marker and the
+check would pass without showing it, so the offsets must follow any change of
+the lane's latency.
