@@ -212,7 +212,8 @@ Review of the changed plan
 The changed plan (the decoder's error queue, the twelve-cell key-equation array
 and the top's second ``core`` reset synchronizer) was reviewed in the same way,
 from the requirements, the specification and the interface manual alone. Each
-finding was checked against the RTL and given a directed bench check.
+finding was checked against the RTL and given a directed bench check, and the
+statuses are those of the bench at commit ``6700fca``.
 
 .. list-table::
    :header-rows: 1
