@@ -6,7 +6,7 @@ import re
 import subprocess
 import sys
 
-LATENCY = re.compile(r"^PHY-to-output latency: ([0-9.]+) core cycles", re.M)
+LATENCY = re.compile(r"^PHY-to-output latency: ([0-9.]+) core cycles at the release point", re.M)
 REFERENCE_RUN = "workload"
 RESET_RUNS = ("reset_core", "reset_cfg", "reset_rx")
 

@@ -587,9 +587,23 @@ module gazelle_jrx_tb;
       fail($sformatf("lane %0d returned on codeword %0d, expected %0d", lane, released_codeword[lane], codeword));
   endtask
 
+  // lane 0's latest release, which falls on the same codeword of the period after every reset
+  function automatic void report_latency();
+    real cycles;
+
+    if (release_latency64[0] == 0) begin
+      fail("lane 0 was never released");
+      return;
+    end
+    cycles = real'(release_latency64[0]) / 64.0 / CORE_PERIOD_PS;
+    $display("PHY-to-output latency: %.2f core cycles at the release point", cycles);
+    cycles = real'(max_latency64) / 64.0 / CORE_PERIOD_PS;
+    $display("PHY-to-output latency over all lanes: %.2f core cycles at most", cycles);
+    $display("FIGURE latency_cycles %0d", int'(cycles + 0.5));
+  endfunction
+
   // runs
   task automatic test_workload();
-    real cycles;
 
     configure_sources(LINE_RX_PERIOD_PS, 3);
     start_link(4'b0);
@@ -600,9 +614,7 @@ module gazelle_jrx_tb;
     check_counters("workload");
     check_events(32'h0, 32'h0, "workload");
     expect_running(4'hF, "workload");
-    cycles = real'(max_latency64) / 64.0 / CORE_PERIOD_PS;
-    $display("PHY-to-output latency: %.2f core cycles at most", cycles);
-    $display("FIGURE latency_cycles %0d", int'(cycles + 0.5));
+    report_latency();
   endtask
 
   task automatic test_fullrate();
@@ -698,6 +710,7 @@ module gazelle_jrx_tb;
     expect_running(4'hF, "after the core reset");
 
     short_core_resets();
+    report_latency();
   endtask
 
   // A core reset pulse of 300 ps near the end of lane 0's search of a codeword. Each lane then locks
@@ -784,6 +797,7 @@ module gazelle_jrx_tb;
     run_codewords(12);
     check_events(32'h0, 32'h0, "after the cfg reset");
     expect_running(4'hF, "after the cfg reset");
+    report_latency();
   endtask
 
   // two lanes are reset in each period, one after the other, and return at the next release point
@@ -819,6 +833,7 @@ module gazelle_jrx_tb;
       end
       expect_running(4'hF, "after the rx resets");
     end
+    report_latency();
   endtask
 
   task automatic test_drift();

@@ -61,6 +61,8 @@ module jrx_output_checker (
       return;
     end
     latency64 = 64 * edge_ps - start_time64[lane][codeword];
+    if (codeword == released_codeword[lane])
+      release_latency64[lane] = latency64;
     if (!latency_locked || lane_may_drop[lane])
       return;
     if (latency64 > max_latency64)
