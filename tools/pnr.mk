@@ -3,4 +3,4 @@ PNR_THREADS ?= 8
 PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
 
 # $(call pnr_run,SCRIPT,LOG)
-pnr_run = $(PNR) -log $(2) $(1) > /dev/null || { grep -E 'ERROR|Error|CHECK FAILED' $(2) | tail -60; exit 1; }
+pnr_run = FLOW_HOOKS=tools/hooks $(PNR) -log $(2) $(1) > /dev/null || { grep -E 'ERROR|Error|CHECK FAILED' $(2) | tail -60; exit 1; }
