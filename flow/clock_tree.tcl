@@ -31,13 +31,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scheduled offsets at registers, built into the tree
 source flow/skew_schedule.tcl
 source flow/apply_skew.tcl
-request_offset_latencies
-
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -latency_as_skew
+if {![hook clock_tree]} {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+}
 
 foreach pair $sram_clocks {
   lassign $pair iterm net
@@ -67,8 +66,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 if {[llength $hold_cells]} {
   unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent \
-  -warn_on_max_buffer_count
+set hold_repair_margin $hold_margin
+if {![hook hold_repair]} {
+  repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 global_connect
 check_placement -verbose

@@ -5,7 +5,7 @@ set report [open $reports/${stage}.rpt w]
 # slack by corner
 foreach scene $corners {
   puts $report [format "%-4s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $scene \
-    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    [stage_slack max $scene] [stage_tns $scene] [stage_slack min $scene]]
 }
 
 # clock arrival at register pins, late at SS, without macros and gates

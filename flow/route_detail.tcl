@@ -5,8 +5,8 @@ read_sdc $::env(FLOW_SDC)
 source flow/parasitics.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
-# Some SRAM pins lie in line with the SRAM's own supply stripes on M4 and can only be entered from above. A route
-# that leaves such a pin knotted is taken back and made again with the next seed.
+# Some SRAM pins lie in line with the SRAM's own supply stripes on M4 and can only be entered from above. The
+# nets at the router's last knots lose their wires and are routed again, up to three times.
 lassign [split $routing_layers -] bottom_layer top_layer
 set report $build/reports/route_drc.rpt
 set block [ord::get_db_block]
@@ -24,12 +24,10 @@ proc knotted_nets {report} {
   return [list [regexp -all {violation type} $text] $nets]
 }
 
-foreach seed $route_seeds {
-  begin_trial
+proc route_with_seed {seed args} {
+  global report bottom_layer top_layer block
   detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -or_seed $seed -droute_time_limit $route_time_limit -verbose 1
-
-  # the nets at the knots lose their wires and are routed again around what stands
+    -or_seed $seed -verbose 1 {*}$args
   for {set round 0} {$round < 3} {incr round} {
     lassign [knotted_nets $report] violations nets
     if {!$violations || ![llength $nets]} {
@@ -42,16 +40,13 @@ foreach seed $route_seeds {
       }
     }
     detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-      -or_seed [expr {$seed + $round + 1}] -droute_time_limit $route_time_limit -verbose 1
+      -or_seed [expr {$seed + $round + 1}] -verbose 1 {*}$args
   }
+  return [lindex [knotted_nets $report] 0]
+}
 
-  lassign [knotted_nets $report] violations nets
-  puts "detailed route with seed $seed: $violations violations"
-  if {!$violations || $seed eq [lindex $route_seeds end]} {
-    end_trial -keep
-    break
-  }
-  end_trial -undo
+if {![hook detailed_route]} {
+  route_with_seed [lindex $route_seeds 0]
 }
 if {[check_antennas] > 0} {
   error "antenna violations after detailed route"

@@ -24,14 +24,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-if {[worst_slack -max] < $setup_margin} {
+if {[stage_slack max [lindex $corners 0]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 }
 if {[llength $hold_cells]} {
   unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent \
-  -warn_on_max_buffer_count
+set hold_repair_margin $route_hold_margin
+if {![hook hold_repair]} {
+  repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt

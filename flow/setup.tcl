@@ -7,6 +7,19 @@ set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $c
 source flow/kit.tcl
 source flow/$level.tcl
 
+# A layout tool may bring stage scripts of its own, in the folder that its make include names.
+proc hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    return 1
+  }
+  return 0
+}
+
+if {![hook slack]} {
+  source flow/slack.tcl
+}
+
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
