@@ -76,6 +76,38 @@ rest on their typical-only model and are estimates.
      - not routed
      - not placed
 
+   * - :doc:`lane_routed`, first run, ``46c24a7``
+     - ``jrx_lane``
+     - routed, GDS, whole sign-off
+     - +105.1
+     - 0
+     - +13.1
+     - none
+     - 0
+     - 6,547
+   * - :doc:`lane_routed`, second run, ``237a581``
+     - ``jrx_lane``
+     - routed, GDS, whole sign-off
+     - +71.8
+     - 0
+     - +3.3
+     - none
+     - 0
+     - 6,537
+   * - :doc:`top_routed`, ``840e4d1``
+     - ``gazelle_jrx``
+     - routed, GDS, whole sign-off
+     - +91.6
+     - 0
+     - +0.1
+     - none
+     - 0
+     - 55,034
+
+Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
 and at the top it contains the four lanes as blocks. The placed pictures are
-``jrx_lane_placed.png`` and ``gazelle_jrx_placed.png``.
+``jrx_lane_placed.png`` and ``gazelle_jrx_placed.png``, the routed ones
+``jrx_lane_routed.png`` and ``gazelle_jrx_routed.png``. The sign-off verdicts
+and failing items of the last whole runs are in ``jrx_lane_signoff.txt`` and
+``gazelle_jrx_signoff.txt``, and ``signoff.csv`` holds their recorded figures.
