@@ -261,7 +261,10 @@ module gazelle_jrx_tb;
 
   // No ready while either side of the slave is in reset. After a fall of core_rst_n a ready
   // offered before the slave closed may still complete at core edge 4.
+  // At power-up the registers start anywhere, so the first reset is judged only once it has
+  // reached the slave through the synchronizer's four stages.
   int cfg_edges_in_reset = 0;
+  int cfg_edges_to_judge = 5;
   longint core_fall_cycle = 0;
 
   always @(negedge core_rst_n)
@@ -276,12 +279,14 @@ module gazelle_jrx_tb;
       fail($sformatf("awready %b and wready %b differ", axi_awready, axi_wready));
     if (!cfg_rst_n) begin
       cfg_edges_in_reset++;
-      if (cfg_edges_in_reset > 1 && ready)
+      if (cfg_edges_in_reset >= cfg_edges_to_judge && ready)
         fail("an AXI channel is ready during a cfg reset");
     end
-    else
+    else begin
       cfg_edges_in_reset = 0;
-    if (!core_rst_n && core_cycle - core_fall_cycle >= 4 && ready)
+      cfg_edges_to_judge = 2;
+    end
+    if (!core_rst_n && cfg_edges_to_judge == 2 && core_cycle - core_fall_cycle >= 4 && ready)
       fail("an AXI channel is ready during a core reset");
   end
 
