@@ -160,5 +160,6 @@ stand in ``signoff/pending``.
 Not checked
 -----------
 
-The flow's own clock report reads arrivals at SS only. Flat timing across both
-levels and the scan shift simulation were not run on this layout.
+The flow's own clock report reads arrivals at SS only. The scan shift
+simulation was not run on this layout. Flat timing across both levels is in
+:doc:`top_routed`.

@@ -187,8 +187,16 @@ does not yet list, the gate-level runs that fail from an all-ones start in the
 bench's reset path, and the lane's own verdict. Each stands in
 ``signoff/pending``.
 
+Flat timing
+-----------
+
+``make check-flat-timing`` on the routed databases of both levels, with the
+lanes' own parasitics, passed in both modes at SS and FF. The worst setup is
++61.0 ps at SS, inside a lane's Chien search, and the worst hold +6.2 ps at FF,
+at a symbol-buffer SRAM input. ``make handoff`` from the committed scripts
+rebuilt both levels after the runs and reproduced every figure above.
+
 Not checked
 -----------
 
-Flat timing across both levels, the scan shift simulation and the latency
-check were not run on this layout.
+The scan shift simulation and the latency check were not run on this layout.
