@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# tree
 source flow/skew_schedule.tcl
 source flow/apply_skew.tcl
 if {![hook clock_tree]} {
@@ -60,7 +61,6 @@ report_skew_schedule
 write_db $build/4_0_tree.odb
 
 # setup and hold at both corners
-
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 if {[llength $hold_cells]} {
