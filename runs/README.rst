@@ -94,9 +94,27 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 6,537
+   * - :doc:`lane_routed`, third run, ``c471af3``
+     - ``jrx_lane``
+     - routed, GDS, whole sign-off, open
+     - +71.8
+     - 0
+     - +3.3
+     - none
+     - 0
+     - 6,537
    * - :doc:`top_routed`, ``840e4d1``
      - ``gazelle_jrx``
      - routed, GDS, whole sign-off
+     - +91.6
+     - 0
+     - +0.1
+     - none
+     - 0
+     - 55,034
+   * - :doc:`top_routed`, second run, ``c471af3``
+     - ``gazelle_jrx``
+     - routed, GDS, whole sign-off, open
      - +91.6
      - 0
      - +0.1

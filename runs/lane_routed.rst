@@ -133,7 +133,7 @@ Sign-off
 Every layout, timing and deck check passed in both runs: placement, macros,
 grid, routing, drc, lvs, parasitics, slack, clocks, electrical, corners,
 constrained, exceptions, sdc, power and ir. The verdict of the second run was
-``SIGNOFF FAIL``, with these checks open:
+``SIGNOFF FAIL``, with these checks failing:
 
 .. code-block:: text
 
@@ -151,11 +151,14 @@ constrained, exceptions, sdc, power and ir. The verdict of the second run was
 
 The first run also failed bench, coverage and mutants on the ``axi`` run and
 the ``record`` check, which the bench's later revision and the recorded
-figures in ``runs/signoff.csv`` cleared. None of the open checks comes from
+figures in ``runs/signoff.csv`` cleared. A third whole run at ``c471af3``,
+after a further revision of the bench and with the router's own steps moved
+into hooks, rebuilt the same layout to the picosecond and gave ``SIGNOFF
+OPEN``: gatesim and record now pass, and equiv, rtl, structure and crossings
+are open on their rows in ``signoff/pending``. None of the open checks comes from
 the layout. The equivalence and structure items come from the scan chains that
 the flow stitches, which the configuration does not yet declare, and the
-gate-level failures start from an all-ones state in the top's reset path. They
-stand in ``signoff/pending``.
+gate-level failures came from an all-ones start in the bench's reset path.
 
 Not checked
 -----------

@@ -176,6 +176,12 @@ of 1.02% against the top's 2.25%.
            fail jrx_lane: build/signoff/jrx_lane/report.json says FAIL
    SIGNOFF FAIL gazelle_jrx (not signed off): 22 passed; failed: gatesim, equiv, rtl, structure, crossings, clocks, levels
 
+A second whole run at ``c471af3``, after a revision of the bench and with the
+router's own steps moved into hooks, rebuilt the same layout to the
+picosecond and gave ``SIGNOFF OPEN`` in 17 minutes. Gatesim now passes, and
+equiv, rtl, structure, crossings, clocks and levels are open on their rows in
+``signoff/pending``.
+
 The port skew is the output registers' scheduled offset itself. Sign-off holds
 port registers to 5% of the period from the mean arrival unless they are
 listed as clocked apart for pin timing, and counts the port budgets from that
@@ -183,9 +189,9 @@ mean, against which the outputs had over 300 ps to spare without the offset.
 The offset costs the top about 150 hold cells at the output ports. The other
 open checks come from the scan chains that the flow stitches, which the
 configuration does not yet declare, the crossings and unread inputs that it
-does not yet list, the gate-level runs that fail from an all-ones start in the
-bench's reset path, and the lane's own verdict. Each stands in
-``signoff/pending``.
+does not yet list, and the lane's own verdict. Each stands in
+``signoff/pending``. The gate-level runs of the first run failed from an
+all-ones start in the bench's reset path, which the bench's revision cleared.
 
 Flat timing
 -----------
