@@ -104,16 +104,41 @@ foreach chain $scan_chains {
     $scan_out connect $out
     add_buffer $last_net $out scan_out_buffer_$index $scan_out
 
-    # drop the tie cell that held the output low, once no other port shares it
-    if {![llength [$old getBTerms]]} {
-      foreach iterm [$old getITerms] {
-        if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$iterm getInst]
+    # drop the tie and buffers that held the output low
+    # The old net keeps the port's name, so a driver left on it shows in every written netlist as a
+    # second driver of the port. Nets are swept back from the port while nothing else reads them.
+    set dead [list $old]
+    while {[llength $dead]} {
+      set net [lindex $dead 0]
+      set dead [lrange $dead 1 end]
+      if {[llength [$net getBTerms]]} {
+        continue
+      }
+      set drivers {}
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        } else {
+          incr loads
         }
       }
-      if {![llength [$old getITerms]]} {
-        odb::dbNet_destroy $old
+      if {$loads} {
+        continue
       }
+      foreach inst $drivers {
+        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+          error "scan port $tail was driven by [$inst getName], which is not a tie or buffer"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend dead [$iterm getNet]
+          }
+        }
+        puts "scan: removed [$inst getName] from the tie of $tail"
+        odb::dbInst_destroy $inst
+      }
+      odb::dbNet_destroy $net
     }
   }
   incr stitched [llength $order]
