@@ -67,8 +67,8 @@ set clock_cluster_diameter 20
 
 # timing repair after the tree
 set hold_margin 15
-# Delay cells, which the kit's list of unused cells bars, give the PHY inputs and the early output registers their
-# hold in about half the area of buffers.
+# Delay cells, which the kit's list of unused cells bars, give the PHY inputs their hold in about half the area of
+# buffers.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing

@@ -5,16 +5,6 @@ set offset_tolerance 15
 
 set skew_schedule {
   {
-    level gazelle_jrx
-    name output_registers
-    clock core_clk
-    registers {u_output_pipe.out_data* u_output_pipe.out_valid* u_output_pipe.out_frame_start*}
-    amount 120
-    direction early
-    paths {clock to out_data, out_valid and out_frame_start at the east edge, where 888.9 - 30 - 400 = 459 ps
-      remain from the core_clk pin, less than the insertion of a sink without offset}
-  }
-  {
     level jrx_lane
     name symbol_buffer_gates
     clock core_clk
