@@ -24,3 +24,40 @@ sdc = ["constraints/gazelle_jrx.sdc"]
 synth = "build/gazelle_jrx/1_synth.v"
 def = "build/gazelle_jrx/6_final.def"
 gds = "build/gazelle_jrx/gazelle_jrx.gds"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, "u_lane*/scan_in[0]" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains, so the scan ports are tied low in the RTL and in the synthesized netlist, and each core_clk chain of the top now ends on its lane's first scan input, which the RTL takes straight from scan_in and which the lane ignores while scan_en is low"
+
+# unused AXI bits
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "registers are 32-bit words at byte addresses, so address bits 1:0 are ignored, and no register has a writable bit above bit 20, so write data bits 31:21 and the strobe of byte 3 are ignored on write"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_core_reset.release_stage", "u_cfg_reset.release_stage"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its own reset synchronizer, which asserts at once and releases on its clock"
+
+# The reset scheme stops at the lane pins, which are no flip-flops. Inside each lane the pins reach only its own
+# reset synchronizers, which the lane's sign-off checks under its reset entry.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+to = ["u_lane*.core_rst_n", "u_lane*.rx_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports passed to the lanes' reset pins, which inside each lane reach only the lane's own reset synchronizers, checked by the lane's sign-off"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "the lanes' rx_clk chains start at the scan_in port, which carries nothing outside shift, and inside each lane scan_en = 0 selects the functional input of every scan flop"

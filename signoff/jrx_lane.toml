@@ -44,3 +44,28 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches both chains, so the scan ports are tied low in the RTL and in the synthesized netlist"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_fifo.write_gray", "u_elastic_fifo.read_gray", "u_elastic_fifo.slip_toggle"]
+reason = "Gray-coded FIFO pointers, which change one bit per write or read, and the slip toggle, which changes once per dropped word, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its own reset synchronizers on rx_clk and core_clk, which assert at once and release on their clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_fifo.memory"]
+to = ["u_gearbox.buffer"]
+reason = "FIFO words written on rx_clk are read on core_clk only at addresses behind the synchronized write pointer, so a word is stable before the gearbox takes it"
