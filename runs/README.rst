@@ -121,6 +121,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 55,034
+   * - :doc:`signoff_closure`, lane, ``d7b41de``
+     - ``jrx_lane``
+     - routed, GDS, whole sign-off, pass
+     - +68.4
+     - 0
+     - +12.2
+     - none
+     - 0
+     - 6,529
+   * - :doc:`signoff_closure`, top, ``d7b41de``
+     - ``gazelle_jrx``
+     - routed, GDS, whole sign-off, pass
+     - +99.7
+     - 0
+     - +4.2
+     - none
+     - 0
+     - 55,012
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,

@@ -1,31 +1,31 @@
 name,figure,value
 gazelle_jrx,bench_decode_cycles,136.52
 gazelle_jrx,bench_latency_cycles,481
-gazelle_jrx,cell_area_um2,1056.09
+gazelle_jrx,cell_area_um2,1033.79
 gazelle_jrx,core_area_um2,74546.9
 gazelle_jrx,die_area_um2,75768.9
 gazelle_jrx,excepted_endpoints,98
 gazelle_jrx,exceptions,10
-gazelle_jrx,hold_slack_ns,9.7e-05
+gazelle_jrx,hold_slack_ns,0.00417
 gazelle_jrx,max_delays_ns,1.2889
 gazelle_jrx,period_ns,0.8889
-gazelle_jrx,power_mw,119.462
-gazelle_jrx,setup_slack_ns,0.091598
+gazelle_jrx,power_mw,119.196
+gazelle_jrx,setup_slack_ns,0.099692
 gazelle_jrx,synth_cells,5202
 gazelle_jrx,timed_endpoints,7393
-gazelle_jrx,wire_length_um,82838
+gazelle_jrx,wire_length_um,81652.3
 jrx_lane,bench_decode_cycles,136.52
 jrx_lane,bench_latency_cycles,481
-jrx_lane,cell_area_um2,5358.88
+jrx_lane,cell_area_um2,5350.64
 jrx_lane,core_area_um2,12653.8
 jrx_lane,die_area_um2,13173.7
 jrx_lane,excepted_endpoints,480
 jrx_lane,exceptions,12
-jrx_lane,hold_slack_ns,0.003282
+jrx_lane,hold_slack_ns,0.012162
 jrx_lane,max_delays_ns,1.3689
 jrx_lane,period_ns,0.8889
-jrx_lane,power_mw,24.7347
-jrx_lane,setup_slack_ns,0.07182
+jrx_lane,power_mw,24.7309
+jrx_lane,setup_slack_ns,0.068375
 jrx_lane,synth_cells,32862
 jrx_lane,timed_endpoints,24886
-jrx_lane,wire_length_um,187898
+jrx_lane,wire_length_um,187686
