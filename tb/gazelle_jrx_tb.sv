@@ -607,6 +607,23 @@ module gazelle_jrx_tb;
     $display("FIGURE latency_cycles %0d", int'(cycles + 0.5));
   endfunction
 
+  // LANE_DESKEW keeps the start age of the last release point until the next one
+  task automatic check_age_held(string what);
+    logic [31:0] first[LANES];
+    logic [31:0] later;
+
+    wait_release_point();
+    for (int lane = 0; lane < LANES; lane++)
+      read_register(lane_register(lane, 3), first[lane]);
+    wait_cycles(release_period / 2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(lane_register(lane, 3), later);
+      if (later[6:0] !== first[lane][6:0])
+        fail($sformatf("%s: lane %0d start age moved from %0d to %0d between release points", what, lane,
+                       first[lane][6:0], later[6:0]));
+    end
+  endtask
+
   // runs
   task automatic test_workload();
 
@@ -617,6 +634,7 @@ module gazelle_jrx_tb;
     run_codewords(24);
     stop_errors();
     check_counters("workload");
+    check_age_held("workload");
     check_events(32'h0, 32'h0, "workload");
     expect_running(4'hF, "workload");
     report_latency();
