@@ -31,7 +31,7 @@ GDS_MERGE = klayout -zz -r flow/merge_gds.py -rd layer_tech=$(PLATFORM_DIR)/KLay
 
 .DEFAULT_GOAL := handoff
 
-.PHONY: layout-ci views-jrx_lane handoff $(foreach level,$(LAYOUT_LEVELS),place-$(level) floorplan-$(level) \
+.PHONY: layout-ci views-jrx_lane handoff readme-picture $(foreach level,$(LAYOUT_LEVELS),place-$(level) floorplan-$(level) \
   timing-$(level) check-floorplan-$(level) picture-$(level) route-$(level) routed-picture-$(level))
 
 define layout_rules
@@ -67,7 +67,7 @@ check-floorplan-$(1): build/$(1)/3_2_place_detail.odb
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 picture-$(1): build/$(1)/3_2_place_detail.odb
-	$(call layout_env,$(1)) FLOW_DEF=build/$(1)/3_2_place_detail.def FLOW_IMAGE=runs/$(1)_placed.png \
+	$(call layout_env,$(1)) FLOW_DEF=build/$(1)/3_2_place_detail.def FLOW_IMAGE=runs/$(1)_placed.png FLOW_IMAGE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
 
 build/$(1)/4_1_cts.odb: build/$(1)/3_2_place_detail.odb constraints/$(1).sdc $(clock_settings)
@@ -95,11 +95,16 @@ build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc &: build/$(1)/6_final.odb con
 route-$(1): build/$(1)/$(1).gds
 
 routed-picture-$(1): build/$(1)/6_final.def
-	$(call layout_env,$(1)) FLOW_DEF=build/$(1)/6_final.def FLOW_IMAGE=runs/$(1)_routed.png \
+	$(call layout_env,$(1)) FLOW_DEF=build/$(1)/6_final.def FLOW_IMAGE=runs/$(1)_routed.png FLOW_IMAGE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
+
+# small picture of the routed top for the README
+readme-picture: build/gazelle_jrx/6_final.def
+	$(call layout_env,gazelle_jrx) FLOW_DEF=build/gazelle_jrx/6_final.def FLOW_IMAGE=runs/gazelle_jrx_small.png \
+	  FLOW_IMAGE_WIDTH=240 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
 
 # lane views for the top from the routed lane, one corner a session
 lane_views_from := build/jrx_lane/6_final.odb build/jrx_lane/jrx_lane.spef flow/write_views.tcl

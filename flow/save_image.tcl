@@ -1,3 +1,3 @@
 source flow/setup.tcl
 read_def $::env(FLOW_DEF)
-save_image -width 1200 $::env(FLOW_IMAGE)
+save_image -width $::env(FLOW_IMAGE_WIDTH) $::env(FLOW_IMAGE)
