@@ -18,17 +18,19 @@ Levels
 
 The lane is hardened once and placed four times in the top.
 
-==============  ===============  ==================================  ==========================  ==================
-Level           Module           Instances                           Planned cells               Synthesized cells
-==============  ===============  ==================================  ==========================  ==================
-lane partition  ``jrx_lane``     ``u_lane0`` (north) to ``u_lane3``  27,000 each                 32,732 each
-top             ``gazelle_jrx``  one                                 10,000 own, 118,000 in all  5,198 own
-==============  ===============  ==================================  ==========================  ==================
+==============  ===============  ==================================  ==========================  ==================  ==========================
+Level           Module           Instances                           Planned cells               Synthesized cells   Routed cells
+==============  ===============  ==================================  ==========================  ==================  ==========================
+lane partition  ``jrx_lane``     ``u_lane0`` (north) to ``u_lane3``  27,000 each                 32,732 each         35,264 each
+top             ``gazelle_jrx``  one                                 10,000 own, 118,000 in all  5,198 own           7,218 own, 136,630 in all
+==============  ===============  ==================================  ==========================  ==================  ==========================
 
 The lane count is from the synthesis sweep of ``KES_CELLS`` (run record
 "Synthesis of the lane and choice of KES_CELLS") and includes the four
 symbol-buffer SRAMs. The top count is that of the netlist placed in the run
-record "Placement of the build netlists".
+record "Placement of the build netlists". The routed counts are the placed
+cells of the final layouts, and the count of all levels is that of the top's
+sign-off run (run record "Closing the open sign-off items").
 
 The parameter ``KES_CELLS`` sets the number of processing cells in the
 key-equation array. It is legal from 12 to 24 and defaults to 12. The lanes are
@@ -606,9 +608,9 @@ core area at 53%                       9,736
 
 A 2:1 rectangle of 9,736 um^2 is 139.5 x 69.8 um, and the plan's lane is
 140 x 70 um (52.7%), long side east-west, routed on M1 to M5 with M5 supply
-straps. Synthesis at 12 cells gave 5,703 um^2 with the SRAMs, and the placed
-lane has a core of 150.23 x 75.33 um, which the cells, taps and SRAMs fill to
-50.4% after detailed placement (run record "Placement of the build netlists").
+straps. Synthesis at 12 cells gave 5,703 um^2 with the SRAMs. The routed lane
+has a die of 161.0 x 81.8 um with 5,350.6 um^2 of cells and 1,123.6 um^2 of
+SRAMs, and its utilization is 51.6%.
 
 The four SRAMs stand unrotated in two back-to-back pairs along the north edge
 near the middle, pin edges facing out into logic. Rows under 14 um beside a
@@ -646,8 +648,8 @@ outline     with the north band and edge margins     200 x 320 um
 The top's logic is about 10,000 x 0.13 x 1.15 = 1,495 um^2 of cells and
 1,124 um^2 of SRAM. The top routes on M1 to M7, and M8 and M9 carry power. The
 north edge carries 123 pins, the west edge 264 and the east edge 162. The
-placed top has a core of 203.42 x 334.26 um around the four lane abstracts.
-Both outlines are recomputed from the routed cell area at RTL freeze.
+routed top has a die of 214.2 x 353.7 um around the four lane abstracts and
+1,033.8 um^2 of its own cells.
 
 Clocking
 --------
@@ -679,30 +681,35 @@ balanced to the lanes' insertion from their timing views.
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~
 
-Offsets are placed after the tree at named registers. A late offset is a delay
-in the branch of its sinks. An early offset hangs its sinks on a net higher up
-the tree and never delays other sinks. Each borrowed picosecond is hold margin
+Offsets are placed after the tree at named sinks. A late offset is a delay in
+the branch of its sinks. An early offset hangs its sinks on a net higher up the
+tree and never delays other sinks. Each borrowed picosecond is hold margin
 taken from the neighbouring stage at FF, and that stage is checked there.
 
-==================================  =========  ==============================================  ================================
-Sinks                               Direction  Paths served                                    Paths that pay
-==================================  =========  ==============================================  ================================
-top output registers (``out_*``)    early      clock to east port against 400 ps               logic into the output registers
-key-equation discrepancy registers  early      discrepancy broadcast, multiply, add, select    discrepancy computation
-symbol buffer SRAM clocks           early      SRAM read to first register                     writes into the SRAM
-deskew SRAM clocks                  early      SRAM read to first register                     writes into the SRAM
-boundary shifter capture registers  late       80-bit window select                            paths out of the shifter
-==================================  =========  ==============================================  ================================
+The skew schedule (``flow/skew_schedule.tcl``) holds two early offsets, both
+on SRAM clock gates. A gate placed after a balanced clock pin would clock its
+SRAM later than the registers that feed it, which costs hold at the SRAM
+inputs and setup on the read. The routed arrival is the mean arrival of the
+free sinks less that of the gate pins, measured flat across both levels.
 
-The output registers need their offset. The east port leaves
-888.9 - 30 - 400 = 458.9 ps from the edge at the ``core_clk`` pin to data at
-the port, while a sink without offset has 440 x 1.05 = 462 ps of insertion
-alone. The output registers are therefore scheduled early by up to 120 ps, to
-about 320 ps of insertion (336 ps with derate), which leaves about 123 ps for
-clock to output, the port buffer and the wire. The logic before them loses the
-same offset and is budgeted at about 680 ps. The other offsets are set from
-the first routed timing. Each offset is recorded with its paths and its
-routed arrival in the skew schedule.
+==================================  =====  ============  ===================================  ==============  ===============
+Sinks                               Level  Offset        Paths served                         Paths that pay  Routed arrival
+==================================  =====  ============  ===================================  ==============  ===============
+symbol buffer SRAM clock gates (8)  lane   60 ps early   SRAM read to first register, hold    writes into     67.3 ps (+7.3)
+                                                         at the SRAM inputs                   the SRAM
+deskew SRAM clock gates (8)         top    110 ps early  SRAM read to first register, hold    writes into     114.8 ps (+4.8)
+                                                         at the SRAM inputs                   the SRAM
+==================================  =====  ============  ===================================  ==============  ===============
+
+The other candidates of the plan carry no offset. The key-equation
+discrepancy registers and the boundary shifter's capture registers meet setup
+without one. The output registers need none, because the transport budget
+counts from the mean clock arrival at the port registers (see the timing
+budgets below). An early offset of 120 ps was built at the 162 output registers
+and then removed. It gave a port skew of 97.6 ps against the limit below and
+added 117 hold cells. Without it the 162 output paths have +266.0 ps of setup
+at SS and +55.4 ps of hold at FF, and the port skew is 4.2 ps (run record "Closing the open sign-off items", section "Output register
+offset").
 
 Timing budgets
 --------------
@@ -724,17 +731,18 @@ Port                Clock       Delay         Time left in the period
 PHY input           ``rx_clk``  630 ps        1,580 - 50 - 630 = 900 ps to the capture register
 SYSREF input        core        470 ps        888.9 - 30 - 470 = 389 ps to the port register
 AXI input           cfg         890 ps        1,777.8 - 50 - 890 = 838 ps to the first register
-AXI output          cfg         890 ps        838 ps from the ``cfg_clk`` pin, insertion included
-transport output    core        400 ps        459 ps from the ``core_clk`` pin, insertion included
+AXI output          cfg         890 ps        838 ps from the mean clock arrival
+transport output    core        400 ps        459 ps from the mean clock arrival
 scan ports          all         4 ns          10 ns period in ``shift``
 ==================  ==========  ============  ===================================================
 
-The input budgets exclude the capture clock's insertion, which adds to them.
-Each top input is driven by ``BUFx4_ASAP7_75t_R`` and each output drives
-10 fF. The PHY capture registers and the output registers stand at their pins.
-Inputs have a minimum delay of 0, and each input path needs about its capture
-clock's insertion at FF in hold delay. The hold buffers of the PHY inputs stand
-in the west column. Hold buffers stay under 10% of cell area at each level, and
+Every port budget counts from the mean arrival of its clock at the level's own
+port registers, so the tree's insertion neither adds to nor takes from it. The
+clocks of the port registers must lie within 5% of the period (44.4 ps on
+``core_clk``) of that mean. Each top input is driven by ``BUFx4_ASAP7_75t_R``
+and each output drives 10 fF. The PHY capture registers and the output
+registers stand at their pins. Inputs have a minimum delay of 0. The hold
+buffers of the PHY inputs stand in the west column. Hold buffers stay under 10% of cell area at each level, and
 SLVT cells under 32% of cells.
 
 Paths between ``cfg_clk`` and ``core_clk`` are timed over one ``core_clk``
@@ -794,16 +802,20 @@ and a scan shift simulation runs through each chain.
 Measured results
 ~~~~~~~~~~~~~~~~
 
-All eleven bench runs pass. The sign-off figures come from ``signoff run
-signoff/gazelle_jrx.toml --only lock,design,bench`` at commit ``d55e2b7``,
-which set ``KES_CELLS`` to 12.
+All eleven bench runs pass. The RTL has not changed since commit ``d55e2b7``,
+which set ``KES_CELLS`` to 12. Both levels give ``SIGNOFF PASS`` in whole
+sign-off runs with the configuration of commit ``d7b41de``, on the layouts
+recorded at commit ``8e77c8f``, and every project check passes on the same
+layouts (run records "Closing the open sign-off items" and "Project checks").
 
 ================================  ==================  ===============================================
 Figure                            Value               Source
 ================================  ==================  ===============================================
-PHY-to-output latency             481 core cycles     ``bench_latency_cycles`` of that sign-off run,
-                                                      481.48 at most in ``make bench-workload``
-decoder rate                      136.52 cycles       ``bench_decode_cycles`` of that run, 28 codewords
+PHY-to-output latency             481 core cycles     ``bench_latency_cycles`` of the sign-off runs,
+                                                      481.37 in the workload run and in each reset
+                                                      run (``make check-latency``)
+decoder rate                      136.52 cycles       ``bench_decode_cycles`` of the sign-off runs,
+                                                      28 codewords
 lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
                                   core cycles
 lane cells at ``KES_CELLS`` 12    32,732              synthesis run record
@@ -812,6 +824,37 @@ first AXI access after a reset    7th ``cfg_clk``     ``make bench-reset_cfg`` a
                                   edge after the pin  ``make bench-reset_core``
 ================================  ==================  ===============================================
 
-No layout has been routed, so no timing, clock-tree, power or IR figure of a
-routed design exists yet. The layout runs and their figures through detailed
-placement are kept with the run records.
+The layout figures below come from the sign-off runs and from
+``make checks``. Figures that pass through the SRAMs are estimates.
+
+=====================================  ==============================  ==============================  ==============
+Figure                                 Lane                            Top                             Limit
+=====================================  ==============================  ==============================  ==============
+setup slack at SS                      +68.4 ps (``func``)             +99.7 ps                        0
+hold slack at FF                       +12.2 ps                        +4.2 ps (``shift``)             0
+static IR drop                         0.35%                           1.27%                           0.75%, 2.25%
+utilization                            51.6%                           not set                         53%
+hold buffers, share of cell area       415, 0.60%                      668, 4.94%                      under 10%
+SLVT share of cells                    1.3%                            3.8%                            32%
+``core_clk`` port skew                                                 4.2 ps                          44.4 ps
+router violations and DRC markers      0 and 0                         0 and 0
+=====================================  ==============================  ==============================  ==============
+
+Timing flat across both levels passes at SS and FF in both modes. The worst
+flat hold is +11.4 ps at FF, at an input of a deskew SRAM. The clock figures
+are measured flat at SS with the late derate.
+
+=====================================  ==================  ==========
+Figure                                 Routed              Limit
+=====================================  ==================  ==========
+``core_clk`` insertion                 383.5 ps            595 ps
+``core_clk`` skew without offset       35.7 ps             100 ps
+``rx_clk`` insertion                   121.1 to 121.3 ps   350 ps
+``rx_clk`` skew                        2.6 ps              80 ps
+``cfg_clk`` to ``core_clk`` skew at    21.2 ps             100 ps
+the crossing registers
+=====================================  ==================  ==========
+
+No control output is unknown after reset in the RTL or in either synthesized
+netlist, and the scan shift passes through the lane's two chains and the top's
+nine chains.
