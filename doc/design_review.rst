@@ -7,8 +7,10 @@ shown with a failing case, and the plan was fixed before design work began. A
 bench run is named by its test (``test=NAME``) in the top-level testbench, and
 a flow run by the stage and report that shows it. A status of "passes" means
 that the run passes on the complete RTL, in the sign-off command's bench runs
-at commit ``d55e2b7`` and in each ``make bench-NAME`` run. The layout has been run
-through detailed placement at both levels, and nothing is routed yet.
+at commit ``d55e2b7`` and in each ``make bench-NAME`` run. The RTL has not
+changed since that commit. Layout findings are judged on the routed layouts of
+commit ``8e77c8f``, on which both levels give ``SIGNOFF PASS`` in whole
+sign-off runs and ``make checks`` passes.
 
 Review findings
 ---------------
@@ -68,7 +70,7 @@ Review findings
        lane), and (440 + 120) x 1.05 = 588 ps. Early offsets hang their sinks
        higher in the tree and delay no other sink.
      - routed clock report, insertion and offsets flat across both levels
-     - not run, nothing is routed
+     - passes, insertion 383.5 ps flat, offsets within 7.3 ps of plan
    * - R5
      - Read pacing assumed a clock ratio that was not stated.
      - Periods of 0.8889 and 1.580 ns give 36.006 bits per cycle, 169 ppm
@@ -100,7 +102,8 @@ Review findings
      - The split is 0.75% in the lane and 2.25% in the top, and each bump is
        modelled as several feed points across its pad.
      - sign-off IR at both levels, power density at the first placement
-     - not run
+     - passes, 0.35% in the lane and 1.27% in the top in the whole sign-off
+       runs
    * - R8
      - The top's PHY ports had no room for their buffers.
      - Lanes flush with the west edge left 264 switching inputs without a row
@@ -110,7 +113,7 @@ Review findings
      - A column of rows at least 14 um wide west of the lanes holds the port
        and hold buffers.
      - sign-off electrical checks of the top, floorplan check in CI
-     - floorplan check passes at placement, electrical checks not run
+     - passes
    * - R9
      - The channel between the SRAM pairs was too narrow for taps.
      - Two pairs in the middle third left at most 13.2 um between facing pin
@@ -120,7 +123,7 @@ Review findings
      - Each SRAM pin edge faces a channel of at least 14 um, or its rows get
        taps by script.
      - sign-off placement and early tap check of the lane
-     - early tap check passes on the placed lane, sign-off placement not run
+     - passes, taps included
    * - R10
      - The cell ceilings were three times the estimates.
      - Ceilings of 54,000 and 20,000 cells, with the size check passing up to
@@ -136,8 +139,9 @@ Review findings
 Cases found in the plan after the review
 ----------------------------------------
 
-Five more cases were found by working through the plan. Each held as a fault,
-and each now has a rule in the specification.
+Five more cases were found by working through the plan. Four held as faults
+and now have rules in the specification. C5 did not hold under the
+specification's port timing.
 
 .. list-table::
    :header-rows: 1
@@ -169,9 +173,9 @@ and each now has a rule in the specification.
      - Fixed. Each synchronizer is followed by two flops without reset on the
        same clock, and only their output drives synchronous resets, so
        assertion and release are both timed.
-     - ``test=reset_cfg``, ``test=reset_core``, and the flow's timing of the
-       reset paths once the clock tree exists
-     - bench runs pass, reset paths not yet timed with a tree
+     - ``test=reset_cfg``, ``test=reset_core``, and the timing of the reset
+       paths with the clock tree
+     - passes, the reset paths are timed with the tree in the sign-off runs
    * - C3
      - After a ``core`` reset alone the registers could read back settings that
        the datapath had lost, and an AXI write during the reset could be
@@ -199,12 +203,15 @@ and each now has a rule in the specification.
        port leaves 888.9 - 30 - 400 = 459 ps, against 440 x 1.05 = 462 ps of
        planned insertion.
      - high
-     - The output registers are to be scheduled early by up to 120 ps (about
-       320 ps of insertion), and the logic before them is budgeted shorter by
-       the same offset. This belongs to the clock tree and its skew schedule,
-       which are not built yet.
-     - routed clock report
-     - open
+     - None needed. The case took the output delay from ``core_clk`` at the
+       block pin, but the port budgets count from the mean clock arrival at
+       the port registers. An early offset of 120 ps was built and measured,
+       and then removed, because it gave a port skew of 97.6 ps against
+       44.4 ps and 117 more hold cells. Without it the 162 output paths have
+       +266.0 ps of setup and +55.4 ps of hold, and the port skew is 4.2 ps.
+     - sign-off port timing and port skew of the top, run record "Closing the
+       open sign-off items"
+     - did not hold
 
 Review of the changed plan
 --------------------------
