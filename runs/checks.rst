@@ -173,19 +173,11 @@ Latency across resets
 reads the line ``PHY-to-output latency: N core cycles`` from each, and
 requires every reset run to print the workload's figure.
 
-Results on the routed layouts
------------------------------
+Results on the final layouts
+----------------------------
 
-The checks ran at commit ``237a581`` on copies of ``6_final.odb`` of both
-levels from one flow run, in which the top was built on that lane's views.
-The copies were taken because the flow was rewriting the build while the
-checks ran. Each check was run alone:
-
-.. code-block:: text
-
-   make check-NAME CHECK_DB_jrx_lane=COPY_OF_LANE CHECK_DB_gazelle_jrx=COPY_OF_TOP
-   make check-reset CHECK_SYNTH_jrx_lane=COPY_OF_LANE_NETLIST CHECK_SYNTH_gazelle_jrx=COPY_OF_TOP_NETLIST
-   make check-latency
+``make checks`` ran at commit ``8e77c8f`` on the routed layouts of both levels
+that pass the whole sign-off runs, and every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -195,25 +187,25 @@ checks ran. Each check was run alone:
      - Figures
      - Result
    * - flat timing
-     - worst setup 61.0 ps (``func``, SS, ``u_lane0`` Chien and Forney
-       unit), worst hold 6.2 ps (FF, ``u_lane2`` symbol buffer SRAM
-       ``wdata_in[1]``), ``cfg_clk`` hold 14.3 ps at FF, every ``rx_clk``
-       hold 17.0 ps or more
+     - worst setup 52.6 ps (``func``, SS, ``u_lane2`` Chien and Forney
+       unit), worst hold 11.4 ps (FF, ``u_deskew2`` SRAM ``wdata_in[33]``),
+       ``cfg_clk`` hold 12.1 ps at SS and 15.1 ps at FF, every ``rx_clk``
+       hold 16.1 ps or more
      - pass
    * - clock report
-     - ``core_clk`` insertion 388.2 ps, skew without offset 29.8 ps,
-       ``rx_clk`` insertion 122.6 to 122.9 ps and skew 2.9 ps in each lane,
-       ``cfg_clk`` against ``core_clk`` 18.0 ps, offsets within +0.5 to
-       +11.9 ps of plan
+     - ``core_clk`` insertion 383.5 ps, skew without offset 35.7 ps,
+       ``rx_clk`` insertion 121.1 to 121.3 ps and skew 2.6 ps in each lane,
+       ``cfg_clk`` against ``core_clk`` 21.2 ps, deskew gates +4.8 ps and
+       symbol-buffer gates +7.3 ps from plan
      - pass
    * - utilization
-     - lane 51.7%, top 73.8% with the lanes as macros
+     - lane 51.6%, top 73.8% with the lanes as macros
      - pass
    * - hold buffers
-     - lane 522 buffers, 0.76% of cell area; top 785 buffers, 6.24%
+     - lane 415 buffers, 0.60% of cell area; top 668 buffers, 4.94%
      - pass
    * - SLVT share
-     - lane 433 of 35,373 cells (1.2%); top 225 of 7,371 (3.1%)
+     - lane 441 of 35,264 cells (1.3%); top 274 of 7,218 (3.8%)
      - pass
    * - reset
      - 8 lane outputs and 46 top outputs and status fields known, in the
@@ -225,8 +217,9 @@ checks ran. Each check was run alone:
        of 465, each exactly its length
      - pass
    * - latency across resets
-     - workload 481.48 core cycles; the reset runs print no figure
-     - fail
+     - 481.37 core cycles in ``workload``, ``reset_core``, ``reset_cfg`` and
+       ``reset_rx``
+     - pass
 
 Flat timing by clock, in ps, on paths between registers and SRAMs:
 
@@ -236,23 +229,79 @@ Clock      func                            shift
 \          SS      SS      FF      FF      SS      SS      FF      FF
 \          setup   hold    setup   hold    setup   hold    setup   hold
 =========  ======  ======  ======  ======  ======  ======  ======  ======
-core_clk   61.0    38.0    447.3   6.2     9152.1  38.0    9538.6  6.2
-cfg_clk    308.8   16.6    546.8   14.3    8951.3  16.6    9462.4  14.3
-rx_clk0    761.9   53.3    1137.7  17.0    9182.0  53.3    9557.8  17.0
+core_clk   52.6    37.4    449.7   11.4    9143.7  37.4    9540.9  11.4
+cfg_clk    306.5   12.1    550.7   15.1    8971.3  12.1    9468.8  15.1
+rx_clk0    762.3   53.1    1136.4  16.1    9182.4  53.1    9556.5  16.1
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 
-The other lanes' ``rx_clk`` read within 1 ps of ``rx_clk0``. The worst path
-of all in ``shift`` is the elastic FIFO crossing into ``u_gearbox.buffer``
-under its 888.9 ps bound (235.5 ps at SS). Port paths, judged by sign-off at
-each level, read 0.9 ps of hold at FF from the AXI write data and 107.0 ps of
-setup at SS to ``out_data``.
+The other lanes' ``rx_clk`` read the same as ``rx_clk0``. The worst path of
+all in ``shift`` is the elastic FIFO crossing into ``u_gearbox.buffer`` under
+its 888.9 ps bound (234.3 ps at SS). Port paths, judged by sign-off at each
+level, read 3.4 ps of hold at FF from the AXI write data and 233.2 ps of setup
+at SS to ``out_data``.
 
 .. code-block:: text
 
-   func FF hold worst: 6.2 ps at u_lane2/u_rs_decoder.u_symbol_buffer.g_bank[0].u_sram.u_macro/wdata_in[1]
-   core_clk skew without offset: 29.8 ps, limit 100 ps, ok
-   offset deskew_gates in top: 8 pins, planned 110 ps early, measured 121.9 ps, +11.9 ps from plan, ok
-   chain 3: 5701 flops, 64 bits after exactly 5701 edges, inverted
+   func FF hold worst: 11.4 ps at u_deskew2.u_sram.u_macro/wdata_in[33]
+   core_clk skew without offset: 35.7 ps, limit 100 ps, ok
+   offset deskew_gates in top: 8 pins, planned 110 ps early, measured 114.8 ps, +4.8 ps from plan, ok
+   offset symbol_buffer_gates in u_lane0: 8 pins, planned 60 ps early, measured 67.3 ps, +7.3 ps from plan, ok
+   PASS: latency across resets, 481.37 core cycles in every run
+
+Results on the first routed layouts
+-----------------------------------
+
+The checks first ran at commit ``237a581`` on copies of ``6_final.odb`` of
+both levels from one flow run, in which the top was built on that lane's
+views. The copies were taken because the flow was rewriting the build while
+the checks ran, and each check was run alone. Those layouts still carried the
+top's 120 ps early offset at the output registers, which was removed later
+because the port budgets count from the mean clock arrival at the port
+registers (run record "Closing the open sign-off items"). Every check passed
+there except the latency check, because the reset runs printed no latency.
+The bench now prints the latency of each run's latest release (commit
+``e0d39b0``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``237a581``
+     - ``8e77c8f``
+   * - worst flat setup, ``func`` SS (ps)
+     - 61.0
+     - 52.6
+   * - worst flat hold, FF (ps)
+     - 6.2
+     - 11.4
+   * - setup to ``out_data`` at SS (ps)
+     - 107.0
+     - 233.2
+   * - ``core_clk`` insertion (ps)
+     - 388.2
+     - 383.5
+   * - ``core_clk`` skew without offset (ps)
+     - 29.8
+     - 35.7
+   * - ``cfg_clk`` against ``core_clk`` (ps)
+     - 18.0
+     - 21.2
+   * - offsets from plan (ps)
+     - +0.5 to +11.9, output registers included
+     - +4.8 and +7.3
+   * - lane utilization
+     - 51.7%
+     - 51.6%
+   * - hold buffers, lane and top
+     - 522 (0.76%), 785 (6.24%)
+     - 415 (0.60%), 668 (4.94%)
+   * - SLVT share, lane and top
+     - 1.2%, 3.1%
+     - 1.3%, 3.8%
+   * - latency across resets
+     - workload 481.48, reset runs print none, fail
+     - 481.37 in every run, pass
 
 Findings on earlier layouts
 ---------------------------
@@ -270,7 +319,7 @@ the deskew gates, and those SRAMs count as scheduled sinks.
 
    * - Figure
      - Top at clock tree, before
-     - Routed
+     - Routed at ``237a581``
    * - ``core_clk`` skew without offset
      - 128.9 ps
      - 29.8 ps
@@ -286,11 +335,6 @@ and then one net touching another net's metal
 (``Net u_rs_decoder.u_symbol_buffer._358_ touches metal of another net``), so
 the timing checks failed on them. The flow's own extraction stopped on the
 same faults, and the next routes were clean.
-
-The top bench prints ``PHY-to-output latency`` only in its ``workload`` run.
-The reset runs compare each codeword's latency with that of the first codeword
-at the same place in the release period on its lane, and fail on a difference,
-but print no figure, so the latency check fails until they do.
 
 Seen to fail
 ------------
@@ -315,8 +359,8 @@ bad input through the variables above.
      - the lane's database with three nets that touch another net's metal
      - extraction refused the layout, no export, failed
    * - clock report
-     - the skew schedule with the output registers' offset planned at 90 ps
-       instead of 120 ps (``CHECK_SCHEDULE``)
+     - the skew schedule of ``237a581`` with the output registers' offset,
+       since removed, planned at 90 ps instead of 120 ps (``CHECK_SCHEDULE``)
      - ``output_registers`` +32.7 ps from plan, failed
    * - utilization
      - the placed lane after hold repair with a 150 ps margin, 14,577 buffers
@@ -349,7 +393,7 @@ bad input through the variables above.
      - the routed lane with the scan input of the same flop disconnected
      - ``chain 0 breaks after 31 flops``
    * - latency
-     - the present bench (see below)
+     - the bench before commit ``e0d39b0``
      - no latency line in the reset runs, failed
 
 .. code-block:: text
