@@ -206,3 +206,15 @@ Not checked
 -----------
 
 The scan shift simulation and the latency check were not run on this layout.
+
+Later change
+------------
+
+The output registers' 120 ps early offset described above was removed at
+commit ``f7e1fe6``. It had been sized for output delays counted from
+``core_clk`` at the top pin, but the port budgets count from the mean clock
+arrival at the port registers, where the outputs meet their 400 ps budget
+without it. Without the offset the 162 output paths have +266.0 ps of setup
+and +55.4 ps of hold, the port skew falls from 97.6 ps to 4.2 ps, and the top
+needs 117 fewer hold cells. The rebuilt top and its passing sign-off run are
+in the run record "Closing the open sign-off items".
