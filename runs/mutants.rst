@@ -120,6 +120,22 @@ The flag decides only at a start that is not flagged first, and after a reset
 such a start always follows a first one, which sets the flag in the unchanged
 design too.
 
+Survivor of the sign-off runs
+-----------------------------
+
+The whole sign-off run of the top at commit ``8e77c8f`` drew one more
+survivor, mutant 15 (``rtl/release_ctrl.sv:104``): the release point's
+condition inverted for the register that keeps each lane's start age, so
+that LANE_DESKEW follows the live age instead of the age at the last release
+point. No run read the field twice between release points. The workload run
+now reads it just after a release point and again half a period later, and
+requires the same age (commit ``dc84ed8``). A copy of the RTL with that
+condition inverted fails the run at once ("lane 0 start age moved from 70 to
+105 between release points"). In the CI run of commit ``9e20352`` the top's
+draw catches 28 of 30 and 20 of 20, with mutants 6 and 19 left, both
+equivalent as above, and the lane's draw catches 30 of 30 and 18 of 20, with
+mutants 91 and 103 left.
+
 What is not checked
 -------------------
 
