@@ -104,8 +104,9 @@ check-scan: check-netlists $(check_cells)
 check-latency:
 	@python3 scripts/check_latency.py --logs $(CHECK_BUILD)/latency
 
-# every level to GDS, the sign-off command on each, then the checks above
-SIGNOFF_LAYOUTS ?= $(foreach level,$(CHECK_LEVELS),build/$(level)/$(level).gds)
+# every level to its hand-off views, the sign-off command on each, then the checks above
+# the top's sign-off reads the lane's Liberty at every corner, which the GDS goals alone do not build
+SIGNOFF_LAYOUTS ?= handoff
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
