@@ -24,7 +24,7 @@ synth_parameters_jrx_lane := $(if $(KES_CELLS),KES_CELLS=$(KES_CELLS))
 synth_boxes_jrx_lane := fakeregfile_128x64
 synth_boxes_gazelle_jrx := fakeregfile_128x64 jrx_lane
 synth_libs_jrx_lane := $(SRAM_LIB)
-synth_libs_gazelle_jrx := $(SRAM_LIB) $(wildcard build/jrx_lane/jrx_lane_SS.lib)
+synth_libs_gazelle_jrx := $(SRAM_LIB) build/jrx_lane/jrx_lane_SS.lib
 
 synth_clocks_jrx_lane := core_clk rx_clk
 synth_clocks_gazelle_jrx := core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
@@ -45,7 +45,7 @@ EQUIV_NETLIST_gazelle_jrx ?= build/gazelle_jrx/1_synth.v
 .PHONY: $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix equiv-,$(SYNTH_LEVELS))
 
 define synth_rules
-build/$(1)/1_synth.v: tools/synth.tcl constraints/$(1).sdc $(synth_design_$(1)) $(call synth_files,$(1))
+build/$(1)/1_synth.v: tools/synth.tcl constraints/$(1).sdc $(synth_design_$(1)) $(call synth_files,$(1)) $(synth_libs_$(1))
 	mkdir -p $$(@D)
 	$(call synth_env,$(1),$$(@D)) $(SYNTH) tools/synth.tcl > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; exit 1; }
 	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $$(@D)/synth.log
