@@ -23,7 +23,7 @@ layout_steps = [
     ("lane equivalence", ["make", "equiv-jrx_lane", "EQUIV_NETLIST_jrx_lane=build/jrx_lane/3_2_place_detail.v"]),
     ("lane early sign-off", ["signoff", "run", "signoff/jrx_lane.toml", "--early",
                              "build/jrx_lane/3_2_place_detail.def"]),
-    ("top synthesis", ["make", "synth-gazelle_jrx"]),
+    ("top synthesis", ["make", "views-jrx_lane", "synth-gazelle_jrx"]),
     ("top early sign-off", ["signoff", "run", "signoff/gazelle_jrx.toml", "--early",
                             "build/gazelle_jrx/1_synth.v"]),
 ]
