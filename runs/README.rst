@@ -139,6 +139,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 55,012
+   * - :doc:`make_signoff`, lane, ``a14c5ab``
+     - ``jrx_lane``
+     - clean rebuild, whole sign-off, pass
+     - +68.4
+     - 0
+     - +12.2
+     - none
+     - 0
+     - 6,529
+   * - :doc:`make_signoff`, top, ``a14c5ab``
+     - ``gazelle_jrx``
+     - clean rebuild, whole sign-off, pass; offset check open
+     - +37.5
+     - 0
+     - +1.7
+     - none
+     - 0
+     - 55,004
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,

@@ -1,19 +1,19 @@
 name,figure,value
 gazelle_jrx,bench_decode_cycles,136.52
 gazelle_jrx,bench_latency_cycles,481
-gazelle_jrx,cell_area_um2,1033.79
+gazelle_jrx,cell_area_um2,1025.57
 gazelle_jrx,core_area_um2,74546.9
 gazelle_jrx,die_area_um2,75768.9
 gazelle_jrx,excepted_endpoints,98
 gazelle_jrx,exceptions,10
-gazelle_jrx,hold_slack_ns,0.00417
+gazelle_jrx,hold_slack_ns,0.001711
 gazelle_jrx,max_delays_ns,1.2889
 gazelle_jrx,period_ns,0.8889
-gazelle_jrx,power_mw,119.196
-gazelle_jrx,setup_slack_ns,0.099692
-gazelle_jrx,synth_cells,5202
+gazelle_jrx,power_mw,119.057
+gazelle_jrx,setup_slack_ns,0.037535
+gazelle_jrx,synth_cells,5162
 gazelle_jrx,timed_endpoints,7393
-gazelle_jrx,wire_length_um,81652.3
+gazelle_jrx,wire_length_um,82129.9
 jrx_lane,bench_decode_cycles,136.52
 jrx_lane,bench_latency_cycles,481
 jrx_lane,cell_area_um2,5350.64
