@@ -69,3 +69,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_decode_cycles"     # FIGURE decode_cycles: core cycles between codewords at the decoder's full rate
 max = 137
+
+[[goal]]
+figure = "die_area_um2"            # four lanes at their 53% outline stacked with 8 um channels, a 16 um west column and a 35 um east strip
+max = 74600

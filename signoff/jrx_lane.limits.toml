@@ -35,3 +35,7 @@ max = 137
 [[goal]]
 figure = "macro_area_um2"          # four two-port 128x64 SRAMs
 min = 1123.5
+
+[[goal]]
+figure = "die_area_um2"            # outline at 53% utilization of the frozen lane's routed cells, taps and SRAMs (about 6,530 um2), 2:1, with its 1.08 um core margin
+max = 12900
