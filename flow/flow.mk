@@ -106,34 +106,10 @@ readme-picture: build/gazelle_jrx/6_final.def
 	$(call layout_env,gazelle_jrx) FLOW_DEF=build/gazelle_jrx/6_final.def FLOW_IMAGE=runs/gazelle_jrx_small.png \
 	  FLOW_IMAGE_WIDTH=240 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
 
-# lane views for the top from the routed lane, one corner a session
-lane_views_from := build/jrx_lane/6_final.odb build/jrx_lane/jrx_lane.spef flow/write_views.tcl
-
-build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane.lef &: $(lane_views_from)
-	$(call layout_stage,jrx_lane,write_views,6_views_SS,FLOW_CORNER=SS)
-
-build/jrx_lane/jrx_lane_TT.lib: $(lane_views_from)
-	$(call layout_stage,jrx_lane,write_views,6_views_TT,FLOW_CORNER=TT)
-
-build/jrx_lane/jrx_lane_FF.lib: $(lane_views_from)
-	$(call layout_stage,jrx_lane,write_views,6_views_FF,FLOW_CORNER=FF)
-
-views-jrx_lane: build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane_TT.lib build/jrx_lane/jrx_lane_FF.lib
-
 build/gazelle_jrx/2_1_floorplan.odb: build/jrx_lane/jrx_lane.lef build/jrx_lane/jrx_lane_SS.lib
 build/gazelle_jrx/4_1_cts.odb: build/jrx_lane/jrx_lane_FF.lib
 build/gazelle_jrx/gazelle_jrx.gds: build/jrx_lane/jrx_lane.gds
 
-# hand-off views of both levels
-HANDOFF := build/handoff
-handoff_files := $(foreach level,$(LAYOUT_LEVELS),build/$(level)/$(level).gds build/$(level)/6_final.v \
-  build/$(level)/$(level).spef build/$(level)/$(level)_func.sdc build/$(level)/$(level)_shift.sdc) \
-  build/jrx_lane/jrx_lane.lef build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane_TT.lib build/jrx_lane/jrx_lane_FF.lib
-
-handoff: $(handoff_files) flow/skew_schedule.tcl
-	mkdir -p $(HANDOFF)
-	$(foreach level,$(LAYOUT_LEVELS),cp build/$(level)/6_final.v $(HANDOFF)/$(level).v &&) true
-	cp $(filter-out %/6_final.v flow/%,$^) flow/skew_schedule.tcl $(HANDOFF)/
-	ls $(HANDOFF)
-
 layout-ci: build/jrx_lane/3_1_place_global.odb check-floorplan-jrx_lane
+
+include flow/handoff.mk
