@@ -1,5 +1,5 @@
 # outline
-set core_area [expr {($cell_area * (1.0 + $cell_growth) + $macro_area) / $utilization}]
+set core_area [expr {$routed_area / $utilization}]
 set sites [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $site_width))}]
 set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
 source flow/outline.tcl

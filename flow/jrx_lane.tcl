@@ -5,11 +5,14 @@ set macro_libs(TT) $macro_libs(SS)
 set macro_libs(FF) $macro_libs(SS)
 
 # floorplan
-# The core is sized so that cells, taps and SRAMs fill 53% of it once scan, the clock tree and repair
-# have added about a fifth to the synthesized cell area.
+# The core is sized so that the routed lane's cells, taps and SRAMs fill 53% of it. Scan, the clock tree
+# and repair add to the synthesized cells an area that only the routed layout shows, so the outline takes
+# the 6,529 um2 that the routed lane of the frozen RTL holds.
+set routed_area 6529.1
 set utilization 0.53
-set utilization_range {0.42 0.53}
-set cell_growth 0.20
+set utilization_range {0.52 0.54}
+# placed, before the tree and repair
+set placement_utilization_range {0.42 0.54}
 set aspect_ratio 0.5
 set core_margin 1.08
 

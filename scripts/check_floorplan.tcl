@@ -50,8 +50,8 @@ lappend notes [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core
   [expr {100 * $utilization}] $cell_area $macro_area $core_area]
 
 # utilization
-if {[info exists utilization_range]} {
-  lassign $utilization_range low high
+if {[info exists placement_utilization_range]} {
+  lassign $placement_utilization_range low high
   if {$utilization < $low || $utilization > $high} {
     lappend failures [format "utilization %.1f%% is outside %.0f%% to %.0f%%" \
       [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
