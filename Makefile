@@ -1,3 +1,17 @@
+# Stages rerun when the content of what they read changes, not its date: each depends on a stamp that
+# scripts/stamp.py rewrites only when a digest of its inputs or settings differs.
+.PHONY: FORCE
+FORCE:
+
+STAMP := python3 scripts/stamp.py
+
+# $(call stamped,TARGETS,STAMP,INPUTS[,SETTINGS])
+define stamped
+$(1): $(2) | $(3)
+$(2): FORCE | $(3)
+	@$$(STAMP) --output $$@ $$(or $(4),$$(layout_stamp_settings)) $(3)
+endef
+
 include tools/sim.mk
 -include flow/flow.mk
 -include tools/synth.mk

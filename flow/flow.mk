@@ -12,11 +12,17 @@ layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) 
 layout_stage = mkdir -p build/$(1)/logs && \
   $(call layout_env,$(1)) $(4) $(call pnr_run,flow/$(2).tcl,build/$(1)/logs/$(3).log)
 
-layout_settings = flow/setup.tcl flow/kit.tcl flow/parasitics.tcl flow/$(1).tcl
+layout_settings = flow/setup.tcl flow/kit.tcl flow/parasitics.tcl flow/$(1).tcl $(PNR_HOOK_FILES) $(level_views_$(1))
 clock_settings = $(layout_settings) flow/clock_tree.tcl flow/skew_schedule.tcl flow/apply_skew.tcl flow/report_stage.tcl
+
+# the top reads the lane's abstract and its timing at every corner
+level_views_gazelle_jrx := build/jrx_lane/jrx_lane.lef $(foreach corner,SS TT FF,build/jrx_lane/jrx_lane_$(corner).lib)
 
 # timing repair after the tree sees both corners at once
 REPAIR_CORNERS := SS FF
+
+layout_stamp_settings = --setting 'router=$(PNR_VERSION)' --setting 'threads=$(PNR_THREADS)' \
+  --setting 'platform=$(PLATFORM_DIR)' --setting 'checks=$(LAYOUT_CHECKS)' --setting 'corners=$(REPAIR_CORNERS)'
 
 # GDS merge
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -35,26 +41,34 @@ GDS_MERGE = klayout -zz -r flow/merge_gds.py -rd layer_tech=$(PLATFORM_DIR)/KLay
   timing-$(level) check-floorplan-$(level) picture-$(level) route-$(level) routed-picture-$(level))
 
 define layout_rules
-build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v flow/floorplan.tcl \
-    flow/floorplan_$(1).tcl flow/outline.tcl $(layout_settings)
+$(call stamped,build/$(1)/2_1_floorplan.odb,build/$(1)/stamps/2_1_floorplan,build/$(1)/1_synth.v flow/floorplan.tcl \
+  flow/floorplan_$(1).tcl flow/outline.tcl $(call layout_settings,$(1)))
+build/$(1)/2_1_floorplan.odb:
 	$$(call layout_stage,$(1),floorplan,2_1_floorplan)
 
-build/$(1)/2_2_scan.odb: build/$(1)/2_1_floorplan.odb flow/scan_swap.tcl $(layout_settings)
+$(call stamped,build/$(1)/2_2_scan.odb,build/$(1)/stamps/2_2_scan,build/$(1)/2_1_floorplan.odb flow/scan_swap.tcl \
+  $(call layout_settings,$(1)))
+build/$(1)/2_2_scan.odb:
 	$$(call layout_stage,$(1),scan_swap,2_2_scan)
 
-build/$(1)/2_3_pdn.odb: build/$(1)/2_2_scan.odb flow/pdn.tcl flow/pdn_$(1).tcl $(layout_settings)
+$(call stamped,build/$(1)/2_3_pdn.odb,build/$(1)/stamps/2_3_pdn,build/$(1)/2_2_scan.odb flow/pdn.tcl flow/pdn_$(1).tcl \
+  $(call layout_settings,$(1)))
+build/$(1)/2_3_pdn.odb:
 	$$(call layout_stage,$(1),pdn,2_3_pdn)
 
-build/$(1)/3_1_place_global.odb: build/$(1)/2_3_pdn.odb constraints/$(1).sdc flow/place_global.tcl \
-    flow/check_design.tcl $(layout_settings)
+$(call stamped,build/$(1)/3_1_place_global.odb,build/$(1)/stamps/3_1_place_global,build/$(1)/2_3_pdn.odb \
+  constraints/$(1).sdc flow/place_global.tcl flow/check_design.tcl $(call layout_settings,$(1)))
+build/$(1)/3_1_place_global.odb:
 	$$(call layout_stage,$(1),place_global,3_1_place_global)
 
-build/$(1)/3_2_place_detail.odb: build/$(1)/3_1_place_global.odb constraints/$(1).sdc flow/place_detail.tcl \
-    flow/scan_stitch.tcl $(layout_settings)
+$(call stamped,build/$(1)/3_2_place_detail.odb,build/$(1)/stamps/3_2_place_detail,build/$(1)/3_1_place_global.odb \
+  constraints/$(1).sdc flow/place_detail.tcl flow/scan_stitch.tcl $(call layout_settings,$(1)))
+build/$(1)/3_2_place_detail.odb:
 	$$(call layout_stage,$(1),place_detail,3_2_place_detail)
 
-build/$(1)/reports/timing_summary.rpt: build/$(1)/3_2_place_detail.odb constraints/$(1).sdc \
-    flow/report_timing.tcl $(layout_settings)
+$(call stamped,build/$(1)/reports/timing_summary.rpt,build/$(1)/stamps/3_3_report_timing,build/$(1)/3_2_place_detail.odb \
+  constraints/$(1).sdc flow/report_timing.tcl $(call layout_settings,$(1)))
+build/$(1)/reports/timing_summary.rpt:
 	$$(call layout_stage,$(1),report_timing,3_3_report_timing)
 
 floorplan-$(1): build/$(1)/2_3_pdn.odb
@@ -70,25 +84,36 @@ picture-$(1): build/$(1)/3_2_place_detail.odb
 	$(call layout_env,$(1)) FLOW_DEF=build/$(1)/3_2_place_detail.def FLOW_IMAGE=runs/$(1)_placed.png FLOW_IMAGE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
 
-build/$(1)/4_1_cts.odb: build/$(1)/3_2_place_detail.odb constraints/$(1).sdc $(clock_settings)
+$(call stamped,build/$(1)/4_1_cts.odb,build/$(1)/stamps/4_1_cts,build/$(1)/3_2_place_detail.odb constraints/$(1).sdc \
+  $(call clock_settings,$(1)))
+build/$(1)/4_1_cts.odb:
 	$$(call layout_stage,$(1),clock_tree,4_1_cts,FLOW_CORNERS="$(REPAIR_CORNERS)")
 
-build/$(1)/5_1_grt.odb: build/$(1)/4_1_cts.odb constraints/$(1).sdc flow/route_global.tcl $(clock_settings)
+$(call stamped,build/$(1)/5_1_grt.odb,build/$(1)/stamps/5_1_grt,build/$(1)/4_1_cts.odb constraints/$(1).sdc \
+  flow/route_global.tcl $(call clock_settings,$(1)))
+build/$(1)/5_1_grt.odb:
 	$$(call layout_stage,$(1),route_global,5_1_grt,FLOW_CORNERS="$(REPAIR_CORNERS)")
 
-build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb constraints/$(1).sdc flow/route_detail.tcl $(layout_settings)
+$(call stamped,build/$(1)/5_2_route.odb,build/$(1)/stamps/5_2_route,build/$(1)/5_1_grt.odb constraints/$(1).sdc \
+  flow/route_detail.tcl $(call layout_settings,$(1)))
+build/$(1)/5_2_route.odb:
 	$$(call layout_stage,$(1),route_detail,5_2_route)
 
-build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef &: \
-    build/$(1)/5_2_route.odb constraints/$(1).sdc flow/final.tcl $(clock_settings)
+$(call stamped,build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef,\
+  build/$(1)/stamps/6_final,build/$(1)/5_2_route.odb constraints/$(1).sdc flow/final.tcl $(call clock_settings,$(1)))
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef &:
 	$$(call layout_stage,$(1),final,6_final,FLOW_CORNERS="$(REPAIR_CORNERS)")
 
-build/$(1)/$(1).gds: build/$(1)/6_final.def flow/merge_gds.py
-	$(GDS_MERGE) -rd def_file=$$< -rd top_name=$(1) -rd out_file=$$@ \
+$(call stamped,build/$(1)/$(1).gds,build/$(1)/stamps/6_gds,build/$(1)/6_final.def flow/merge_gds.py \
+  $(KIT_LEFS) $(KIT_GDS) $(macro_lefs_$(1)) $(macro_gds_$(1)))
+build/$(1)/$(1).gds:
+	$(GDS_MERGE) -rd def_file=build/$(1)/6_final.def -rd top_name=$(1) -rd out_file=$$@ \
 	  -rd "lefs=$(KIT_LEFS) $(macro_lefs_$(1))" -rd "gds_files=$(KIT_GDS) $(macro_gds_$(1))" \
 	  > build/$(1)/logs/6_gds.log 2>&1 || { tail -20 build/$(1)/logs/6_gds.log; exit 1; }
 
-build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc &: build/$(1)/6_final.odb constraints/$(1).sdc flow/write_sdc.tcl
+$(call stamped,build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc,build/$(1)/stamps/6_sdc,build/$(1)/6_final.odb \
+  constraints/$(1).sdc flow/write_sdc.tcl)
+build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc &:
 	$$(call layout_stage,$(1),write_sdc,6_sdc_func,SIGNOFF_MODE=func FLOW_SDC_OUT=build/$(1)/$(1)_func.sdc)
 	$$(call layout_stage,$(1),write_sdc,6_sdc_shift,SIGNOFF_MODE=shift FLOW_SDC_OUT=build/$(1)/$(1)_shift.sdc)
 
@@ -105,10 +130,6 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 readme-picture: build/gazelle_jrx/6_final.def
 	$(call layout_env,gazelle_jrx) FLOW_DEF=build/gazelle_jrx/6_final.def FLOW_IMAGE=runs/gazelle_jrx_small.png \
 	  FLOW_IMAGE_WIDTH=240 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
-
-build/gazelle_jrx/2_1_floorplan.odb: build/jrx_lane/jrx_lane.lef build/jrx_lane/jrx_lane_SS.lib
-build/gazelle_jrx/4_1_cts.odb: build/jrx_lane/jrx_lane_FF.lib
-build/gazelle_jrx/gazelle_jrx.gds: build/jrx_lane/jrx_lane.gds
 
 layout-ci: build/jrx_lane/3_1_place_global.odb check-floorplan-jrx_lane
 

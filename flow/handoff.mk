@@ -1,13 +1,18 @@
 # lane views for the top from the routed lane, one corner a session
-lane_views_from := build/jrx_lane/6_final.odb build/jrx_lane/jrx_lane.spef flow/write_views.tcl
+lane_views_from := build/jrx_lane/6_final.odb build/jrx_lane/jrx_lane.spef constraints/jrx_lane.sdc \
+  flow/write_views.tcl $(call layout_settings,jrx_lane)
 
-build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane.lef &: $(lane_views_from)
+$(eval $(call stamped,build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane.lef,build/jrx_lane/stamps/6_views_SS,\
+  $(lane_views_from)))
+build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane.lef &:
 	$(call layout_stage,jrx_lane,write_views,6_views_SS,FLOW_CORNER=SS)
 
-build/jrx_lane/jrx_lane_TT.lib: $(lane_views_from)
+$(eval $(call stamped,build/jrx_lane/jrx_lane_TT.lib,build/jrx_lane/stamps/6_views_TT,$(lane_views_from)))
+build/jrx_lane/jrx_lane_TT.lib:
 	$(call layout_stage,jrx_lane,write_views,6_views_TT,FLOW_CORNER=TT)
 
-build/jrx_lane/jrx_lane_FF.lib: $(lane_views_from)
+$(eval $(call stamped,build/jrx_lane/jrx_lane_FF.lib,build/jrx_lane/stamps/6_views_FF,$(lane_views_from)))
+build/jrx_lane/jrx_lane_FF.lib:
 	$(call layout_stage,jrx_lane,write_views,6_views_FF,FLOW_CORNER=FF)
 
 views-jrx_lane: build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane_TT.lib build/jrx_lane/jrx_lane_FF.lib
