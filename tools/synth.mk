@@ -44,8 +44,15 @@ EQUIV_NETLIST_gazelle_jrx ?= build/gazelle_jrx/1_synth.v
 
 .PHONY: $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix equiv-,$(SYNTH_LEVELS))
 
+# synthesis reruns when the RTL, constraints, script, libraries, parameters or tool change
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+synth_stamp_settings = --setting 'synthesis=$(SYNTH_VERSION)' --setting 'threads=$(SYNTH_THREADS)' \
+  --setting 'parameters=$(synth_parameters_$(1))' --setting 'units=$(synth_units_$(1))'
+
 define synth_rules
-build/$(1)/1_synth.v: tools/synth.tcl constraints/$(1).sdc $(synth_design_$(1)) $(call synth_files,$(1)) $(synth_libs_$(1))
+$(call stamped,build/$(1)/1_synth.v,build/$(1)/stamps/1_synth,tools/synth.tcl constraints/$(1).sdc \
+  $(synth_design_$(1)) $(call synth_files,$(1)) $(CELL_LIBS) $(synth_libs_$(1)),$(call synth_stamp_settings,$(1)))
+build/$(1)/1_synth.v:
 	mkdir -p $$(@D)
 	$(call synth_env,$(1),$$(@D)) $(SYNTH) tools/synth.tcl > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; exit 1; }
 	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $$(@D)/synth.log
