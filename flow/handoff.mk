@@ -1,30 +1,44 @@
-# lane views for the top from the routed lane, one corner a session
-lane_views_from := build/jrx_lane/6_final.odb build/jrx_lane/jrx_lane.spef constraints/jrx_lane.sdc \
-  flow/write_views.tcl $(call layout_settings,jrx_lane)
+.PHONY: $(addprefix views-,$(LAYOUT_LEVELS)) handoff
 
-$(eval $(call stamped,build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane.lef,build/jrx_lane/stamps/6_views_SS,\
-  $(lane_views_from)))
-build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane.lef &:
-	$(call layout_stage,jrx_lane,write_views,6_views_SS,FLOW_CORNER=SS)
+# abstract and timing models of each level from its routed database, one corner a session
+VIEW_CORNERS := SS TT FF
 
-$(eval $(call stamped,build/jrx_lane/jrx_lane_TT.lib,build/jrx_lane/stamps/6_views_TT,$(lane_views_from)))
-build/jrx_lane/jrx_lane_TT.lib:
-	$(call layout_stage,jrx_lane,write_views,6_views_TT,FLOW_CORNER=TT)
+views_from = build/$(1)/6_final.odb build/$(1)/$(1).spef constraints/$(1).sdc flow/write_views.tcl \
+  $(call layout_settings,$(1))
 
-$(eval $(call stamped,build/jrx_lane/jrx_lane_FF.lib,build/jrx_lane/stamps/6_views_FF,$(lane_views_from)))
-build/jrx_lane/jrx_lane_FF.lib:
-	$(call layout_stage,jrx_lane,write_views,6_views_FF,FLOW_CORNER=FF)
+# $(call view_rules,LEVEL,CORNER)
+define view_rules
+$(call stamped,build/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),build/$(1)/$(1).lef),build/$(1)/stamps/6_views_$(2),\
+  $(call views_from,$(1)))
+build/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),build/$(1)/$(1).lef) &:
+	$$(call layout_stage,$(1),write_views,6_views_$(2),FLOW_CORNER=$(2))
 
-views-jrx_lane: build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane_TT.lib build/jrx_lane/jrx_lane_FF.lib
+endef
 
-# hand-off views of both levels
+$(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval views-$(level): $(foreach corner,$(VIEW_CORNERS),build/$(level)/$(level)_$(corner).lib)))
+
+# hand-off of both levels
 HANDOFF := build/handoff
-handoff_files := $(foreach level,$(LAYOUT_LEVELS),build/$(level)/$(level).gds build/$(level)/6_final.v \
-  build/$(level)/$(level).spef build/$(level)/$(level)_func.sdc build/$(level)/$(level)_shift.sdc) \
-  build/jrx_lane/jrx_lane.lef build/jrx_lane/jrx_lane_SS.lib build/jrx_lane/jrx_lane_TT.lib build/jrx_lane/jrx_lane_FF.lib
 
-handoff: $(handoff_files) flow/skew_schedule.tcl
+# Sign-off extracts every corner afresh with the kit's one set of RC rules, so the routed database's
+# own extraction is handed over once for each of its corners.
+SPEF_CORNERS := SS TT FF
+
+handoff_views = build/$(1)/$(1).gds build/$(1)/6_final.v build/$(1)/$(1).lef build/$(1)/$(1).spef \
+  $(foreach corner,$(VIEW_CORNERS),build/$(1)/$(1)_$(corner).lib) build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc
+
+# $(call handoff_copy,LEVEL)
+handoff_copy = cp build/$(1)/$(1).gds build/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/$(1)_$(corner).lib) \
+    build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc $(HANDOFF)/ && \
+  cp build/$(1)/6_final.v $(HANDOFF)/$(1).v && \
+  $(foreach corner,$(SPEF_CORNERS),cp build/$(1)/$(1).spef $(HANDOFF)/$(1)_$(corner).spef &&) true
+
+handoff: $(foreach level,$(LAYOUT_LEVELS),$(call handoff_views,$(level))) flow/skew_schedule.tcl \
+    scripts/handoff_manifest.py
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(foreach level,$(LAYOUT_LEVELS),cp build/$(level)/6_final.v $(HANDOFF)/$(level).v &&) true
-	cp $(filter-out %/6_final.v flow/%,$^) flow/skew_schedule.tcl $(HANDOFF)/
-	ls $(HANDOFF)
+	$(foreach level,$(LAYOUT_LEVELS),$(call handoff_copy,$(level));)
+	cp flow/skew_schedule.tcl $(HANDOFF)/
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --levels $(LAYOUT_LEVELS) --corners $(VIEW_CORNERS) \
+	  --modes func shift
