@@ -3,26 +3,105 @@ Integration notes
 
 ``gazelle_jrx`` is integrated as a hard block with four ``jrx_lane`` partitions
 inside. The converter-interface die carries four such blocks, one per link.
-These notes give what the chip must provide at the block's pins and how the
-block is brought up. Port timing is given in the specification, and ports and
-registers in the interface manual.
+These notes give what the chip must provide at the block's pins, how the
+block is brought up and what latency it keeps. Ports and registers are
+specified in the interface manual, and the port budgets in the specification's
+section on timing budgets.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels in ``build/handoff``: the
+GDS, the LEF, the Liberty views at SS, TT and FF, the netlist, the SPEF of the
+routed extraction for each of those corners and the SDC of each mode
+(``func`` and ``shift``), with the skew schedule and a manifest of every file.
+Each view is read back before the manifest is written. The chip places
+``gazelle_jrx`` from its LEF and times it from its Liberty views, whose arcs
+count from the clock pins, or from its netlist and SPEF with the lane's views
+below it.
+
+Outline and pins
+----------------
+
+The outlines follow from rules in the floorplan scripts, and their sizes change
+with each layout. The lane's core holds its routed cells, taps and SRAMs at 53%
+utilization in a 2:1 rectangle with the long side east-west. The top's core is
+the four lanes stacked north to south with 8 um channels, a 16 um column west
+of them for the PHY port buffers and a 35 um strip east of them for the deskew
+SRAMs and the output logic. Sign-off holds the lane's die to at most
+12,900 um2 and the top's die to at most 74,600 um2. The dies of the last
+recorded layout are listed under `Layout figures`_.
+
+Lane 0 is the northmost, and lane N's band is the height of ``u_laneN``. Pins
+on the west and east edges are on M4 and pins on the north edge on M5. The
+south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 76 8 8
+
+   * - Edge
+     - Pins
+     - Layer
+     - Count
+   * - west
+     - ``rx_clkN``, ``rx_rst_nN`` and ``phy_dataN`` within lane N's band
+     - M4
+     - 264
+   * - east
+     - ``out_data[40N+39:40N]`` within lane N's band, south of its deskew
+       SRAM, and ``out_valid`` and ``out_frame_start`` beside the channel
+       between lanes 1 and 2
+     - M4
+     - 162
+   * - north
+     - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, ``sysref``,
+       the AXI4-Lite ports, ``scan_en``, ``test_mode``, ``scan_in`` and
+       ``scan_out``, all above the east strip
+     - M5
+     - 123
 
 Clocks
 ------
 
-==============  ==============================  ===========================================================
-Clock           Source                          Requirement
-==============  ==============================  ===========================================================
-``core_clk``    chip PLL, north pin             1.125 GHz
-``cfg_clk``     chip divider from ``core_clk``  562.5 MHz, rising edges aligned with alternate ``core_clk`` edges
-``rx_clkN``     lane N's PHY, west pin          9/16 of ``core_clk`` in frequency, any phase
-==============  ==============================  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
 
-``cfg_clk`` and ``core_clk`` are timed together as one synchronous pair, and
-the block balances ``cfg_clk`` to ``core_clk`` at the registers that cross.
-The divider must therefore deliver ``cfg_clk`` at its pin with the phase the
-block's constraints assume, and the chip-level timing must include both clocks
-from their common source.
+   * - Clock
+     - Source and pin
+     - Requirement
+   * - ``core_clk``
+     - chip PLL, north pin
+     - 1.125 GHz
+   * - ``cfg_clk``
+     - chip divider from ``core_clk``, north pin
+     - 562.5 MHz, rising edges aligned with alternate ``core_clk`` edges
+   * - ``rx_clkN``
+     - lane N's PHY, west pin
+     - 9/16 of ``core_clk`` in frequency, any phase
+
+Each port budget counts from the mean arrival of its clock at the block's own
+port registers, not from the clock pin. Seen from the pin, every input window
+and every output's valid time therefore lie later by the insertion of the
+block's clock tree, and the chip must allow for it. An ``out_data`` bit, for
+example, reaches its pin at most 888.9 - 400 = 488.9 ps after ``core_clk``
+reaches the port registers, and so that insertion later than 488.9 ps after the
+edge at the pin. With the insertion at SS under `Layout figures`_, a transport
+register clocked at the block pin's edge would keep only a few tens of
+picoseconds, so the chip clocks its transport registers with a similar
+insertion or times the path from the block's views. In the same way each PHY
+word must stay at its pin until the ``rx_clk`` insertion after the ``rx_clkN``
+edge that captures it, and the next word must be valid at the pin at most 630
+ps after the clock has reached the capture registers. The insertion figures are
+at SS with the late derate, and hold is found from the FF views.
+
+``cfg_clk`` and ``core_clk`` are timed together as one synchronous pair. The
+block delays ``cfg_clk`` inside until its mean arrival meets that of
+``core_clk``, on the assumption that the two pins rise together. Skew between
+the pins adds directly to the paths between the two clocks, so the chip must
+deliver the divider's output aligned with ``core_clk`` at the pins and time
+the pair from their common source.
 
 Each ``rx_clk`` is asynchronous in phase, but the system must lock its
 frequency to 632.8125 MHz, exactly 16:9 against ``core_clk``, for example by
@@ -42,6 +121,28 @@ Offsets large enough to run ``rx_clk`` above 703 MHz also slip the FIFO.
 
 In scan shift all clock pins run at 100 MHz.
 
+Power
+-----
+
+The top's grid has rails on M1 and M2 and straps on M5 to M9. M8 and M9 carry
+the chip's feed. Their straps are 1.6 um wide, M8 running east-west and M9
+north-south, with one VDD and one VSS strap in every 25 um, 1.6 um apart, out
+to the die edge. The M9 straps are the block's supply pins. Each lane is fed
+through its own M5 straps, which the top's M6 straps cross.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The lane has 0.75% and the top 2.25%. Sign-off feeds each
+rail over the M9 straps along their whole length and takes each SRAM's power
+from its Liberty view at the workload's activity. The plan's assumptions of
+bumps on M9 about 50 um apart for each rail and of 3 mW per SRAM are not set
+in the sign-off configuration. The drop from the chip's bumps to the M9 straps
+is therefore not in the block's figures, and it must fit in what the two
+levels leave of the 3%. The SRAM's Liberty counts about 3 mW for each clock
+pin that is clocked in every cycle. The deskew SRAMs are clocked in most cycles
+and the symbol-buffer SRAMs on one cycle in four at each port, so the
+symbol-buffer SRAMs can count less than 3 mW each in the analysis. The figure
+for each macro is not recorded.
+
 Resets
 ------
 
@@ -53,7 +154,8 @@ while its reset is asserted, because the domain enters reset only at the
 second clock edge after assertion. A domain leaves reset four or five clock
 edges after release. The top's ``core`` logic sits behind a second
 synchronizer and enters reset at the fourth ``core_clk`` edge and leaves it
-after the eighth or ninth. In ``test_mode`` the resets have no effect.
+after the eighth or ninth. In ``test_mode`` the resets have no effect, and in
+operation ``test_mode`` and ``scan_en`` are held low.
 
 A ``core`` reset returns the registers to their defaults and stops the release
 counter. After it the registers are programmed and SYSREF is given again. A
@@ -63,7 +165,8 @@ reset the lane comes back by itself at its former latency.
 Bring-up
 ~~~~~~~~
 
-1. Start all clocks and release all resets.
+1. Start all clocks, hold ``test_mode`` and ``scan_en`` low, and release all
+   resets.
 2. Write LANE_CTRL, RELEASE_PERIOD, RELEASE_OFFSET and PACING_BEATS, and clear
    EVENTS.
 3. Wait until LINK_STATUS shows lock on the enabled lanes.
@@ -88,6 +191,119 @@ rising edge restarts the counter. Re-arming while lanes run moves their release
 points, and they are released again under the young-start rule with a new
 latency. The PHY-to-output latency stays the same across resets only when each
 SYSREF after a ``core`` reset keeps the system's grid.
+
+PHY-to-output latency
+---------------------
+
+The latency of lane N runs from the first payload bit of a codeword on lane
+N's line to the rising ``core_clk`` edge at the block pin on which the
+``out_data`` beat that carries the same bit leaves with ``out_frame_start``
+set. The first payload bit is the bit after the 10-bit sync header, bit 0 of
+symbol c_543. It arrives in the ``phy_dataN`` word that the rising
+``rx_clkN`` edge at the pin captures, as line bit *b* of that word, which is
+``phy_dataN`` bit *b*, or bit 63 - *b* when bit reversal is set. Its time is
+taken as (63 - *b*) / 64 of an ``rx_clk`` period before that edge, as if the 64 bits of each word arrived evenly over the
+period that ends at its capture edge. The transport layer takes the beat on
+the next ``core_clk`` edge, one cycle later.
+
+Counted this way, every codeword of a release period has the same latency in
+every period. Counted from the capture edge itself, the latency is smaller by
+(63 - *b*) / 64 x 16/9 core cycles (0 to 1.75 cycles). That part changes from
+period to period, because a release period of 98,100 line bits is not a whole
+number of 64-bit words. The codeword's first bit moves by 52 bit positions in
+its word each period, and the pattern repeats every 16 periods.
+
+The release point fixes the output edge. Take edge 0 as the ``core_clk``
+edge that first samples SYSREF high. The counter is 0 in the cycle after edge
+1, the release point is the cycle that follows edge RELEASE_OFFSET + 1, the
+first paced read is two cycles later and the beat reaches the port 3 cycles
+after that. The ``out_frame_start`` beat of the codeword released at a release
+point therefore leaves on edge RELEASE_OFFSET + 6, plus a whole number of
+release periods. This holds while PACING_BEATS is at least half of
+RELEASE_PERIOD and below it, as at the line-rate setting of 2,313 beats in
+2,725 cycles. The time of the codeword at the PHY is set by the system, so
+the latency is RELEASE_OFFSET + 6 core cycles plus the time from that
+codeword's first bit at the PHY to edge 0. Each core cycle added to
+RELEASE_OFFSET adds one core cycle to the latency of every lane and 0.849
+beats to each lane's start age, as long as every age stays within 0 to 63
+beats. The window thus lets the latency be placed within 75.4 core cycles
+(67.0 ns). RELEASE_PERIOD only sets how often the release points recur. The
+latency repeats from period to period only when RELEASE_PERIOD is a multiple
+of 2,725 cycles, which is 18 frames, with PACING_BEATS the same multiple of
+2,313 and SYSREF on that grid.
+
+All lanes leave in the same beat, so the lanes' latencies differ by their
+skew at the PHY pins. The 18 codewords of a period also differ slightly from
+one another, because the beats are read at an even pace while codeword starts
+reach the deskew buffers on the gearbox's valid pattern.
+
+The top-level testbench measures the latency at this point. Its PHY source
+drives each word just after an ``rx_clk`` edge and records the capture edge
+that follows with the start bit's position in the word. The output checker
+samples the port at the falling edge of ``core_clk`` and credits the beat to
+the rising edge before it. In the RTL both ends lie at the pins. Every run
+that prints a figure reports lane 0's latest release (the codeword released
+at the release point) and the largest latency of any lane and codeword. The
+checker compares each codeword's latency with that of the same codeword of an
+earlier period and fails the run on any difference. SYSREF is placed by the
+bench, and RELEASE_OFFSET stays at its default of 100, with every lane's age
+at 26 to 31 beats. RELEASE_OFFSET could therefore move the latency of these
+lanes by about 30 cycles down or 37 cycles up.
+
+The runs below were made with ``make bench-NAME`` at commit ``56de67e``, on
+RTL and testbench unchanged since commit ``d55e2b7``. The latency check of
+``make check-latency`` (``scripts/check_latency.py``) runs the first four and
+passed there with 481.37 core cycles in every run. The same runs at commit
+``8a440e9`` gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - Event in mid-traffic
+     - Lane 0 latency
+   * - ``workload``
+     - none, four lanes at line rate with errors
+     - 481.37 cycles
+   * - ``reset_core``
+     - ``core_rst_n`` for 20 ``cfg_clk`` cycles and SYSREF again on the grid,
+       then three ``core_rst_n`` pulses of 300 ps near the end of a
+       codeword's search. Every lane returns on codeword 45 and then on
+       codeword 117.
+     - 481.37 cycles
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` for 10 ``cfg_clk`` cycles while the output runs
+     - 481.37 cycles
+   * - ``reset_rx``
+     - ``rx_rst_n0`` to ``rx_rst_n3``, each alone for 20 ``rx_clk`` cycles.
+       Each lane relocks and returns, lanes 0 and 1 on codeword 27 and lanes
+       2 and 3 on codeword 63.
+     - 481.37 cycles
+   * - ``drift``
+     - Lane 1 drifts out of its window and then slips the FIFO above 703 MHz.
+       It relocks and returns on codeword 45.
+     - not printed
+   * - ``skew``
+     - Lane 1 is reset, relocks, is missing at the next release point and
+       returns one period later on codeword 63.
+     - not printed
+
+The figure is 481.37 core cycles, which is 427.9 ns at 1.125 GHz (428.9 ns at
+the bench's 891 ps clock). The largest latency of any lane and codeword is
+481.48 cycles in the workload run. In ``reset_cfg`` no lane is released after
+the reset, so the figure is that of the release before it, and the output runs
+on with every beat checked. In ``drift`` and ``skew`` the lane returns on a
+codeword that stands at the same place in the release period as the codeword
+of its first release (45 and 63 are 9 plus whole periods of 18), so its
+release point and its codeword are both whole periods later. The bench prints
+no latency for those lanes.
+
+The figure depends on the bench's random lane phases and skew, which differ
+between simulators for the same seed. Sign-off runs the bench in its own
+simulation and records ``bench_latency_cycles``, the largest latency of any
+lane rounded up to whole cycles, as 481 (run record "Rebuild from a clean
+checkout").
 
 Release offset and lane skew
 ----------------------------
@@ -126,20 +342,47 @@ Scan
 ----
 
 The block has nine chains, shifted at 100 MHz with ``scan_en`` and
-``test_mode`` held at 1. Clock gates are enabled by ``scan_en`` during shift.
-The reset synchronizers are not in the chains, and their outputs are held
-inactive by ``test_mode``.
+``test_mode`` held at 1. ``test_mode`` stays at 1 through shift and capture,
+because it holds the reset synchronizers' outputs inactive. The synchronizers
+are not in the chains. Clock gates are enabled by ``scan_en`` during shift.
 
-=======  ==============  ==============================================
-Chain    Clock           Contents
-=======  ==============  ==============================================
-0 to 3   ``core_clk``    a segment of top flops, then lane N's chain 0
-4 to 7   ``rx_clkN``     lane N's chain 1
-8        ``cfg_clk``     the top's ``cfg_clk`` flops
-=======  ==============  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 48 28
 
-``scan_in[N]`` and ``scan_out[N]`` belong to chain N. Chain lengths are given
-by the flow with the netlist.
+   * - Chain
+     - Clock
+     - Contents
+     - Flops
+   * - 0 to 3
+     - ``core_clk``
+     - a segment of top flops, then lane N's chain 0
+     - 5,704, 5,704, 5,704 and 5,701
+   * - 4 to 7
+     - ``rx_clkN``
+     - lane N's chain 1
+     - 593 each
+   * - 8
+     - ``cfg_clk``
+     - the top's ``cfg_clk`` flops
+     - 465
+
+``scan_in[N]`` and ``scan_out[N]`` belong to chain N. The lane's chains 0 and
+1 hold 5,449 and 593 flops. The lengths were counted by
+``scripts/scan_chains.py`` on the netlists of the layouts of commit
+``8e77c8f`` (run record "Project checks"), and a scan shift through every
+chain passed there and on the clean rebuild of commit ``a14c5ab``, whose
+lengths are not recorded. The same script gives the length and polarity of
+each chain of the delivered netlist for the test program.
+
+In ``shift`` the scan ports have 4 ns of the 10 ns period as their budget, on
+the clock of their chain and counted from its mean arrival, like the
+functional ports. ``scan_en`` is held at 1 there and at 0 in ``func``, so
+neither mode times its change. The layout bounds the path from the
+``scan_en`` pin to every flop and clock gate at 6 ns, the shift period less
+the 4 ns port budget. The chip must therefore change ``scan_en`` at the pin at
+most 4 ns after the test clock edge that precedes the first edge that must see
+the change.
 
 AXI4-Lite
 ---------
@@ -158,25 +401,110 @@ Transport output
 ``out_valid`` has no back-pressure, and the transport layer must take each
 beat in the cycle it is valid. At the default settings it is high in 2,313 of
 each 2,725 cycles with at most two cycles between beats, and the first beat
-comes 5 cycles after the first release point. The PHY-to-output latency is
-481 core cycles in the top-level bench at the default settings. A lane that
-loses lock is taken out at once, reads as zero and returns by itself after it
-relocks.
+comes 5 cycles after the first release point. A lane that loses lock is taken
+out at once, reads as zero and returns by itself after it relocks.
 
-SRAM figures
-------------
+Layout figures
+--------------
+
+Figures come from the newest recorded run that gives them. The clean rebuild
+of commit ``a14c5ab`` is recorded in the run record "Rebuild from a clean
+checkout", and the layouts of commit ``8e77c8f`` in the run records "Closing
+the open sign-off items" and "Project checks". Clock figures are measured flat
+across both levels at SS with the late derate. A layout with a changed lane
+outline is being built, and these figures will be replaced from the release
+run.
 
 All 20 SRAMs are ``fakeregfile_128x64``, whose kit views have a typical corner
-only. Their paths are timed with a 10% derate on the typical figures, and every
-timing, power or IR figure that depends on them is an estimate until views for
-the signing corners exist. The simulation model was written for the project,
-because the kit's model has other ports. The IR limit assumes 3 mW per macro,
-while the Liberty view counts about 3 mW for each clock pin at 1.125 GHz. The
-IR figures are therefore conservative.
+only. Their paths are timed with a 10% derate on the typical figures, so every
+figure marked as an estimate below rests on that model until views for the
+signing corners exist.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 16 10 8
 
-The static IR drop limit of 3% per rail is split between the levels, with
-0.75% inside each lane and 2.25% in the top. The top's grid on M8 and M9 is designed for bumps on M9 about
-50 um apart for each rail, and the chip must feed it at that spacing or closer.
+   * - Figure
+     - Lane
+     - Top
+     - Limit
+     - Run
+     - Estimate
+   * - die
+     - 161.0 x 81.8 um, 13,174 um2
+     - 214.2 x 353.7 um, 75,769 um2
+     - 12,900 and 74,600 um2
+     - ``a14c5ab``
+     - no
+   * - ``core_clk`` insertion, pin to any sink
+     - 380.1 ps, both levels
+     -
+     - 595 ps
+     - ``a14c5ab``
+     - yes
+   * - ``core_clk`` arrival at sinks without an offset
+     - 335.1 to 380.1 ps, both levels
+     -
+     - 100 ps spread
+     - ``a14c5ab``
+     - yes
+   * - ``core_clk`` port registers from their mean
+     -
+     - 4.2 ps
+     - 44.4 ps
+     - ``8e77c8f``
+     - yes
+   * - ``rx_clkN`` insertion and skew
+     - 121.3 ps and 2.6 ps in each lane
+     -
+     - 350 ps and 80 ps
+     - ``a14c5ab``
+     - no
+   * - ``cfg_clk`` against ``core_clk`` at the crossing registers
+     - 21.2 ps
+     -
+     - 100 ps
+     - ``8e77c8f``
+     - yes
+   * - deskew SRAM gate offset, planned 110 ps early
+     -
+     - 137.6 ps, open
+     - within 15 ps of plan, at most 120 ps
+     - ``a14c5ab``
+     - yes
+   * - setup slack at SS
+     - +68.4 ps
+     - +37.5 ps
+     - 0
+     - ``a14c5ab``
+     - yes
+   * - hold slack at FF
+     - +12.2 ps
+     - +1.7 ps
+     - 0
+     - ``a14c5ab``
+     - yes
+   * - output paths, setup at SS and hold at FF
+     -
+     - +266.0 ps and +55.4 ps
+     - 0
+     - ``8e77c8f``
+     - no
+   * - worst hold on ``cfg_clk`` paths, flat, SS
+     - 12.1 ps, both levels
+     -
+     - 0
+     - ``8e77c8f``
+     - no
+   * - static IR drop per rail
+     - 0.35%
+     - 1.09%
+     - 0.75% and 2.25%
+     - ``a14c5ab``
+     - yes
+   * - power at the workload, the top with its lanes
+     - 24.7 mW
+     - 119.1 mW
+     - none
+     - ``a14c5ab``
+     - yes
