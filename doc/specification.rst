@@ -18,12 +18,39 @@ Levels
 
 The lane is hardened once and placed four times in the top.
 
-==============  ===============  ==================================  ==========================  ==================  ==========================
-Level           Module           Instances                           Planned cells               Synthesized cells   Routed cells
-==============  ===============  ==================================  ==========================  ==================  ==========================
-lane partition  ``jrx_lane``     ``u_lane0`` (north) to ``u_lane3``  27,000 each                 32,732 each         35,264 each
-top             ``gazelle_jrx``  one                                 10,000 own, 118,000 in all  5,198 own           7,218 own, 136,630 in all
-==============  ===============  ==================================  ==========================  ==================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 20 14 16
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Synthesized cells
+     - Routed cells
+   * - lane partition
+     - ``jrx_lane``
+     - ``u_lane0`` (north) to ``u_lane3``
+     - about 33,000 each at ``KES_CELLS`` = 12
+     - 32,732 each
+     - 35,264 each
+   * - top
+     - ``gazelle_jrx``
+     - one
+     - about 5,200 own, about 137,000 in all
+     - 5,198 own
+     - 7,218 own, 136,630 in all
+
+The first estimates were 27,000 cells for each lane and 10,000 for the top's
+own logic, 118,000 in all. The planned counts were set to what the first
+synthesis of the complete RTL gave, and the unit tables below keep the first
+estimates beside the synthesized counts. The lane is larger than its estimate
+for two reasons. The decoder's error queue, which lets an uncorrectable
+codeword pass unchanged, holds 30 error values with their group indices in
+flip-flops, and the corrector that keeps it and the descrambler take 6,349
+cells against 1,500 estimated. The key-equation array is at its smallest legal
+size, 12 cells, and still takes 8,995 cells against 6,000 estimated. The top's
+own logic takes about half its estimate.
 
 The lane count is from the synthesis sweep of ``KES_CELLS`` (run record
 "Synthesis of the lane and choice of KES_CELLS") and includes the four
@@ -36,7 +63,7 @@ The parameter ``KES_CELLS`` sets the number of processing cells in the
 key-equation array. It is legal from 12 to 24 and defaults to 12. The lanes are
 instantiated without a parameter override. Synthesis gave 32,732 lane cells at
 12, 33,951 at 16, 36,348 at 20 and 36,897 at 24. Every legal size lies above the
-planned 27,000 cells, and 12 is the size nearest to it.
+first estimate of 27,000 cells, and 12 is the size nearest to it.
 
 Clocks and rates
 ----------------
@@ -148,7 +175,7 @@ on ``rx_clk`` and the later units on ``core_clk``. The synthesized counts are
 those at 12 cells from the synthesis run record.
 
 ======================  ===================================================================  ===============  ===========
-Unit                    Function                                                             Planned cells    Synthesized
+Unit                    Function                                                             First estimate   Synthesized
 ======================  ===================================================================  ===============  ===========
 ``rx_capture``          port register for ``phy_data`` on ``rx_clk``                         1,200 with FIFO  2,097
 ``elastic_fifo``        8 x 64 asynchronous FIFO with Gray pointers
@@ -316,7 +343,7 @@ Deskew and release
 ------------------
 
 ===================================  ===========================================================  =============
-Unit                                 Function                                                     Planned cells
+Unit                                 Function                                                     First estimate
 ===================================  ===========================================================  =============
 ``axi_regs``                         AXI4-Lite slave on ``cfg_clk``                               3,000
 ``cfg_bridge``                       working copies, events, write strobe, register mirror        1,500
