@@ -490,8 +490,10 @@ exactly 5 cycles after the release point.
 
 The PHY-to-output latency is fixed by SYSREF, RELEASE_OFFSET and the lane skew.
 It is the same after any reset, as long as SYSREF keeps its grid and the
-registers are programmed alike. The top-level bench measures 481 core cycles
-(see `Measured results`_).
+registers are programmed alike. The integration notes define it from the PHY
+pin to the output edge and derive it from SYSREF and RELEASE_OFFSET. The
+top-level bench measures 481.37 core cycles for lane 0 (see
+`Measured results`_).
 
 Resets
 ------
@@ -783,11 +785,13 @@ The static IR drop limit is 3% per rail, and the drops of the two levels add
 because the lane is fed through its M5 straps from the top's grid. The limit is
 split into 0.75% inside the lane and 2.25% in the top. The top's estimate of
 85 to 100 mW over 0.059 mm^2 (1.4 to 1.7 W/mm^2) needs the larger share, while
-the lane's drop is small. The top's grid is fed at bumps on M9, taken 50 um
-apart for each rail, and each bump is modelled as several feed points across
-its pad on the M9 straps. The limit assumes 3 mW per SRAM. The macro's Liberty
-counts about 3 mW for each clock pin at 1.125 GHz, which makes the analysis
-conservative. Power density is checked at the first placement.
+the lane's drop is small. The top's grid was planned for bumps on M9 about
+50 um apart for each rail, and the limit for 3 mW per SRAM. Sign-off feeds
+each rail over the top's M9 straps, which are its supply pins, along their
+whole length, and takes each SRAM's power from its Liberty view at the
+workload's activity, so neither assumption is part of its figure. The
+integration notes give what this leaves to the chip. Power density is checked
+at the first placement.
 
 Verification
 ------------
@@ -812,8 +816,8 @@ reset_cfg       ``cfg_rst_n`` in mid-traffic, output and latency unchanged, regi
 reset_rx        each ``rx_rst_nN`` alone in mid-traffic with one SYSREF pulse, the lane returns
                 at the same latency and the others are undisturbed
 drift           a lasting frequency offset on one lane raises drift and takes the lane out, a
-                clock above gearbox saturation slips the FIFO, and the lane returns at its
-                former latency
+                clock above gearbox saturation slips the FIFO, and the lane returns on the
+                codeword of the release period on which it was first released
 errors          up to 15 symbol errors corrected, more counted as failed, counters
 bitrev          reversed PHY words received with bit reversal set
 missing         a lane absent at the release point is missing, the others flow, it is released later
@@ -838,9 +842,11 @@ layouts (run records "Closing the open sign-off items" and "Project checks").
 ================================  ==================  ===============================================
 Figure                            Value               Source
 ================================  ==================  ===============================================
-PHY-to-output latency             481 core cycles     ``bench_latency_cycles`` of the sign-off runs,
-                                                      481.37 in the workload run and in each reset
-                                                      run (``make check-latency``)
+PHY-to-output latency             481.37 core         lane 0 at the release point in the workload
+                                  cycles              run and in each reset run
+                                                      (``make check-latency``), largest of any lane
+                                                      481.48, and 481 as ``bench_latency_cycles``
+                                                      of the sign-off runs
 decoder rate                      136.52 cycles       ``bench_decode_cycles`` of the sign-off runs,
                                                       28 codewords
 lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
