@@ -607,6 +607,44 @@ module gazelle_jrx_tb;
     $display("FIGURE latency_cycles %0d", int'(cycles + 0.5));
   endfunction
 
+  // The latency is printed to 0.01 core cycles, the bench's resolution, and may move by no more across a
+  // reset or relock. Times are exact to the picosecond, and a changed release moves it by whole cycles.
+  localparam real LATENCY_RESOLUTION_CYCLES = 0.01;
+
+  longint latency_before64[LANES] = '{default: 0};
+
+  // each lane's latency at its latest release point, kept before a reset or relock
+  function automatic void keep_latency(bit [3:0] lanes);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane]) begin
+        if (point_codeword[lane] < 0)
+          fail($sformatf("lane %0d has no latency to keep", lane));
+        latency_before64[lane] = point_latency64[lane];
+      end
+  endfunction
+
+  // the first codeword at a release point from codeword first on, against the latency kept
+  task automatic compare_latency(int lane, int first, string what);
+    longint deadline;
+    real kept;
+    real measured;
+    string where;
+
+    deadline = core_cycle + 2 * release_period;
+    while (point_codeword[lane] < first && core_cycle < deadline)
+      @(posedge core_clk);
+    if (point_codeword[lane] < first) begin
+      fail($sformatf("lane %0d left no codeword from %0d on at a release point after the %s", lane, first, what));
+      return;
+    end
+    kept = real'(latency_before64[lane]) / 64.0 / CORE_PERIOD_PS;
+    measured = real'(point_latency64[lane]) / 64.0 / CORE_PERIOD_PS;
+    where = $sformatf("lane %0d on codeword %0d, %.2f before", lane, point_codeword[lane], kept);
+    $display("PHY-to-output latency: %.2f core cycles at the release point after the %s, %s", measured, what, where);
+    if (measured - kept > LATENCY_RESOLUTION_CYCLES || kept - measured > LATENCY_RESOLUTION_CYCLES)
+      fail($sformatf("lane %0d latency %.2f core cycles after the %s, %.2f before", lane, measured, what, kept));
+  endtask
+
   // LANE_DESKEW keeps the start age of the last release point until the next one
   task automatic check_age_held(string what);
     logic [31:0] first[LANES];
@@ -698,6 +736,7 @@ module gazelle_jrx_tb;
     start_link(4'b0);
     bring_up(4'hF, 9);
     run_codewords(4);
+    keep_latency(4'hF);
 
     // every lane hunts on scrambled zeros after the reset and returns two release points later
     codeword = release_codeword(0, 1);
@@ -728,6 +767,8 @@ module gazelle_jrx_tb;
     pulse_sysref();
     for (int lane = 0; lane < LANES; lane++)
       expect_return(lane, codeword);
+    for (int lane = 0; lane < LANES; lane++)
+      compare_latency(lane, codeword, "core reset");
     run_codewords(8);
     check_events(32'h0, 32'h0, "after the core reset");
     expect_running(4'hF, "after the core reset");
@@ -798,6 +839,10 @@ module gazelle_jrx_tb;
       wait_until_running(lane, 2 * release_period);
       lane_may_drop[lane] = 1'b0;
     end
+
+    // against the latency before the first core reset, from the first codeword after the last lock
+    for (int lane = 0; lane < LANES; lane++)
+      compare_latency(lane, target + 2 * FRAMES_PER_PERIOD + 8, "short core resets");
     run_codewords(4);
     check_events(event_lock_lost(0) | event_lock_lost(1) | event_lock_lost(2) | event_lock_lost(3), 32'h0,
                  "after the short core resets");
@@ -805,19 +850,28 @@ module gazelle_jrx_tb;
   endtask
 
   task automatic test_reset_cfg();
+    int codeword;
+
     bit_reverse = 4'b0100;
     configure_sources(LINE_RX_PERIOD_PS, 3);
     start_link(4'b0);
     bring_up(4'hF, 9);
     run_codewords(4);
+    keep_latency(4'hF);
 
     @(posedge cfg_clk);
     cfg_rst_n <= 1'b0;
     repeat (10) @(posedge cfg_clk);
     cfg_rst_n <= 1'b1;
+    codeword = release_codeword(0, 0);
     access_after_reset("cfg", {24'b0, bit_reverse, 4'hF}, 1'b1);
     expect_register(REG_RELEASE_OFFSET, 32'hFFFF, release_offset, "after the cfg reset");
     run_codewords(12);
+
+    // the codeword at the next release point, then two more compared with the period before the reset
+    for (int lane = 0; lane < LANES; lane++)
+      compare_latency(lane, codeword, "cfg reset");
+    run_codewords(2);
     check_events(32'h0, 32'h0, "after the cfg reset");
     expect_running(4'hF, "after the cfg reset");
     report_latency();
@@ -839,6 +893,7 @@ module gazelle_jrx_tb;
         codeword += FRAMES_PER_PERIOD;
       for (int lane = 2 * pair; lane < 2 * pair + 2; lane++)
         release_times[lane] = plan_relock(lane, codeword - 4 + lane % 2);
+      keep_latency(4'b0011 << 2 * pair);
       for (int lane = 2 * pair; lane < 2 * pair + 2; lane++) begin
         lane_may_drop[lane] = 1'b1;
         release_rx_reset(lane, release_times[lane], 1'b1);
@@ -846,6 +901,8 @@ module gazelle_jrx_tb;
       end
       for (int lane = 2 * pair; lane < 2 * pair + 2; lane++)
         expect_return(lane, codeword);
+      for (int lane = 2 * pair; lane < 2 * pair + 2; lane++)
+        compare_latency(lane, codeword, "rx reset");
       run_codewords(2);
       check_events(event_lock_lost(2 * pair) | event_lock_lost(2 * pair + 1),
                    event_lock_lost(2 * pair) | event_lock_lost(2 * pair + 1), "rx resets");
@@ -869,6 +926,7 @@ module gazelle_jrx_tb;
     configure_sources(LINE_RX_PERIOD_PS, 3);
     start_link(4'b0);
     bring_up(4'hF, 9);
+    keep_latency(4'b0010);
 
     // faster by enough to move the codeword start out of the window within one period
     read_register(lane_register(lane, 3), deskew);
@@ -897,9 +955,11 @@ module gazelle_jrx_tb;
     wait_until_running(lane, 3 * release_period);
     lane_may_drop[lane] = 1'b0;
     $display("%0t ps: lane %0d returned on codeword %0d", $time, lane, released_codeword[lane]);
+    compare_latency(lane, released_codeword[lane], "relock");
     run_codewords(4);
     check_events(32'h0, 32'h0, "after the drift");
     expect_running(4'hF, "after the drift");
+    report_latency();
   endtask
 
   task automatic test_errors();

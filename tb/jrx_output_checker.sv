@@ -63,6 +63,10 @@ module jrx_output_checker (
     latency64 = 64 * edge_ps - start_time64[lane][codeword];
     if (codeword == released_codeword[lane])
       release_latency64[lane] = latency64;
+    if ((codeword - released_codeword[lane]) % FRAMES_PER_PERIOD == 0) begin
+      point_latency64[lane] = latency64;
+      point_codeword[lane] = codeword;
+    end
     if (!latency_locked || lane_may_drop[lane])
       return;
     if (latency64 > max_latency64)

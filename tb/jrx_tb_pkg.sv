@@ -160,6 +160,8 @@ package jrx_tb_pkg;
   bit reference_valid[LANES][FRAMES_PER_PERIOD] = '{default: '{default: 0}};
   longint max_latency64 = 0;
   longint release_latency64[LANES] = '{default: 0};
+  longint point_latency64[LANES] = '{default: 0};
+  int point_codeword[LANES] = '{default: -1};
   int released_codeword[LANES] = '{default: 0};
   int release_count[LANES] = '{default: 0};
   int codewords_checked[LANES] = '{default: 0};
