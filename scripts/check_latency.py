@@ -6,9 +6,20 @@ import re
 import subprocess
 import sys
 
-LATENCY = re.compile(r"^PHY-to-output latency: ([0-9.]+) core cycles at the release point", re.M)
+LATENCY = re.compile(r"^PHY-to-output latency: ([0-9.]+) core cycles at the release point$", re.M)
+AFTER = re.compile(r"^PHY-to-output latency: ([0-9.]+) core cycles at the release point after the (.+), "
+                   r"lane ([0-9]) on codeword ([0-9]+), ([0-9.]+) before$", re.M)
 REFERENCE_RUN = "workload"
-RESET_RUNS = ("reset_core", "reset_cfg", "reset_rx")
+LANES = range(4)
+
+# the figures that each run must print after its resets or relock, by event and lane
+AFTER_EVENTS = {
+    "reset_core": [("core reset", lane) for lane in LANES] + [("short core resets", lane) for lane in LANES],
+    "reset_cfg": [("cfg reset", lane) for lane in LANES],
+    "reset_rx": [("rx reset", lane) for lane in LANES],
+    "drift": [("relock", 1)],
+}
+RESET_RUNS = tuple(AFTER_EVENTS)
 
 
 def run_bench(name, logs):
@@ -18,11 +29,34 @@ def run_bench(name, logs):
     log.write_text(result.stdout + result.stderr)
     verdicts = re.findall(r"^BENCH (PASS|FAIL)", result.stdout, re.M)
     if result.returncode != 0 or verdicts[-1:] != ["PASS"]:
-        return None, f"bench run {name} did not pass (see {log})"
+        return None, None, f"bench run {name} did not pass (see {log})"
     found = LATENCY.findall(result.stdout)
     if len(found) != 1:
-        return None, f"bench run {name} printed {len(found)} latency lines, not one (see {log})"
-    return found[0], None
+        return None, None, f"bench run {name} printed {len(found)} latency lines, not one (see {log})"
+    return found[0], result.stdout, None
+
+
+# every figure after a reset or relock must be printed once and equal the one before it
+def check_after(name, output, reference):
+    problems = []
+    printed = {}
+    for after, event, lane, _, before in AFTER.findall(output):
+        key = (event, int(lane))
+        if key in printed:
+            problems.append(f"{name} printed lane {lane} after the {event} twice")
+        printed[key] = (after, before)
+    for event, lane in sorted(set(printed) - set(AFTER_EVENTS.get(name, []))):
+        problems.append(f"{name} printed lane {lane} after the {event}, which is not expected")
+    for event, lane in AFTER_EVENTS.get(name, []):
+        if (event, lane) not in printed:
+            problems.append(f"{name} printed no latency of lane {lane} after the {event}")
+            continue
+        after, before = printed[(event, lane)]
+        if after != before:
+            problems.append(f"{name} lane {lane} latency {after} after the {event}, {before} before")
+        if lane == 0 and reference and after != reference:
+            problems.append(f"{name} lane 0 latency {after} after the {event} differs from {reference}")
+    return problems, len(printed)
 
 
 def main():
@@ -33,24 +67,33 @@ def main():
 
     failures = []
     latencies = {}
+    outputs = {}
     for name in (REFERENCE_RUN,) + RESET_RUNS:
-        latency, problem = run_bench(name, arguments.logs)
+        latency, output, problem = run_bench(name, arguments.logs)
         if problem:
             failures.append(problem)
             print(f"{name}: no figure")
             continue
         latencies[name] = latency
+        outputs[name] = output
         print(f"{name}: {latency} core cycles")
 
     reference = latencies.get(REFERENCE_RUN)
+    compared = 0
     for name in RESET_RUNS:
         if reference and name in latencies and latencies[name] != reference:
             failures.append(f"{name} latency {latencies[name]} differs from {reference}")
+        if name in outputs:
+            problems, count = check_after(name, outputs[name], reference)
+            failures += problems
+            compared += count
+            print(f"figures after resets or relock in {name}: {count}")
 
     if failures:
         print(f"FAIL: latency across resets: {'; '.join(failures)}")
         sys.exit(1)
-    print(f"PASS: latency across resets, {reference} core cycles in every run")
+    print(f"PASS: latency across resets, {reference} core cycles in every run, "
+          f"{compared} figures after resets and a relock unchanged")
 
 
 if __name__ == "__main__":
