@@ -121,3 +121,36 @@ signoff:
 	done; \
 	if [ -s signoff/pending ]; then echo "pending:"; cat signoff/pending; fi; \
 	exit $$status
+
+# skew schedule, level figures and worst paths for the hand-off document, from both routed levels
+# Hold-buffer figures are wanted even over their limit, so that check's verdict is left to check-hold-buffers.
+SKEW_BUILD ?= build/skew
+SKEW_FRAGMENT ?= doc/skew_schedule_figures.inc
+SKEW_RECORD ?= runs/worst_paths.rst
+skew_parasitics = $(or $(SKEW_SPEF_$(1)),build/$(1)/$(1).spef)
+skew_fail = { tail -3 $(1); echo "FAIL: skew report: $(2)"; exit 1; }
+
+.PHONY: skew-report
+
+skew-report: CHECK_BUILD = $(SKEW_BUILD)
+skew-report:
+	@$(call check_export,1)
+	@rm -rf $(SKEW_BUILD)/flat $(SKEW_BUILD)/levels $(SKEW_BUILD)/hold_buffers
+	@$(foreach mode,func shift,$(foreach corner,SS FF,mkdir -p $(SKEW_BUILD)/flat/$(mode)_$(corner) && \
+	  $(check_flat_env) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SCHEDULE=$(CHECK_SCHEDULE) \
+	  CHECK_OUT=$(SKEW_BUILD)/flat/$(mode)_$(corner) CHECK_REPORT=$(SKEW_BUILD)/flat/$(mode)_$(corner)/report.txt \
+	  $(call check_layout,scripts/skew_offsets.tcl,$(SKEW_BUILD)/flat/$(mode)_$(corner)/log.txt) || \
+	  $(call skew_fail,$(SKEW_BUILD)/flat/$(mode)_$(corner)/log.txt,offsets $(mode) $(corner));))
+	@$(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(foreach corner,SS FF,\
+	  mkdir -p $(SKEW_BUILD)/levels/$(level)_$(mode)_$(corner) && $(call check_level_env,$(level)) \
+	  CHECK_DB=$(call check_database,$(level)) CHECK_SPEF=$(call skew_parasitics,$(level)) CHECK_MODE=$(mode) \
+	  CHECK_CORNER=$(corner) CHECK_OUT=$(SKEW_BUILD)/levels/$(level)_$(mode)_$(corner) \
+	  CHECK_REPORT=$(SKEW_BUILD)/levels/$(level)_$(mode)_$(corner)/report.txt \
+	  $(call check_layout,scripts/level_paths.tcl,$(SKEW_BUILD)/levels/$(level)_$(mode)_$(corner)/log.txt) || \
+	  $(call skew_fail,$(SKEW_BUILD)/levels/$(level)_$(mode)_$(corner)/log.txt,$(level) $(mode) $(corner));)))
+	@mkdir -p $(SKEW_BUILD)/hold_buffers
+	@$(foreach level,$(CHECK_LEVELS),$(call check_level_env,$(level)) CHECK_DB=$(call check_database,$(level)) \
+	  CHECK_REPORT=$(SKEW_BUILD)/hold_buffers/$(level).rpt \
+	  $(call check_layout,scripts/check_hold_buffers.tcl,$(SKEW_BUILD)/hold_buffers/$(level).log) || true;)
+	@python3 scripts/skew_report.py --build $(SKEW_BUILD) --fragment $(SKEW_FRAGMENT) --record $(SKEW_RECORD) \
+	  $(foreach level,$(CHECK_LEVELS),--database $(level)=$(call check_database,$(level)))
