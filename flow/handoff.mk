@@ -21,7 +21,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval views-$(level): $(foreach corner,$(VIEW_
 # hand-off of both levels
 HANDOFF := build/handoff
 HANDOFF_CHECK := build/handoff_check
-handoff_checkers := scripts/handoff_wrapper.py scripts/check_handoff.tcl scripts/check_handoff_gds.py scripts/check_logs.py
+handoff_checkers := scripts/handoff_wrapper.py scripts/check_handoff.tcl scripts/check_handoff_gds.py scripts/check_logs.py \
+  $(PNR_EXPECTED_WARNINGS)
 
 # Sign-off extracts every corner afresh with the kit's one set of RC rules, so the routed database's
 # own extraction is handed over once for each of its corners.
@@ -60,9 +61,6 @@ handoff_read = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_FOLDER=$(HANDOFF) HANDOFF_LE
   HANDOFF_WRAPPER=$(HANDOFF_CHECK)/$(1)_wrapper.v HANDOFF_BLOCKS="$(handoff_blocks_$(1))" \
   CHECK_REPORT=$(HANDOFF_CHECK)/$(1)_$(2).rpt $(call pnr_run,scripts/check_handoff.tcl,$(HANDOFF_CHECK)/$(1)_$(2).log)
 
-# filler and tap cells have no timing view, so linking a netlist names each of them
-HANDOFF_LOG_ALLOW := LEF master (FILLER|TAPCELL)\w* has no liberty cell
-
 check-handoff:
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
@@ -75,5 +73,6 @@ check-handoff:
 	  -rd lef=$(HANDOFF)/$(level).lef -rd top_name=$(level) -rd allow_empty=fakeregfile_128x64 \
 	  -rd report=$(HANDOFF_CHECK)/$(level)_gds.rpt > $(HANDOFF_CHECK)/$(level)_gds.log 2>&1;)
 	@python3 scripts/verdict.py --show "hand-off read-back" $(handoff_reports); status=$$?; \
-	python3 scripts/check_logs.py --allow '$(HANDOFF_LOG_ALLOW)' "hand-off read-back logs" $(handoff_logs) || status=1; \
+	python3 scripts/check_logs.py --expected $(PNR_EXPECTED_WARNINGS) "hand-off read-back logs" $(handoff_logs) \
+	  || status=1; \
 	exit $$status

@@ -9,10 +9,15 @@ MESSAGE = re.compile(r"^(\[(WARNING|ERROR)\b|(Warning|Error):)")
 
 def main():
     parser = argparse.ArgumentParser(description="fail on any warning or error in tool logs")
-    parser.add_argument("--allow", action="append", default=[], help="pattern of a message that is expected")
+    parser.add_argument("--expected", type=pathlib.Path, help="file of patterns of expected messages, one a line")
     parser.add_argument("check")
     parser.add_argument("logs", nargs="+", type=pathlib.Path)
     arguments = parser.parse_args()
+
+    expected = []
+    if arguments.expected:
+        lines = arguments.expected.read_text().splitlines()
+        expected = [re.compile(line) for line in lines if line.strip() and not line.startswith("#")]
 
     failures = []
     for log in arguments.logs:
@@ -20,7 +25,7 @@ def main():
             failures.append(f"{log} is missing")
             continue
         messages = [line for line in log.read_text(errors="replace").splitlines()
-                    if MESSAGE.match(line) and not any(re.search(pattern, line) for pattern in arguments.allow)]
+                    if MESSAGE.match(line) and not any(pattern.search(line) for pattern in expected)]
         for line in messages[:20]:
             print(f"{log.name}: {line}")
         if messages:
