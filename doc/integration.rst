@@ -245,45 +245,50 @@ the rising edge before it. In the RTL both ends lie at the pins. Every run
 that prints a figure reports lane 0's latest release (the codeword released
 at the release point) and the largest latency of any lane and codeword. The
 checker compares each codeword's latency with that of the same codeword of an
-earlier period and fails the run on any difference. SYSREF is placed by the
-bench, and RELEASE_OFFSET stays at its default of 100, with every lane's age
-at 26 to 31 beats. RELEASE_OFFSET could therefore move the latency of these
-lanes by about 30 cycles down or 37 cycles up.
+earlier period and fails the run on any difference. Each reset run and the
+``drift`` run also print the latency of every lane that the event touches at
+the first release point after it, beside that lane's figure before it, and
+fail when the two differ by more than 0.01 core cycles. That is the resolution
+of the printed figures, while a changed release moves the latency by whole
+cycles. SYSREF is placed by the bench, and RELEASE_OFFSET stays at its default
+of 100, with every lane's age at 26 to 31 beats. RELEASE_OFFSET could
+therefore move the latency of these lanes by about 30 cycles down or 37 cycles
+up.
 
-The runs below were made with ``make bench-NAME`` at commit ``56de67e``, on
-RTL and testbench unchanged since commit ``d55e2b7``. The latency check of
-``make check-latency`` (``scripts/check_latency.py``) runs the first four and
-passed there with 481.37 core cycles in every run. The same runs at commit
-``8a440e9`` gave the same figures.
+The runs below were made with ``make bench-NAME`` at commit ``160aee7``, on
+RTL unchanged since commit ``d55e2b7``. The latency check of ``make
+check-latency`` (``scripts/check_latency.py``) runs the first four and
+``drift``, and passed there with lane 0 at 481.37 core cycles in every run and
+every figure after an event equal to the one before it (run record "Latency
+across resets and relock"). Lanes 0 to 3 measure 481.37, 476.82, 476.49 and
+476.52 core cycles, before and after every event.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 66 20
+   :widths: 14 56 30
 
    * - Run
      - Event in mid-traffic
-     - Lane 0 latency
+     - Latency compared after it
    * - ``workload``
      - none, four lanes at line rate with errors
-     - 481.37 cycles
+     - lane 0 only, 481.37 cycles
    * - ``reset_core``
      - ``core_rst_n`` for 20 ``cfg_clk`` cycles and SYSREF again on the grid,
        then three ``core_rst_n`` pulses of 300 ps near the end of a
-       codeword's search. Every lane returns on codeword 45 and then on
-       codeword 117.
-     - 481.37 cycles
+       codeword's search
+     - every lane, on codeword 45 and again on codeword 117
    * - ``reset_cfg``
      - ``cfg_rst_n`` for 10 ``cfg_clk`` cycles while the output runs
-     - 481.37 cycles
+     - every lane, on codeword 27
    * - ``reset_rx``
-     - ``rx_rst_n0`` to ``rx_rst_n3``, each alone for 20 ``rx_clk`` cycles.
-       Each lane relocks and returns, lanes 0 and 1 on codeword 27 and lanes
-       2 and 3 on codeword 63.
-     - 481.37 cycles
+     - ``rx_rst_n0`` to ``rx_rst_n3``, each alone for 20 ``rx_clk`` cycles,
+       after which the lane relocks and returns
+     - lanes 0 and 1 on codeword 27, lanes 2 and 3 on codeword 63
    * - ``drift``
-     - Lane 1 drifts out of its window and then slips the FIFO above 703 MHz.
-       It relocks and returns on codeword 45.
-     - not printed
+     - Lane 1 drifts out of its window and then slips the FIFO above 703 MHz,
+       relocks and returns.
+     - lane 1 on codeword 45
    * - ``skew``
      - Lane 1 is reset, relocks, is missing at the next release point and
        returns one period later on codeword 63.
@@ -291,19 +296,19 @@ passed there with 481.37 core cycles in every run. The same runs at commit
 
 The figure is 481.37 core cycles, which is 427.9 ns at 1.125 GHz (428.9 ns at
 the bench's 891 ps clock). The largest latency of any lane and codeword is
-481.48 cycles in the workload run. In ``reset_cfg`` no lane is released after
-the reset, so the figure is that of the release before it, and the output runs
-on with every beat checked. In ``drift`` and ``skew`` the lane returns on a
-codeword that stands at the same place in the release period as the codeword
-of its first release (45 and 63 are 9 plus whole periods of 18), so its
-release point and its codeword are both whole periods later. The bench prints
-no latency for those lanes.
+481.48 cycles in the workload run. In ``reset_cfg`` no lane is released again,
+and the figure after the reset is that of codeword 27, which the running lanes
+carry at the next release point. A returning lane comes back on a codeword at
+the same place in the release period as that of its first release, codeword 9
+(27, 45, 63 and 117 are 9 plus whole periods of 18), so its release point and
+its codeword are both whole periods later and its latency is unchanged.
 
 The figure depends on the bench's random lane phases and skew, which differ
 between simulators for the same seed. Sign-off runs the bench in its own
 simulation and records ``bench_latency_cycles``, the largest latency of any
 lane rounded up to whole cycles, as 481 (run record "Rebuild from a clean
-checkout").
+checkout"). There lanes 0 to 3 measure 477.65, 480.74, 473.70 and 473.56 core
+cycles, again the same after every event.
 
 Release offset and lane skew
 ----------------------------

@@ -817,7 +817,8 @@ reset_rx        each ``rx_rst_nN`` alone in mid-traffic with one SYSREF pulse, t
                 at the same latency and the others are undisturbed
 drift           a lasting frequency offset on one lane raises drift and takes the lane out, a
                 clock above gearbox saturation slips the FIFO, and the lane returns on the
-                codeword of the release period on which it was first released
+                codeword of the release period on which it was first released, at the same
+                latency
 errors          up to 15 symbol errors corrected, more counted as failed, counters
 bitrev          reversed PHY words received with bit reversal set
 missing         a lane absent at the release point is missing, the others flow, it is released later
