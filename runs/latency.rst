@@ -102,11 +102,11 @@ taken at the 7th edge after the ``core`` and ``cfg`` resets and at the 2nd
 after each ``rx`` reset in the simulator, at the 6th after the ``core`` and
 ``cfg`` resets in sign-off's simulation.
 
-Only ``reset_cfg`` runs longer, by 442 core cycles, and the eleven runs together
-go from 154,845 to 155,287 core cycles (0.3%). The machine was shared while
-the runs were timed. Sign-off's compiled bench, run three times in turn
-before and after the change, took 21.2 to 22.3 s and 19.7 to 22.0 s for the
-eleven runs, so the change is below the noise.
+Only ``reset_cfg`` runs longer, by 442 core cycles, and the eleven runs
+together go from 154,845 to 155,287 core cycles (0.3%). Other jobs loaded the
+machine while the runs were timed. Sign-off's compiled bench, run three times
+in turn before and after the change, took 21.2 to 22.3 s and 19.7 to 22.0 s
+for the eleven runs, so the change is below the noise.
 
 Failure on bad inputs
 ---------------------
