@@ -169,6 +169,115 @@ proc hang_offset_gates {} {
   estimate_parasitics -placement
 }
 
+# takes out the delay cell that drives a gate's clock pin
+proc remove_delay_cell {iterm} {
+  set output [$iterm getNet]
+  set driver [lindex [lmap pin [$output getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+  set cell [$driver getInst]
+  set input [[$cell findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+proc gate_miss {iterm target} {
+  return [expr {[get_property [sta_pin $iterm] arrival_max_rise] - $target}]
+}
+
+proc mean_miss {gates target} {
+  set sum 0.0
+  foreach iterm $gates {
+    set sum [expr {$sum + [gate_miss $iterm $target]}]
+  }
+  return [expr {$sum / [llength $gates]}]
+}
+
+# The gates are hung on placement estimates, and routed wires move the offset, which is their mean arrival, by more
+# than the tolerance. Once the wires are routed globally the offset is measured again. While it lies early by more
+# than a third of the tolerance, the earliest gate gets the delay cell that brings the offset nearest the plan; while
+# it lies late, the latest gate climbs a level of the tree, dropping a delay cell of its own first. A gate moves only
+# where the offset comes nearer the plan, because each gate that is made later also takes hold margin from the
+# registers that feed its SRAM.
+proc trim_offset_gates {parasitics} {
+  global skew_schedule level offset_tolerance trim_buffers
+  foreach offset $skew_schedule {
+    if {[dict get $offset level] ne $level} {
+      continue
+    }
+    set gates [lmap iterm [offset_sinks $offset] {expr {[is_gate $iterm] ? $iterm : [continue]}}]
+    if {![llength $gates]} {
+      continue
+    }
+    set scheduled {}
+    foreach iterm $gates {
+      dict set scheduled [get_full_name [sta_pin $iterm]] 1
+    }
+    set target [expr {[balanced_arrival [dict get $offset clock] $scheduled] - [dict get $offset amount]}]
+    set before [mean_miss $gates $target]
+    set delayed 0
+    set raised 0
+    for {set step 0} {$step < 16} {incr step} {
+      set miss [mean_miss $gates $target]
+      if {abs($miss) <= $offset_tolerance / 3.0} {
+        break
+      }
+      set order [lsort -real -index 1 [lmap iterm $gates {list $iterm [gate_miss $iterm $target]}]]
+      if {$miss < 0} {
+        set iterm [lindex $order 0 0]
+        set name skew_trim_[dict get $offset name]_$delayed
+        set best ""
+        set best_miss $miss
+        foreach cell $trim_buffers {
+          insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -buffer_name $name -net_name $name
+          estimate_parasitics $parasitics
+          set trial [mean_miss $gates $target]
+          if {abs($trial) < abs($best_miss)} {
+            set best $cell
+            set best_miss $trial
+          }
+          remove_delay_cell $iterm
+          estimate_parasitics $parasitics
+        }
+        if {$best eq ""} {
+          break
+        }
+        insert_buffer -buffer_cell $best -load_pins [sta_pin $iterm] -buffer_name $name -net_name $name
+        estimate_parasitics $parasitics
+        incr delayed
+      } else {
+        set iterm [lindex $order end 0]
+        set net [$iterm getNet]
+        set chain [clock_ancestors $net]
+        if {[llength $chain] < 2} {
+          break
+        }
+        $iterm disconnect
+        $iterm connect [lindex $chain 1 0]
+        estimate_parasitics $parasitics
+        if {abs([mean_miss $gates $target]) >= abs($miss)} {
+          $iterm disconnect
+          $iterm connect $net
+          estimate_parasitics $parasitics
+          break
+        }
+        incr raised
+
+        # a delay cell left without loads goes
+        if {[$net getITermCount] == 1} {
+          set driver [[lindex [$net getITerms] 0] getInst]
+          if {[string match skew_* [$driver getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+          }
+        }
+      }
+    }
+    puts [format "skew offset %s trimmed: %d delay cells, %d gates raised a level, mean miss %.1f ps before, %.1f ps after" \
+      [dict get $offset name] $delayed $raised $before [mean_miss $gates $target]]
+  }
+}
+
 # A clock that crosses to another is delayed at its root until its registers meet the other's mean arrival.
 proc balance_clock {clock reference} {
   global delay_buffer

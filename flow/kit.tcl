@@ -26,6 +26,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_R
+# offset trim after global routing, slowest first
+set trim_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 
 # An SRAM clock pin loads its gate with 25 fF, which the wrapper's ICGx1 drives with a slew of 160 ps.
 set sram_gate_cell ICGx5_ASAP7_75t_SL

@@ -23,6 +23,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
+source flow/skew_schedule.tcl
+source flow/apply_skew.tcl
+trim_offset_gates -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[stage_slack max [lindex $corners 0]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
@@ -45,8 +48,6 @@ if {[check_antennas] > 0} {
 }
 
 estimate_parasitics -global_routing
-source flow/skew_schedule.tcl
-source flow/apply_skew.tcl
 report_skew_schedule
 set stage 5_1_grt
 source flow/report_stage.tcl
