@@ -71,3 +71,20 @@ placement, on which it passed.
 
 The pin side, keep-out and utilization rules were not given a bad input of
 their own.
+
+Scan enable through clock inverters
+-----------------------------------
+
+At the lane outline of commit ``fdf8d91`` the placement's repair drove part of
+the ``scan_en`` tree with the kit's clock inverters (``CKINVDCx16``), and the
+floorplan check, which followed only ``BUF`` and ``INV`` cells, failed in the
+CI run of commit ``b0c5b1e``::
+
+   FLOORPLAN FAIL 95 scan flops are not enabled by scan_en
+
+Each of the 95 flops sits behind a pair of clock inverters, so its enable is
+``scan_en`` itself. The check now follows clock inverters as inverters and
+passes on that placement. Given a copy of the placed lane in which one scan
+flop's enable comes from ``scan_en`` through a single clock inverter, it fails::
+
+   FLOORPLAN FAIL 1 scan flops are not enabled by scan_en

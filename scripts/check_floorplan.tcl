@@ -145,7 +145,8 @@ foreach cell $cells {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] kind]} {
+    # repair may drive the enable through the kit's clock inverters too
+    if {$driver eq "" || ![regexp {^(?:CK)?(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
       break
     }
     if {$kind eq "INV"} {
