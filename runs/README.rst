@@ -165,3 +165,6 @@ and at the top it contains the four lanes as blocks. The placed pictures are
 ``jrx_lane_routed.png`` and ``gazelle_jrx_routed.png``. The sign-off verdicts
 and failing items of the last whole runs are in ``jrx_lane_signoff.txt`` and
 ``gazelle_jrx_signoff.txt``, and ``signoff.csv`` holds their recorded figures.
+
+The hand-off views of both levels, their manifest and their read-back are
+recorded in :doc:`handoff`.
