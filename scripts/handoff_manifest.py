@@ -16,7 +16,7 @@ VIEWS = (
     (r"{level}_(?P<corner>{corners})\.spef", "parasitics (SPEF)"),
     (r"{level}_(?P<mode>{modes})\.sdc", "constraints (SDC)"),
 )
-SHARED = {"skew_schedule.tcl": "skew schedule"}
+COMMON = {"skew_schedule.tcl": "skew schedule"}
 MANIFEST = "manifest.csv"
 
 
@@ -30,8 +30,8 @@ def checkout():
 
 
 def classify(name, levels, corners, modes):
-    if name in SHARED:
-        return "both", SHARED[name], "", ""
+    if name in COMMON:
+        return "both", COMMON[name], "", ""
     for level in levels:
         for pattern, view in VIEWS:
             match = re.fullmatch(pattern.format(level=level, corners="|".join(corners), modes="|".join(modes)), name)
@@ -63,7 +63,7 @@ def main():
         rows.append([path.name, level, view, corner, mode, path.stat().st_size, digest(path), commit])
 
     present = {row[0] for row in rows}
-    expected = set(SHARED)
+    expected = set(COMMON)
     for level in arguments.levels:
         expected |= {f"{level}.gds", f"{level}.lef", f"{level}.v"}
         expected |= {f"{level}_{corner}.{suffix}" for corner in arguments.corners for suffix in ("lib", "spef")}
