@@ -11,4 +11,5 @@ holds four hardened ``jrx_lane`` partitions.
    specification
    interface
    integration
+   skew_schedule
    design_review
