@@ -23,17 +23,18 @@ Read-back                         none                   every view, failing on 
 Run
 ---
 
-The run was made in a clean clone of commit ``681d95f`` with
-``make handoff PNR_THREADS=4`` (4 min 46 s). The routed databases of both
-levels (``6_final.odb``, ``.def``, ``.v`` and the extraction) were copied into
-its build folder from the build of the working checkout and kept by ``make -o``, so that the clone
-wrote the views, the SDC and the GDS from them with the committed scripts. The
-stage stamps of that build give the digests of its inputs. The lane's
-``6_final.odb`` begins ``c3bc2287f8b2`` and the top's ``6811e9e5dcbf``. Both
-were routed with ``flow/apply_skew.tcl`` and ``flow/route_global.tcl``, and the
-top also with ``flow/kit.tcl``, in versions that match no commit, so these two
-databases cannot be rebuilt from the commits alone. The top was built on the
-same lane views that the clone wrote, whose digests agree.
+The run was made in a clean clone of commit ``681d95f`` with ``make handoff
+PNR_THREADS=4`` (4 min 46 s). The routed databases of both levels
+(``6_final.odb``, ``.def``, ``.v`` and the extraction) were copied into its
+build folder from the build of the working checkout and kept by ``make -o``, so
+that the clone wrote the views, the SDC and the GDS from them with the
+committed scripts. The stage stamps of that build give the digests of its
+inputs. The lane's ``6_final.odb`` begins ``c3bc2287f8b2`` and the top's
+``6811e9e5dcbf``. Both were routed with ``flow/apply_skew.tcl`` and
+``flow/route_global.tcl``, and the top also with ``flow/kit.tcl``, in versions
+that match no commit, so these two databases cannot be rebuilt from the commits
+alone. The top was built on the same lane views that the clone wrote, whose
+digests agree.
 
 Views
 -----
@@ -96,6 +97,8 @@ Manifest
 ``scripts/handoff_manifest.py`` generated the table below as
 ``build/handoff/manifest.csv`` in this run. Every file comes from checkout
 ``681d95f4ad9e``, a clean tree, and the digest is the start of its SHA-256.
+A trial on the lane alone, from a clone with uncommitted changes, wrote
+``56de67ee9c83-dirty`` in the same column.
 
 ==========================  ========================  ========  =============  ==================
 File                        View                      Corner    Bytes          SHA-256
