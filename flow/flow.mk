@@ -107,12 +107,13 @@ build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(
 $(call stamped,build/$(1)/$(1).gds,build/$(1)/stamps/6_gds,build/$(1)/6_final.def flow/merge_gds.py \
   $(KIT_LEFS) $(KIT_GDS) $(macro_lefs_$(1)) $(macro_gds_$(1)))
 build/$(1)/$(1).gds:
+	mkdir -p build/$(1)/logs
 	$(GDS_MERGE) -rd def_file=build/$(1)/6_final.def -rd top_name=$(1) -rd out_file=$$@ \
 	  -rd "lefs=$(KIT_LEFS) $(macro_lefs_$(1))" -rd "gds_files=$(KIT_GDS) $(macro_gds_$(1))" \
 	  > build/$(1)/logs/6_gds.log 2>&1 || { tail -20 build/$(1)/logs/6_gds.log; exit 1; }
 
 $(call stamped,build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc,build/$(1)/stamps/6_sdc,build/$(1)/6_final.odb \
-  constraints/$(1).sdc flow/write_sdc.tcl)
+  build/$(1)/$(1).spef constraints/$(1).sdc flow/write_sdc.tcl $(call layout_settings,$(1)))
 build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc &:
 	$$(call layout_stage,$(1),write_sdc,6_sdc_func,SIGNOFF_MODE=func FLOW_SDC_OUT=build/$(1)/$(1)_func.sdc)
 	$$(call layout_stage,$(1),write_sdc,6_sdc_shift,SIGNOFF_MODE=shift FLOW_SDC_OUT=build/$(1)/$(1)_shift.sdc)
