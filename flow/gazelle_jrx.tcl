@@ -73,6 +73,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # routing
 # Hold was repaired with margin after the tree, so on global routes only the ends that have lost it are mended.
-set route_hold_margin 5
+# Detailed routing took 4.4 ps more from the AXI inputs, whose hold is spent on the derated cfg_clk insertion
+# against a budget counted from the mean arrival, so the top keeps twice the lane's margin.
+set route_hold_margin 10
 set routing_adjustment {M2-M7 0.1}
 set route_seeds {0 5 7 11 13}
