@@ -28,6 +28,8 @@ set macro_orientations {R0}
 # On the macro grid the SRAM's pin column lies on an M5 track, where the vias down to neighbouring pins crowd one
 # another, so each SRAM is set half a track off it.
 set sram_pin_shift 0.024
+# the SRAM's own M5 straps start this far east of its halo, past its pin column
+set sram_strap_offset 4.0
 
 # scan chains
 # The core_clk chains of the top run through the strip beside each lane and on into the lane's own chain.

@@ -5,8 +5,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0 -extend_to_boundary
+# M8 and M9 carry only power, at 0.4 ohm a square: a pair of straps every 10 um spreads each bump's current over
+# the east strip, whose logic and SRAMs draw most of the top's own power.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -20,6 +22,10 @@ define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M5 M6}
 
 # deskew SRAM supply pins on M4
+# The core's M5 straps cross an SRAM only once or twice, and its 3 mW then dropped 11 mV between the M6 straps and
+# its pins. The SRAM gets M5 straps of its own at a fifth of the core's pitch, clear of the pin column on its west edge.
 define_pdn_grid -name sram -macro -cells $sram_master -halo [list $macro_halo_x $macro_halo_x] \
   -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
