@@ -278,6 +278,63 @@ proc trim_offset_gates {parasitics} {
   }
 }
 
+# On the routed layout the offset's delay cells change threshold voltage, one swap at a time, each the one that brings
+# the mean arrival of the gates nearest the plan, while the offset misses by more than a third of the tolerance.
+proc tune_offset_cells {} {
+  global skew_schedule level offset_tolerance trim_buffers
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach offset $skew_schedule {
+    if {[dict get $offset level] ne $level} {
+      continue
+    }
+    set gates [lmap iterm [offset_sinks $offset] {expr {[is_gate $iterm] ? $iterm : [continue]}}]
+    if {![llength $gates]} {
+      continue
+    }
+    set scheduled {}
+    foreach iterm $gates {
+      dict set scheduled [get_full_name [sta_pin $iterm]] 1
+    }
+    set cells [lmap inst [$block getInsts] {
+      expr {[string match "skew_*[dict get $offset name]_*" [$inst getName]] ? $inst : [continue]}
+    }]
+    set target [expr {[balanced_arrival [dict get $offset clock] $scheduled] - [dict get $offset amount]}]
+    set before [mean_miss $gates $target]
+    set swaps 0
+    while {$swaps < 2 * [llength $cells]} {
+      set miss [mean_miss $gates $target]
+      if {abs($miss) <= $offset_tolerance / 3.0} {
+        break
+      }
+      set best ""
+      set best_miss $miss
+      foreach inst $cells {
+        set kept [$inst getMaster]
+        foreach cell $trim_buffers {
+          if {$cell eq [$kept getName]} {
+            continue
+          }
+          $inst swapMaster [$db findMaster $cell]
+          set trial [mean_miss $gates $target]
+          if {abs($trial) < abs($best_miss)} {
+            set best [list $inst $cell]
+            set best_miss $trial
+          }
+          $inst swapMaster $kept
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      [lindex $best 0] swapMaster [$db findMaster [lindex $best 1]]
+      incr swaps
+    }
+    puts [format "skew offset %s tuned: %d swaps among %d delay cells, mean miss %.1f ps before, %.1f ps after" \
+      [dict get $offset name] $swaps [llength $cells] $before [mean_miss $gates $target]]
+  }
+}
+
 # A clock that crosses to another is delayed at its root until its registers meet the other's mean arrival.
 proc balance_clock {clock reference} {
   global delay_buffer

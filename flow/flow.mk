@@ -99,8 +99,14 @@ $(call stamped,build/$(1)/5_2_route.odb,build/$(1)/stamps/5_2_route,build/$(1)/5
 build/$(1)/5_2_route.odb:
 	$$(call layout_stage,$(1),route_detail,5_2_route)
 
+$(call stamped,build/$(1)/5_3_offsets.odb,build/$(1)/stamps/5_3_offsets,build/$(1)/5_2_route.odb constraints/$(1).sdc \
+  flow/extract.tcl flow/offset_eco.tcl $(call clock_settings,$(1)))
+build/$(1)/5_3_offsets.odb:
+	$$(call layout_stage,$(1),extract,5_3_extract)
+	$$(call layout_stage,$(1),offset_eco,5_3_offsets)
+
 $(call stamped,build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef,\
-  build/$(1)/stamps/6_final,build/$(1)/5_2_route.odb constraints/$(1).sdc flow/final.tcl $(call clock_settings,$(1)))
+  build/$(1)/stamps/6_final,build/$(1)/5_3_offsets.odb constraints/$(1).sdc flow/final.tcl $(call clock_settings,$(1)))
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef &:
 	$$(call layout_stage,$(1),final,6_final,FLOW_CORNERS="$(REPAIR_CORNERS)")
 

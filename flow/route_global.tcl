@@ -15,6 +15,19 @@ estimate_parasitics -global_routing
 set stage 5_1_grt_before_repair
 source flow/report_stage.tcl
 
+# scheduled offsets on routed wires
+# The delay cells that a trim inserts have no global routes until the round ends, so a second round trims what
+# their wires add.
+source flow/skew_schedule.tcl
+source flow/apply_skew.tcl
+global_route -start_incremental
+trim_offset_gates -global_routing
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+trim_offset_gates -global_routing
+
 # repair on global routes
 # Sizing would speed up the hold cells placed after the tree and undo their work, so they are kept as they are.
 foreach inst [[ord::get_db_block] getInsts] {
@@ -22,10 +35,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     set_dont_touch [get_cells [string map {\[ \\\[ \] \\\]} [$inst getName]]]
   }
 }
-global_route -start_incremental
-source flow/skew_schedule.tcl
-source flow/apply_skew.tcl
-trim_offset_gates -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[stage_slack max [lindex $corners 0]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
