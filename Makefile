@@ -15,6 +15,7 @@ endef
 include tools/sim.mk
 -include flow/flow.mk
 -include tools/synth.mk
+-include tools/mutants.mk
 -include scripts/checks.mk
 
 UNIT_BENCHES := $(patsubst tests/units/%.f,%,$(wildcard tests/units/*.f))
@@ -39,3 +40,10 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 
 ci:
 	python3 tests/ci.py
+
+# supply bumps for the top's sign-off, from the routed top's straps
+.PHONY: power-sources
+
+power-sources: build/gazelle_jrx/6_final.def
+	python3 scripts/power_sources.py --def $< \
+	  --output signoff/gazelle_jrx_power.toml

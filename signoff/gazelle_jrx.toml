@@ -1,4 +1,6 @@
-include = "signoff/gazelle_jrx.limits.toml"
+include = ["signoff/gazelle_jrx.limits.toml", "signoff/gazelle_jrx_power.toml"]
+# The supply bumps are fed in as sources. The deskew SRAMs, clocked in most cycles, draw about 4.3 mW each in their
+# typical-only view at the workload, above the 3 mW that the specification assumes, so their power is left as it is.
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 

@@ -69,3 +69,8 @@ scheme = "qualified"
 from = ["u_elastic_fifo.memory"]
 to = ["u_gearbox.buffer"]
 reason = "FIFO words written on rx_clk are read on core_clk only at addresses behind the synchronized write pointer, so a word is stable before the gearbox takes it"
+
+# The specification assumes 3 mW for each SRAM. At the workload the symbol-buffer SRAMs, each port clocked one cycle
+# in four, draw about 1.6 mW in their typical-only view, and this brings each to 3 mW.
+[power]
+macro_mw.fakeregfile_128x64 = 1.4
