@@ -126,22 +126,21 @@ Power
 
 The top's grid has rails on M1 and M2 and straps on M5 to M9. M8 and M9 carry
 the chip's feed. Their straps are 1.6 um wide, M8 running east-west and M9
-north-south, with one VDD and one VSS strap in every 25 um, 1.6 um apart, out
+north-south, with one VDD and one VSS strap in every 10 um, 1.6 um apart, out
 to the die edge. The M9 straps are the block's supply pins. Each lane is fed
-through its own M5 straps, which the top's M6 straps cross.
+through its own M5 straps, which the top's M6 straps cross, and each deskew
+SRAM has M5 straps of its own over its east part.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
-their drops add. The lane has 0.75% and the top 2.25%. Sign-off feeds each
-rail over the M9 straps along their whole length and takes each SRAM's power
-from its Liberty view at the workload's activity. The plan's assumptions of
-bumps on M9 about 50 um apart for each rail and of 3 mW per SRAM are not set
-in the sign-off configuration. The drop from the chip's bumps to the M9 straps
-is therefore not in the block's figures, and it must fit in what the two
-levels leave of the 3%. The SRAM's Liberty counts about 3 mW for each clock
-pin that is clocked in every cycle. The deskew SRAMs are clocked in most cycles
-and the symbol-buffer SRAMs on one cycle in four at each port, so the
-symbol-buffer SRAMs can count less than 3 mW each in the analysis. The figure
-for each macro is not recorded.
+their drops add. The lane has 0.75% and the top 2.25%. Sign-off feeds the top
+from bumps on M9, 50 um apart for each rail, with the ground bumps half a pitch
+east of the supply bumps and each 16 um pad joined to every strap of its rail
+beneath it. The chip's bump map must place a bump of each rail at least that
+densely over the block. The lane is fed over its M5 straps. Each SRAM counts
+at least the 3 mW that the plan assumes: a symbol-buffer SRAM draws about
+1.6 mW in its typical-only view at the workload and is given 1.4 mW more, and
+a deskew SRAM draws about 4.3 mW in that view. These SRAM figures, and every
+drop that includes them, are estimates.
 
 Resets
 ------

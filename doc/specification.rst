@@ -788,12 +788,17 @@ The static IR drop limit is 3% per rail, and the drops of the two levels add
 because the lane is fed through its M5 straps from the top's grid. The limit is
 split into 0.75% inside the lane and 2.25% in the top. The top's estimate of
 85 to 100 mW over 0.059 mm^2 (1.4 to 1.7 W/mm^2) needs the larger share, while
-the lane's drop is small. The top's grid was planned for bumps on M9 about
-50 um apart for each rail, and the limit for 3 mW per SRAM. Sign-off feeds
-each rail over the top's M9 straps, which are its supply pins, along their
-whole length, and takes each SRAM's power from its Liberty view at the
-workload's activity, so neither assumption is part of its figure. The
-integration notes give what this leaves to the chip. Power density is checked
+the lane's drop is small. The top is fed from bumps on M9, 50 um apart for each
+rail, with the ground bumps half a pitch east of the supply bumps, and each
+bump's 16 um pad joins every M9 strap of its rail beneath it. The sign-off
+configuration gives these bumps as the feed points (``scripts/power_sources.py``
+writes them from the routed straps). M8 and M9 carry only power, so their
+straps are set 10 um apart. Each SRAM is counted at no less than the assumed
+3 mW: the symbol-buffer SRAMs draw about 1.6 mW in their typical-only view at
+the workload and get 1.4 mW more, and the deskew SRAMs draw about 4.3 mW and
+are left as they are. Each deskew SRAM has M5 straps of its own at a fifth of
+the core's pitch, because one or two core straps across it dropped 11 mV
+between the M6 straps and its pins. Power density is checked
 at the first placement.
 
 Verification
