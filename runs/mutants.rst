@@ -92,12 +92,34 @@ every clock the specification allows, the saturation case of the drift run
 * During a flush the read pointer follows the write pointer, and the FIFO is
   never full. During an ``rx`` reset the mutated enable is low as before.
 
+The equivalence checker cannot confirm this, because it takes the two clocks
+as free, so ``rx_clk`` may tick any number of times between two ``core_clk``
+edges and overwrite a word that has not been read. ``make mutant-proof-top6``
+compares the mutated lane with the lane's RTL and ends inconclusive (exit 2)
+after 1,274 s of its 1,800 s budget, with no relation found and no trace that
+parts the designs. A bench run could show the mutant only with ``rx_clk``
+faster than ``core_clk``, outside the clock relation of the specification.
+Even then the slip restarts the search at about the time the overwritten word
+reaches it, so the word shows at the ports only where it changes the hunt
+after the restart, which the bench cannot aim at without seeing the FIFO. No
+run was added, and mutant 6 stays a survivor.
+
 Mutant 19 holds the write clock gate of symbol-buffer bank 2 enabled
 (``rtl/clock_gate.sv:8``, lane 0). The gate's enable and the macro's write
 enable are one net, ``write_select[2]``. With the gate always enabled the
 macro sees a write clock edge in every cycle, but it writes only while its own
 write enable is high, so its contents and read data do not change. Only power
 changes, and the mutant is equivalent.
+
+``make mutant-proof-top19`` proves it. The symbol buffer with bank 2's write
+gate held open is compared with the unchanged buffer at the buffer's ports,
+with the RAM's simulation model built from registers, because a RAM kept as a
+box is compared at its pins and the mutant does change its write clock. The
+checker answers equivalent (exit 0) in 88 s, starting from reset with
+``scan_en`` at 0 and the registers free, and the whole goal takes 102 s. A
+buffer that is equivalent at its ports gives an equivalent lane wherever it
+stands, so the proof covers the mutant in ``u_lane0`` and in every other
+lane.
 
 Survivors at the lane
 ---------------------
@@ -109,7 +131,8 @@ first, and it emits exactly 136 valid groups from each start, or fewer when
 lock is lost, with no valid group outside a codeword. The symbol buffer
 repeats these marks 424 cycles later and masks words written before a reset.
 
-Mutant 91 holds the syndrome unit's ``active`` flag at 1 out of reset
+Mutant 91 holds the next value of the syndrome unit's ``active`` flag at 1
+out of reset, so that the flag is 1 in every cycle after a reset
 (``rtl/rs_syndrome.sv:75``). The flag matters only in a valid group that is
 not a start, and every such group belongs to a codeword whose start has been
 seen, where the flag is 1 in the unchanged design as well. The group count is
@@ -119,6 +142,18 @@ Mutant 103 holds the descrambler's ``primed`` flag at 1 (``rtl/descrambler.sv:69
 The flag decides only at a start that is not flagged first, and after a reset
 such a start always follows a first one, which sets the flag in the unchanged
 design too.
+
+The checker proves neither. Each needs a relation between the mutated flag
+and the boundary shifter's state rather than a pairing of registers, and the
+search found none. ``make mutant-proof-lane91`` ends inconclusive (exit 2)
+after 1,280 s. ``make mutant-proof-lane103`` with the RAMs as boxes ends not
+equivalent (exit 1), with ``lane_frame_start`` differing in frame 860. A box
+leaves its read data free, so in that trace a RAM hands the corrector a start
+without the first flag while ``primed`` is still 0, which the lane cannot do
+because its RAMs return only the marks that the shifter wrote. With the RAM
+model built in (``MUTANTS="lane103:descrambler:jrx_lane:model"`` on the
+command line), the run ends inconclusive (exit 2) after 1,396 s. Both mutants
+stay survivors on the argument above.
 
 Survivor of the sign-off runs
 -----------------------------
@@ -136,12 +171,68 @@ draw catches 28 of 30 and 20 of 20, with mutants 6 and 19 left, both
 equivalent as above, and the lane's draw catches 30 of 30 and 18 of 20, with
 mutants 91 and 103 left.
 
+Equivalence runs of the survivors
+---------------------------------
+
+Each run copies the RTL, applies the mutant's edit from ``tools/mutants``,
+synthesizes the copy and compares it with the unchanged RTL, failing unless
+the checker proves the two equivalent. ``mutant-proofs`` was run at commit
+``0e5d598``. The other runs were made with the same recipe just before it was
+committed in ``da5fb81``. Every run had ``MUTANT_DIR`` pointing to a scratch
+folder, and the checker's last lines are kept in
+``tools/mutants/verdicts.txt``.
+
+.. code-block:: sh
+
+   make mutant-proofs
+   make mutant-proof-top6
+   make mutant-proof-lane91
+   make mutant-proof-lane103
+   make mutant-proof-lane103 MUTANTS="lane103:descrambler:jrx_lane:model"
+
+=========  =========================================  ==============  ==============================
+Mutant     Change                                     Compared at     Result
+=========  =========================================  ==============  ==============================
+top 6      ``!write_full`` stuck at 1 in the FIFO's   lane, RAMs as   inconclusive (exit 2), 1,274 s
+           write enable                               boxes
+top 19     enable of bank 2's write clock gate        symbol buffer,  equivalent (exit 0), 88 s
+           stuck at 1                                 RAM model
+lane 91    next value of ``active`` stuck at 1        lane, RAMs as   inconclusive (exit 2), 1,280 s
+                                                      boxes
+lane 103   ``primed`` stuck at 1                      lane, RAMs as   not equivalent (exit 1),
+                                                      boxes           through free RAM read data
+lane 103   ``primed`` stuck at 1                      lane, RAM       inconclusive (exit 2), 1,396 s
+                                                      model
+=========  =========================================  ==============  ==============================
+
+``mutant-proofs`` runs the proved mutant alone and passes. To see it fail,
+the edit of top 19 was replaced through ``MUTANT_EDITS`` by one that holds
+bank 2's write gate shut (``bank != 2 && write_select[bank]``). The checker
+found the two not equivalent (exit 1), with ``read_data[11]`` differing in
+frame 1376, and make stopped with an error.
+
+The mutant checks of both levels were run again at commit ``da5fb81`` with the
+commands at the top of this record and their own output folders. They drew
+the same four survivors, under the same numbers and with the same changes.
+
+::
+
+   gazelle_jrx  all      93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   gazelle_jrx  control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   jrx_lane     all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   jrx_lane     control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The sign-off check makes its own proofs and does not read these, so its
+figures still count mutant 19 among the survivors. The bench was not changed.
+
 What is not checked
 -------------------
 
 Gate-level runs, coverage of the mutated netlists and a second seed of the
-draw were not run. The answer to mutant 103 at the top rests on the lane's
-timing from the PHY to its search end, about 429 cycles. A change of that
-timing by more than a cycle would let all three pulses miss the marker and the
-check would pass without showing it, so the offsets must follow any change of
-the lane's latency.
+draw were not run. The top's mutant 6 and the lane's mutants 91 and 103 rest
+on the arguments above and not on a proof, and the proof of the top's mutant
+19 takes the RAM's simulation model for the macro. The answer to mutant 103
+at the top rests on the lane's timing from the PHY to its search end, about
+429 cycles. A change of that timing by more than a cycle would let all three
+pulses miss the marker and the check would pass without showing it, so the
+offsets must follow any change of the lane's latency.
