@@ -157,6 +157,33 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 55,004
+   * - :doc:`outline_closure`, top, ``8d7e567``
+     - ``gazelle_jrx``
+     - new outline, offsets trimmed, denser power straps; ``--only`` runs
+     - +92.4 (flow)
+     - 0
+     - +4.6 (flow)
+     - none
+     - 0
+     - 53,703
+   * - :doc:`release`, lane, ``0e5d598``
+     - ``jrx_lane``
+     - clean rebuild, whole sign-off, pass
+     - +79.1
+     - 0
+     - +9.5
+     - none
+     - 0
+     - 6,529
+   * - :doc:`release`, top, ``0e5d598``
+     - ``gazelle_jrx``
+     - clean rebuild, whole sign-off, pass
+     - +98.2
+     - 0
+     - +4.7
+     - none
+     - 0
+     - 53,703
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,

@@ -25,7 +25,7 @@ finish or a report line that cannot be read is a failure. Outputs go to
      - both levels' layouts at SS with the late derate, and
        ``flow/skew_schedule.tcl``
    * - ``check-utilization``
-     - lane 42% to 53%
+     - lane 52% to 54%
      - each level's layout
    * - ``check-hold-buffers``
      - under 10% of cell area
@@ -46,9 +46,11 @@ finish or a report line that cannot be read is a failure. Outputs go to
 The layout checks read ``build/LEVEL/6_final.odb`` unless ``CHECK_STAGE``
 names another stage, ``CHECK_STAGE_LEVEL`` another stage of one level, or
 ``CHECK_DB_LEVEL`` a database by path. ``make checks`` runs them all, and
-``make signoff`` builds both GDS files, runs ``signoff run`` on the lane and
-then the top, prints each verdict, runs every check and fails if the command
-or any check failed. An ``OPEN`` verdict does not fail it, and the rows of
+``make signoff`` builds the hand-off views of both levels, runs ``signoff run``
+on the lane and then the top, prints each verdict, runs every check and fails
+if the command or any check failed. ``make skew-report`` writes the skew
+schedule's figures and the worst paths from the same layouts (run record
+"Worst paths of the routed levels"). An ``OPEN`` verdict does not fail it, and the rows of
 ``signoff/pending`` are printed.
 
 How each check works
