@@ -8,9 +8,10 @@ bench run is named by its test (``test=NAME``) in the top-level testbench, and
 a flow run by the stage and report that shows it. A status of "passes" means
 that the run passes on the complete RTL, in the sign-off command's bench runs
 at commit ``d55e2b7`` and in each ``make bench-NAME`` run. The RTL has not
-changed since that commit. Layout findings are judged on the routed layouts of
-commit ``8e77c8f``, on which both levels give ``SIGNOFF PASS`` in whole
-sign-off runs and ``make checks`` passes.
+changed since that commit. Layout findings are judged in the release run of
+commit ``0e5d598``, in which a clean checkout rebuilt both levels, both give
+``SIGNOFF PASS`` in whole sign-off runs and ``make checks`` passes (run record
+"Release 1.0").
 
 Review findings
 ---------------
@@ -70,7 +71,7 @@ Review findings
        lane), and (440 + 120) x 1.05 = 588 ps. Early offsets hang their sinks
        higher in the tree and delay no other sink.
      - routed clock report, insertion and offsets flat across both levels
-     - passes, insertion 383.5 ps flat, offsets within 7.3 ps of plan
+     - passes, insertion 382.3 ps flat, offsets within 3.6 ps of plan
    * - R5
      - Read pacing assumed a clock ratio that was not stated.
      - Periods of 0.8889 and 1.580 ns give 36.006 bits per cycle, 169 ppm
@@ -99,11 +100,17 @@ Review findings
        gave 2.4 to 2.9% against a 2.0% share, while the lane used about 0.2%
        of its 1.0%.
      - medium
-     - The split is 0.75% in the lane and 2.25% in the top, and each bump is
-       modelled as several feed points across its pad.
+     - The split is 0.75% in the lane and 2.25% in the top. The sign-off
+       configuration feeds the top from bumps 50 um apart for each rail, each
+       pad joined to every M9 strap of its rail beneath it, and counts each
+       SRAM at no less than 3 mW. M8 and M9 straps are 10 um apart, and each
+       deskew SRAM has M5 straps of its own.
      - sign-off IR at both levels, power density at the first placement
-     - passes, 0.35% in the lane and 1.27% in the top in the whole sign-off
-       runs
+     - passes, 0.38% (VDD) and 0.65% (VSS) in the lane and 1.52% and 1.12%
+       in the top. Until commit ``8d7e567`` the sign-off configuration fed the
+       top over its whole M9 straps and took the SRAMs' power from their view,
+       and the top failed at 3.41% once the bumps were given (run record
+       "Closure at the 53% lane outline").
    * - R8
      - The top's PHY ports had no room for their buffers.
      - Lanes flush with the west edge left 264 switching inputs without a row
@@ -134,7 +141,7 @@ Review findings
        and 10,000, ``KES_CELLS`` is set to come nearest them, and each unit's
        count is reported against the plan.
      - synthesis report per unit in the run records
-     - done, 32,732 lane cells at 12 cells against 27,000
+     - done, 32,858 lane cells at 12 cells against 27,000
 
 Cases found in the plan after the review
 ----------------------------------------
@@ -207,8 +214,9 @@ specification's port timing.
        block pin, but the port budgets count from the mean clock arrival at
        the port registers. An early offset of 120 ps was built and measured,
        and then removed, because it gave a port skew of 97.6 ps against
-       44.4 ps and 117 more hold cells. Without it the 162 output paths have
-       +266.0 ps of setup and +55.4 ps of hold, and the port skew is 4.2 ps.
+       44.4 ps and 117 more hold cells. Without it the output paths have
+       +268.5 ps of setup at SS and +54.9 ps of hold at FF, and the port skew
+       is 2.6 ps at SS, in the release run.
      - sign-off port timing and port skew of the top, run record "Closing the
        open sign-off items"
      - did not hold

@@ -373,11 +373,10 @@ are not in the chains. Clock gates are enabled by ``scan_en`` during shift.
 
 ``scan_in[N]`` and ``scan_out[N]`` belong to chain N. The lane's chains 0 and
 1 hold 5,449 and 593 flops. The lengths were counted by
-``scripts/scan_chains.py`` on the netlists of the layouts of commit
-``8e77c8f`` (run record "Project checks"), and a scan shift through every
-chain passed there and on the clean rebuild of commit ``a14c5ab``, whose
-lengths are not recorded. The same script gives the length and polarity of
-each chain of the delivered netlist for the test program.
+``scripts/scan_chains.py`` on the netlists of the release run of commit
+``0e5d598`` (run record "Release 1.0"), where a scan shift through every chain
+passed. The same script gives the length and polarity of each chain of the
+delivered netlist for the test program.
 
 In ``shift`` the scan ports have 4 ns of the 10 ns period as their budget, on
 the clock of their chain and counted from its mean arrival, like the
@@ -411,13 +410,10 @@ out at once, reads as zero and returns by itself after it relocks.
 Layout figures
 --------------
 
-Figures come from the newest recorded run that gives them. The clean rebuild
-of commit ``a14c5ab`` is recorded in the run record "Rebuild from a clean
-checkout", and the layouts of commit ``8e77c8f`` in the run records "Closing
-the open sign-off items" and "Project checks". Clock figures are measured flat
-across both levels at SS with the late derate. A layout with a changed lane
-outline is being built, and these figures will be replaced from the release
-run.
+Figures come from the release run of commit ``0e5d598`` (run record
+"Release 1.0"), in which a clean checkout rebuilt both levels with ``make
+signoff``. Clock figures are measured flat across both levels at SS with the
+late derate.
 
 All 20 SRAMs are ``fakeregfile_128x64``, whose kit views have a typical corner
 only. Their paths are timed with a 10% derate on the typical figures, so every
@@ -426,89 +422,80 @@ signing corners exist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 16 16 10 8
+   :widths: 32 20 20 18 8
 
    * - Figure
      - Lane
      - Top
      - Limit
-     - Run
      - Estimate
    * - die
-     - 161.0 x 81.8 um, 13,174 um2
-     - 214.2 x 353.7 um, 75,769 um2
+     - 159.14 x 80.73 um, 12,847 um2
+     - 212.33 x 349.38 um, 74,183 um2
      - 12,900 and 74,600 um2
-     - ``a14c5ab``
      - no
    * - ``core_clk`` insertion, pin to any sink
-     - 380.1 ps, both levels
-     -
+     - 382.3 ps, both levels
+     - 
      - 595 ps
-     - ``a14c5ab``
      - yes
    * - ``core_clk`` arrival at sinks without an offset
-     - 335.1 to 380.1 ps, both levels
-     -
+     - 345.2 to 382.3 ps, both levels
+     - 
      - 100 ps spread
-     - ``a14c5ab``
      - yes
    * - ``core_clk`` port registers from their mean
-     -
-     - 4.2 ps
+     - 
+     - 2.6 ps
      - 44.4 ps
-     - ``8e77c8f``
      - yes
    * - ``rx_clkN`` insertion and skew
-     - 121.3 ps and 2.6 ps in each lane
-     -
+     - 122.9 to 123.0 ps and 5.6 ps in each lane
+     - 
      - 350 ps and 80 ps
-     - ``a14c5ab``
      - no
    * - ``cfg_clk`` against ``core_clk`` at the crossing registers
-     - 21.2 ps
-     -
+     - 28.0 ps
+     - 
      - 100 ps
-     - ``8e77c8f``
      - yes
    * - deskew SRAM gate offset, planned 110 ps early
-     -
-     - 137.6 ps, open
+     - 
+     - 106.4 ps
      - within 15 ps of plan, at most 120 ps
-     - ``a14c5ab``
+     - yes
+   * - symbol-buffer SRAM gate offset, planned 60 ps early
+     - 63.2 ps in each lane
+     - 
+     - within 15 ps of plan, at most 120 ps
      - yes
    * - setup slack at SS
-     - +68.4 ps
-     - +37.5 ps
+     - +79.1 ps
+     - +98.2 ps
      - 0
-     - ``a14c5ab``
      - yes
    * - hold slack at FF
-     - +12.2 ps
-     - +1.7 ps
+     - +9.5 ps
+     - +4.7 ps
      - 0
-     - ``a14c5ab``
      - yes
    * - output paths, setup at SS and hold at FF
-     -
-     - +266.0 ps and +55.4 ps
+     - 
+     - +268.5 ps and +54.9 ps
      - 0
-     - ``8e77c8f``
      - no
    * - worst hold on ``cfg_clk`` paths, flat, SS
-     - 12.1 ps, both levels
-     -
+     - 36.0 ps, both levels
+     - 
      - 0
-     - ``8e77c8f``
      - no
-   * - static IR drop per rail
-     - 0.35%
-     - 1.09%
+   * - static IR drop per rail, VDD and VSS
+     - 0.38% and 0.65%
+     - 1.52% and 1.12%
      - 0.75% and 2.25%
-     - ``a14c5ab``
      - yes
    * - power at the workload, the top with its lanes
-     - 24.7 mW
-     - 119.1 mW
+     - 30.1 mW
+     - 141.8 mW
      - none
-     - ``a14c5ab``
      - yes

@@ -637,9 +637,13 @@ core area at 53%                       9,736
 
 A 2:1 rectangle of 9,736 um^2 is 139.5 x 69.8 um, and the plan's lane is
 140 x 70 um (52.7%), long side east-west, routed on M1 to M5 with M5 supply
-straps. Synthesis at 12 cells gave 5,703 um^2 with the SRAMs. The routed lane
-has a die of 161.0 x 81.8 um with 5,350.6 um^2 of cells and 1,123.6 um^2 of
-SRAMs, and its utilization is 51.6%.
+straps. Synthesis at 12 cells gave 5,703 um^2 with the SRAMs. Scan, the clock
+tree and repair add an area that only the routed layout shows, so the outline
+is sized from the routed lane of the frozen RTL, which holds 5,350.6 um^2 of
+cells, 54.9 um^2 of taps and 1,123.6 um^2 of SRAMs, 6,529.1 um^2 in all. At
+53% and 2:1 the core is 156.98 x 78.57 um and the die, with its 1.08 um
+margin, 159.14 x 80.73 um (12,847 um^2, against a limit of 12,900 um^2). The
+routed lane on this outline is at 52.9%.
 
 The four SRAMs stand unrotated in two back-to-back pairs along the north edge
 near the middle, pin edges facing out into logic. Rows under 14 um beside a
@@ -843,10 +847,10 @@ Measured results
 ~~~~~~~~~~~~~~~~
 
 All eleven bench runs pass. The RTL has not changed since commit ``d55e2b7``,
-which set ``KES_CELLS`` to 12. Both levels give ``SIGNOFF PASS`` in whole
-sign-off runs with the configuration of commit ``d7b41de``, on the layouts
-recorded at commit ``8e77c8f``, and every project check passes on the same
-layouts (run records "Closing the open sign-off items" and "Project checks").
+which set ``KES_CELLS`` to 12. In the release run of commit ``0e5d598`` a
+clean checkout rebuilt both levels with ``make signoff``, both give ``SIGNOFF
+PASS`` in whole sign-off runs, and every project check passes on the same
+layouts (run record "Release 1.0").
 
 ================================  ==================  ===============================================
 Figure                            Value               Source
@@ -860,7 +864,7 @@ decoder rate                      136.52 cycles       ``bench_decode_cycles`` of
                                                       28 codewords
 lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
                                   core cycles
-lane cells at ``KES_CELLS`` 12    32,732              synthesis run record
+lane cells at ``KES_CELLS`` 12    32,858              sign-off size check
 key-equation time at 12 cells     122 cycles          ``make unit-rs_key_equation``
 first AXI access after a reset    7th ``cfg_clk``     ``make bench-reset_cfg`` and
                                   edge after the pin  ``make bench-reset_core``
@@ -872,28 +876,29 @@ The layout figures below come from the sign-off runs and from
 =====================================  ==============================  ==============================  ==============
 Figure                                 Lane                            Top                             Limit
 =====================================  ==============================  ==============================  ==============
-setup slack at SS                      +68.4 ps (``func``)             +99.7 ps                        0
-hold slack at FF                       +12.2 ps                        +4.2 ps (``shift``)             0
-static IR drop                         0.35%                           1.27%                           0.75%, 2.25%
-utilization                            51.6%                           not set                         53%
-hold buffers, share of cell area       415, 0.60%                      668, 4.94%                      under 10%
-SLVT share of cells                    1.3%                            3.8%                            32%
-``core_clk`` port skew                                                 4.2 ps                          44.4 ps
+setup slack at SS                      +79.1 ps (``func``)             +98.2 ps (``func``)             0
+hold slack at FF                       +9.5 ps                         +4.7 ps                         0
+static IR drop, VDD and VSS            0.38% and 0.65%                 1.52% and 1.12%                 0.75%, 2.25%
+utilization                            52.9%                           not set                         53%
+die area                               12,847 um^2                     74,183 um^2                     12,900, 74,600
+hold buffers, share of cell area       456, 0.63%                      641, 4.83%                      under 10%
+SLVT share of cells                    1.5%                            2.8%                            32%
+``core_clk`` port skew                                                 2.6 ps                          44.4 ps
 router violations and DRC markers      0 and 0                         0 and 0
 =====================================  ==============================  ==============================  ==============
 
 Timing flat across both levels passes at SS and FF in both modes. The worst
-flat hold is +11.4 ps at FF, at an input of a deskew SRAM. The clock figures
+flat hold is +5.3 ps at FF, at an input of a deskew SRAM. The clock figures
 are measured flat at SS with the late derate.
 
 =====================================  ==================  ==========
 Figure                                 Routed              Limit
 =====================================  ==================  ==========
-``core_clk`` insertion                 383.5 ps            595 ps
-``core_clk`` skew without offset       35.7 ps             100 ps
-``rx_clk`` insertion                   121.1 to 121.3 ps   350 ps
-``rx_clk`` skew                        2.6 ps              80 ps
-``cfg_clk`` to ``core_clk`` skew at    21.2 ps             100 ps
+``core_clk`` insertion                 382.3 ps            595 ps
+``core_clk`` skew without offset       37.1 ps             100 ps
+``rx_clk`` insertion                   122.9 to 123.0 ps   350 ps
+``rx_clk`` skew                        5.6 ps              80 ps
+``cfg_clk`` to ``core_clk`` skew at    28.0 ps             100 ps
 the crossing registers
 =====================================  ==================  ==========
 
