@@ -724,16 +724,16 @@ on SRAM clock gates. A gate placed after a balanced clock pin would clock its
 SRAM later than the registers that feed it, which costs hold at the SRAM
 inputs and setup on the read. The routed arrival is the mean arrival of the
 free sinks less that of the gate pins, measured flat across both levels by
-``make skew-report`` at commit ``7ee1fe8`` on the routed layouts written on
-2026-12-20 at 13:00 UTC (lane) and 13:02 UTC (top), where every lane gives the
-same figure (skew schedule, section "Figures").
+``make skew-report`` at commit ``8d7e567`` on the routed layouts of the
+release build, where every lane gives the same figure (skew schedule, section
+"Figures"). The release run's clock check measures the same arrivals.
 
 ==================================  =====  ============  ===================================  ==============  ===============
 Sinks                               Level  Offset        Paths served                         Paths that pay  Routed arrival
 ==================================  =====  ============  ===================================  ==============  ===============
 symbol buffer SRAM clock gates (8)  lane   60 ps early   SRAM read to first register, hold    writes into     63.2 ps (+3.2)
                                                          at the SRAM inputs                   the SRAM
-deskew SRAM clock gates (8)         top    110 ps early  SRAM read to first register, hold    writes into     109.1 ps (-0.9)
+deskew SRAM clock gates (8)         top    110 ps early  SRAM read to first register, hold    writes into     106.4 ps (-3.6)
                                                          at the SRAM inputs                   the SRAM
 ==================================  =====  ============  ===================================  ==============  ===============
 
