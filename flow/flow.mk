@@ -134,9 +134,11 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
 # small picture of the routed top for the README
+# The supply nets are hidden, since the M8 and M9 straps would cover the lanes, the channels and the SRAMs.
 readme-picture: build/gazelle_jrx/6_final.def
 	$(call layout_env,gazelle_jrx) FLOW_DEF=build/gazelle_jrx/6_final.def FLOW_IMAGE=runs/gazelle_jrx_small.png \
-	  FLOW_IMAGE_WIDTH=240 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
+	  FLOW_IMAGE_WIDTH=320 FLOW_IMAGE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
 
 layout-ci: build/jrx_lane/3_1_place_global.odb check-floorplan-jrx_lane
 

@@ -1,3 +1,10 @@
 source flow/setup.tcl
 read_def $::env(FLOW_DEF)
-save_image -width $::env(FLOW_IMAGE_WIDTH) $::env(FLOW_IMAGE)
+
+set options {}
+if {[info exists ::env(FLOW_IMAGE_HIDE)]} {
+  foreach control $::env(FLOW_IMAGE_HIDE) {
+    lappend options -display_option [list $control false]
+  }
+}
+save_image {*}$options -width $::env(FLOW_IMAGE_WIDTH) $::env(FLOW_IMAGE)
