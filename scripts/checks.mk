@@ -104,7 +104,8 @@ check-scan: check-netlists $(check_cells)
 check-latency:
 	@python3 scripts/check_latency.py --logs $(CHECK_BUILD)/latency
 
-# every level to its hand-off views, the sign-off command on each, then the checks above
+# every level to its hand-off views, the sign-off command on each, the checks above, then the skew
+# schedule and the worst paths, so that a release's documents take every figure from one run
 # the top's sign-off reads the lane's Liberty at every corner, which the GDS goals alone do not build
 SIGNOFF_LAYOUTS ?= handoff
 
@@ -119,6 +120,7 @@ signoff:
 	for check in $(CHECKS); do \
 	  $(MAKE) --no-print-directory check-$$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory skew-report || status=1; \
 	if [ -s signoff/pending ]; then echo "pending:"; cat signoff/pending; fi; \
 	exit $$status
 
