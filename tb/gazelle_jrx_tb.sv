@@ -335,6 +335,27 @@ module gazelle_jrx_tb;
       @(posedge core_clk);
   endtask
 
+  // A pin that moves in the time step of an edge that samples it is seen at that edge or at the next,
+  // depending on the simulator's order of events. The reset pins therefore move between edges:
+  // core_rst_n and cfg_rst_n 1 ps after a rising core_clk edge or at a falling one, which no flop
+  // uses, and rx_rst_nN, which core_clk samples too, 1 ps after a rising rx_clk edge and off the
+  // rising core_clk edges.
+
+  // rx_clk rises on its lane's grid until a run changes its period
+  function automatic bit rx_edge_now();
+    for (int lane = 0; lane < LANES; lane++)
+      if (($time - source_origin_ps[lane]) % grid_period_ps[lane] == 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic after_rx_edge(int lane);
+    @(posedge rx_clk[lane]);
+    #1;
+    while ($time % CORE_PERIOD_PS == 0)
+      #1;
+  endtask
+
   // resets and stimulus
   string test_name = "";
   int seed = 0;
@@ -366,9 +387,12 @@ module gazelle_jrx_tb;
     axi_araddr = '0;
     sources_running = 1'b1;
     wait_cycles(20);
-    core_rst_n <= 1'b1;
-    cfg_rst_n <= 1'b1;
-    rx_rst_n <= ~held_lanes;
+    #1;
+    while (rx_edge_now())
+      #1;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    rx_rst_n = ~held_lanes;
     wait_cycles(10);
     output_checked = 1'b1;
     if (bit_reverse != 4'b0)
@@ -496,15 +520,14 @@ module gazelle_jrx_tb;
   task automatic release_rx_reset(int lane, longint release_ps, bit pulse_reset);
     if (pulse_reset) begin
       #(release_ps - $time - 20 * rx_period_ps[lane]);
-      @(posedge rx_clk[lane]);
-      rx_rst_n[lane] <= 1'b0;
-      repeat (20) @(posedge rx_clk[lane]);
+      after_rx_edge(lane);
+      rx_rst_n[lane] = 1'b0;
+      repeat (19) @(posedge rx_clk[lane]);
     end
-    else begin
+    else
       #(release_ps - $time);
-      @(posedge rx_clk[lane]);
-    end
-    rx_rst_n[lane] <= 1'b1;
+    after_rx_edge(lane);
+    rx_rst_n[lane] = 1'b1;
   endtask
 
   task automatic relock_at(int lane, int first_after_lock, bit pulse_reset);
@@ -751,9 +774,11 @@ module gazelle_jrx_tb;
     end
     #(release_ps - 100 * CORE_PERIOD_PS - 20 * 2 * CORE_PERIOD_PS - $time);
     @(posedge cfg_clk);
-    core_rst_n <= 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
     repeat (20) @(posedge cfg_clk);
-    core_rst_n <= 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
     access_after_reset("core", 32'h0000_000F, 1'b1);
     if (out_valid !== 1'b0 || out_data !== '0 || out_frame_start !== 1'b0)
       fail("the output is not idle after the core reset");
@@ -860,9 +885,11 @@ module gazelle_jrx_tb;
     keep_latency(4'hF);
 
     @(posedge cfg_clk);
-    cfg_rst_n <= 1'b0;
+    @(negedge core_clk);
+    cfg_rst_n = 1'b0;
     repeat (10) @(posedge cfg_clk);
-    cfg_rst_n <= 1'b1;
+    @(negedge core_clk);
+    cfg_rst_n = 1'b1;
     codeword = release_codeword(0, 0);
     access_after_reset("cfg", {24'b0, bit_reverse, 4'hF}, 1'b1);
     expect_register(REG_RELEASE_OFFSET, 32'hFFFF, release_offset, "after the cfg reset");
