@@ -115,6 +115,11 @@ module gazelle_jrx_tb;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
+  longint cfg_edges = 0;
+
+  always @(posedge cfg_clk)
+    cfg_edges <= cfg_edges + 1;
+
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -127,7 +132,7 @@ module gazelle_jrx_tb;
   end
 
   // AXI4-Lite master, driven and sampled on the falling edge of cfg_clk
-  int accept_edges = 0;
+  longint accept_edge = 0;
 
   function automatic bit channel_ready(int channel);
     case (channel)
@@ -160,7 +165,7 @@ module gazelle_jrx_tb;
     axi_wvalid = 1'b1;
     waited = 1;
     wait_channel(0, waited);
-    accept_edges = waited;
+    accept_edge = cfg_edges + 1;
 
     @(negedge cfg_clk);
     axi_awvalid = 1'b0;
@@ -174,15 +179,20 @@ module gazelle_jrx_tb;
       fail($sformatf("write to %h did not complete", address));
   endtask
 
-  task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+  // at_once offers the address in the current time step, which must lie between cfg_clk edges
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input bit at_once = 1'b0);
     int waited;
 
-    @(negedge cfg_clk);
+    if (!at_once)
+      @(negedge cfg_clk);
     axi_araddr = address;
     axi_arvalid = 1'b1;
+    if (at_once)
+      @(negedge cfg_clk);
     waited = 1;
     wait_channel(2, waited);
-    accept_edges = waited;
+    accept_edge = cfg_edges + 1;
 
     @(negedge cfg_clk);
     axi_arvalid = 1'b0;
@@ -738,14 +748,23 @@ module gazelle_jrx_tb;
     expect_running(4'hF, "alternating errors");
   endtask
 
-  task automatic access_after_reset(string what, logic [31:0] lane_ctrl, bit behind_reset);
+  // Called in the time step of the pin's release, which lies between core_clk edges. The read is offered
+  // there and held, and its handshake is counted in cfg_clk edges from the release.
+  task automatic access_after_reset(string what, logic [31:0] lane_ctrl, int expected_edge);
     logic [31:0] data;
     logic [1:0] response;
+    longint release_edge;
+    int accepted;
 
-    axi_read(REG_LANE_CTRL, data, response);
-    $display("%0t ps: first access after the %s reset accepted at cfg edge %0d", $time, what, accept_edges);
-    if (behind_reset && accept_edges < 3)
-      fail($sformatf("read accepted %0d cfg edges after the %s reset", accept_edges, what));
+    if ($time % CORE_PERIOD_PS == 0)
+      fail($sformatf("the %s reset was released at a clock edge, so its handshake edge cannot be counted", what));
+    release_edge = cfg_edges;
+    axi_read(REG_LANE_CTRL, data, response, 1'b1);
+    accepted = int'(accept_edge - release_edge);
+    $display("%0t ps: first access after the %s reset accepted at cfg edge %0d", $time, what, accepted);
+    if (accepted != expected_edge)
+      fail($sformatf("read held from the %s reset's release accepted at cfg edge %0d, expected %0d", what,
+                     accepted, expected_edge));
     if (response != 2'b00 || data !== lane_ctrl)
       fail($sformatf("LANE_CTRL reads %h (%b) after the %s reset, expected %h", data, response, what, lane_ctrl));
   endtask
@@ -779,7 +798,7 @@ module gazelle_jrx_tb;
     repeat (20) @(posedge cfg_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
-    access_after_reset("core", 32'h0000_000F, 1'b1);
+    access_after_reset("core", 32'h0000_000F, 7);
     if (out_valid !== 1'b0 || out_data !== '0 || out_frame_start !== 1'b0)
       fail("the output is not idle after the core reset");
     expect_register(REG_EVENTS, 32'hFFFF_FFFF, 32'h0, "after the core reset");
@@ -891,7 +910,7 @@ module gazelle_jrx_tb;
     @(negedge core_clk);
     cfg_rst_n = 1'b1;
     codeword = release_codeword(0, 0);
-    access_after_reset("cfg", {24'b0, bit_reverse, 4'hF}, 1'b1);
+    access_after_reset("cfg", {24'b0, bit_reverse, 4'hF}, 7);
     expect_register(REG_RELEASE_OFFSET, 32'hFFFF, release_offset, "after the cfg reset");
     run_codewords(12);
 
@@ -921,10 +940,13 @@ module gazelle_jrx_tb;
       for (int lane = 2 * pair; lane < 2 * pair + 2; lane++)
         release_times[lane] = plan_relock(lane, codeword - 4 + lane % 2);
       keep_latency(4'b0011 << 2 * pair);
+
+      // An rx reset leaves the AXI slave open, so the read is taken at the cfg edge after the one that
+      // first sees it.
       for (int lane = 2 * pair; lane < 2 * pair + 2; lane++) begin
         lane_may_drop[lane] = 1'b1;
         release_rx_reset(lane, release_times[lane], 1'b1);
-        access_after_reset($sformatf("rx lane %0d", lane), 32'h0000_000F, 1'b0);
+        access_after_reset($sformatf("rx lane %0d", lane), 32'h0000_000F, 2);
       end
       for (int lane = 2 * pair; lane < 2 * pair + 2; lane++)
         expect_return(lane, codeword);
