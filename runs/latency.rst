@@ -97,10 +97,8 @@ signoff/gazelle_jrx.toml --only lock,design,bench -j 4`` at commit
 
 In every reset run the PHY sources drive a new word at each ``rx_clk`` edge,
 so data is offered in the first cycle after each reset ends. An AXI read of
-LANE_CTRL is offered at the first ``cfg_clk`` edge after each reset. It was
-taken at the 7th edge after the ``core`` and ``cfg`` resets and at the 2nd
-after each ``rx`` reset in the simulator, at the 6th after the ``core`` and
-``cfg`` resets in sign-off's simulation.
+LANE_CTRL is offered at each reset's release (see `First AXI access after a
+reset`_).
 
 Only ``reset_cfg`` runs longer, by 442 core cycles, and the eleven runs
 together go from 154,845 to 155,287 core cycles (0.3%). Other jobs loaded the
@@ -108,11 +106,114 @@ machine while the runs were timed. Sign-off's compiled bench, run three times
 in turn before and after the change, took 21.2 to 22.3 s and 19.7 to 22.0 s
 for the eleven runs, so the change is below the noise.
 
+First AXI access after a reset
+------------------------------
+
+Up to commit ``916d9f3`` the simulator took the read after the ``core`` and
+``cfg`` resets at the 7th ``cfg_clk`` edge, as the interface manual's table
+gives, and sign-off's simulation took it at the 6th.
+
+The cause lay in the bench. It released ``core_rst_n`` and ``cfg_rst_n`` with
+a nonblocking assignment just after a rising ``cfg_clk`` edge, in the time step
+of that edge, which is also a rising ``core_clk`` edge. Verilator runs a
+nonblocking assignment in an initial block, or in a task called from one, as a
+blocking assignment and says so in its INITIALDLY warning, which the bench's
+build log gives for 13 assignments of the bench and one of the PHY source. The
+pin therefore changed before the clocked processes of that edge ran, and the
+first flop of the synchronizer (``u_core_reset``, or the top's ``cfg``
+synchronizer) took the released pin at that edge. In the simulator the
+assignment takes effect after the flops of the edge have sampled, so the first
+flop took it one edge later. A bench of one flop and a pin released in this way
+splits in the same way. The flop takes the new value in Verilator 5.046 and the
+old one in the simulator and in Icarus Verilog 13. The RTL plays no part,
+because every clocked process there uses nonblocking assignments. The bench
+released ``rx_rst_nN`` in the same way at a rising ``rx_clk`` edge.
+
+Commit ``0ebd3b9`` moves every reset pin of the bench off the clock edges.
+``core_rst_n`` and ``cfg_rst_n`` change at the falling ``core_clk`` edge after
+the ``cfg_clk`` edge that they followed before, and at start-up 1 ps after the
+rising ``core_clk`` edge, clear of every lane's ``rx_clk`` grid. Each
+``rx_rst_nN`` changes 1 ps after its rising ``rx_clk`` edge, and 1 ps later
+again where that lands on a rising ``core_clk`` edge, because ``core_clk``
+samples that pin too. Each pin reaches its synchronizer at the edge at which
+the simulator took it before, so the simulator's output of all eleven runs is
+unchanged, line for line. With that commit alone sign-off's simulation already
+took both reads at the 7th edge.
+
+Commit ``94716f3`` makes the check exact. The read is offered in the time step
+of the release and held, the ``cfg_clk`` edges are counted from there, and the
+run fails at any edge other than the 7th after ``core_rst_n`` and ``cfg_rst_n``
+and the 2nd after each ``rx_rst_nN``. Neither the interface manual nor the
+specification gives a figure for ``rx_rst_nN``. Such a reset leaves the AXI
+slave open, because the slave resets with ``cfg_rst_n`` and closes only on
+``core_rst_n``, so the read is taken at the edge after the one that first sees
+it, as the interface manual states for an open slave. A release in the time
+step of a ``core_clk`` edge also fails the run, because the count is not
+defined there. Before, a run failed only when the read was taken before the
+3rd edge, counted from the first falling ``cfg_clk`` edge after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - Simulator at ``916d9f3``
+     - Simulator at ``94716f3``
+     - Sign-off at ``916d9f3``
+     - Sign-off at ``94716f3``
+   * - ``reset_core``
+     - 7th edge
+     - 7th edge
+     - 6th edge
+     - 7th edge
+   * - ``reset_cfg``
+     - 7th edge
+     - 7th edge
+     - 6th edge
+     - 7th edge
+   * - ``reset_rx``, each lane
+     - 2nd edge
+     - 2nd edge
+     - 2nd edge
+     - 2nd edge
+
+The runs were made with ``make bench-reset_core``, ``make bench-reset_cfg``
+and ``make bench-reset_rx`` in the simulator and with ``signoff run
+signoff/gazelle_jrx.toml --only lock,design,bench -j 4``, which passed all 19
+items of its bench check at both commits. The lines below come from commit
+``94716f3``, the simulator's first and then sign-off's. Their times differ
+because the two simulators draw other random phases from the same seed, as
+their latency figures do.
+
+.. code-block:: text
+
+   4922775 ps: first access after the core reset accepted at cfg edge 7
+   2317491 ps: first access after the cfg reset accepted at cfg edge 7
+
+   4920993 ps: first access after the core reset accepted at cfg edge 7
+   2315709 ps: first access after the cfg reset accepted at cfg edge 7
+
+No latency figure moved. At commit ``94716f3`` ``make check-latency`` printed
+the line below, and sign-off's runs still give lanes 0 to 3 at 477.65, 480.74,
+473.70 and 473.56 core cycles before and after every event, with
+``bench_latency_cycles`` at 481. In ``reset_rx`` the read is now offered at the
+release, one ``cfg_clk`` cycle earlier than before for three of the four lanes,
+which moves only the printed times of those reads and of the lanes' return. In
+sign-off's simulation the ``rx`` resets at start-up now end one ``rx_clk`` edge
+later, as they do in the simulator, so the codeword ages at the first release
+point move by one beat (26 to 32 beats become 25 to 31 in ``workload``) and
+``drift`` counts 14 FIFO slips instead of 15.
+
+.. code-block:: text
+
+   PASS: latency across resets, 481.37 core cycles in every run, 17 figures after resets and a relock unchanged
+
 Failure on bad inputs
 ---------------------
 
-Each new check was run once on a scratch copy with a deliberate fault. None of
-these changes was committed.
+Each new check was run once on a scratch copy with a deliberate fault, the
+handshake check on copies of commit ``94716f3``. None of these changes was
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +248,30 @@ these changes was committed.
    * - drift's event renamed, one ``cfg`` figure printed twice
      - latency check
      - a figure twice, one not expected and one missing, ``FAIL``
+   * - ``core_rst_n`` released one ``cfg_clk`` period before the count starts
+     - ``reset_core``
+     - read at the 6th edge, ``BENCH FAIL``, the simulator exits 1
+   * - ``cfg_rst_n`` released one ``cfg_clk`` period after the count starts
+     - ``reset_cfg``
+     - read at the 8th edge, ``BENCH FAIL``
+   * - read offered one ``cfg_clk`` period after each ``rx`` reset's release
+     - ``reset_rx``
+     - read at the 3rd edge on every lane, 4 checks failed, ``BENCH FAIL``
+   * - ``core_rst_n`` and ``cfg_rst_n`` driven with ``<=`` at a ``cfg_clk``
+       edge, as before commit ``0ebd3b9``
+     - ``reset_core``, ``reset_cfg``, both simulators
+     - release at a clock edge reported in both, then the 8th edge counted in
+       the simulator and the 7th in sign-off's, ``BENCH FAIL`` and sign-off's
+       bench check failed
 
 .. code-block:: text
 
    ERROR 6517665 ps: lane 0 latency 480.37 core cycles after the core reset, 481.37 before
    ERROR 8807535 ps: lane 0 left no codeword from 81 on at a release point after the cfg reset
    FAIL: latency across resets: reset_cfg printed no latency of lane 0 after the cfg reset; ...
+   ERROR 4922775 ps: read held from the core reset's release accepted at cfg edge 6, expected 7
+   ERROR 2319273 ps: read held from the cfg reset's release accepted at cfg edge 8, expected 7
+   ERROR 2298780 ps: the cfg reset was released at a clock edge, so its handshake edge cannot be counted
 
 Not checked
 -----------
@@ -163,3 +282,19 @@ lane 2 is first released late and has no figure before. The words offered in
 the first ``rx_clk`` cycles after an ``rx`` or ``core`` reset may be flushed
 under the specification's rule for the FIFO, so the bench sees them only
 through the codeword on which the lane returns.
+
+The bench still raises SYSREF with a nonblocking assignment at a rising
+``core_clk`` edge, and each PHY source drives its word in the process and time
+step of its ``rx_clk`` edge. Sign-off's simulation therefore takes SYSREF one
+``core_clk`` edge earlier and each PHY word one ``rx_clk`` edge earlier than the
+simulator. No check depends on this, because each simulation compares its
+figures with its own. On a scratch copy of commit ``94716f3`` with SYSREF
+moved to the falling ``core_clk`` edge and each word driven 1 ps after its
+edge, the simulator's output of all eleven runs was unchanged, and sign-off's
+bench check passed with every latency one core cycle higher (lane 0 at 478.65
+core cycles, ``bench_latency_cycles`` at 482). The SYSREF change alone gives
+the same figures. It would move a figure of the sign-off runs, and was not
+made.
+
+``make checks`` was not run, because its other parts need routed layouts. Its
+latency part runs only the RTL bench and was run as shown above.
