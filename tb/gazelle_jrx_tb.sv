@@ -307,16 +307,23 @@ module gazelle_jrx_tb;
   longint sysref_cycle = 0;
   bit sysref_seen = 0;
 
+  // moved at a falling core_clk edge when called at a rising one, so the next rising edge samples it
+  task automatic set_sysref(logic level);
+    if ($time % CORE_PERIOD_PS == 0)
+      @(negedge core_clk);
+    sysref = level;
+  endtask
+
   // The first SYSREF sets the grid, and later ones keep to it.
   task automatic pulse_sysref_at(longint cycle);
     while (core_cycle < cycle)
       @(posedge core_clk);
-    sysref <= 1'b1;
     if (!sysref_seen)
       sysref_cycle = cycle;
     sysref_seen = 1'b1;
+    set_sysref(1'b1);
     wait_cycles(4);
-    sysref <= 1'b0;
+    set_sysref(1'b0);
   endtask
 
   task automatic pulse_sysref();
@@ -346,10 +353,11 @@ module gazelle_jrx_tb;
   endtask
 
   // A pin that moves in the time step of an edge that samples it is seen at that edge or at the next,
-  // depending on the simulator's order of events. The reset pins therefore move between edges:
-  // core_rst_n and cfg_rst_n 1 ps after a rising core_clk edge or at a falling one, which no flop
-  // uses, and rx_rst_nN, which core_clk samples too, 1 ps after a rising rx_clk edge and off the
-  // rising core_clk edges.
+  // depending on the simulator's order of events. Every input therefore moves between the rising edges
+  // of the clocks that sample it: the AXI inputs at a falling cfg_clk edge or 1 ps after a rising one,
+  // SYSREF at a falling core_clk edge, each PHY word at a falling rx_clk edge, core_rst_n and cfg_rst_n
+  // 1 ps after a rising core_clk edge or at a falling one, which no flop uses, and rx_rst_nN, which
+  // core_clk samples too, 1 ps after a rising rx_clk edge and off the rising core_clk edges.
 
   // rx_clk rises on its lane's grid until a run changes its period
   function automatic bit rx_edge_now();
@@ -1223,9 +1231,9 @@ module gazelle_jrx_tb;
     // SYSREF off the grid
     wait_cycles(37);
     @(posedge core_clk);
-    sysref <= 1'b1;
+    set_sysref(1'b1);
     wait_cycles(4);
-    sysref <= 1'b0;
+    set_sysref(1'b0);
     wait_cycles(20);
     read_register(REG_EVENTS, events);
     if (!events[20])

@@ -165,6 +165,7 @@ module jrx_phy_source #(
   initial begin
     int period;
     int high;
+    logic [63:0] word;
 
     rx_clk = 1'b0;
     phy_data = '0;
@@ -184,18 +185,21 @@ module jrx_phy_source #(
     forever begin
       rx_clk = 1'b1;
 
-      // the word driven one edge ago is captured now
+      // the word driven at the last falling edge is captured now
       if (start_in_flight) begin
         start_edge_ps[LANE].push_back($time);
         start_time64[LANE].push_back(64 * $time - longint'(63 - start_bit) * ($time - previous_edge));
         start_in_flight = 1'b0;
       end
-      phy_data <= next_word();
+      word = next_word();
       previous_edge = $time;
 
+      // The word moves at the falling edge, because a word driven at the rising edge is captured
+      // there by one simulator and at the next rising edge by another.
       period = next_period();
       high = period / 2;
       #(high) rx_clk = 1'b0;
+      phy_data = word;
       #(period - high);
       edges++;
     end
