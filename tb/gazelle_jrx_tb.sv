@@ -359,6 +359,68 @@ module gazelle_jrx_tb;
   // 1 ps after a rising core_clk edge or at a falling one, which no flop uses, and rx_rst_nN, which
   // core_clk samples too, 1 ps after a rising rx_clk edge and off the rising core_clk edges.
 
+  // an input moved at a sampling edge fails the run
+  localparam int CORE_CLOCK = 0;
+  localparam int CFG_CLOCK = 1;
+  localparam int RX_CLOCK = 2;
+  localparam int CLOCKS = RX_CLOCK + LANES;
+
+  string clock_name [CLOCKS] = '{"core_clk", "cfg_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3"};
+  longint edge_ps [CLOCKS];
+  longint moved_ps [CLOCKS];
+  string moved [CLOCKS];
+
+  // time 0 is left out, where every input takes its first value while the design is held in reset
+  function automatic void same_step(int clock, string input_name);
+    if ($time > 0)
+      fail($sformatf("%s moved in the time step of a rising %s edge", input_name, clock_name[clock]));
+  endfunction
+
+  function automatic void edge_seen(int clock);
+    edge_ps[clock] = $time;
+    if (moved_ps[clock] == $time)
+      same_step(clock, moved[clock]);
+  endfunction
+
+  function automatic void input_moved(int clock, string input_name);
+    moved_ps[clock] = $time;
+    moved[clock] = input_name;
+    if (edge_ps[clock] == $time)
+      same_step(clock, input_name);
+  endfunction
+
+  always @(posedge core_clk)
+    edge_seen(CORE_CLOCK);
+
+  always @(posedge cfg_clk)
+    edge_seen(CFG_CLOCK);
+
+  always @(sysref)
+    input_moved(CORE_CLOCK, "sysref");
+
+  always @(core_rst_n)
+    input_moved(CORE_CLOCK, "core_rst_n");
+
+  always @(cfg_rst_n)
+    input_moved(CFG_CLOCK, "cfg_rst_n");
+
+  always @(axi_awaddr or axi_awvalid or axi_wdata or axi_wstrb or axi_wvalid or axi_bready or axi_araddr or
+           axi_arvalid or axi_rready)
+    input_moved(CFG_CLOCK, "an AXI input");
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_input_edges
+    always @(posedge rx_clk[lane])
+      edge_seen(RX_CLOCK + lane);
+
+    always @(phy_data[lane])
+      input_moved(RX_CLOCK + lane, $sformatf("phy_data%0d", lane));
+
+    always @(rx_rst_n[lane]) begin
+      input_moved(RX_CLOCK + lane, $sformatf("rx_rst_n%0d", lane));
+      input_moved(CORE_CLOCK, $sformatf("rx_rst_n%0d", lane));
+    end
+  end
+
   // rx_clk rises on its lane's grid until a run changes its period
   function automatic bit rx_edge_now();
     for (int lane = 0; lane < LANES; lane++)
