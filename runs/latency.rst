@@ -93,7 +93,9 @@ one before it.
 Sign-off's bench check in its own simulation (``signoff run
 signoff/gazelle_jrx.toml --only lock,design,bench -j 4`` at commit
 ``160aee7``) passed all eleven runs, with lanes 0 to 3 at 477.65, 480.74,
-473.70 and 473.56 core cycles before and after every event.
+473.70 and 473.56 core cycles before and after every event. From commit
+``c0362fd`` on they are one core cycle higher (see `SYSREF and the PHY
+words`_).
 
 In every reset run the PHY sources drive a new word at each ``rx_clk`` edge,
 so data is offered in the first cycle after each reset ends. An AXI read of
@@ -208,12 +210,136 @@ point move by one beat (26 to 32 beats become 25 to 31 in ``workload``) and
 
    PASS: latency across resets, 481.37 core cycles in every run, 17 figures after resets and a relock unchanged
 
+SYSREF and the PHY words
+------------------------
+
+Up to commit ``75ba148`` the bench drove SYSREF and the PHY words as it had
+driven the reset pins before commit ``0ebd3b9``. SYSREF rose and fell with a
+nonblocking assignment just after a rising ``core_clk`` edge, in the time step
+of that edge, and each PHY source drove its word with a nonblocking assignment
+in the process and time step of its rising ``rx_clk`` edge. The simulator took both at the next rising edge. Sign-off's simulation
+runs these assignments as blocking ones, so its ``sysref_align`` took SYSREF
+at the same edge and each lane captured each word one ``rx_clk`` edge early.
+Its release points therefore came one ``core_clk`` cycle before the grid that
+the bench computes from SYSREF, and every lane's latency was one core cycle
+lower than the same stimulus gives in the simulator.
+
+Commit ``c0362fd`` moves SYSREF to the falling ``core_clk`` edge after the
+rising edge at which it moved before, or leaves it where it is when the bench
+is already between edges. Each PHY source still computes its word at the rising
+``rx_clk`` edge, which keeps the source's record of the capture edges and its
+random draws where they were, and drives it at the falling edge. The next
+rising edge then takes SYSREF and each word in both simulators. Commit
+``c4d8cf5`` fails the run when an input of the design moves in the time step
+of a rising edge of a clock that samples it, in either order, which covers
+SYSREF, ``core_rst_n`` and each ``rx_rst_nN`` against ``core_clk``,
+``cfg_rst_n`` and the AXI inputs against ``cfg_clk``, and each ``phy_dataN``
+and ``rx_rst_nN`` against its own ``rx_clk``. No run trips it. ``make
+lint-bench`` (commit ``7e94be2``) runs the lint of sign-off's simulator over
+the bench and fails on the warnings that mark a nonblocking assignment in an
+initial block or another race between processes. It found five such
+assignments at commit ``75ba148``, four of SYSREF and one of the PHY word, and
+none at commit ``c4d8cf5``. The warnings that stay, and why none of them is a
+race with the design, are listed in the tools' README.
+
+The runs were made at commit ``75ba148`` with ``make bench-NAME`` for each
+run and with ``signoff run signoff/gazelle_jrx.toml --only lock,design,bench
+-j 4``, and at commit ``c4d8cf5`` with ``make bench``, ``make check-latency``
+and the same sign-off command. All eleven runs passed in both simulators at
+both commits, and sign-off's bench check passed all 19 of its items. The
+simulator's output of the eleven runs is the same at both commits byte for
+byte, and ``make check-latency`` printed the line below, as it did at commit
+``94716f3``. Sign-off's output at ``c0362fd`` is that of ``c4d8cf5`` apart
+from run times and one line number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure
+     - Simulator at ``75ba148``
+     - Simulator at ``c4d8cf5``
+     - Sign-off at ``75ba148``
+     - Sign-off at ``c4d8cf5``
+   * - Lanes 0 to 3, before and after every event (core cycles)
+     - 481.37, 476.82, 476.49, 476.52
+     - 481.37, 476.82, 476.49, 476.52
+     - 477.65, 480.74, 473.70, 473.56
+     - 478.65, 481.74, 474.70, 474.56
+   * - Largest of any lane and codeword, ``workload``
+     - 481.48
+     - 481.48
+     - 480.85
+     - 481.85
+   * - ``bench_latency_cycles``
+     - none
+     - none
+     - 481
+     - 482
+   * - Codeword ages at the first release point, ``workload``
+     - 26 to 31 beats
+     - 26 to 31 beats
+     - 25 to 31 beats
+     - 24 to 31 beats
+   * - First access after ``core_rst_n`` and ``cfg_rst_n``
+     - 7th edge
+     - 7th edge
+     - 7th edge
+     - 7th edge
+   * - First access after each ``rx_rst_nN``
+     - 2nd edge
+     - 2nd edge
+     - 2nd edge
+     - 2nd edge
+   * - FIFO slips of lane 1 in ``drift``
+     - 15
+     - 15
+     - 14
+     - 14
+
+.. code-block:: text
+
+   PASS: latency across resets, 481.37 core cycles in every run, 17 figures after resets and a relock unchanged
+   figures: bench_latency_cycles=482 bench_decode_cycles=136.52
+
+In sign-off's simulation the release point now comes one core cycle later,
+which adds 0.85 beats to each age, and each word is captured one ``rx_clk``
+cycle later, which takes 1.51 beats off. The lowest age falls from 25 to 24
+beats, and every latency rises by exactly one core cycle.
+
+The two simulations still print different figures, because they draw other
+lane phases and skews from the same seed. To compare them on the same
+stimulus, scratch copies of commits ``75ba148`` and ``c4d8cf5`` were given
+fixed phases and lead bits in place of the random draws. The copies were run
+with ``make bench-NAME`` and with the bench built by hand in sign-off's
+simulator with the options of its bench log, which at ``c4d8cf5`` without the
+change reproduced sign-off's figures (478.65 core cycles, ages 24 to 31). At
+``c4d8cf5`` all eleven runs print the same lines in both, apart from the
+counts of random symbol errors and a blank in one message of ``axi``. At
+``75ba148`` most lines differ, as below for ``workload``, and the ``axi`` run's
+clear sweep of the events kept 5 and cleared 19 in the simulator against 4 and
+20 in sign-off's. The simulator printed the same at both commits.
+
+.. code-block:: text
+
+   simulator at 75ba148 and c4d8cf5, and sign-off's simulation at c4d8cf5
+   1645232 ps: lane 0 released on codeword 9
+   1720521 ps: release point with codeword ages 25 to 31 beats, running 1111
+   PHY-to-output latency: 481.64 core cycles at the release point
+
+   sign-off's simulation at 75ba148
+   1644341 ps: lane 0 released on codeword 9
+   1720521 ps: release point with codeword ages 26 to 31 beats, running 1111
+   PHY-to-output latency: 480.64 core cycles at the release point
+
 Failure on bad inputs
 ---------------------
 
 Each new check was run once on a scratch copy with a deliberate fault, the
-handshake check on copies of commit ``94716f3``. None of these changes was
-committed.
+handshake check on copies of commit ``94716f3``, the input check on copies of
+commit ``c4d8cf5`` or of ``75ba148`` with the check added, and ``make
+lint-bench`` on copies of ``75ba148`` and ``c4d8cf5``. None of these changes
+was committed.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +389,28 @@ committed.
      - release at a clock edge reported in both, then the 8th edge counted in
        the simulator and the 7th in sign-off's, ``BENCH FAIL`` and sign-off's
        bench check failed
+   * - input check added to ``75ba148``, with SYSREF and the PHY words
+       still driven at their edges
+     - ``workload``, both simulators
+     - every PHY word reported from the first, 17,141 checks failed in the
+       simulator and 17,139 in sign-off's, ``BENCH FAIL``
+   * - SYSREF raised and dropped with ``<=`` at its ``core_clk`` edge, as
+       before commit ``c0362fd``
+     - ``workload``, both simulators
+     - both moves of SYSREF reported, 2 checks failed, ``BENCH FAIL``
+   * - AXI request of the held response offered at the rising ``cfg_clk``
+       edge instead of 1 ps after it
+     - ``axi``
+     - AXI input reported, 4 checks failed, ``BENCH FAIL``
+   * - ``rx_rst_nN`` driven at its ``rx_clk`` edge, without the 1 ps step
+     - ``reset_rx``
+     - every move reported, 8 checks failed, ``BENCH FAIL``
+   * - ``make lint-bench`` on the tree of ``75ba148``
+     - lint
+     - five warnings printed, ``FAIL``
+   * - bench file list naming a file that does not exist
+     - lint
+     - lint did not run, ``FAIL``
 
 .. code-block:: text
 
@@ -272,6 +420,11 @@ committed.
    ERROR 4922775 ps: read held from the core reset's release accepted at cfg edge 6, expected 7
    ERROR 2319273 ps: read held from the cfg reset's release accepted at cfg edge 8, expected 7
    ERROR 2298780 ps: the cfg reset was released at a clock edge, so its handshake edge cannot be counted
+   ERROR 3162 ps: phy_data0 moved in the time step of a rising rx_clk0 edge
+   ERROR 1551231 ps: sysref moved in the time step of a rising core_clk edge
+   ERROR 267300 ps: an AXI input moved in the time step of a rising cfg_clk edge
+   ERROR 2311050 ps: rx_rst_n0 moved in the time step of a rising rx_clk0 edge
+   FAIL: race warnings in tb/ (see build/lint/bench.log)
 
 Not checked
 -----------
@@ -283,18 +436,12 @@ the first ``rx_clk`` cycles after an ``rx`` or ``core`` reset may be flushed
 under the specification's rule for the FIFO, so the bench sees them only
 through the codeword on which the lane returns.
 
-The bench still raises SYSREF with a nonblocking assignment at a rising
-``core_clk`` edge, and each PHY source drives its word in the process and time
-step of its ``rx_clk`` edge. Sign-off's simulation therefore takes SYSREF one
-``core_clk`` edge earlier and each PHY word one ``rx_clk`` edge earlier than the
-simulator. No check depends on this, because each simulation compares its
-figures with its own. On a scratch copy of commit ``94716f3`` with SYSREF
-moved to the falling ``core_clk`` edge and each word driven 1 ps after its
-edge, the simulator's output of all eleven runs was unchanged, and sign-off's
-bench check passed with every latency one core cycle higher (lane 0 at 478.65
-core cycles, ``bench_latency_cycles`` at 482). The SYSREF change alone gives
-the same figures. It would move a figure of the sign-off runs, and was not
-made.
+The input check judges the pins of the design only. The bench's own monitors
+sample at falling edges or 1 ps after them, and the AXI ready monitor
+may read ``core_rst_n`` in the time step of its release at start-up, where that
+monitor's check is not yet armed, so either value gives the same result. The
+two simulations were compared on fixed phases in scratch copies only, because
+the committed runs keep their random phases.
 
 ``make checks`` was not run, because its other parts need routed layouts. Its
 latency part runs only the RTL bench and was run as shown above.
