@@ -237,8 +237,8 @@ one another, because the beats are read at an even pace while codeword starts
 reach the deskew buffers on the gearbox's valid pattern.
 
 The top-level testbench measures the latency at this point. Its PHY source
-drives each word just after an ``rx_clk`` edge and records the capture edge
-that follows with the start bit's position in the word. The output checker
+drives each word at a falling ``rx_clk`` edge and records the rising edge that
+captures it with the start bit's position in the word. The output checker
 samples the port at the falling edge of ``core_clk`` and credits the beat to
 the rising edge before it. In the RTL both ends lie at the pins. Every run
 that prints a figure reports lane 0's latest release (the codeword released
@@ -250,9 +250,11 @@ the first release point after it, beside that lane's figure before it, and
 fail when the two differ by more than 0.01 core cycles. That is the resolution
 of the printed figures, while a changed release moves the latency by whole
 cycles. SYSREF is placed by the bench, and RELEASE_OFFSET stays at its default
-of 100, with every lane's age at 26 to 31 beats. RELEASE_OFFSET could
-therefore move the latency of these lanes by about 30 cycles down or 37 cycles
-up.
+of 100. The lanes' ages at the first release point are 26 to 31 beats in the
+simulator and 24 to 31 beats in sign-off's simulation at commit ``c4d8cf5``,
+which draws other lane phases from the same seed. In the simulator
+RELEASE_OFFSET could therefore move the latency of these lanes by about 30
+cycles down or 37 cycles up.
 
 The runs below were made with ``make bench-NAME`` at commit ``160aee7``, on
 RTL unchanged since commit ``d55e2b7``. The latency check of ``make
@@ -260,7 +262,8 @@ check-latency`` (``scripts/check_latency.py``) runs the first four and
 ``drift``, and passed there with lane 0 at 481.37 core cycles in every run and
 every figure after an event equal to the one before it (run record "Latency
 across resets and relock"). Lanes 0 to 3 measure 481.37, 476.82, 476.49 and
-476.52 core cycles, before and after every event.
+476.52 core cycles, before and after every event. ``make bench`` and ``make
+check-latency`` gave the same figures at commit ``c4d8cf5``.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +308,14 @@ its codeword are both whole periods later and its latency is unchanged.
 The figure depends on the bench's random lane phases and skew, which differ
 between simulators for the same seed. Sign-off runs the bench in its own
 simulation and records ``bench_latency_cycles``, the largest latency of any
-lane rounded up to whole cycles, as 481 (run record "Rebuild from a clean
-checkout"). There lanes 0 to 3 measure 477.65, 480.74, 473.70 and 473.56 core
-cycles, again the same after every event.
+lane rounded up to whole cycles. Its bench check at commit ``c4d8cf5`` gives
+482, with lanes 0 to 3 at 478.65, 481.74, 474.70 and 474.56 core cycles, again
+the same after every event (run record "Latency across resets and relock").
+On the same lane phases both simulations print the same figures. The release
+run recorded 481 (run record "Rebuild from a clean checkout") from a bench
+that drove SYSREF at a ``core_clk`` edge, which sign-off's simulation took one
+edge earlier than the simulator, so that every lane there measured one cycle
+less.
 
 Release offset and lane skew
 ----------------------------

@@ -858,8 +858,10 @@ Figure                            Value               Source
 PHY-to-output latency             481.37 core         lane 0 at the release point in the workload
                                   cycles              run and in each reset run
                                                       (``make check-latency``), largest of any lane
-                                                      481.48, and 481 as ``bench_latency_cycles``
-                                                      of the sign-off runs
+                                                      481.48, and 482 as ``bench_latency_cycles``
+                                                      of sign-off's bench check at commit
+                                                      ``c4d8cf5`` (481 in the release run, whose
+                                                      bench still drove SYSREF at clock edges)
 decoder rate                      136.52 cycles       ``bench_decode_cycles`` of the sign-off runs,
                                                       28 codewords
 lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
