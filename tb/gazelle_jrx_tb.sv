@@ -115,6 +115,11 @@ module gazelle_jrx_tb;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
+  longint cfg_edges = 0;
+
+  always @(posedge cfg_clk)
+    cfg_edges <= cfg_edges + 1;
+
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -127,7 +132,7 @@ module gazelle_jrx_tb;
   end
 
   // AXI4-Lite master, driven and sampled on the falling edge of cfg_clk
-  int accept_edges = 0;
+  longint accept_edge = 0;
 
   function automatic bit channel_ready(int channel);
     case (channel)
@@ -160,7 +165,7 @@ module gazelle_jrx_tb;
     axi_wvalid = 1'b1;
     waited = 1;
     wait_channel(0, waited);
-    accept_edges = waited;
+    accept_edge = cfg_edges + 1;
 
     @(negedge cfg_clk);
     axi_awvalid = 1'b0;
@@ -174,15 +179,20 @@ module gazelle_jrx_tb;
       fail($sformatf("write to %h did not complete", address));
   endtask
 
-  task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+  // at_once offers the address in the current time step, which must lie between cfg_clk edges
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input bit at_once = 1'b0);
     int waited;
 
-    @(negedge cfg_clk);
+    if (!at_once)
+      @(negedge cfg_clk);
     axi_araddr = address;
     axi_arvalid = 1'b1;
+    if (at_once)
+      @(negedge cfg_clk);
     waited = 1;
     wait_channel(2, waited);
-    accept_edges = waited;
+    accept_edge = cfg_edges + 1;
 
     @(negedge cfg_clk);
     axi_arvalid = 1'b0;
@@ -297,16 +307,23 @@ module gazelle_jrx_tb;
   longint sysref_cycle = 0;
   bit sysref_seen = 0;
 
+  // moved at a falling core_clk edge when called at a rising one, so the next rising edge samples it
+  task automatic set_sysref(logic level);
+    if ($time % CORE_PERIOD_PS == 0)
+      @(negedge core_clk);
+    sysref = level;
+  endtask
+
   // The first SYSREF sets the grid, and later ones keep to it.
   task automatic pulse_sysref_at(longint cycle);
     while (core_cycle < cycle)
       @(posedge core_clk);
-    sysref <= 1'b1;
     if (!sysref_seen)
       sysref_cycle = cycle;
     sysref_seen = 1'b1;
+    set_sysref(1'b1);
     wait_cycles(4);
-    sysref <= 1'b0;
+    set_sysref(1'b0);
   endtask
 
   task automatic pulse_sysref();
@@ -333,6 +350,90 @@ module gazelle_jrx_tb;
     point = next_release(core_cycle + 1);
     while (core_cycle < point + 40)
       @(posedge core_clk);
+  endtask
+
+  // A pin that moves in the time step of an edge that samples it is seen at that edge or at the next,
+  // depending on the simulator's order of events. Every input therefore moves between the rising edges
+  // of the clocks that sample it: the AXI inputs at a falling cfg_clk edge or 1 ps after a rising one,
+  // SYSREF at a falling core_clk edge, each PHY word at a falling rx_clk edge, core_rst_n and cfg_rst_n
+  // 1 ps after a rising core_clk edge or at a falling one, which no flop uses, and rx_rst_nN, which
+  // core_clk samples too, 1 ps after a rising rx_clk edge and off the rising core_clk edges.
+
+  // an input moved at a sampling edge fails the run
+  localparam int CORE_CLOCK = 0;
+  localparam int CFG_CLOCK = 1;
+  localparam int RX_CLOCK = 2;
+  localparam int CLOCKS = RX_CLOCK + LANES;
+
+  string clock_name [CLOCKS] = '{"core_clk", "cfg_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3"};
+  longint edge_ps [CLOCKS];
+  longint moved_ps [CLOCKS];
+  string moved [CLOCKS];
+
+  // time 0 is left out, where every input takes its first value while the design is held in reset
+  function automatic void same_step(int clock, string input_name);
+    if ($time > 0)
+      fail($sformatf("%s moved in the time step of a rising %s edge", input_name, clock_name[clock]));
+  endfunction
+
+  function automatic void edge_seen(int clock);
+    edge_ps[clock] = $time;
+    if (moved_ps[clock] == $time)
+      same_step(clock, moved[clock]);
+  endfunction
+
+  function automatic void input_moved(int clock, string input_name);
+    moved_ps[clock] = $time;
+    moved[clock] = input_name;
+    if (edge_ps[clock] == $time)
+      same_step(clock, input_name);
+  endfunction
+
+  always @(posedge core_clk)
+    edge_seen(CORE_CLOCK);
+
+  always @(posedge cfg_clk)
+    edge_seen(CFG_CLOCK);
+
+  always @(sysref)
+    input_moved(CORE_CLOCK, "sysref");
+
+  always @(core_rst_n)
+    input_moved(CORE_CLOCK, "core_rst_n");
+
+  always @(cfg_rst_n)
+    input_moved(CFG_CLOCK, "cfg_rst_n");
+
+  always @(axi_awaddr or axi_awvalid or axi_wdata or axi_wstrb or axi_wvalid or axi_bready or axi_araddr or
+           axi_arvalid or axi_rready)
+    input_moved(CFG_CLOCK, "an AXI input");
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_input_edges
+    always @(posedge rx_clk[lane])
+      edge_seen(RX_CLOCK + lane);
+
+    always @(phy_data[lane])
+      input_moved(RX_CLOCK + lane, $sformatf("phy_data%0d", lane));
+
+    always @(rx_rst_n[lane]) begin
+      input_moved(RX_CLOCK + lane, $sformatf("rx_rst_n%0d", lane));
+      input_moved(CORE_CLOCK, $sformatf("rx_rst_n%0d", lane));
+    end
+  end
+
+  // rx_clk rises on its lane's grid until a run changes its period
+  function automatic bit rx_edge_now();
+    for (int lane = 0; lane < LANES; lane++)
+      if (($time - source_origin_ps[lane]) % grid_period_ps[lane] == 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic after_rx_edge(int lane);
+    @(posedge rx_clk[lane]);
+    #1;
+    while ($time % CORE_PERIOD_PS == 0)
+      #1;
   endtask
 
   // resets and stimulus
@@ -366,9 +467,12 @@ module gazelle_jrx_tb;
     axi_araddr = '0;
     sources_running = 1'b1;
     wait_cycles(20);
-    core_rst_n <= 1'b1;
-    cfg_rst_n <= 1'b1;
-    rx_rst_n <= ~held_lanes;
+    #1;
+    while (rx_edge_now())
+      #1;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    rx_rst_n = ~held_lanes;
     wait_cycles(10);
     output_checked = 1'b1;
     if (bit_reverse != 4'b0)
@@ -496,15 +600,14 @@ module gazelle_jrx_tb;
   task automatic release_rx_reset(int lane, longint release_ps, bit pulse_reset);
     if (pulse_reset) begin
       #(release_ps - $time - 20 * rx_period_ps[lane]);
-      @(posedge rx_clk[lane]);
-      rx_rst_n[lane] <= 1'b0;
-      repeat (20) @(posedge rx_clk[lane]);
+      after_rx_edge(lane);
+      rx_rst_n[lane] = 1'b0;
+      repeat (19) @(posedge rx_clk[lane]);
     end
-    else begin
+    else
       #(release_ps - $time);
-      @(posedge rx_clk[lane]);
-    end
-    rx_rst_n[lane] <= 1'b1;
+    after_rx_edge(lane);
+    rx_rst_n[lane] = 1'b1;
   endtask
 
   task automatic relock_at(int lane, int first_after_lock, bit pulse_reset);
@@ -715,14 +818,23 @@ module gazelle_jrx_tb;
     expect_running(4'hF, "alternating errors");
   endtask
 
-  task automatic access_after_reset(string what, logic [31:0] lane_ctrl, bit behind_reset);
+  // Called in the time step of the pin's release, which lies between core_clk edges. The read is offered
+  // there and held, and its handshake is counted in cfg_clk edges from the release.
+  task automatic access_after_reset(string what, logic [31:0] lane_ctrl, int expected_edge);
     logic [31:0] data;
     logic [1:0] response;
+    longint release_edge;
+    int accepted;
 
-    axi_read(REG_LANE_CTRL, data, response);
-    $display("%0t ps: first access after the %s reset accepted at cfg edge %0d", $time, what, accept_edges);
-    if (behind_reset && accept_edges < 3)
-      fail($sformatf("read accepted %0d cfg edges after the %s reset", accept_edges, what));
+    if ($time % CORE_PERIOD_PS == 0)
+      fail($sformatf("the %s reset was released at a clock edge, so its handshake edge cannot be counted", what));
+    release_edge = cfg_edges;
+    axi_read(REG_LANE_CTRL, data, response, 1'b1);
+    accepted = int'(accept_edge - release_edge);
+    $display("%0t ps: first access after the %s reset accepted at cfg edge %0d", $time, what, accepted);
+    if (accepted != expected_edge)
+      fail($sformatf("read held from the %s reset's release accepted at cfg edge %0d, expected %0d", what,
+                     accepted, expected_edge));
     if (response != 2'b00 || data !== lane_ctrl)
       fail($sformatf("LANE_CTRL reads %h (%b) after the %s reset, expected %h", data, response, what, lane_ctrl));
   endtask
@@ -751,10 +863,12 @@ module gazelle_jrx_tb;
     end
     #(release_ps - 100 * CORE_PERIOD_PS - 20 * 2 * CORE_PERIOD_PS - $time);
     @(posedge cfg_clk);
-    core_rst_n <= 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
     repeat (20) @(posedge cfg_clk);
-    core_rst_n <= 1'b1;
-    access_after_reset("core", 32'h0000_000F, 1'b1);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    access_after_reset("core", 32'h0000_000F, 7);
     if (out_valid !== 1'b0 || out_data !== '0 || out_frame_start !== 1'b0)
       fail("the output is not idle after the core reset");
     expect_register(REG_EVENTS, 32'hFFFF_FFFF, 32'h0, "after the core reset");
@@ -860,11 +974,13 @@ module gazelle_jrx_tb;
     keep_latency(4'hF);
 
     @(posedge cfg_clk);
-    cfg_rst_n <= 1'b0;
+    @(negedge core_clk);
+    cfg_rst_n = 1'b0;
     repeat (10) @(posedge cfg_clk);
-    cfg_rst_n <= 1'b1;
+    @(negedge core_clk);
+    cfg_rst_n = 1'b1;
     codeword = release_codeword(0, 0);
-    access_after_reset("cfg", {24'b0, bit_reverse, 4'hF}, 1'b1);
+    access_after_reset("cfg", {24'b0, bit_reverse, 4'hF}, 7);
     expect_register(REG_RELEASE_OFFSET, 32'hFFFF, release_offset, "after the cfg reset");
     run_codewords(12);
 
@@ -894,10 +1010,13 @@ module gazelle_jrx_tb;
       for (int lane = 2 * pair; lane < 2 * pair + 2; lane++)
         release_times[lane] = plan_relock(lane, codeword - 4 + lane % 2);
       keep_latency(4'b0011 << 2 * pair);
+
+      // An rx reset leaves the AXI slave open, so the read is taken at the cfg edge after the one that
+      // first sees it.
       for (int lane = 2 * pair; lane < 2 * pair + 2; lane++) begin
         lane_may_drop[lane] = 1'b1;
         release_rx_reset(lane, release_times[lane], 1'b1);
-        access_after_reset($sformatf("rx lane %0d", lane), 32'h0000_000F, 1'b0);
+        access_after_reset($sformatf("rx lane %0d", lane), 32'h0000_000F, 2);
       end
       for (int lane = 2 * pair; lane < 2 * pair + 2; lane++)
         expect_return(lane, codeword);
@@ -1174,9 +1293,9 @@ module gazelle_jrx_tb;
     // SYSREF off the grid
     wait_cycles(37);
     @(posedge core_clk);
-    sysref <= 1'b1;
+    set_sysref(1'b1);
     wait_cycles(4);
-    sysref <= 1'b0;
+    set_sysref(1'b0);
     wait_cycles(20);
     read_register(REG_EVENTS, events);
     if (!events[20])
