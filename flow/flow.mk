@@ -21,6 +21,17 @@ level_views_gazelle_jrx := build/jrx_lane/jrx_lane.lef $(foreach corner,SS TT FF
 # timing repair after the tree sees both corners at once
 REPAIR_CORNERS := SS FF
 
+# Parasitics are extracted by OpenROAD from the written DEF, as sign-off extracts them. With the same rules, the
+# router's own extraction gave the lane's nets 9% more capacitance than sign-off's and the top's 7%, and its slacks
+# came out up to 26 ps apart.
+EXTRACTOR ?= openroad -no_splash -no_init -threads 1 -exit
+EXTRACTOR_VERSION = $(shell openroad -version)
+
+# $(call extract_run,LEVEL,DEF,SPEF,LOG)
+extract_run = FLOW_LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(2) FLOW_SPEF=$(3) $(EXTRACTOR) flow/extract.tcl \
+  > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+extract_settings = $(layout_stamp_settings) --setting 'extractor=$(EXTRACTOR) $(EXTRACTOR_VERSION)'
+
 layout_stamp_settings = --setting 'router=$(PNR_VERSION)' --setting 'threads=$(PNR_THREADS)' \
   --setting 'platform=$(PLATFORM_DIR)' --setting 'checks=$(LAYOUT_CHECKS)' --setting 'corners=$(REPAIR_CORNERS)'
 
@@ -100,15 +111,19 @@ build/$(1)/5_2_route.odb:
 	$$(call layout_stage,$(1),route_detail,5_2_route)
 
 $(call stamped,build/$(1)/5_3_offsets.odb,build/$(1)/stamps/5_3_offsets,build/$(1)/5_2_route.odb constraints/$(1).sdc \
-  flow/extract.tcl flow/offset_eco.tcl $(call clock_settings,$(1)))
+  flow/write_def.tcl flow/read_def.tcl flow/extract.tcl flow/offset_eco.tcl $(call clock_settings,$(1)),$$(extract_settings))
 build/$(1)/5_3_offsets.odb:
-	$$(call layout_stage,$(1),extract,5_3_extract)
+	$$(call layout_stage,$(1),write_def,5_3_def,FLOW_DB=build/$(1)/5_2_route.odb FLOW_DEF=build/$(1)/5_2_route.def)
+	$$(call extract_run,$(1),build/$(1)/5_2_route.def,build/$(1)/5_2_route.spef,build/$(1)/logs/5_3_extract.log)
 	$$(call layout_stage,$(1),offset_eco,5_3_offsets)
 
 $(call stamped,build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef,\
-  build/$(1)/stamps/6_final,build/$(1)/5_3_offsets.odb constraints/$(1).sdc flow/final.tcl $(call clock_settings,$(1)))
+  build/$(1)/stamps/6_final,build/$(1)/5_3_offsets.odb constraints/$(1).sdc flow/final.tcl flow/read_def.tcl \
+  flow/extract.tcl flow/final_report.tcl $(call clock_settings,$(1)),$$(extract_settings))
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef &:
 	$$(call layout_stage,$(1),final,6_final,FLOW_CORNERS="$(REPAIR_CORNERS)")
+	$$(call extract_run,$(1),build/$(1)/6_final.def,build/$(1)/$(1).spef,build/$(1)/logs/6_extract.log)
+	$$(call layout_stage,$(1),final_report,6_report,FLOW_CORNERS="$(REPAIR_CORNERS)")
 
 $(call stamped,build/$(1)/$(1).gds,build/$(1)/stamps/6_gds,build/$(1)/6_final.def flow/merge_gds.py \
   $(KIT_LEFS) $(KIT_GDS) $(macro_lefs_$(1)) $(macro_gds_$(1)))

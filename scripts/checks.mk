@@ -21,11 +21,15 @@ $(check_cells): scripts/cell_models.py
 	python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --output $@
 
 # netlist of each level's layout, with or without its parasitics
+# A routed layout comes out as DEF, which the flow's extraction turns into parasitics.
 # $(call check_export,PARASITICS)
 check_export = $(foreach level,$(CHECK_LEVELS),rm -rf $(CHECK_BUILD)/$(level) && mkdir -p $(CHECK_BUILD)/$(level) && \
   $(call check_level_env,$(level)) CHECK_DB=$(call check_database,$(level)) CHECK_OUT=$(CHECK_BUILD)/$(level) \
   CHECK_PARASITICS=$(1) $(call check_layout,scripts/export_layout.tcl,$(CHECK_BUILD)/$(level)/export.log) || \
-  { tail -3 $(CHECK_BUILD)/$(level)/export.log; echo "FAIL: no export of $(level)"; exit 1; };)
+  { tail -3 $(CHECK_BUILD)/$(level)/export.log; echo "FAIL: no export of $(level)"; exit 1; }; \
+  if [ -f $(CHECK_BUILD)/$(level)/$(level).def ]; then \
+  $(call extract_run,$(level),$(CHECK_BUILD)/$(level)/$(level).def,$(CHECK_BUILD)/$(level)/$(level).spef,\
+  $(CHECK_BUILD)/$(level)/extract.log); fi;)
 
 check-exports:
 	@$(call check_export,1)

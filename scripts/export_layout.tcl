@@ -35,8 +35,8 @@ set parasitics [expr {$routed ? "extracted" : "estimated"}]
 if {!$::env(CHECK_PARASITICS)} {
   set parasitics none
 } elseif {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$level.spef
+  # the extraction of the flow, from this DEF, writes the parasitics
+  write_def $out/$level.def
 } else {
   set_routing_layers -signal $routing_layers -clock $clock_layers
   estimate_parasitics -placement -spef_file $out/$level.spef

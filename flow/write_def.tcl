@@ -1,0 +1,3 @@
+source flow/setup.tcl
+read_db $::env(FLOW_DB)
+write_def $::env(FLOW_DEF)
