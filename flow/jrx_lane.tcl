@@ -64,6 +64,9 @@ set hold_cells {}
 
 # routing
 # Hold was repaired with margin after the tree, so on global routes only the ends that have lost it are mended.
-set route_hold_margin 5
+# The margin covers what detailed routing takes and what the flow still reads apart from sign-off. Of the ends
+# under 20 ps of hold at FF on global routes, the routed lane lost up to 6.0 ps at sign-off (SRAM data pins), and
+# the flow read sign-off's worst holds within 0.8 ps.
+set route_hold_margin 7
 set routing_adjustment {M2-M5 0.1}
 set route_seeds {3 5 7 11 13}
