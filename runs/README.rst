@@ -184,6 +184,25 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 53,703
+   * - :doc:`extraction`, lane, ``d0ec7fe``
+     - ``jrx_lane``
+     - OpenROAD's extraction, hold margin 7 ps; ``--only slack``, pass
+     - +79.1
+     - 0
+     - +9.5
+     - none
+     - 0 (router)
+     - 6,529
+   * - :doc:`extraction`, top, ``d0ec7fe``
+     - ``gazelle_jrx``
+     - OpenROAD's extraction, synthesized again on the lane's new views, hold
+       margin 11 ps; ``--only slack``, pass
+     - +44.9
+     - 0
+     - +4.5
+     - none
+     - 0 (router)
+     - 53,706
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
