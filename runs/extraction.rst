@@ -817,8 +817,9 @@ Failed or unchecked
 
 - A first ``--only slack`` run of the lane on the flow of ``55aed4d`` ended
   without a verdict after the ``func`` corners, with the ``shift`` FF and TT
-  sessions left empty. Its cause was not found. The lane's layout and SPEF
-  were those of the release, and the run on the build of ``d0ec7fe`` passed.
+  sessions left empty. A kill signal sent at that time to every process whose
+  command line named a sign-off run of the lane, meant for another run on the
+  machine, ended it. The rerun on the build of ``d0ec7fe`` passed.
 - No whole sign-off was run. ``make skew-report`` was run on the build of
   ``d0ec7fe`` into a scratch fragment and a scratch copy of
   ``runs/worst_paths.rst`` and passed, but not into ``doc/`` or the generated
