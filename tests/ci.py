@@ -16,6 +16,7 @@ CORES = int(os.environ.get("CI_CORES", "16"))
 steps = [
     ("model", ["python3", "-m", "pytest", "-q", "tests/model"], [], 1),
     ("unit benches", ["make", "-k", "units"], [], 1),
+    ("bench lint", ["make", "lint-bench"], [], 1),
     ("lane function", ["signoff", "run", "signoff/jrx_lane.toml", "--only", "lock,design,bench,mutants",
                        "-j", "4", "--out", "build/signoff/ci_jrx_lane"], [], 4),
     ("top function", ["signoff", "run", "signoff/gazelle_jrx.toml", "--only", "lock,design,bench,mutants",
