@@ -1,21 +1,21 @@
 name,figure,value
 gazelle_jrx,bench_decode_cycles,136.52
-gazelle_jrx,bench_latency_cycles,481
-gazelle_jrx,cell_area_um2,1032.69
+gazelle_jrx,bench_latency_cycles,482
+gazelle_jrx,cell_area_um2,1036.17
 gazelle_jrx,core_area_um2,72974.5
 gazelle_jrx,die_area_um2,74183.2
 gazelle_jrx,excepted_endpoints,98
 gazelle_jrx,exceptions,10
-gazelle_jrx,hold_slack_ns,0.00469
+gazelle_jrx,hold_slack_ns,0.004522
 gazelle_jrx,max_delays_ns,1.2889
 gazelle_jrx,period_ns,0.8889
-gazelle_jrx,power_mw,141.823
-gazelle_jrx,setup_slack_ns,0.098177
-gazelle_jrx,synth_cells,5173
+gazelle_jrx,power_mw,141.811
+gazelle_jrx,setup_slack_ns,0.04488
+gazelle_jrx,synth_cells,5186
 gazelle_jrx,timed_endpoints,7393
-gazelle_jrx,wire_length_um,82270.1
+gazelle_jrx,wire_length_um,82373.5
 jrx_lane,bench_decode_cycles,136.52
-jrx_lane,bench_latency_cycles,481
+jrx_lane,bench_latency_cycles,482
 jrx_lane,cell_area_um2,5354.59
 jrx_lane,core_area_um2,12333.8
 jrx_lane,die_area_um2,12847.2
@@ -24,7 +24,7 @@ jrx_lane,exceptions,12
 jrx_lane,hold_slack_ns,0.009538
 jrx_lane,max_delays_ns,1.3689
 jrx_lane,period_ns,0.8889
-jrx_lane,power_mw,30.051
+jrx_lane,power_mw,30.0497
 jrx_lane,setup_slack_ns,0.079088
 jrx_lane,synth_cells,32862
 jrx_lane,timed_endpoints,24886
