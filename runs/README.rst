@@ -203,6 +203,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0 (router)
      - 53,706
+   * - :doc:`release_1_1`, lane, ``788f5a8``
+     - ``jrx_lane``
+     - clean rebuild, whole sign-off, pass
+     - +79.1
+     - 0
+     - +9.5
+     - none
+     - 0
+     - 6,529
+   * - :doc:`release_1_1`, top, ``788f5a8``
+     - ``gazelle_jrx``
+     - clean rebuild, whole sign-off, pass
+     - +44.9
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 53,706
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
