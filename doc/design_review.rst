@@ -9,9 +9,10 @@ a flow run by the stage and report that shows it. A status of "passes" means
 that the run passes on the complete RTL, in the sign-off command's bench runs
 at commit ``d55e2b7`` and in each ``make bench-NAME`` run. The RTL has not
 changed since that commit. Layout findings are judged in the release run of
-commit ``0e5d598``, in which a clean checkout rebuilt both levels, both give
-``SIGNOFF PASS`` in whole sign-off runs and ``make checks`` passes (run record
-"Release 1.0").
+commit ``788f5a8``, in which a clean checkout rebuilt both levels, both give
+``SIGNOFF PASS`` in whole sign-off runs and every project check passes (run
+record "Release 1.1"). Every bench run of the sign-off command passes there
+too.
 
 Review findings
 ---------------
@@ -71,7 +72,7 @@ Review findings
        lane), and (440 + 120) x 1.05 = 588 ps. Early offsets hang their sinks
        higher in the tree and delay no other sink.
      - routed clock report, insertion and offsets flat across both levels
-     - passes, insertion 382.3 ps flat, offsets within 3.6 ps of plan
+     - passes, insertion 387.8 ps flat, offsets within 2.5 ps of plan
    * - R5
      - Read pacing assumed a clock ratio that was not stated.
      - Periods of 0.8889 and 1.580 ns give 36.006 bits per cycle, 169 ppm
@@ -106,7 +107,7 @@ Review findings
        SRAM at no less than 3 mW. M8 and M9 straps are 10 um apart, and each
        deskew SRAM has M5 straps of its own.
      - sign-off IR at both levels, power density at the first placement
-     - passes, 0.38% (VDD) and 0.65% (VSS) in the lane and 1.52% and 1.12%
+     - passes, 0.38% (VDD) and 0.65% (VSS) in the lane and 1.51% and 1.12%
        in the top. Until commit ``8d7e567`` the sign-off configuration fed the
        top over its whole M9 straps and took the SRAMs' power from their view,
        and the top failed at 3.41% once the bumps were given (run record
@@ -215,8 +216,8 @@ specification's port timing.
        the port registers. An early offset of 120 ps was built and measured,
        and then removed, because it gave a port skew of 97.6 ps against
        44.4 ps and 117 more hold cells. Without it the output paths have
-       +268.5 ps of setup at SS and +54.9 ps of hold at FF, and the port skew
-       is 2.6 ps at SS, in the release run.
+       +261.1 ps of setup at SS and +54.5 ps of hold at FF, and the port skew
+       is 2.7 ps at SS, in the release run.
      - sign-off port timing and port skew of the top, run record "Closing the
        open sign-off items"
      - did not hold
@@ -259,7 +260,11 @@ statuses are those of the bench at commit ``6700fca``.
        after a ``core`` reset, in both phases. It must be taken at the 7th
        edge, or at the edge after its offer, and a write must read back.
      - passes. With the slave reopened on ``u_core_reset`` alone, requests
-       were taken at the 4th edge, and writes in the odd phase were lost.
+       were taken at the 4th edge, and writes in the odd phase were lost. In
+       the release run of commit ``788f5a8`` the first access after a
+       ``core`` reset is taken at the 7th edge in both simulators, in the
+       simulator's ``reset_core`` run of the latency check and in sign-off's
+       bench runs.
    * - F2
      - The lead of the slave's closing over the working copies' reset was not
        stated.

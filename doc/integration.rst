@@ -263,7 +263,9 @@ check-latency`` (``scripts/check_latency.py``) runs the first four and
 every figure after an event equal to the one before it (run record "Latency
 across resets and relock"). Lanes 0 to 3 measure 481.37, 476.82, 476.49 and
 476.52 core cycles, before and after every event. ``make bench`` and ``make
-check-latency`` gave the same figures at commit ``c4d8cf5``.
+check-latency`` gave the same figures at commit ``c4d8cf5``, and the latency
+check gave them again in the release run of commit ``788f5a8`` (run record
+"Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -311,11 +313,12 @@ simulation and records ``bench_latency_cycles``, the largest latency of any
 lane rounded up to whole cycles. Its bench check at commit ``c4d8cf5`` gives
 482, with lanes 0 to 3 at 478.65, 481.74, 474.70 and 474.56 core cycles, again
 the same after every event (run record "Latency across resets and relock").
-On the same lane phases both simulations print the same figures. The release
-run recorded 481 (run record "Rebuild from a clean checkout") from a bench
-that drove SYSREF at a ``core_clk`` edge, which sign-off's simulation took one
-edge earlier than the simulator, so that every lane there measured one cycle
-less.
+The release run of commit ``788f5a8`` gives the same 482 and the same four
+lane figures (run record "Release 1.1"). On the same lane phases both
+simulations print the same figures. The release run of commit ``0e5d598``
+recorded 481 (run record "Release 1.0"), because its bench drove SYSREF at a
+``core_clk`` edge, which sign-off's simulation took one edge earlier than the
+simulator, so that every lane there measured one cycle less.
 
 Release offset and lane skew
 ----------------------------
@@ -382,7 +385,7 @@ are not in the chains. Clock gates are enabled by ``scan_en`` during shift.
 ``scan_in[N]`` and ``scan_out[N]`` belong to chain N. The lane's chains 0 and
 1 hold 5,449 and 593 flops. The lengths were counted by
 ``scripts/scan_chains.py`` on the netlists of the release run of commit
-``0e5d598`` (run record "Release 1.0"), where a scan shift through every chain
+``788f5a8`` (run record "Release 1.1"), where a scan shift through every chain
 passed. The same script gives the length and polarity of each chain of the
 delivered netlist for the test program.
 
@@ -418,8 +421,8 @@ out at once, reads as zero and returns by itself after it relocks.
 Layout figures
 --------------
 
-Figures come from the release run of commit ``0e5d598`` (run record
-"Release 1.0"), in which a clean checkout rebuilt both levels with ``make
+Figures come from the release run of commit ``788f5a8`` (run record
+"Release 1.1"), in which a clean checkout rebuilt both levels with ``make
 signoff``. Clock figures are measured flat across both levels at SS with the
 late derate.
 
@@ -443,67 +446,67 @@ signing corners exist.
      - 12,900 and 74,600 um2
      - no
    * - ``core_clk`` insertion, pin to any sink
-     - 382.3 ps, both levels
+     - 387.8 ps, both levels
      - 
      - 595 ps
      - yes
    * - ``core_clk`` arrival at sinks without an offset
-     - 345.2 to 382.3 ps, both levels
+     - 341.7 to 387.8 ps, both levels
      - 
      - 100 ps spread
      - yes
    * - ``core_clk`` port registers from their mean
      - 
-     - 2.6 ps
+     - 2.7 ps
      - 44.4 ps
      - yes
    * - ``rx_clkN`` insertion and skew
-     - 122.9 to 123.0 ps and 5.6 ps in each lane
+     - 122.2 to 122.5 ps and 5.4 ps in each lane
      - 
      - 350 ps and 80 ps
      - no
    * - ``cfg_clk`` against ``core_clk`` at the crossing registers
-     - 28.0 ps
+     - 34.7 ps
      - 
      - 100 ps
      - yes
    * - deskew SRAM gate offset, planned 110 ps early
      - 
-     - 106.4 ps
+     - 107.7 ps
      - within 15 ps of plan, at most 120 ps
      - yes
    * - symbol-buffer SRAM gate offset, planned 60 ps early
-     - 63.2 ps in each lane
+     - 62.5 ps in each lane
      - 
      - within 15 ps of plan, at most 120 ps
      - yes
    * - setup slack at SS
      - +79.1 ps
-     - +98.2 ps
+     - +44.9 ps
      - 0
      - yes
    * - hold slack at FF
      - +9.5 ps
-     - +4.7 ps
+     - +4.5 ps
      - 0
      - yes
    * - output paths, setup at SS and hold at FF
      - 
-     - +268.5 ps and +54.9 ps
+     - +261.1 ps and +54.5 ps
      - 0
      - no
    * - worst hold on ``cfg_clk`` paths, flat, SS
-     - 36.0 ps, both levels
+     - 44.0 ps, both levels
      - 
      - 0
      - no
    * - static IR drop per rail, VDD and VSS
      - 0.38% and 0.65%
-     - 1.52% and 1.12%
+     - 1.51% and 1.12%
      - 0.75% and 2.25%
      - yes
    * - power at the workload, the top with its lanes
-     - 30.1 mW
+     - 30.05 mW
      - 141.8 mW
      - none
      - yes

@@ -33,13 +33,13 @@ The lane is hardened once and placed four times in the top.
      - ``u_lane0`` (north) to ``u_lane3``
      - about 33,000 each at ``KES_CELLS`` = 12
      - 32,732 each
-     - 35,264 each
+     - 35,331 each
    * - top
      - ``gazelle_jrx``
      - one
      - about 5,200 own, about 137,000 in all
      - 5,198 own
-     - 7,218 own, 136,630 in all
+     - 7,242 own, 136,614 in all
 
 The first estimates were 27,000 cells for each lane and 10,000 for the top's
 own logic, 118,000 in all. The planned counts were set to what the first
@@ -56,8 +56,8 @@ The lane count is from the synthesis sweep of ``KES_CELLS`` (run record
 "Synthesis of the lane and choice of KES_CELLS") and includes the four
 symbol-buffer SRAMs. The top count is that of the netlist placed in the run
 record "Placement of the build netlists". The routed counts are the placed
-cells of the final layouts, and the count of all levels is that of the top's
-sign-off run (run record "Closing the open sign-off items").
+cells of the layouts of the release run of commit ``788f5a8``, and the count of
+all levels is that of the top's sign-off run there (run record "Release 1.1").
 
 The parameter ``KES_CELLS`` sets the number of processing cells in the
 key-equation array. It is legal from 12 to 24 and defaults to 12. The lanes are
@@ -680,9 +680,9 @@ outline     with the north band and edge margins     200 x 320 um
 
 The top's logic is about 10,000 x 0.13 x 1.15 = 1,495 um^2 of cells and
 1,124 um^2 of SRAM. The top routes on M1 to M7, and M8 and M9 carry power. The
-north edge carries 123 pins, the west edge 264 and the east edge 162. The
-routed top has a die of 214.2 x 353.7 um around the four lane abstracts and
-1,033.8 um^2 of its own cells.
+north edge carries 123 pins, the west edge 264 and the east edge 162. In the
+release run of commit ``788f5a8`` the routed top has a die of 212.33 x 349.38 um
+around the four lane abstracts and 1,036.2 um^2 of its own cells.
 
 Clocking
 --------
@@ -724,16 +724,16 @@ on SRAM clock gates. A gate placed after a balanced clock pin would clock its
 SRAM later than the registers that feed it, which costs hold at the SRAM
 inputs and setup on the read. The routed arrival is the mean arrival of the
 free sinks less that of the gate pins, measured flat across both levels by
-``make skew-report`` at commit ``8d7e567`` on the routed layouts of the
-release build, where every lane gives the same figure (skew schedule, section
-"Figures"). The release run's clock check measures the same arrivals.
+``make skew-report`` in the release run of commit ``788f5a8`` on that run's
+routed layouts, where every lane gives the same figure (skew schedule, section
+"Figures"). The clock check of the same run measures the same arrivals.
 
 ==================================  =====  ============  ===================================  ==============  ===============
 Sinks                               Level  Offset        Paths served                         Paths that pay  Routed arrival
 ==================================  =====  ============  ===================================  ==============  ===============
-symbol buffer SRAM clock gates (8)  lane   60 ps early   SRAM read to first register, hold    writes into     63.2 ps (+3.2)
+symbol buffer SRAM clock gates (8)  lane   60 ps early   SRAM read to first register, hold    writes into     62.5 ps (+2.5)
                                                          at the SRAM inputs                   the SRAM
-deskew SRAM clock gates (8)         top    110 ps early  SRAM read to first register, hold    writes into     106.4 ps (-3.6)
+deskew SRAM clock gates (8)         top    110 ps early  SRAM read to first register, hold    writes into     107.7 ps (-2.3)
                                                          at the SRAM inputs                   the SRAM
 ==================================  =====  ============  ===================================  ==============  ===============
 
@@ -847,10 +847,10 @@ Measured results
 ~~~~~~~~~~~~~~~~
 
 All eleven bench runs pass. The RTL has not changed since commit ``d55e2b7``,
-which set ``KES_CELLS`` to 12. In the release run of commit ``0e5d598`` a
+which set ``KES_CELLS`` to 12. In the release run of commit ``788f5a8`` a
 clean checkout rebuilt both levels with ``make signoff``, both give ``SIGNOFF
 PASS`` in whole sign-off runs, and every project check passes on the same
-layouts (run record "Release 1.0").
+layouts (run record "Release 1.1").
 
 ================================  ==================  ===============================================
 Figure                            Value               Source
@@ -860,8 +860,7 @@ PHY-to-output latency             481.37 core         lane 0 at the release poin
                                                       (``make check-latency``), largest of any lane
                                                       481.48, and 482 as ``bench_latency_cycles``
                                                       of sign-off's bench check at commit
-                                                      ``c4d8cf5`` (481 in the release run, whose
-                                                      bench still drove SYSREF at clock edges)
+                                                      ``c4d8cf5`` and in the release run
 decoder rate                      136.52 cycles       ``bench_decode_cycles`` of the sign-off runs,
                                                       28 codewords
 lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
@@ -869,38 +868,39 @@ lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=
 lane cells at ``KES_CELLS`` 12    32,858              sign-off size check
 key-equation time at 12 cells     122 cycles          ``make unit-rs_key_equation``
 first AXI access after a reset    7th ``cfg_clk``     ``make bench-reset_cfg`` and
-                                  edge after the pin  ``make bench-reset_core``
+                                  edge after the pin  ``make bench-reset_core``, and sign-off's
+                                                      bench check in the release run
 ================================  ==================  ===============================================
 
-The layout figures below come from the sign-off runs and from
-``make checks``. Figures that pass through the SRAMs are estimates.
+The layout figures below come from the sign-off runs and the project checks
+of the release run. Figures that pass through the SRAMs are estimates.
 
 =====================================  ==============================  ==============================  ==============
 Figure                                 Lane                            Top                             Limit
 =====================================  ==============================  ==============================  ==============
-setup slack at SS                      +79.1 ps (``func``)             +98.2 ps (``func``)             0
-hold slack at FF                       +9.5 ps                         +4.7 ps                         0
-static IR drop, VDD and VSS            0.38% and 0.65%                 1.52% and 1.12%                 0.75%, 2.25%
+setup slack at SS                      +79.1 ps (``func``)             +44.9 ps (``func``)             0
+hold slack at FF                       +9.5 ps                         +4.5 ps                         0
+static IR drop, VDD and VSS            0.38% and 0.65%                 1.51% and 1.12%                 0.75%, 2.25%
 utilization                            52.9%                           not set                         53%
 die area                               12,847 um^2                     74,183 um^2                     12,900, 74,600
-hold buffers, share of cell area       456, 0.63%                      641, 4.83%                      under 10%
-SLVT share of cells                    1.5%                            2.8%                            32%
-``core_clk`` port skew                                                 2.6 ps                          44.4 ps
+hold buffers, share of cell area       456, 0.63%                      669, 5.05%                      under 10%
+SLVT share of cells                    1.5%                            2.2%                            32%
+``core_clk`` port skew                                                 2.7 ps                          44.4 ps
 router violations and DRC markers      0 and 0                         0 and 0
 =====================================  ==============================  ==============================  ==============
 
 Timing flat across both levels passes at SS and FF in both modes. The worst
-flat hold is +5.3 ps at FF, at an input of a deskew SRAM. The clock figures
-are measured flat at SS with the late derate.
+flat hold is +9.5 ps at FF, at a read address input of a symbol-buffer SRAM.
+The clock figures are measured flat at SS with the late derate.
 
 =====================================  ==================  ==========
 Figure                                 Routed              Limit
 =====================================  ==================  ==========
-``core_clk`` insertion                 382.3 ps            595 ps
-``core_clk`` skew without offset       37.1 ps             100 ps
-``rx_clk`` insertion                   122.9 to 123.0 ps   350 ps
-``rx_clk`` skew                        5.6 ps              80 ps
-``cfg_clk`` to ``core_clk`` skew at    28.0 ps             100 ps
+``core_clk`` insertion                 387.8 ps            595 ps
+``core_clk`` skew without offset       46.0 ps             100 ps
+``rx_clk`` insertion                   122.2 to 122.5 ps   350 ps
+``rx_clk`` skew                        5.4 ps              80 ps
+``cfg_clk`` to ``core_clk`` skew at    34.7 ps             100 ps
 the crossing registers
 =====================================  ==================  ==========
 
