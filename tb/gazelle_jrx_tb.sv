@@ -1032,7 +1032,89 @@ module gazelle_jrx_tb;
       end
       expect_running(4'hF, "after the rx resets");
     end
+
+    header_offsets();
     report_latency();
+  endtask
+
+  // The search must lock on the sixth header after a reset wherever the header falls in the 40-bit
+  // group. The group grid moves by 24 bits with each PHY word and the header by 10 bits with each
+  // frame, so relocks released on five successive rx_clk edges, each on headers in four successive
+  // frame positions, put the header at all twenty offsets of its lane's bit parity.
+  localparam int OFFSET_RELOCKS = 20;
+  localparam int OFFSET_SPACING = 7;
+
+  // The line stays scrambled zeros, which hold no false header, and the first codeword after each
+  // lock carries five errors. A lane that locks one header late never decodes it, so its count of
+  // corrected symbols falls short.
+  task automatic relock_offsets(int lane, int first_header);
+    int header;
+    longint release_ps;
+
+    for (int relock = 0; relock < OFFSET_RELOCKS; relock++) begin
+      header = first_header + relock * OFFSET_SPACING;
+      while (transmitted[lane] <= lone_error_codeword[lane])
+        @(posedge rx_clk[lane]);
+      lone_error_codeword[lane] = header + 5;
+      release_ps = header_capture_ps(lane, header) - 100 * CORE_PERIOD_PS + (relock % 5) * grid_period_ps[lane];
+      if (release_ps - 20 * rx_period_ps[lane] < $time + rx_period_ps[lane])
+        fail($sformatf("lane %0d relock %0d on header %0d comes too late", lane, relock, header));
+      release_rx_reset(lane, release_ps, 1'b1);
+    end
+  endtask
+
+  task automatic header_offsets();
+    logic [31:0] slips;
+    logic [31:0] lost;
+    logic [31:0] missing;
+    int first_header;
+    int last_header;
+
+    write_register(REG_COMMAND, 32'h1);
+    first_header = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      injected_symbols[lane] = 0;
+      injected_failures[lane] = 0;
+      if (transmitted[lane] + 5 > first_header)
+        first_header = transmitted[lane] + 5;
+    end
+    last_header = first_header + (OFFSET_RELOCKS - 1) * OFFSET_SPACING;
+    max_correctable = 5;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_may_drop[lane] = 1'b1;
+      zero_scrambled_first[lane] = first_header - 2;
+      zero_scrambled_last[lane] = last_header + 4;
+    end
+    keep_latency(4'hF);
+
+    fork
+      relock_offsets(0, first_header);
+      relock_offsets(1, first_header);
+      relock_offsets(2, first_header);
+      relock_offsets(3, first_header);
+    join
+
+    for (int lane = 0; lane < LANES; lane++)
+      compare_latency(lane, last_header + 7, "header offset relocks");
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_may_drop[lane] = 1'b0;
+      lone_error_codeword[lane] = -1;
+    end
+    check_counters("header offset relocks");
+    // a lane that is still hunting at a release point is missing there
+    lost = '0;
+    missing = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lost |= event_lock_lost(lane);
+      missing |= event_missing(lane);
+    end
+    check_events(lost | missing, lost, "header offset relocks");
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(lane_register(lane, 2), slips);
+      if (slips[15:0] != 16'(OFFSET_RELOCKS << 8))
+        fail($sformatf("lane %0d slips and lock losses %h after the header offset relocks", lane, slips[15:0]));
+    end
+    expect_running(4'hF, "after the header offset relocks");
   endtask
 
   task automatic test_drift();
