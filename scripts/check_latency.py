@@ -16,7 +16,7 @@ LANES = range(4)
 AFTER_EVENTS = {
     "reset_core": [("core reset", lane) for lane in LANES] + [("short core resets", lane) for lane in LANES],
     "reset_cfg": [("cfg reset", lane) for lane in LANES],
-    "reset_rx": [("rx reset", lane) for lane in LANES],
+    "reset_rx": [("rx reset", lane) for lane in LANES] + [("header offset relocks", lane) for lane in LANES],
     "drift": [("relock", 1)],
 }
 RESET_RUNS = tuple(AFTER_EVENTS)
