@@ -4,7 +4,8 @@ Mutant runs of both levels
 The sign-off command draws 50 mutants at each level, 30 over all modules and 20
 more in control logic, and runs the eleven bench runs against each. At the
 top a mutant lives in one instance, so a lane mutant names its lane. The lane
-level runs the same bench with the lane's modules mutated in ``u_lane0``.
+level runs the same bench with the mutant in all four lanes, as the bench
+check's note (``u_lane0`` to ``u_lane3``) and the failing lanes of its runs show.
 
 The first run of the top left six survivors, four of them reachable. The bench
 was extended in commits ``8771c25`` and ``6700fca``, and both levels were run
@@ -224,6 +225,99 @@ the same four survivors, under the same numbers and with the same changes.
 
 The sign-off check makes its own proofs and does not read these, so its
 figures still count mutant 19 among the survivors. The bench was not changed.
+
+Survivor after the bench's clock-edge change
+--------------------------------------------
+
+The lane's draw in the release run of ``788f5a8`` left a new survivor in the
+``all`` draw, which release 1.0 had caught::
+
+   survivor 2 (all): rtl/sh_search.sv:108: bit 0 of the value after 'candidate = 6'(position);'
+   stuck at 1 in 'candidate = 6'(position);', in the logic of u_sh_search.candidate
+   (Yosys's $mux, pin A, bit 0 of 3)
+
+The candidate is the lowest matching position, found by a chain of
+multiplexers from position 39 down. The mutated node is the chain's value
+below position 37, three bits wide, and only position 38 has bit 0 clear
+there. A hunt whose lowest match is position 38 therefore takes 39. The
+candidate is checked at position 9 instead of 8, fails, and the hunt goes on
+after position 9, so a lane that hunts on the true header locks one frame
+late. Every other candidate is unchanged.
+
+A header's position is that of its last bit in the 40-bit group, plus nine.
+The gearbox takes whole 64-bit words, so a lane's true header positions keep
+the parity of its line offset. They move by 10 with each frame and by 24
+(modulo 40) with each word by which the group grid starts later. Only the
+short core resets of ``reset_core`` check the frame of a lock, through the
+errors of the first codeword after it, besides lane 1's relock in ``skew``,
+whose positions are odd. The other relocks are judged at the next release
+point, which a lock one frame late still meets. A scratch copy of
+the RTL that printed each lane's candidates gave these positions in
+``reset_core`` at ``788f5a8``:
+
+======  ==============================  ================
+Lane    Bring-up, core reset, 3 pulses  Parity
+======  ==============================  ================
+0       18, 2, 30, 18, 6                even
+1       27, 11, 39, 27, 15              odd
+2       34, 18, 6, 34, 22               even
+3       16, 16, 4, 32, 20               even
+======  ==============================  ================
+
+Commit ``c0362fd`` has every PHY word captured one ``rx_clk`` edge later in
+sign-off's simulation, which moves each lane's group grid by one word and each
+of these positions by 24. None of the checked relocks falls on 38 since.
+Position 38 is still reached by random matches while lane 1 hunts in
+``drift``, where no check depends on the frame of the lock.
+
+The test
+~~~~~~~~
+
+The specification's search takes the lowest match of all 40 positions as the
+candidate and locks on the sixth matching header, and the first codeword is
+the one after it. ``reset_rx`` now ends with 20 relocks of every lane (commit
+``02a5c4b``). The line stays scrambled zeros, which hold no false header, and
+each rx reset is released one ``rx_clk`` edge later than the one before in a
+cycle of five, on a header seven frames after the previous one. The twenty
+relocks thus meet every pair of word phase and frame phase once, and the
+header takes all twenty positions of its lane's parity. The first codeword
+after each lock carries five errors, and the counters must show 100 corrected
+symbols in each lane. The lanes then return at a release point with their
+latency from before, the run requires 20 lock losses on each lane and the
+lock-lost events, and ``make check-latency`` now requires the four figures
+after the relocks (commit ``2673c79``). The candidates printed by the scratch
+copy covered positions 0 to 38 (even) in lanes 0, 2 and 3 and 1 to 39 (odd)
+in lane 1. Both parities come from the lanes' random line offsets at the
+run's seed, and the run does not force them.
+
+The same scratch copy with 38 turned into 39 in lane 0 failed the run with
+95 corrected symbols in lane 0. The lane's check, run on the tree of
+``02a5c4b`` with the command at the top of this record and
+``--out /var/cache/gazelle-bench/so_lane_mut``, catches mutant 2 in
+``test=reset_rx``, where lanes 0, 2 and 3 fall short and lane 1, of odd
+parity, is unaffected::
+
+   ERROR 30799197 ps: header offset relocks: lane 0 counters differ from the errors sent
+   ERROR 30834837 ps: header offset relocks: lane 2 counters differ from the errors sent
+   ERROR 30852657 ps: header offset relocks: lane 3 counters differ from the errors sent
+
+=============  =======  ===================  ===================
+Level          Draw     ``788f5a8``          ``02a5c4b``
+=============  =======  ===================  ===================
+``jrx_lane``   all      29 of 30             30 of 30
+``jrx_lane``   control  18 of 20             18 of 20
+=============  =======  ===================  ===================
+
+The control survivors are mutants 91 and 103, as above. The top's check on
+the same tree (``--out /var/cache/gazelle-bench/so_top_mut``) gives 28 of 30
+and 20 of 20, with mutants 6 and 19 left as before. ``make bench`` passes all
+eleven runs in the project's simulator, ``make lint-bench`` passes, and ``make
+check-latency`` passes at 481.37 core cycles in every run with 21 figures after
+resets and relocks, four more than before. The bench figures are
+unchanged, ``bench_latency_cycles`` 482 and ``bench_decode_cycles`` 136.52 in
+the same run. ``reset_rx`` grew from 9 to 31 us of simulated time, and the
+eleven runs took 30.9 s together in that bench check (walltime lines), against
+22.6 s in the release run, with other jobs on the machine.
 
 What is not checked
 -------------------
