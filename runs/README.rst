@@ -203,7 +203,7 @@ rest on their typical-only model and are estimates.
      - none
      - 0 (router)
      - 53,706
-   * - :doc:`release_1_1`, lane, ``788f5a8``
+   * - :doc:`release_1_1`, lane, ``303cb6c``
      - ``jrx_lane``
      - clean rebuild, whole sign-off, pass
      - +79.1
@@ -212,7 +212,7 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 6,529
-   * - :doc:`release_1_1`, top, ``788f5a8``
+   * - :doc:`release_1_1`, top, ``303cb6c``
      - ``gazelle_jrx``
      - clean rebuild, whole sign-off, pass
      - +44.9

@@ -2,14 +2,21 @@ Release 1.1
 ===========
 
 Release 1.1 was rebuilt and signed off in one run. ``make signoff`` ran in a
-fresh clone of commit ``788f5a8`` with an empty build folder. It built both
+fresh clone of commit ``303cb6c`` with an empty build folder. It built both
 levels to their hand-off views and read the views back, ran the sign-off
 command whole at the lane and then at the top, ran every check of
 ``scripts/checks.mk`` on the same layouts, and wrote the skew schedule's
 figures and the worst paths with ``make skew-report``. The build and the
-hand-off took 8 minutes, the lane's sign-off 13, the top's 32, and the checks
-and the skew report 15, 68 minutes in all on a machine that ran no other
-layout job.
+hand-off took 11 minutes, the lane's sign-off 14, the top's 38, and the
+checks and the skew report 13, on a machine that ran no other layout
+job.
+
+A first run of the same procedure at commit ``788f5a8`` passed as well, but it
+showed the lane's coverage and mutant draw lower than in release 1.0. The
+cause lay in the bench, and commit ``02a5c4b`` added the test that the draw
+had lost (see Coverage and mutants below). Commit ``303cb6c`` differs from
+``788f5a8`` only in the bench, the latency check and records, so every layout
+of the second run is byte for byte that of the first.
 
 Changes from release 1.0
 ------------------------
@@ -18,7 +25,8 @@ The RTL, the constraints and the floorplans are those of release 1.0. Three
 things changed.
 
 - The testbench drives the reset pins, SYSREF and the PHY words between the
-  clock edges that sample them (run record "Latency across resets"). It had
+  clock edges that sample them (run record "Latency across resets and
+  relock"). It had
   driven them with nonblocking assignments from initial blocks at the edges,
   which sign-off's simulation runs as blocking ones, so sign-off took the
   first AXI access after a ``core`` or ``cfg`` reset at the 6th ``cfg_clk``
@@ -26,7 +34,9 @@ things changed.
   simulations now take the access at the 7th edge, and sign-off's bench
   latency is 482 core cycles where it was 481. The bench fails on an input
   that moves at a sampling edge, and ``make lint-bench`` fails on the
-  simulator warnings that mark such a race.
+  simulator warnings that mark such a race. ``reset_rx`` now ends with 20
+  relocks of every lane, with the sync header at each group offset of the
+  lane's bit parity (run record "Mutant runs of both levels").
 - The flow extracts the routed levels with OpenROAD's extractor from the
   written DEF, as sign-off does, where it used the router's own (run record
   "Extraction against sign-off"). The flow's SPEF is now sign-off's byte for
@@ -99,12 +109,12 @@ The lists of checks are in ``jrx_lane_signoff.txt`` and
      - 482 cycles
    * - line and branch coverage
      - 99.7% and 98.9%
-     - 98.6% and 98.1%
+     - 99.7% and 98.9%
      - 99.7% and 98.7%
-     - 99.0% and 98.2%
+     - 99.7% and 98.7%
    * - mutants caught, all and control
      - 30 of 30, 18 of 20
-     - 29 of 30, 18 of 20
+     - 30 of 30, 18 of 20
      - 28 of 30, 20 of 20
      - 28 of 30, 20 of 20
 
@@ -112,13 +122,21 @@ The top's worst setup path, ``u_sysref_align.counter[15]`` at +44.9 ps, is the
 SYSREF period counter of the new synthesis. Hold at FF is +4.5 ps at the AXI
 write data, against a budget that counts from the mean ``cfg_clk`` arrival.
 
-Coverage and the lane's mutants moved with the bench. With each PHY word now
-captured one ``rx_clk`` edge later in sign-off's simulation, no bench run
-there ends a sync header on bit 39 any more, so the boundary shifter's two
-branches for that case go unrun, and the lane's mutant 2 (bit 0 of the sync-header
-search's candidate stuck at 1) survives. Both stay above their limits of 90%
-and 85%. The lane's mutants 91 and 103 and the top's 6 and 19 are those of
-release 1.0 (run record "Mutants").
+Coverage and mutants
+--------------------
+
+In the first run, at ``788f5a8``, the lane's coverage fell to 98.6% of lines
+and 98.1% of branches and its mutant 2 (bit 0 of the sync-header search's
+candidate stuck at 1) survived, 29 of 30, while both stayed above their limits
+of 90% and 85%. With each PHY word captured one ``rx_clk`` edge later in
+sign-off's simulation, no bench run there ended a sync header on bit 39 and
+no checked relock put the lowest match at bit 38, so the boundary shifter's two branches for a
+header on bit 39 went unrun, and a search that takes bit 39 for bit 38, and
+locks one header late, went unseen. The relocks that commit ``02a5c4b`` adds
+to ``reset_rx`` put the header at every group offset of each lane's parity,
+and in this run the lane is back at 99.7% and 98.9% with 30 of 30 mutants
+caught. The lane's mutants 91 and 103 and the top's 6 and 19 are those of
+release 1.0 (run record "Mutant runs of both levels").
 
 Project checks
 --------------
@@ -144,7 +162,7 @@ Every check of ``scripts/checks.mk`` passed on the same layouts::
    PASS: SLVT share
    PASS: reset to known outputs
    PASS: scan shift, 9 chains
-   PASS: latency across resets, 481.37 core cycles in every run, 17 figures after resets and a relock unchanged
+   PASS: latency across resets, 481.37 core cycles in every run, 21 figures after resets and a relock unchanged
    PASS: skew report in doc/skew_schedule_figures.inc and runs/worst_paths.rst
 
 The flat timing of the top with its lanes is thinnest at a scan input of the
@@ -164,7 +182,7 @@ and read each view back with no error::
 
    PASS: hand-off read-back
    PASS: hand-off read-back logs: 14 logs without warnings
-   build/handoff/manifest.csv: 23 files from 788f5a8
+   build/handoff/manifest.csv: 23 files from 303cb6c
 
 The schedule page's figures (``doc/skew_schedule_figures.inc``), the worst
 paths (``runs/worst_paths.rst``) and the layout pictures come from this run's
