@@ -9,7 +9,7 @@ a flow run by the stage and report that shows it. A status of "passes" means
 that the run passes on the complete RTL, in the sign-off command's bench runs
 at commit ``d55e2b7`` and in each ``make bench-NAME`` run. The RTL has not
 changed since that commit. Layout findings are judged in the release run of
-commit ``788f5a8``, in which a clean checkout rebuilt both levels, both give
+commit ``303cb6c``, in which a clean checkout rebuilt both levels, both give
 ``SIGNOFF PASS`` in whole sign-off runs and every project check passes (run
 record "Release 1.1"). Every bench run of the sign-off command passes there
 too.
@@ -261,7 +261,7 @@ statuses are those of the bench at commit ``6700fca``.
        edge, or at the edge after its offer, and a write must read back.
      - passes. With the slave reopened on ``u_core_reset`` alone, requests
        were taken at the 4th edge, and writes in the odd phase were lost. In
-       the release run of commit ``788f5a8`` the first access after a
+       the release run of commit ``303cb6c`` the first access after a
        ``core`` reset is taken at the 7th edge in both simulators, in the
        simulator's ``reset_core`` run of the latency check and in sign-off's
        bench runs.

@@ -264,7 +264,7 @@ every figure after an event equal to the one before it (run record "Latency
 across resets and relock"). Lanes 0 to 3 measure 481.37, 476.82, 476.49 and
 476.52 core cycles, before and after every event. ``make bench`` and ``make
 check-latency`` gave the same figures at commit ``c4d8cf5``, and the latency
-check gave them again in the release run of commit ``788f5a8`` (run record
+check gave them again in the release run of commit ``303cb6c`` (run record
 "Release 1.1").
 
 .. list-table::
@@ -313,7 +313,7 @@ simulation and records ``bench_latency_cycles``, the largest latency of any
 lane rounded up to whole cycles. Its bench check at commit ``c4d8cf5`` gives
 482, with lanes 0 to 3 at 478.65, 481.74, 474.70 and 474.56 core cycles, again
 the same after every event (run record "Latency across resets and relock").
-The release run of commit ``788f5a8`` gives the same 482 and the same four
+The release run of commit ``303cb6c`` gives the same 482 and the same four
 lane figures (run record "Release 1.1"). On the same lane phases both
 simulations print the same figures. The release run of commit ``0e5d598``
 recorded 481 (run record "Release 1.0"), because its bench drove SYSREF at a
@@ -385,7 +385,7 @@ are not in the chains. Clock gates are enabled by ``scan_en`` during shift.
 ``scan_in[N]`` and ``scan_out[N]`` belong to chain N. The lane's chains 0 and
 1 hold 5,449 and 593 flops. The lengths were counted by
 ``scripts/scan_chains.py`` on the netlists of the release run of commit
-``788f5a8`` (run record "Release 1.1"), where a scan shift through every chain
+``303cb6c`` (run record "Release 1.1"), where a scan shift through every chain
 passed. The same script gives the length and polarity of each chain of the
 delivered netlist for the test program.
 
@@ -421,7 +421,7 @@ out at once, reads as zero and returns by itself after it relocks.
 Layout figures
 --------------
 
-Figures come from the release run of commit ``788f5a8`` (run record
+Figures come from the release run of commit ``303cb6c`` (run record
 "Release 1.1"), in which a clean checkout rebuilt both levels with ``make
 signoff``. Clock figures are measured flat across both levels at SS with the
 late derate.

@@ -56,7 +56,7 @@ The lane count is from the synthesis sweep of ``KES_CELLS`` (run record
 "Synthesis of the lane and choice of KES_CELLS") and includes the four
 symbol-buffer SRAMs. The top count is that of the netlist placed in the run
 record "Placement of the build netlists". The routed counts are the placed
-cells of the layouts of the release run of commit ``788f5a8``, and the count of
+cells of the layouts of the release run of commit ``303cb6c``, and the count of
 all levels is that of the top's sign-off run there (run record "Release 1.1").
 
 The parameter ``KES_CELLS`` sets the number of processing cells in the
@@ -681,7 +681,7 @@ outline     with the north band and edge margins     200 x 320 um
 The top's logic is about 10,000 x 0.13 x 1.15 = 1,495 um^2 of cells and
 1,124 um^2 of SRAM. The top routes on M1 to M7, and M8 and M9 carry power. The
 north edge carries 123 pins, the west edge 264 and the east edge 162. In the
-release run of commit ``788f5a8`` the routed top has a die of 212.33 x 349.38 um
+release run of commit ``303cb6c`` the routed top has a die of 212.33 x 349.38 um
 around the four lane abstracts and 1,036.2 um^2 of its own cells.
 
 Clocking
@@ -724,7 +724,7 @@ on SRAM clock gates. A gate placed after a balanced clock pin would clock its
 SRAM later than the registers that feed it, which costs hold at the SRAM
 inputs and setup on the read. The routed arrival is the mean arrival of the
 free sinks less that of the gate pins, measured flat across both levels by
-``make skew-report`` in the release run of commit ``788f5a8`` on that run's
+``make skew-report`` in the release run of commit ``303cb6c`` on that run's
 routed layouts, where every lane gives the same figure (skew schedule, section
 "Figures"). The clock check of the same run measures the same arrivals.
 
@@ -849,7 +849,7 @@ Measured results
 ~~~~~~~~~~~~~~~~
 
 All eleven bench runs pass. The RTL has not changed since commit ``d55e2b7``,
-which set ``KES_CELLS`` to 12. In the release run of commit ``788f5a8`` a
+which set ``KES_CELLS`` to 12. In the release run of commit ``303cb6c`` a
 clean checkout rebuilt both levels with ``make signoff``, both give ``SIGNOFF
 PASS`` in whole sign-off runs, and every project check passes on the same
 layouts (run record "Release 1.1").
