@@ -15,7 +15,7 @@ A first run of the same procedure at commit ``788f5a8`` passed as well, but it
 showed the lane's coverage and mutant draw lower than in release 1.0. The
 cause lay in the bench, and commit ``02a5c4b`` added the test that the draw
 had lost (see Coverage and mutants below). Commit ``303cb6c`` differs from
-``788f5a8`` only in the bench, the latency check and records, so every layout
+``788f5a8`` only in the bench, the latency check and the documents, so every layout
 of the second run is byte for byte that of the first.
 
 Changes from release 1.0
