@@ -63,3 +63,11 @@ from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 modes = ["func"]
 reason = "the lanes' rx_clk chains start at the scan_in port, which carries nothing outside shift, and inside each lane scan_en = 0 selects the functional input of every scan flop"
+
+# power at the workload, SRAMs aside, at least 20% below release 1.1
+# Release 1.1 drew 141.81 mW with its lanes. Aside are the four deskew SRAMs (17.20 mW) and the lanes' sixteen
+# (4 x 12.18 mW), which leaves 75.89 mW, so the bound aside is 60.71 mW. With all SRAMs at their release 1.1 figures that
+# is 126.63 mW in all.
+[[goal]]
+figure = "power_mw"
+max = 126.63

@@ -70,6 +70,18 @@ from = ["u_elastic_fifo.memory"]
 to = ["u_gearbox.buffer"]
 reason = "FIFO words written on rx_clk are read on core_clk only at addresses behind the synchronized write pointer, so a word is stable before the gearbox takes it"
 
+# power at the workload, SRAMs aside, at least 20% below release 1.1
+# Release 1.1 drew 30.05 mW, of which 12.18 mW were its four SRAMs, so 17.87 mW aside and 14.30 mW as the bound. With
+# the SRAMs at their release 1.1 figure that is 26.48 mW in all; logic_power_mw records the figure aside.
+[[goal]]
+figure = "power_mw"
+max = 26.48
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.30
+
 # The specification assumes 3 mW for each SRAM. At the workload the symbol-buffer SRAMs, each port clocked one cycle
 # in four, draw about 1.6 mW in their typical-only view, and this brings each to 3 mW.
 [power]
