@@ -42,12 +42,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# clock gates for register banks
+# Sets under 8 bits keep their multiplexers, because a gate's clock pin draws about two flops' clock power.
+# Sixteen flops behind one gate keep its net within the reach of an ICGx1 without a tree behind it.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 16
+
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # build
-file delete -force $out/synth_stages
+file delete -force $out/synth_stages $out/synth_hints
 synthesize -stages $out/synth_stages
+write_hints $out/synth_hints
 
 # reports
 report_results > $out/synth_results.txt
@@ -55,6 +61,7 @@ report_cell_usage > $out/synth_cells.txt
 report_estimate > $out/synth_estimate.txt
 report_checks -path_count 40 -group_path_count 10 > $out/synth_paths.txt
 report_self_check > $out/synth_check.txt
+write_register_record -flat $out/synth_registers.tsv
 
 # worst path into each unit
 set ends [dict create]
