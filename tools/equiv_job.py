@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--drop", nargs="*", default=[])
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall", default="3600")
+    parser.add_argument("--clock-gates", choices=["as_cells", "as_enables"], default="as_cells")
     args = parser.parse_args()
 
     netlist = drop_outputs(args.netlist.read_text(), args.top, args.drop)
@@ -41,7 +42,8 @@ def main():
     job = args.template.read_text()
     for key, value in {"TOP": args.top, "LIBS": quoted(args.libs), "CLOCKS": quoted(args.clocks),
                        "RESETS": ", ".join(f"{name}: 0" for name in args.resets),
-                       "THREADS": args.threads, "WALL": args.wall}.items():
+                       "THREADS": args.threads, "WALL": args.wall,
+                       "CLOCK_GATES": args.clock_gates}.items():
         job = job.replace(f"@{key}@", value)
     (args.folder / "job.yaml").write_text(job)
 

@@ -66,10 +66,10 @@ equiv-$(1): $$(EQUIV_NETLIST_$(1)) tools/equiv.yaml tools/equiv_job.py
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(CELL_LIBS) $(synth_libs_$(1))) $(addprefix -G ,$(synth_parameters_$(1))) $(addprefix --blackbox ,$(synth_boxes_$(1))) \
 	  --remove-port scan_out --findings build/$(1)/equiv/in/ref.found -o build/$(1)/equiv/in/ref.v \
 	  $(call synth_files,$(1)) > build/$(1)/equiv/ref.log 2>&1 || { cat build/$(1)/equiv/ref.log; exit 1; }
-	cp -r build/$(1)/synth_stages build/$(1)/equiv/in/stages
+	cp -r build/$(1)/synth_hints build/$(1)/equiv/in/stages
 	python3 tools/equiv_job.py --top $(1) --netlist $$< --folder build/$(1)/equiv --template tools/equiv.yaml \
 	  --clocks $(synth_clocks_$(1)) --resets $(synth_resets_$(1)) --libs $(realpath $(CELL_LIBS) $(synth_libs_$(1))) --drop scan_out \
-	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --clock-gates as_enables
 	cd $$$$(realpath build/$(1)/equiv) && $(EQUIV) --config job.yaml > equiv.out 2>&1; \
 	  status=$$$$?; grep -E 'Verdict|error' equiv.out | tail -5; exit $$$$status
 endef
