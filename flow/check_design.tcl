@@ -62,6 +62,36 @@ foreach net {VDD VSS} {
   }
 }
 
+# clock gates open in shift
+# A test enable may reach scan_en through buffers and pairs of inverters only.
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm $clock_gate_test_pin] getNet]
+  set driver ""
+  set inverted 0
+  while {$net ne "NULL" && $net ne $scan_enable} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+      break
+    }
+    set inverted [expr {$inverted ^ ($kind eq "INV")}]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net ne $scan_enable || $inverted} {
+    set source [expr {$net eq "NULL" ? "nothing" : $net eq $scan_enable ? "an inverted $scan_enable_port" :
+      $driver eq "" ? "net [$net getName]" : "[$driver getName] ([[$driver getMaster] getName])"}]
+    lappend failures "scan: test enable of clock gate [$inst getName] comes from $source, not $scan_enable_port"
+  }
+}
+
 foreach failure [lrange $failures 0 49] {
   puts "CHECK FAILED $failure"
 }

@@ -40,4 +40,63 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped, $skipped kept out of the chains"
 
+# clock gates open in shift
+# Synthesis ties the test enable of the gates that it infers low. Each one is moved onto scan_en, because
+# the flops behind a closed gate would not shift. A test enable driven by anything but a tie cell stops the flow.
+set gates 0
+set moved 0
+set released {}
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm $clock_gate_test_pin]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        error "scan: test enable of clock gate [$inst getName] is driven by [[$iterm getInst] getName]"
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      error "scan: test enable of clock gate [$inst getName] is on port net [$net getName]"
+    }
+    lappend released $net
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr moved
+}
+
+# ties left without loads
+foreach net [lsort -unique $released] {
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_pattern [[$inst getMaster] getName]] &&
+      [[$inst findITerm $clock_gate_test_pin] getNet] ne $scan_enable} {
+    error "scan: clock gate [$inst getName] is not enabled by $scan_enable_port"
+  }
+}
+puts "scan: $gates clock gates on $scan_enable_port, $moved of them moved from a tie"
+
 write_db $build/2_2_scan.odb
