@@ -9,6 +9,8 @@ from collections import defaultdict
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+CLOCK_GATE = re.compile(r"^ICG")
+OUTPUTS = ("Y", "GCLK", "L", "H")
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
 INSTANCE = re.compile(rf"^\s*({NAME})\s+({NAME})\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(rf"\.({NAME})\s*\(\s*(\{{[^}}]*\}}|{NAME})?\s*\)")
@@ -21,6 +23,8 @@ class Netlist:
         self.pins = {}
         self.loads = defaultdict(list)
         self.aliases = defaultdict(list)
+        self.sources = {}
+        self.drivers = {}
         text = path.read_text()
         match = re.search(rf"^module\s+{re.escape(top)}\b(.*?)^endmodule", text, re.S | re.M)
         if not match:
@@ -32,6 +36,7 @@ class Netlist:
             assign = ASSIGN.match(statement)
             if assign:
                 self.aliases[self.net(assign.group(2))].append(self.net(assign.group(1)))
+                self.sources[self.net(assign.group(1))] = self.net(assign.group(2))
                 continue
             instance = INSTANCE.match(statement)
             if not instance:
@@ -50,6 +55,8 @@ class Netlist:
                 else:
                     self.pins[(name, pin)] = self.net(value)
                     self.loads[self.net(value)].append((name, pin))
+                    if pin in OUTPUTS:
+                        self.drivers[self.net(value)] = name
 
     @staticmethod
     def net(name):
@@ -83,6 +90,43 @@ class Netlist:
         return found[0]
 
 
+    def back(self, net):
+        """Follows a net back through assigns, buffers and inverters to the cell or port that drives it."""
+        inverted = False
+        for _ in range(10_000):
+            if net in self.sources:
+                net = self.sources[net]
+                continue
+            driver = self.drivers.get(net)
+            if driver is None:
+                return None, net, inverted
+            cell = self.cells[driver]
+            if not (BUFFER.match(cell) or INVERTER.match(cell)):
+                return driver, net, inverted
+            inverted ^= bool(INVERTER.match(cell))
+            net = self.pins[(driver, "A")]
+        raise ValueError(f"net {net} loops back on itself")
+
+
+def gating(netlist, flops, scan_enable):
+    """Finds the clock gate before each chain flop and checks that every clock gate opens in shift."""
+    gated = {}
+    for flop in flops:
+        driver, _, _ = netlist.back(netlist.pins[(flop, "CLK")])
+        if driver is not None and CLOCK_GATE.match(netlist.cells[driver]):
+            gated[flop] = driver
+    gates = [name for name, cell in netlist.cells.items() if CLOCK_GATE.match(cell)]
+    for gate in gates:
+        test_enable = netlist.pins.get((gate, "SE"))
+        if test_enable is None:
+            raise ValueError(f"clock gate {gate} has no test enable")
+        driver, net, inverted = netlist.back(test_enable)
+        if driver is not None or net != scan_enable or inverted:
+            source = f"{'inverted ' if inverted else ''}{driver or net}"
+            raise ValueError(f"clock gate {gate} takes its test enable from {source}, not {scan_enable}")
+    return len(gates), gated
+
+
 def trace(netlist, chains, blocks):
     table = {}
     for index in range(chains):
@@ -90,6 +134,8 @@ def trace(netlist, chains, blocks):
         length = 0
         inverted = False
         path = []
+        flops = []
+        behind_gates = 0
         while True:
             try:
                 kind, name, pin, inverting = netlist.follow(net, blocks)
@@ -102,18 +148,21 @@ def trace(netlist, chains, blocks):
                 break
             if kind == "flop":
                 length += 1
+                flops.append(name)
                 inverted = not inverted
                 net = netlist.pins[(name, "QN")]
             else:
                 block_chain = int(pin[len("scan_in["):-1])
                 inner = blocks[name][block_chain]
                 length += inner["length"]
+                behind_gates += inner["gated"]
                 inverted ^= inner["inverted"]
                 path.append(f"{name} chain {block_chain}")
                 net = netlist.pins[(name, f"scan_out[{block_chain}]")]
             if length > 1_000_000:
                 raise ValueError(f"chain {index} loops")
-        table[index] = {"length": length, "inverted": inverted, "through": path}
+        table[index] = {"length": length, "inverted": inverted, "through": path, "flops": flops,
+                         "gated": behind_gates}
     return table
 
 
@@ -126,6 +175,7 @@ def main():
                         help="instances of a hardened block and the chain table of its own netlist")
     parser.add_argument("--table", type=pathlib.Path, required=True)
     parser.add_argument("--include", type=pathlib.Path, required=True)
+    parser.add_argument("--scan-enable", default="scan_en")
     arguments = parser.parse_args()
 
     try:
@@ -137,23 +187,31 @@ def main():
                 if re.fullmatch(pattern, instance):
                     blocks[instance] = inner
         table = trace(netlist, arguments.chains, blocks)
+        gates, gated = gating(netlist, [flop for chain in table.values() for flop in chain["flops"]],
+                              arguments.scan_enable)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: scan chains of {arguments.top}: {error}")
         sys.exit(1)
 
+    for chain in table.values():
+        chain["gated"] += sum(1 for flop in chain.pop("flops") if flop in gated)
     arguments.table.parent.mkdir(parents=True, exist_ok=True)
     arguments.table.write_text(json.dumps(table, indent=1))
     lengths = ", ".join(str(table[index]["length"]) for index in range(arguments.chains))
     inversions = ", ".join(str(int(table[index]["inverted"])) for index in range(arguments.chains))
+    behind_gates = ", ".join(str(table[index]["gated"]) for index in range(arguments.chains))
     arguments.include.write_text(
         f"localparam int CHAINS = {arguments.chains};\n"
         f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n"
-        f"localparam bit CHAIN_INVERTED [CHAINS] = '{{{inversions}}};\n")
+        f"localparam bit CHAIN_INVERTED [CHAINS] = '{{{inversions}}};\n"
+        f"localparam int CHAIN_GATED [CHAINS] = '{{{behind_gates}}};\n")
     for index in range(arguments.chains):
         chain = table[index]
         through = f", through {', '.join(chain['through'])}" if chain["through"] else ""
-        print(f"{arguments.top} chain {index}: {chain['length']} flops, "
+        print(f"{arguments.top} chain {index}: {chain['length']} flops, {chain['gated']} behind clock gates, "
               f"{'inverted' if chain['inverted'] else 'not inverted'}{through}")
+    print(f"{arguments.top}: {gates} clock gates, each with its test enable on {arguments.scan_enable}, "
+          f"{len(gated)} of its own chain flops behind {len(set(gated.values()))} of them")
     print(f"PASS: {arguments.chains} scan chains of {arguments.top} traced")
 
 
