@@ -587,6 +587,17 @@ taken while the lane's ``rx`` logic is in reset, the ``ctl_*`` inputs are
 ignored while the lane's core logic is in reset, and SYSREF is ignored while
 the top's ``core`` logic is in reset.
 
+Clock gating
+------------
+
+Register sets of 8 bits or more that share an enable are clocked through
+integrated clock gates (``ICGx1_ASAP7_75t_R``) that synthesis infers, with at
+most 16 flops behind each gate. Below 8 bits a gate's own clock power and
+clock pin load outweigh what it saves. Registers whose synchronous reset comes
+from a reset synchronizer, and the elastic FIFO's words, keep their enable
+multiplexers. Every gate's enable path is timed by its clock-gating setup
+check, and its test enable is ``scan_en``.
+
 Scan
 ----
 

@@ -221,6 +221,25 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 53,706
+   * - :doc:`clock_gating`, lane, ``0b9902d``
+     - ``jrx_lane``
+     - detailed placement, chains stitched, inferred clock gates; 4 threads
+     - +81.5
+     - 0
+     - +14.0
+     - not routed
+     - not routed
+     - 5,982
+   * - :doc:`clock_gating`, top, ``0b9902d``
+     - ``gazelle_jrx``
+     - detailed placement on release 1.1's lane views, chains stitched,
+       inferred clock gates; 4 threads
+     - +98.3
+     - 0
+     - +14.1
+     - not routed
+     - not routed
+     - 53,609
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
