@@ -203,9 +203,11 @@ Gates and gated flops
      - 5,194
      - 5,122
 
-Flops are counted from the synthesized netlists by unit, and gated flops by
-the clock net that a gate drives. The gates fall into sets of 9 to 16 flops,
-most of 12 or 16.
+The counts come from ``python3 scripts/clock_gates.py --netlist
+build/LEVEL/1_synth.v --top LEVEL``, which counts a flop as gated when its
+clock comes from a gate through buffers or inverters. That listing also shows the
+RTL's SRAM gates, eight at each level, under their own instances. The
+inferred gates drive sets of 9 to 16 flops, most of 12 or 16.
 
 Three kinds of registers with an enable stay on their multiplexers:
 
