@@ -247,6 +247,11 @@ an accepted certificate.
      - equivalent
      - 13 s
 
+A copy of the lane's synthesized netlist with the enable of
+``u_rs_decoder.u_corrector.clockgate$_1`` tied high was not proved. The
+checker gave no answer within a 600 s budget, which the equivalence target
+counts as a failure.
+
 The top's placed netlist is not equivalent, at ``u_lane0.scan_in[0]``. The
 stitched chain drives that input of the lane box, which the RTL ties low.
 Release 1.1's placed top fails in the same place with its own hints, so this
