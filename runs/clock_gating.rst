@@ -18,8 +18,13 @@ lane with its clock tree.
 Bank width
 ----------
 
-The gate's cost was set against a flop's clock power with OpenSTA on the
-typical library (0.7 V) at 1.125 GHz with a 20 ps clock slew.
+The gate's cost was set against a flop's clock power with OpenSTA's
+``report_power`` on the typical library (0.7 V) at 1.125 GHz and a 20 ps input
+slew, for one ``SDFHx1`` on a clock port and for one ``ICGx1`` in front of 16
+``SDFHx1``. The closed gate was given no activity at its output. The flop's
+internal power is 1.53 uW on the port and 0.95 uW behind the open gate. The
+clock pin charge is the pin's load switched once a cycle at 0.7 V, which the
+tree's last buffer pays.
 
 .. list-table::
    :header-rows: 1
