@@ -54,7 +54,9 @@ set clock_layers M4-M7
 set place_density 0.50
 set slew_margin 10
 set cap_margin 10
-set setup_margin 0
+# Setup repair keeps 80 ps in hand. Without a margin it leaves paths above about 10 ps as synthesis gave them, which
+# held the ripple chains of the top's counters at +45 ps.
+set setup_margin 80
 set repair_tns 100
 
 # reports
