@@ -79,9 +79,9 @@ foreach lane {0 1 2 3} {
   set rx_edge($lane) [at_mean_arrival rx_clk$lane]
 }
 
-proc port_budget {direction edge latest ports} {
+proc port_budget {direction edge latest ports {earliest 0}} {
   set_${direction}_delay {*}$edge -max $latest $ports
-  set_${direction}_delay {*}$edge -min 0 $ports
+  set_${direction}_delay {*}$edge -min $earliest $ports
 }
 
 set axi_inputs [get_ports {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready}]
@@ -119,7 +119,11 @@ if {$mode ne "shift"} {
 
 # scan ports outside shift
 if {$mode ne "shift"} {
-  port_budget input $core_edge 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  # The layout flow repairs hold at the core_clk scan inputs as if their data came 20 ps before the mean arrival.
+  # Flat timing of both levels counts their budget from the mean over the lanes' registers too, which have lain up
+  # to 18 ps before the top's own, and would otherwise read this hold that much thinner than the level does.
+  set scan_earliest [expr {$mode eq "layout" ? -20 : 0}]
+  port_budget input $core_edge 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}] $scan_earliest
   port_budget output $core_edge 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
   foreach lane {0 1 2 3} {
     port_budget input $rx_edge($lane) 0 [get_ports "scan_in\[[expr {4 + $lane}]\]"]
