@@ -221,6 +221,16 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 53,706
+   * - :doc:`top_review`, top, ``a077e8b``
+     - ``gazelle_jrx``
+     - setup margin 80 ps and scan input hold budget, rebuilt from synthesis on
+       release 1.1's lane; ``--only slack``, pass
+     - +115.1
+     - 0
+     - +4.7
+     - none
+     - 0 (router)
+     - 53,713
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
