@@ -1,0 +1,157 @@
+Power at release 1.1
+====================
+
+Release 1.2 must draw less power at the same clock, function, outline and
+targets, and this record shows where the power of release 1.1 goes. Every
+figure comes from the power check of the release run of commit ``303cb6c``
+(``make signoff`` in a clean checkout, run record "Release 1.1"): the
+testbench's sustained workload at line rate on all four lanes, 7,843 ns in
+mode ``func`` at TT. Sign-off counts 30.05 mW for the lane and 141.8 mW for
+the top with its four lanes. The SRAM model is typical only, so every figure
+that holds an SRAM is an estimate. The lane's sign-off configuration adds
+1.4 mW to each of its SRAMs on top of their Liberty power, and the top counts
+each lane with the power of the lane's own run.
+
+The tables at the end were written by ``scripts/power_breakdown.py
+build/signoff --output runs/power_tables.inc``, with ``build/signoff`` holding
+the run folders of that run. The script runs OpenROAD single-threaded
+(``scripts/power_breakdown.tcl``) on each level's final database, TT
+parasitics, port loads and activity file, and then reads its output beside
+sign-off's own instance table. The analysis took 7 minutes for both levels.
+
+Method
+------
+
+The first OpenROAD pass repeats sign-off's analysis and must give its
+instance figures before anything is split. It gave 24.450 mW at the lane
+(sign-off's 30.050 mW less the 5.6 mW added to the SRAMs) and 21.612 mW at
+the top without its lanes, both equal to sign-off's table. In the same pass,
+every register pin except the clock is then set to zero toggles at its own
+duty, so that the flops' internal power left over is that of the clock pin
+alone, with the data steady. A second pass reads the SS Liberty files of the
+three Vt flavors in the same way and reports leakage only. The SRAM has no SS
+view, so its typical leakage stands at both corners.
+
+Sign-off's own lists of clock-network cells and registers decide the groups.
+Clock wire is the switching power of every net that a tree buffer or clock
+gate drives, pin loads included. Cells that the layout flow added (repair,
+hold and remapped gates) take the unit of the net they drive, else of their
+loads.
+
+An enable is found where D reaches, within three gates, a gate that takes the
+flop's own output back, and the other inputs of that gate's term are the
+select. The select's static probability in the activity file gives the hold
+probability, and the enable duty is its complement. Flops are grouped by the
+select, traced back through buffers and inverters. This finds 4,677 of the
+4,680 lane flops that synthesis named with an enable, plus 83 gearbox buffer
+bits that its keep mask holds. The polarity agrees with the valid registers
+themselves: the syndrome bank reads 0.804 like ``group_valid``, the
+key-equation banks 0.701 against 0.696 for ``busy`` (the load adds the rest),
+and each FIFO word one write in eight. Where a hold needs two selects (178
+lane flops), they are taken as independent.
+
+A register beside a valid toggles while unused when its output toggles more
+than its valid explains. Random data changes half its bits at each load, so a
+bank loaded only while valid toggles at most half the valid's duty in a cycle,
+and the excess is counted with the bank's flops and the cells that only it
+feeds.
+
+Reading
+-------
+
+The clock takes most of the lane. Register clock pins draw 7.59 mW, the tree
+buffers 1.95 mW and the clock wire 2.53 mW, 12.06 mW in all, or 68% of the
+17.87 mW that the lane draws besides its SRAMs. The flops' data part adds
+1.85 mW and the combinational logic 3.89 mW, of which the repair buffers take
+0.43 mW. The four decoder units draw 2.2 to 2.7 mW each, mostly in their
+flops. The top's own logic draws 4.42 mW, a third of it in its tree, and its
+four lanes bring 71.48 mW besides their SRAMs.
+
+Of the lane's 6,054 flops, 4,760 have an enable, and many of them are rarely
+enabled. The error queue of the corrector (30 entries of 49 flops) is written
+only when a root is found, the key equation's results (324 flops) once a
+codeword, and each of the eight FIFO words one ``rx_clk`` cycle in eight, yet
+all are clocked every cycle. The 1,294 flops without an enable are mostly the
+Chien and Forney pipeline (661) and the syndrome contributions (300).
+
+The data registers beside a valid do not toggle while unused, because their
+sources hold while the valid is low. Two exceptions are small: the top's
+``beat_data`` and ``out_data`` (160 bits each) are zeroed on every unpaced
+cycle, which adds 15% to their toggles (0.04 mW), and the syndrome's
+``start_tag`` is loaded every cycle and used once a codeword (0.004 mW). The
+symbol-buffer SRAMs are read and written every cycle, also in the 19.6% of
+cycles that carry no valid group, which is about 1.3 mW of their Liberty
+power a lane. That power lies with the SRAMs, which the target sets aside.
+
+Leakage is small at the workload's corner. The lane's standard cells leak
+13.6 uW at TT and 123 uW at SS, against 0.52 mW for its four SRAMs. SLVT cells
+are 1.5% of the lane's cells but draw 6.4 uW of the 13.6 uW at TT.
+
+Fixes in order of payoff
+------------------------
+
+The expected savings below are at the workload, against the lane's 17.87 mW
+and the top's 75.89 mW set aside. A lane needs 3.57 mW and the top with its
+lanes 15.18 mW to reach the target.
+
+#. Clock gating of register banks with a common enable: 4.39 mW a lane
+   (25%), 0.31 mW in the top's own logic, 17.88 mW for the top with its
+   lanes. The error queue alone gives about 2.4 mW a lane, then the key
+   equation's results (0.55 mW), its banks (0.43 mW) and the FIFO words
+   (0.40 mW). With the measured cost of a clock gate (1.7 uW for the lane's
+   ``ICGx5``) against 1.6 uW of clock pin and leaf wire a flop, a bank pays
+   for its gate from 2 flops at a duty near zero, 6 flops at 0.8 and 11 at
+   0.9.
+#. Smaller leaf buffers in the clock tree: at most 1.70 mW a lane and 0.49 mW
+   in the top. Each of the lane's 267 leaf buffers is a ``BUFx12f`` LVT for
+   about 23 flops. The figure is their whole internal power, and what a
+   smaller cell keeps of it has to be measured on a rebuilt tree.
+#. Clock gating of pipeline registers by their valid: 0.43 mW a lane, 0.24 mW
+   in the top, 1.97 mW in all. These registers have no enable now, so the
+   valid of their stage would become one (Chien and Forney pipeline, syndrome
+   contributions, ``error_data``, ``beat_data`` and ``out_data``).
+#. Cell sizing: at most 0.43 mW a lane, the power of the 1,311 repair buffers.
+#. Activity at the source: 0.005 mW a lane and 0.04 mW in the top, by holding
+   ``beat_data`` in the output pipe instead of zeroing it.
+#. LVT and SLVT cells to RVT: at most 9 uW a lane at TT, which matters only
+   for leakage at SS.
+
+The first and third fixes together give 4.82 mW a lane (27%) and 19.85 mW
+for the top with its lanes (26%), which meets the target at both levels
+without the bounded items.
+
+Target
+------
+
+At each level the power at the workload with the SRAM macros set aside must
+be at least 20% below release 1.1's. The lane's SRAMs count 12.181 mW (four
+times 1.645 mW of Liberty power plus the configured 1.4 mW), so the lane's
+figure set aside is 17.869 mW and its target 14.295 mW. The top's SRAMs are
+its four deskew SRAMs (17.196 mW) and the lanes' (48.723 mW), so its figure
+set aside is 75.892 mW and its target 60.714 mW. With the SRAMs at their
+release 1.1 figure, the goals to hold are ``power_mw`` at most 26.48 mW in
+``signoff/jrx_lane.toml`` and at most 126.63 mW in
+``signoff/gazelle_jrx.toml``. The ceilings hold only while the SRAMs draw what
+they drew in release 1.1, so release 1.2 is checked on the figure set aside,
+which the script prints when it is given both runs (``scripts/power_breakdown.py
+OLD NEW``).
+
+What was not checked
+--------------------
+
+- No timing run gave the slack of each cell, so the Vt and sizing savings are
+  upper bounds over every such cell.
+- The activity comes from a simulation without cell delays, so glitch power
+  is left out, as in sign-off.
+- The gating savings are estimates from this run's activity. A gated layout
+  also loses the enable muxes and changes the tree, which no run has measured.
+- The two-run comparison has run only with the release run on both sides,
+  where every change is zero, because no release 1.2 run exists yet.
+- With one line of a copy of the lane's activity file changed to
+  ``{2.79723e+08, 0.498466}``, the script stopped with exit status 1 and
+  ``activity/activity.tcl:1000: '2.79723e+08,' is not a number``.
+
+Tables
+------
+
+.. include:: power_tables.inc
