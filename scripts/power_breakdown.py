@@ -3,7 +3,6 @@
 folders of a sign-off run, and compare two such runs by group."""
 import argparse
 import collections
-import csv
 import gzip
 import hashlib
 import json
@@ -188,8 +187,11 @@ def run_openroad(run, platform, work, corner):
         environment = os.environ | inputs | {"POWER_OUTPUT": str(output)}
         print(f"power breakdown: analysing {run} at {corner} in {folder}", file=sys.stderr)
         with log.open("w") as stream:
-            result = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(script)],
-                                    env=environment, stdout=stream, stderr=subprocess.STDOUT, timeout=3600)
+            try:
+                result = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(script)],
+                                        env=environment, stdout=stream, stderr=subprocess.STDOUT, timeout=3600)
+            except (OSError, subprocess.TimeoutExpired) as error:
+                fail(f"the power analysis of {run} at {corner} did not run: {error}")
         if result.returncode != 0 or "POWER BREAKDOWN DONE" not in log.read_text():
             fail(f"the power analysis of {run} at {corner} failed, see {log}")
     return read_analysis(output)
@@ -287,7 +289,6 @@ class Level:
         total_signoff = sum(sum(values[1:]) for values in self.signoff.values())
         if abs(total_ours - total_signoff) > 1e-4 * total_signoff:
             fail(f"{self.run}: the analysis gives {total_ours * 1e3:.4f} mW, sign-off's table {total_signoff * 1e3:.4f} mW")
-        self.reproduction = (total_ours, total_signoff)
 
     def connect(self):
         self.drivers = {}
@@ -337,7 +338,7 @@ class Level:
 
         # Cells that the layout flow added (repair, hold and remapped gates) take the unit of the net they drive,
         # else of their loads, else of their driver.
-        for rounds in range(50):
+        for _ in range(50):
             changed = False
             for instance, unit in units.items():
                 if unit is not None:
@@ -372,8 +373,8 @@ class Level:
             fail(f"{self.run}: no clock-pin figure for register {instance}")
         return self.typical["clock"][instance][1]
 
-    def sram_adder_w(self):
-        """Power that sign-off's configuration adds to the macros beyond their Liberty."""
+    def macros(self):
+        """SRAM and lane instances, and the SRAMs' power in sign-off's instance table."""
         srams = [instance for instance, kind in self.cells.items() if kind == "macro" and self.signoff[instance][0] == SRAM]
         liberty = sum(sum(self.power(instance)) for instance in srams)
         lanes = [instance for instance, kind in self.cells.items() if self.signoff[instance][0] == LANE]
@@ -408,7 +409,7 @@ class Level:
             else:
                 add("combinational logic", (internal, switching, leakage))
 
-        srams, lanes, liberty = self.sram_adder_w()
+        srams, lanes, liberty = self.macros()
         adder = self.report["macro_power_mw"] * 1e-3 - liberty
         if lanes:
             if lane is None:
@@ -421,8 +422,16 @@ class Level:
         for group in GROUPS[:-1]:
             table[group].append(0.0)
         total = sum(sum(values) for values in table.values()) + len(lanes) * (lane.report["power_mw"] * 1e-3 if lanes else 0)
-        if abs(total * 1e3 - self.report["power_mw"]) > 1e-3 * self.report["power_mw"]:
-            fail(f"{self.run}: the groups add to {total * 1e3:.3f} mW against the report's {self.report['power_mw']:.3f} mW")
+        checks = [
+            ("power_mw", total),
+            ("clock_power_mw", sum(sum(table[group]) for group in GROUPS[:3])),
+            ("sequential_power_mw", sum(sum(table[group]) for group in GROUPS[3:5])),
+            ("combinational_power_mw", sum(sum(table[group]) for group in GROUPS[5:7])),
+        ]
+        for figure, value in checks:
+            if abs(value * 1e3 - self.report[figure]) > 1e-3 * max(self.report[figure], 1e-3):
+                fail(f"{self.run}: the groups give {value * 1e3:.3f} mW against the report's {figure} of "
+                     f"{self.report[figure]:.3f}")
         return table
 
 
@@ -430,7 +439,7 @@ def milliwatts(value):
     return f"{value * 1e3:.3f}"
 
 
-def rst_table(title, header, rows, widths=None):
+def rst_table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
@@ -443,7 +452,7 @@ def group_summary(levels):
     lane, top = levels[LANE], levels[TOP]
     lane_groups = {group: sum(values) for group, values in lane.group_table().items()}
     top_groups = {group: sum(values) for group, values in top.group_table(lane).items()}
-    lanes = len(top.sram_adder_w()[1])
+    lanes = len(top.macros()[1])
     combined = {group: top_groups[group] + lanes * lane_groups[group] for group in GROUPS}
     return lane_groups, top_groups, combined, lanes
 
@@ -486,7 +495,7 @@ def report_units(level, lane=None):
                      f"{others:,}", milliwatts(other_power), milliwatts(sram) if sram else "",
                      milliwatts(flop_power + other_power + sram)])
     if lane is not None:
-        lanes = len(level.sram_adder_w()[1])
+        lanes = len(level.macros()[1])
         lane_total = lane.report["power_mw"] * 1e-3
         lane_sram = sum(lane.group_table()["SRAM macros"])
         body.append([f"lanes ({lanes} x ``{LANE}``)", "", milliwatts(0), "", milliwatts(lanes * (lane_total - lane_sram)),
@@ -497,27 +506,33 @@ def report_units(level, lane=None):
 
 def report_groups(levels):
     lane, top = levels[LANE], levels[TOP]
-    lane_table = lane.group_table()
-    top_table = top.group_table(lane)
-    lanes = len(top.sram_adder_w()[1])
-    body = []
-    totals = collections.defaultdict(float)
-    for group in GROUPS:
-        values = lane_table[group]
-        top_values = top_table[group]
-        cells = [milliwatts(values[0]), milliwatts(values[1]), milliwatts(values[2]),
-                 milliwatts(values[3]) if values[3] else "", milliwatts(sum(values)),
-                 milliwatts(sum(top_values)), milliwatts(sum(top_values) + lanes * sum(values))]
-        body.append([group] + cells)
-        for index, value in enumerate(values):
-            totals[index] += value
-        totals["top"] += sum(top_values)
-        totals["all"] += sum(top_values) + lanes * sum(values)
-    body.append(["total", milliwatts(totals[0]), milliwatts(totals[1]), milliwatts(totals[2]), milliwatts(totals[3]),
-                 milliwatts(sum(totals[index] for index in range(4))), milliwatts(totals["top"]), milliwatts(totals["all"])])
-    header = ["Group", "Lane internal", "Lane switching", "Lane leakage", "Lane added", "Lane total",
-              "Top's own", f"Top with {lanes} lanes"]
-    return rst_table("Power by group (mW)", header, body)
+    lanes = len(top.macros()[1])
+    lane_groups = {group: sum(values) for group, values in lane.group_table().items()}
+    text = []
+    for level, table in ((lane, lane.group_table()), (top, top.group_table(lane))):
+        body = []
+        totals = [0.0] * 4
+        for group in GROUPS:
+            values = table[group]
+            row = [group] + [milliwatts(value) for value in values[:3]]
+            row += [milliwatts(values[3]) if abs(values[3]) > 1e-6 else "", milliwatts(sum(values))]
+            whole = sum(values)
+            if level is top:
+                whole += lanes * lane_groups[group]
+                row += [milliwatts(lanes * lane_groups[group]), milliwatts(whole)]
+            body.append(row + [f"{whole / (level.report['power_mw'] * 1e-3):.1%}"])
+            totals = [total + value for total, value in zip(totals, values)]
+        row = ["total"] + [milliwatts(value) for value in totals[:3]]
+        row += [milliwatts(totals[3]) if abs(totals[3]) > 1e-6 else "", milliwatts(sum(totals))]
+        header = ["Group", "Internal", "Switching", "Leakage", "Added", "Total"]
+        if level is top:
+            row += [milliwatts(lanes * lane.report["power_mw"] * 1e-3), milliwatts(top.report["power_mw"] * 1e-3)]
+            header[5] = "Top's own"
+            header += [f"{lanes} lanes", "Top with its lanes"]
+        body.append(row + ["100.0%"])
+        header.append("Share of power_mw")
+        text.append(rst_table(f"Power by group, {level.name} (mW)", header, body))
+    return "\n".join(text)
 
 
 def microwatts(value):
@@ -526,7 +541,7 @@ def microwatts(value):
 
 def report_leakage(levels):
     lane, top = levels[LANE], levels[TOP]
-    lanes = len(top.sram_adder_w()[1])
+    lanes = len(top.macros()[1])
     grand = {"TT": 0.0, "SS": 0.0}
     rows = []
     for level, copies in ((lane, lanes), (top, 1)):
@@ -721,7 +736,7 @@ def report_enables(level, rows, limit):
     if small:
         body.append([f"{len(small)} smaller groups", f"{sum(len(row['members']) for row in small):,}",
                      "", "", milliwatts(sum(row["pins"] for row in small)), milliwatts(sum(row["wire"] for row in small))])
-    header = ["Enable (hold when low)", "Width", "Duty", "Registers (flops)", "Clock pins (mW)", "Clock wire share (mW)"]
+    header = ["Enable net (~ where inverted)", "Width", "Duty", "Registers (flops)", "Clock pins (mW)", "Clock wire share (mW)"]
     text = rst_table(f"Enable groups, {level.name}, largest first", header, body)
 
     by_unit = collections.defaultdict(lambda: [0, 0, 0.0])
@@ -953,7 +968,7 @@ def report_comparison(before, after):
 
 def report_fixes(levels):
     lane, top = levels[LANE], levels[TOP]
-    lanes = len(top.sram_adder_w()[1])
+    lanes = len(top.macros()[1])
     leakages = cell_leakages(lane.libraries)
     rows = []
 
