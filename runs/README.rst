@@ -232,3 +232,6 @@ and failing items of the last whole runs are in ``jrx_lane_signoff.txt`` and
 
 The hand-off views of both levels, their manifest and their read-back are
 recorded in :doc:`handoff`.
+
+Where the power of release 1.1 goes, by unit, group and enable, and the power
+target of release 1.2 are recorded in :doc:`power`.
