@@ -34,7 +34,8 @@ view, so its typical leakage stands at both corners.
 
 Sign-off's own lists of clock-network cells and registers decide the groups.
 Clock wire is the switching power of every net that a tree buffer or clock
-gate drives, pin loads included. Cells that the layout flow added (repair,
+gate drives, pin loads included. The registers group is the rest of the
+flops' power, and the port buffers are the other cells on a port's net. Cells that the layout flow added (repair,
 hold and remapped gates) take the unit of the net they drive, else of their
 loads.
 
@@ -61,11 +62,12 @@ Reading
 
 The clock takes most of the lane. Register clock pins draw 7.59 mW, the tree
 buffers 1.95 mW and the clock wire 2.53 mW, 12.06 mW in all, or 68% of the
-17.87 mW that the lane draws besides its SRAMs. The flops' data part adds
-1.85 mW and the combinational logic 3.89 mW, of which the repair buffers take
-0.43 mW. The four decoder units draw 2.2 to 2.7 mW each, mostly in their
-flops. The top's own logic draws 4.42 mW, a third of it in its tree, and its
-four lanes bring 71.48 mW besides their SRAMs.
+17.87 mW that the lane draws besides its SRAMs. The flops' data part adds 1.85
+mW and the combinational logic 3.89 mW, of which the repair buffers take 0.43
+mW. The four decoder units draw 2.2 to 2.7 mW each. The key equation, Chien
+and Forney and the corrector spend most of it in their flops, and the syndrome
+unit half. The top's own logic draws 4.42 mW, a third of it in its tree, and
+its four lanes bring 71.48 mW besides their SRAMs.
 
 Of the lane's 6,054 flops, 4,760 have an enable, and many of them are rarely
 enabled. The error queue of the corrector (30 entries of 49 flops) is written
@@ -149,7 +151,9 @@ What was not checked
   where every change is zero, because no release 1.2 run exists yet.
 - With one line of a copy of the lane's activity file changed to
   ``{2.79723e+08, 0.498466}``, the script stopped with exit status 1 and
-  ``activity/activity.tcl:1000: '2.79723e+08,' is not a number``.
+  ``activity/activity.tcl:1000: '2.79723e+08,' is not a number``. Without the
+  lane's ``power`` folder it stopped with ``missing or empty file
+  .../jrx_lane/power/instances.tsv``. Both stops came before any analysis.
 
 Tables
 ------
