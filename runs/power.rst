@@ -48,7 +48,7 @@ select, traced back through buffers and inverters. This finds 4,677 of the
 bits that its keep mask holds. The polarity agrees with the valid registers
 themselves: the syndrome bank reads 0.804 like ``group_valid``, the
 key-equation banks 0.701 against 0.696 for ``busy`` (the load adds the rest),
-and each FIFO word one write in eight. Where a hold needs two selects (178
+and each FIFO word one write in eight. Where a hold needs two selects (134
 lane flops), they are taken as independent.
 
 A register beside a valid toggles while unused when its output toggles more
@@ -96,10 +96,10 @@ The expected savings below are at the workload, against the lane's 17.87 mW
 and the top's 75.89 mW set aside. A lane needs 3.57 mW and the top with its
 lanes 15.18 mW to reach the target.
 
-#. Clock gating of register banks with a common enable: 4.39 mW a lane
-   (25%), 0.31 mW in the top's own logic, 17.88 mW for the top with its
+#. Clock gating of register banks with a common enable: 4.41 mW a lane
+   (25%), 0.31 mW in the top's own logic, 17.96 mW for the top with its
    lanes. The error queue alone gives about 2.4 mW a lane, then the key
-   equation's results (0.55 mW), its banks (0.43 mW) and the FIFO words
+   equation's results (0.55 mW), its banks (0.48 mW) and the FIFO words
    (0.40 mW). With the measured cost of a clock gate (1.7 uW for the lane's
    ``ICGx5``) against 1.6 uW of clock pin and leaf wire a flop, a bank pays
    for its gate from 2 flops at a duty near zero, 6 flops at 0.8 and 11 at
@@ -112,13 +112,13 @@ lanes 15.18 mW to reach the target.
    in the top, 1.97 mW in all. These registers have no enable now, so the
    valid of their stage would become one (Chien and Forney pipeline, syndrome
    contributions, ``error_data``, ``beat_data`` and ``out_data``).
-#. Cell sizing: at most 0.43 mW a lane, the power of the 1,311 repair buffers.
+#. Cell sizing: at most 0.43 mW a lane, the power of the 1,322 repair buffers.
 #. Activity at the source: 0.005 mW a lane and 0.04 mW in the top, by holding
    ``beat_data`` in the output pipe instead of zeroing it.
 #. LVT and SLVT cells to RVT: at most 9 uW a lane at TT, which matters only
    for leakage at SS.
 
-The first and third fixes together give 4.82 mW a lane (27%) and 19.85 mW
+The first and third fixes together give 4.84 mW a lane (27%) and 19.93 mW
 for the top with its lanes (26%), which meets the target at both levels
 without the bounded items.
 
