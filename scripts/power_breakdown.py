@@ -79,7 +79,7 @@ def read_report(run):
         fail(f"{run / 'report.json'} lacks {', '.join(missing)}")
     if report.get("checks", {}).get("power", {}).get("status") != "pass":
         fail(f"{run / 'report.json'}: the power check did not pass")
-    return {name: float(figures[name]) for name in FIGURES} | {"workload_ns": float(figures.get("workload_ns", 0))}
+    return {name: float(figures[name]) for name in FIGURES}
 
 
 def read_instances(run):
@@ -500,11 +500,13 @@ def report_units(level, lane=None):
                      f"{others:,}", milliwatts(other_power), milliwatts(sram) if sram else "",
                      milliwatts(flop_power + other_power + sram)])
     if lane is not None:
+        # the lane's SRAMs count with what its sign-off configuration adds to them
         lanes = len(level.macros()[1])
-        lane_total = lane.report["power_mw"] * 1e-3
+        own = [sum(values) for values in zip(*unit_rows(lane).values())]
         lane_sram = sum(lane.group_table()["SRAM macros"])
-        body.append([f"lanes ({lanes} x ``{LANE}``)", "", milliwatts(0), "", milliwatts(lanes * (lane_total - lane_sram)),
-                     milliwatts(lanes * lane_sram), milliwatts(lanes * lane_total)])
+        body.append([f"lanes ({lanes} x ``{LANE}``)", f"{lanes * own[0]:,}", milliwatts(lanes * own[1]),
+                     f"{lanes * own[2]:,}", milliwatts(lanes * own[3]), milliwatts(lanes * lane_sram),
+                     milliwatts(lanes * lane.report["power_mw"] * 1e-3)])
     header = ["Unit", "Flops", "Flops (mW)", "Other cells", "Other cells (mW)", "SRAMs (mW)", "Total (mW)"]
     return rst_table(f"Power by unit, {level.name}", header, body)
 
