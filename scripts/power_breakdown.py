@@ -702,13 +702,13 @@ def clock_wire_shares(level):
 def clock_gate_cost(level):
     gates = [instance for instance, kind in level.cells.items() if kind == "clock gate"]
     if not gates:
-        return None
+        fail(f"{level.run}: no clock gate to price gating with")
     return sum(level.power(instance)[0] + level.power(instance)[2] for instance in gates) / len(gates), len(gates)
 
 
 def enable_groups(level, enables):
     groups = collections.defaultdict(list)
-    for instance, (roots, duty, terms) in enables.items():
+    for instance, (roots, _, _) in enables.items():
         groups[roots].append(instance)
     shares = clock_wire_shares(level)
     rows = []
@@ -717,9 +717,8 @@ def enable_groups(level, enables):
         pins = sum(level.clock_pin_internal(member) for member in members)
         wire = sum(shares.get(member, 0.0) for member in members)
         registers = collections.Counter(register_name(member) for member in members)
-        units = collections.Counter(level.units[member] for member in members)
         rows.append({"roots": roots, "members": members, "duty": duty, "pins": pins, "wire": wire,
-                     "registers": registers, "units": units})
+                     "registers": registers})
     rows.sort(key=lambda row: (-len(row["members"]), row["roots"]))
     return rows
 
@@ -790,17 +789,12 @@ def report_enables(level, rows, narrowest):
     return text
 
 
-def gating_savings(level, rows, width):
-    cost = clock_gate_cost(level)
-    if cost is None:
-        fail(f"{level.run}: no clock gate to price gating with")
-    gate_power, gates = cost
+def gating_savings(level, rows):
+    gate_power, gates = clock_gate_cost(level)
     saving = 0.0
     banks = 0
     flops = 0
     for row in rows:
-        if len(row["members"]) < width:
-            continue
         # one gate for every 64 flops, so that the tree can still balance what it drives
         count = -(-len(row["members"]) // 64)
         gain = (1.0 - row["duty"]) * (row["pins"] + row["wire"]) - count * gate_power
@@ -1001,10 +995,11 @@ def report_fixes(levels):
         rows.append([fix, basis, milliwatts(lane_value), milliwatts(top_value),
                      milliwatts(lanes * lane_value + top_value), "at most" if bound else "expected"])
 
-    gating = {name: gating_savings(level, level.enable_rows, 1) for name, level in levels.items()}
+    gating = {name: gating_savings(level, level.enable_rows) for name, level in levels.items()}
     add("clock gating of register banks with a common enable",
-        "(1 - duty) x (clock-pin and leaf-wire power) of each group, less one measured clock gate per 64 flops",
-        gating[LANE][0], gating[TOP][0])
+        "(1 - duty) x (clock-pin and leaf-wire power) of each group, less one measured clock gate per 64 flops "
+        f"({gating[LANE][1]} banks of {gating[LANE][2]:,} flops in the lane and {gating[TOP][1]} of "
+        f"{gating[TOP][2]:,} in the top pay for their gates)", gating[LANE][0], gating[TOP][0])
     valid_gating = {name: sum(row["gating"] for row in level.unused_rows) for name, level in levels.items()}
     add("clock gating of pipeline registers by their valid", "(1 - valid duty) x (clock-pin and leaf-wire power) "
         "of the registers without an enable in the table of registers beside a valid", valid_gating[LANE],
