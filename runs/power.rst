@@ -81,9 +81,10 @@ sources hold while the valid is low. Two exceptions are small: the top's
 ``beat_data`` and ``out_data`` (160 bits each) are zeroed on every unpaced
 cycle, which adds 15% to their toggles (0.04 mW), and the syndrome's
 ``start_tag`` is loaded every cycle and used once a codeword (0.004 mW). The
-symbol-buffer SRAMs are read and written every cycle, also in the 19.6% of
-cycles that carry no valid group, which is about 1.3 mW of their Liberty
-power a lane. That power lies with the SRAMs, which the target sets aside.
+symbol-buffer SRAMs are read and written every cycle, also when the word
+carries no valid group. By the stored valid bit, a quarter of their accesses
+carry none, which is about 1.5 mW of their internal power a lane. That power
+lies with the SRAMs, which the target sets aside.
 
 Leakage is small at the workload's corner. The lane's standard cells leak
 13.6 uW at TT and 123 uW at SS, against 0.52 mW for its four SRAMs. SLVT cells

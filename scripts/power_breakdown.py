@@ -24,6 +24,9 @@ GROUPS = ("clock tree buffers and inverters", "clock gates", "clock wire", "regi
           "combinational logic", "port buffers", "SRAM macros")
 TARGET_CUT = 0.20
 
+# the symbol buffer writes every cycle and keeps each group's valid in this bit of the word
+SRAM_VALID_BIT = {LANE: 40}
+
 # data registers whose consumer ignores them while the named valid is low
 QUALIFIED = {
     LANE: [
@@ -884,21 +887,32 @@ def report_unused(level, rows):
 def report_srams(levels):
     body = []
     for level in levels.values():
-        for instance, reads, writes, power in sram_accesses(level, level.clock_hz):
-            body.append([f"``{instance}``", f"{reads:.3f}", f"{writes:.3f}", milliwatts(power)])
-    header = ["SRAM", "Reads a cycle", "Writes a cycle", "Liberty power (mW)"]
+        for instance, reads, writes, power, idle in sram_accesses(level, level.clock_hz):
+            internal = level.power(instance)[0]
+            body.append([f"``{instance}``", f"{reads:.3f}", f"{writes:.3f}", milliwatts(power),
+                         f"{idle:.1%}" if idle is not None else "",
+                         milliwatts(idle * internal) if idle is not None else ""])
+    header = ["SRAM", "Reads a cycle", "Writes a cycle", "Liberty power (mW)", "Accesses without a valid group",
+              "Their internal power (mW)"]
     return rst_table("SRAM accesses at the workload", header, body)
 
 
 def sram_accesses(level, clock_hz):
-    """Reads and writes a cycle of every SRAM, from the toggle rate of its clock pins."""
+    """Reads and writes a cycle of every SRAM, from the toggle rate of its clock pins, and the share of its
+    accesses whose stored valid bit is low."""
     rows = []
     for instance, kind in level.cells.items():
         if kind != "macro" or level.signoff[instance][0] != SRAM:
             continue
         reads = pin_activity(level, instance, "rclk")[0] / 2 / clock_hz
         writes = pin_activity(level, instance, "wclk")[0] / 2 / clock_hz
-        rows.append((instance, reads, writes, sum(level.power(instance))))
+        idle = None
+        if level.name in SRAM_VALID_BIT:
+            bit = SRAM_VALID_BIT[level.name]
+            written = 1.0 - pin_activity(level, instance, f"wdata_in[{bit}]")[1]
+            read = 1.0 - pin_activity(level, instance, f"rdata_out[{bit}]")[1]
+            idle = (writes * written + reads * read) / (writes + reads)
+        rows.append((instance, reads, writes, sum(level.power(instance)), idle))
     return rows
 
 
