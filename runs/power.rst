@@ -120,8 +120,9 @@ lanes 15.18 mW to reach the target.
    for leakage at SS.
 
 The first and third fixes together give 4.84 mW a lane (27%) and 19.93 mW
-for the top with its lanes (26%), which meets the target at both levels
-without the bounded items.
+for the top with its lanes (26%). By these estimates they would reach the
+target at both levels without the bounded items, which a gated layout and its
+own sign-off run have to confirm.
 
 Target
 ------
