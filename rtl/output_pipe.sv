@@ -36,7 +36,8 @@ module output_pipe (
       word_valid <= 1'b0;
     end else begin
       word_paced <= beat_read;
-      word_fresh <= beat_read | prime_read;
+      // Only a lane in half mode uses the held half beat, so other lanes leave it still.
+      word_fresh <= (beat_read & half_mode) | prime_read;
       word_half <= half_mode;
       word_valid <= read_enable & |lane_running;
     end
@@ -71,8 +72,11 @@ module output_pipe (
       beat_start <= 4'd0;
       beat_valid <= 1'b0;
     end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        beat_data[lane] <= word_paced[lane] ? aligned_data[lane] : 40'd0;
+      // The beat holds while out_valid is low, where out_data carries no meaning.
+      if (word_valid) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          beat_data[lane] <= word_paced[lane] ? aligned_data[lane] : 40'd0;
+        end
       end
       beat_start <= word_paced & aligned_start;
       beat_valid <= word_valid;
