@@ -231,16 +231,34 @@ module rs_chien_forney
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < GROUP_SYMBOLS; slot++) begin
       root[0][slot] <= (even_sum[slot] == odd_sum[slot]);
-      inverse_power[0][slot] <= gf_multiply(gf_apply(SQUARE, odd_sum[slot]), odd_sum[slot]);
-      odd_delayed[0][slot] <= odd_sum[slot];
-      omega_delayed[0][slot] <= omega_sum[slot];
-      inverse_power[1][slot] <= gf_multiply(gf_apply(FOURTH, inverse_power[0][slot]), inverse_power[0][slot]);
-      inverse_power[2][slot] <= gf_multiply(gf_apply(SIXTEENTH, inverse_power[1][slot]), inverse_power[1][slot]);
-      inverse_power[3][slot] <= gf_multiply(gf_apply(SQUARE, inverse_power[2][slot]), odd_delayed[2][slot]);
       for (int stage = 1; stage < INVERSION_STAGES; stage++) begin
         root[stage][slot] <= root[stage-1][slot];
-        odd_delayed[stage][slot] <= odd_delayed[stage-1][slot];
-        omega_delayed[stage][slot] <= omega_delayed[stage-1][slot];
+      end
+    end
+  end
+
+  // A slot's stages load only with its root flag, because only an error value reads the inversion.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < GROUP_SYMBOLS; slot++) begin
+      if (even_sum[slot] == odd_sum[slot]) begin
+        inverse_power[0][slot] <= gf_multiply(gf_apply(SQUARE, odd_sum[slot]), odd_sum[slot]);
+        odd_delayed[0][slot] <= odd_sum[slot];
+        omega_delayed[0][slot] <= omega_sum[slot];
+      end
+      if (root[0][slot]) begin
+        inverse_power[1][slot] <= gf_multiply(gf_apply(FOURTH, inverse_power[0][slot]), inverse_power[0][slot]);
+      end
+      if (root[1][slot]) begin
+        inverse_power[2][slot] <= gf_multiply(gf_apply(SIXTEENTH, inverse_power[1][slot]), inverse_power[1][slot]);
+      end
+      if (root[2][slot]) begin
+        inverse_power[3][slot] <= gf_multiply(gf_apply(SQUARE, inverse_power[2][slot]), odd_delayed[2][slot]);
+      end
+      for (int stage = 1; stage < INVERSION_STAGES; stage++) begin
+        if (root[stage-1][slot]) begin
+          odd_delayed[stage][slot] <= odd_delayed[stage-1][slot];
+          omega_delayed[stage][slot] <= omega_delayed[stage-1][slot];
+        end
       end
     end
   end
