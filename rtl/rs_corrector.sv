@@ -62,6 +62,7 @@ module rs_corrector
   logic decoding_now;
   logic last_group;
   logic hit;
+  logic message_group;
 
   assign match = (verdict_stored != '0) && (verdict_tags[verdict_read] == read_tag);
   assign index_now = read_start ? 8'd0 : group_index;
@@ -143,12 +144,16 @@ module rs_corrector
     end
   end
 
+  assign message_group = in_codeword && (index_now <= LAST_MESSAGE_GROUP);
+
   // values of a failed codeword are taken off the queue but never added, so it leaves as received
   always_ff @(posedge clk) begin
-    if (hit && !verdict_fails[verdict_read]) begin
-      cor_data <= read_data ^ entry_data[entry_read];
-    end else begin
-      cor_data <= read_data;
+    if (message_group) begin
+      if (hit && !verdict_fails[verdict_read]) begin
+        cor_data <= read_data ^ entry_data[entry_read];
+      end else begin
+        cor_data <= read_data;
+      end
     end
   end
 
@@ -162,7 +167,7 @@ module rs_corrector
       cor_corrected <= '0;
       cor_fail <= 1'b0;
     end else begin
-      cor_valid <= in_codeword && (index_now <= LAST_MESSAGE_GROUP);
+      cor_valid <= message_group;
       cor_start <= read_valid && read_start;
       cor_first <= read_valid && read_start && read_first;
       cor_half <= in_codeword && (index_now == LAST_MESSAGE_GROUP);
