@@ -124,6 +124,48 @@ for the top with its lanes (26%). By these estimates they would reach the
 target at both levels without the bounded items, which a gated layout and its
 own sign-off run have to confirm.
 
+Activity at the source
+----------------------
+
+Four groups of registers loaded new values in cycles in which nothing read
+them. Each now loads under an enable that the design already had. The toggle
+rates before are from the release 1.1 activity file, and those after from an
+RTL run of the same workload in Verilator (the locked bench with
+``+test=workload``, a SAIF dump of ``dut``) at commit ``c71b9e8``. The savings
+are estimates from the release 1.1 power of each register and of the logic
+that only it feeds, scaled by the fall in its toggle rate.
+
+=====================================================  ===================  ======================================================  ======  =====  ==============
+Registers                                              Unit                 Loaded while unused                                     Before  After  Saving
+=====================================================  ===================  ======================================================  ======  =====  ==============
+``inverse_power``, ``odd_delayed``, ``omega_delayed``  ``rs_chien_forney``  at every search position, read only at a root          0.169   0.001  0.66 mW a lane
+``beat_data``, ``out_data``                            ``output_pipe``      zeroed in unpaced cycles, while ``out_valid`` is low    0.394   0.335  0.09 mW
+``held_high``, ``held_start``, ``held_half``           ``output_pipe``      on every read, used only by a lane in half mode         0.334   0      0.10 mW
+``cor_data``                                           ``rs_corrector``     in parity groups, while ``cor_valid`` is low            0.364   0.346  2 uW a lane
+=====================================================  ===================  ======================================================  ======  =====  ==============
+
+Rates are toggles per bit and core cycle. The new enables also become clock
+gates, which puts the 440 inversion-stage flops behind 32 gates, ``cor_data``
+behind 3 and the held beat behind 8. The interface manual allows the held
+output, because ``out_data`` carries meaning only with ``out_valid``, and it
+now states that the last beat is held. Every other change leaves each port
+unchanged in every cycle.
+
+At commit ``c71b9e8`` the unit benches, the top-level bench's 11 runs, the
+model tests, the reset simulation and both levels' equivalence passed, and
+sign-off's bench, coverage and mutant checks passed at both levels: the lane
+at 99.7% of lines and 98.9% of branches with 30 of 30 mutants (control 18 of
+20), the top at 99.7% and 98.8% with 28 of 30 (control 20 of 20). The same
+lines and branches stay uncovered as in release 1.1. The draw changed by three
+mutants in the new code, all caught, and the survivors are release 1.1's.
+
+Left as they are: the symbol buffer writes and reads every group, valid or
+not, and a quarter of its accesses in the workload carry no valid group
+(about 1.3 mW of SRAM power a lane). Skipping them needs the valid of each
+stored group before its read, which no existing enable gives. The gearbox
+shifter recomputes its word also in cycles without a FIFO read, but holding
+its shift amount would put a multiplexer on its critical path.
+
 Target
 ------
 
