@@ -258,6 +258,13 @@ class Path:
             return None
         return self.capture - self.launch
 
+    # skew less the pessimism that the timer removes where launch and capture share clock cells
+    @property
+    def net_skew(self):
+        if self.skew is None:
+            return None
+        return self.skew + self.pessimism
+
 
 def read_paths(path):
     if not path.is_file():
@@ -305,7 +312,7 @@ def cause(path, gates):
     data = path.clock_to_output + path.cell_delay + path.wire_delay
     cells = counted(len(path.cells), "cell")
     end_pin = split_pin(path.data_rows[-1][3])[1]
-    skew = path.skew
+    skew = path.net_skew
     offsets = offsets_on(path.launch_pins, gates) + offsets_on(path.capture_pins, gates)
     notes = []
     if offsets:
@@ -576,8 +583,9 @@ def record_section(build, levels, run):
              "alone, setup at SS and hold at FF. Clock arrivals are at the launch and capture pins in ps from "
              "the clock's edge, skew is capture less launch, and data is clock to output (or the input delay of "
              "a port) plus cells (their count) plus wire. The last figures are uncertainty, clock reconvergence pessimism removal and the "
-             "library's check, each as it enters the required time. A path under ``set_max_delay "
-             "-ignore_clock_latency`` has no clock arrival.", ""]
+             "library's check, each as it enters the required time. The cause names a skew only where it stays 10 ps "
+             "or more after that removal, since launch and capture on one branch differ only by the derate. A path "
+             "under ``set_max_delay -ignore_clock_latency`` has no clock arrival.", ""]
     for level in levels:
         lines += [literal(level), "~" * (len(level) + 4), ""]
         for check, corner in (("setup", "SS"), ("hold", "FF")):
