@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 source flow/skew_schedule.tcl
 source flow/apply_skew.tcl
 if {![hook clock_tree]} {
-  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $clock_leaf_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 }
 

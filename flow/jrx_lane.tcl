@@ -55,7 +55,11 @@ set unit_report_slack 100.0
 # clock tree
 set clock_max_skew 40
 set balanced_clocks {}
-set clock_cluster_size 24
+# A leaf drives 32 flops within 20 um, about 19 fF, which a BUFx6f switches with about 50 ps of slew at SS. The
+# kit's BUFx12f leaves drove 24 flops with 27 ps and spent a quarter of the tree's power on sharper edges than
+# the sign-off's clock slew limit asks for.
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L
+set clock_cluster_size 32
 set clock_cluster_diameter 20
 
 # timing repair after the tree
