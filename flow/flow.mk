@@ -49,7 +49,11 @@ GDS_MERGE = klayout -zz -r flow/merge_gds.py -rd layer_tech=$(PLATFORM_DIR)/KLay
 .DEFAULT_GOAL := handoff
 
 .PHONY: layout-ci views-jrx_lane handoff readme-picture $(foreach level,$(LAYOUT_LEVELS),place-$(level) floorplan-$(level) \
-  timing-$(level) check-floorplan-$(level) picture-$(level) route-$(level) routed-picture-$(level))
+  timing-$(level) check-floorplan-$(level) picture-$(level) route-$(level) routed-picture-$(level) tree-report-$(level))
+
+# clock tree cells, wire, slew and power at TT, with the activity of the level's last sign-off run
+TREE_STAGE ?= 5_1_grt
+tree_parasitics = $(if $(filter 4_1_cts,$(TREE_STAGE)),placement,global_routing)
 
 define layout_rules
 $(call stamped,build/$(1)/2_1_floorplan.odb,build/$(1)/stamps/2_1_floorplan,build/$(1)/1_synth.v flow/floorplan.tcl \
@@ -144,6 +148,12 @@ route-$(1): build/$(1)/$(1).gds
 routed-picture-$(1): build/$(1)/6_final.def
 	$(call layout_env,$(1)) FLOW_DEF=build/$(1)/6_final.def FLOW_IMAGE=runs/$(1)_routed.png FLOW_IMAGE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
+
+tree-report-$(1): build/$(1)/$$(TREE_STAGE).odb
+	$(call layout_env,$(1)) FLOW_CORNERS="SS TT FF" TREE_DB=$$< TREE_PARASITICS=$$(tree_parasitics) \
+	  TREE_ACTIVITY=$$(or $$(TREE_ACTIVITY),build/signoff/$(1)/activity/activity.tcl) \
+	  TREE_REPORT=build/$(1)/reports/tree_$$(TREE_STAGE).rpt \
+	  $(call pnr_run,scripts/clock_tree_report.tcl,build/$(1)/logs/tree_$$(TREE_STAGE).log)
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
