@@ -53,7 +53,8 @@ GDS_MERGE = klayout -zz -r flow/merge_gds.py -rd layer_tech=$(PLATFORM_DIR)/KLay
 
 # clock tree cells, wire, slew and power at TT, with the activity of the level's last sign-off run
 TREE_STAGE ?= 5_1_grt
-tree_parasitics = $(if $(filter 4_1_cts,$(TREE_STAGE)),placement,global_routing)
+# the tree stage on placement wires, global routing on its routes, the final stage on its extracted parasitics
+tree_parasitics = $(if $(filter 4_1_cts,$(TREE_STAGE)),placement,$(if $(filter 5_1_grt,$(TREE_STAGE)),global_routing,extracted))
 
 define layout_rules
 $(call stamped,build/$(1)/2_1_floorplan.odb,build/$(1)/stamps/2_1_floorplan,build/$(1)/1_synth.v flow/floorplan.tcl \
@@ -150,7 +151,7 @@ routed-picture-$(1): build/$(1)/6_final.def
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
 
 tree-report-$(1): build/$(1)/$$(TREE_STAGE).odb
-	$(call layout_env,$(1)) FLOW_CORNERS="SS TT FF" TREE_DB=$$< TREE_PARASITICS=$$(tree_parasitics) \
+	$(call layout_env,$(1)) FLOW_CORNERS="SS TT FF" TREE_DB=$$< TREE_PARASITICS=$$(tree_parasitics) TREE_SPEF=build/$(1)/$(1).spef \
 	  TREE_ACTIVITY=$$(or $$(TREE_ACTIVITY),build/signoff/$(1)/activity/activity.tcl) \
 	  TREE_REPORT=build/$(1)/reports/tree_$$(TREE_STAGE).rpt \
 	  $(call pnr_run,scripts/clock_tree_report.tcl,build/$(1)/logs/tree_$$(TREE_STAGE).log)

@@ -1,11 +1,17 @@
 source flow/setup.tcl
+source flow/skew_schedule.tcl
+source flow/apply_skew.tcl
 read_db $::env(TREE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/parasitics.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -$::env(TREE_PARASITICS)
+if {$::env(TREE_PARASITICS) eq "extracted"} {
+  read_spef $::env(TREE_SPEF)
+} else {
+  estimate_parasitics -$::env(TREE_PARASITICS)
+}
 set report [open $::env(TREE_REPORT) w]
 
 # activity of the workload
@@ -110,6 +116,93 @@ foreach clock [all_clocks] {
   }
   puts $report [format "%-8s largest clock slew: registers %.1f ps, macros %.1f ps" [get_name $clock] \
     [dict get $worst registers] [dict get $worst macros]]
+}
+
+# clock gates and the registers behind them
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set reaches {}
+set gated_arrivals {}
+set gate_leads {}
+set gated_pins {}
+foreach gate $gates {
+  set net [output_net $gate]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set reach 0.0
+  set arrivals {}
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [output_net [$iterm getInst]]
+      } elseif {![$master isBlock]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+    set reach [expr {max($reach, $distance)}]
+    set pin [sta_pin $iterm]
+    dict set gated_pins [get_full_name $pin] 1
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    continue
+  }
+  lappend reaches [list [$gate getName] $reach [llength $arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lappend gated_arrivals {*}$arrivals
+  lappend gate_leads [expr {$mean - [get_property [sta_pin [$gate findITerm CLK]] arrival_max_rise]}]
+}
+if {[llength $reaches]} {
+  set reaches [lsort -real -index 1 $reaches]
+  set gate_leads [lsort -real $gate_leads]
+  set middle [expr {[llength $reaches] / 2}]
+  puts $report [format "clock gates %d with registers behind them, %d registers; gate to farthest register median %.1f um, max %.1f um (%s)" \
+    [llength $reaches] [llength $gated_arrivals] [lindex $reaches $middle 1] [lindex $reaches end 1] [lindex $reaches end 0]]
+  set far [lmap entry $reaches {expr {[lindex $entry 1] > $clock_cluster_diameter ? $entry : [continue]}}]
+  puts $report [format "clock gates with a register over %.0f um away: %d; farthest: %s" $clock_cluster_diameter \
+    [llength $far] [lmap entry [lrange [lreverse $far] 0 4] {format "%s %.1f um, %d registers" {*}$entry}]]
+  puts $report [format "clock gates: their registers' mean arrival follows the gate's clock pin by %.1f to %.1f ps, median %.1f" \
+    [lindex $gate_leads 0] [lindex $gate_leads end] [lindex $gate_leads [expr {[llength $gate_leads] / 2}]]]
+  set free {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+    if {![dict exists $gated_pins [get_full_name $pin]] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend free [get_property $pin arrival_max_rise]
+    }
+  }
+  foreach {name arrivals} [list gated $gated_arrivals ungated $free] {
+    set arrivals [lsort -real $arrivals]
+    puts $report [format "core_clk %-8s registers %5d arrival min %6.1f mean %6.1f max %6.1f ps" $name [llength $arrivals] \
+      [lindex $arrivals 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+  }
+
+  # enables at the gates, setup at the slow corner
+  set enables [get_pins -of_objects [get_cells [lmap gate $gates {string map {\[ \\\[ \] \\\]} [$gate getName]}]] -filter "direction == input"]
+  set enables [lsearch -all -inline -regexp [lmap pin $enables {get_full_name $pin}] {/ENA$}]
+  set paths [find_timing_paths -path_delay max -to [get_pins [lmap name $enables {string map {\[ \\\[ \] \\\]} $name}]] \
+    -corner [lindex $corners 0] -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    puts $report [format "gate enable setup at %s: slack %.1f ps at %s from %s" [lindex $corners 0] [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
 }
 
 # power at the typical corner
