@@ -240,6 +240,25 @@ rest on their typical-only model and are estimates.
      - not routed
      - not routed
      - 53,609
+   * - :doc:`clock_tree_power`, lane, ``f02c32b``
+     - ``jrx_lane``
+     - ``BUFx6f`` leaves of 32 flops; routed, ``--only power,slack,electrical,clocks``, pass; 4 threads
+     - +69.8
+     - 0
+     - +5.5
+     - one gcell by one track
+     - 0 (router)
+     - 6,489
+   * - :doc:`clock_tree_power`, gated lane, ``5ef4274``
+     - ``jrx_lane``
+     - inferred clock gates, ``BUFx6f`` leaves of 32 flops; routed, ``--only power,slack,electrical,clocks``,
+       pass; 4 threads
+     - +67.6
+     - 0
+     - +4.5
+     - not kept
+     - 0 (router)
+     - 6,138
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
