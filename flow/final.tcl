@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/5_3_offsets.odb
+read_db $build/5_4_power.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/parasitics.tcl

@@ -117,8 +117,14 @@ build/$(1)/5_3_offsets.odb:
 	$$(call extract_run,$(1),build/$(1)/5_2_route.def,build/$(1)/5_2_route.spef,build/$(1)/logs/5_3_extract.log)
 	$$(call layout_stage,$(1),offset_eco,5_3_offsets)
 
+# power recovery on the routed wires
+$(call stamped,build/$(1)/5_4_power.odb,build/$(1)/stamps/5_4_power,build/$(1)/5_3_offsets.odb constraints/$(1).sdc \
+  flow/power_recovery.tcl $(call clock_settings,$(1)))
+build/$(1)/5_4_power.odb:
+	$$(call layout_stage,$(1),power_recovery,5_4_power,FLOW_CORNERS="$(REPAIR_CORNERS)")
+
 $(call stamped,build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef,\
-  build/$(1)/stamps/6_final,build/$(1)/5_3_offsets.odb constraints/$(1).sdc flow/final.tcl flow/read_def.tcl \
+  build/$(1)/stamps/6_final,build/$(1)/5_4_power.odb constraints/$(1).sdc flow/final.tcl flow/read_def.tcl \
   flow/extract.tcl flow/final_report.tcl $(call clock_settings,$(1)),$$(extract_settings))
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef &:
 	$$(call layout_stage,$(1),final,6_final,FLOW_CORNERS="$(REPAIR_CORNERS)")
