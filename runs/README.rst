@@ -221,6 +221,25 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 53,706
+   * - :doc:`power_recovery`, lane, ``6650a1c``
+     - ``jrx_lane``
+     - release 1.1 with power recovery after routing; ``--only`` runs, pass
+     - +9.5
+     - 0
+     - +10.4
+     - none
+     - 0 (router)
+     - 6,508
+   * - :doc:`power_recovery`, top, ``6650a1c``
+     - ``gazelle_jrx``
+     - release 1.1 with power recovery after routing, on the release's lane
+       views; ``--only`` runs, pass
+     - +9.2
+     - 0
+     - +5.4
+     - none
+     - 0 (router)
+     - 53,703
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
