@@ -313,8 +313,56 @@ proc weaker_master {master} {
   return $best
 }
 
+# Wires routed again change the coupling of their neighbours, which the old parasitics do not show, and took up to
+# 6 ps of hold from a port net that kept its own wires. Cells are therefore not resized where a route guide of one
+# of their nets lies within a micron of a guide of a net on the worst path of an end within 7 ps of the hold margin.
+set bin [$block getDbUnitsPerMicron]
+proc guide_bins {net reach} {
+  global bin
+  set bins {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $bin - $reach}]} {$x <= [$box xMax] / $bin + $reach} {incr x} {
+      for {set y [expr {[$box yMin] / $bin - $reach}]} {$y <= [$box yMax] / $bin + $reach} {incr y} {
+        dict set bins $x,$y 1
+      }
+    }
+  }
+  return $bins
+}
+
+set hold_bins {}
+set hold_nets {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max [expr {$recovery_hold_margin + 7.0}]] {
+  foreach point [get_property $path points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if {$net eq ""} {
+      continue
+    }
+    set net [$block findNet [string map {\\ {}} [get_full_name $net]]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $hold_nets $net]} {
+      dict set hold_nets $net 1
+      set hold_bins [dict merge $hold_bins [guide_bins $net 1]]
+    }
+  }
+}
+
+proc near_hold_path {inst} {
+  global hold_bins
+  foreach net [cell_nets [list $inst]] {
+    foreach key [dict keys [guide_bins $net 0]] {
+      if {[dict exists $hold_bins $key]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # downsizing of logic
 set targets {}
+set near_hold 0
 foreach inst $movable {
   set clocked 0
   foreach iterm [$inst getITerms] {
@@ -326,10 +374,16 @@ foreach inst $movable {
     continue
   }
   set weaker [weaker_master [$inst getMaster]]
-  if {$weaker ne ""} {
-    lappend targets $inst [$weaker getName]
+  if {$weaker eq ""} {
+    continue
   }
+  if {[near_hold_path $inst]} {
+    incr near_hold
+    continue
+  }
+  lappend targets $inst [$weaker getName]
 }
+puts "downsizing: [expr {[llength $targets] / 2}] candidates, $near_hold left out near [dict size $hold_nets] nets of hold paths"
 set resized [recover size $targets]
 
 # incremental route of the resized cells
