@@ -221,7 +221,7 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 53,706
-   * - :doc:`power_recovery`, lane, ``6650a1c``
+   * - :doc:`power_recovery`, first run, lane, ``6650a1c``
      - ``jrx_lane``
      - release 1.1 with power recovery after routing; ``--only`` runs, pass
      - +9.5
@@ -230,16 +230,35 @@ rest on their typical-only model and are estimates.
      - none
      - 0 (router)
      - 6,508
-   * - :doc:`power_recovery`, top, ``6650a1c``
+   * - :doc:`power_recovery`, first run, top, ``6650a1c``
      - ``gazelle_jrx``
      - release 1.1 with power recovery after routing, on the release's lane
-       views; ``--only`` runs, pass
+       views; ``--only`` runs, pass, four ends below the hold margin
      - +9.2
      - 0
      - +5.4
      - none
      - 0 (router)
      - 53,703
+   * - :doc:`power_recovery`, lane, ``2ca2dcf``
+     - ``jrx_lane``
+     - release 1.1 with power recovery after routing; ``--only`` runs, pass
+     - +8.2
+     - 0
+     - +10.8
+     - none
+     - 0 (router)
+     - 6,518
+   * - :doc:`power_recovery`, top, ``2ca2dcf``
+     - ``gazelle_jrx``
+     - release 1.1 with power recovery after routing, on the release's lane
+       views; ``--only`` runs, pass
+     - +10.7
+     - 0
+     - +4.5
+     - none
+     - 0 (router)
+     - 53,706
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
