@@ -316,25 +316,25 @@ release 1.1's whole run. All slacks in ps, power in mW at TT.
      - -0.359 (-0.3%)
 
 The lane saves 0.088 mW, three tenths of a percent. The first run, with the
-same swaps and nearly twice the resized cells, saved 0.095 mW, so the
-resizing adds little. The saving is mostly internal power (0.057 mW) and then
-switching power (0.025 mW), which the smaller input capacitance of RVT cells
-lowers (0.99 fF on the A pin of ``NAND2x1`` at TT, against 1.03 fF in LVT and
-1.07 fF in SLVT). Leakage at TT is almost all the SRAMs' (0.516 mW of
-0.523 mW), so the swaps gain little there. The sequential power is mostly
-that of 5,898 ``SDFHx1`` scan registers, and the clock power that of the LVT
-tree, which the stage leaves alone. At SS, where the kit's leakage is about
-seven times that at TT, the swaps count for more, but the power figure is
-taken at TT.
+same swaps and nearly twice the resized cells, saved 0.095 mW, so the resizing
+adds little. The keep-out left out 627 of the lane's 1,315 candidates, beside
+25 nets. The saving is mostly internal power (0.057 mW) and then switching
+power (0.025 mW), which the smaller input capacitance of RVT cells lowers
+(0.99 fF on the A pin of ``NAND2x1`` at TT, against 1.03 fF in LVT and 1.07 fF
+in SLVT). Leakage at TT is almost all the SRAMs' (0.516 mW of 0.523 mW), so
+the swaps gain little there. The sequential power is mostly that of 5,898
+``SDFHx1`` scan registers, and the clock power that of the LVT tree, which the
+stage leaves alone. At SS, where the kit's leakage is about seven times that
+at TT, the swaps count for more, but the power figure is taken at TT.
 
 The top's power check found no sign-off run of the recovered lane, so it
 counted the lanes at nothing and gave 21.606 mW, against release 1.1's
 141.811 mW with four lanes at 30.050 mW each. The release less its lanes is
 21.612 mW, and the recovered top with four recovered lanes comes to
-21.606 + 4 x 29.961 = 141.452 mW. The top's own logic saves 6 uW, almost all of it from the threshold
-voltage swaps, because nearly every resizable cell of the top lies beside the
-AXI inputs and deskew SRAM inputs, whose ends are within 7 ps of the hold
-margin.
+21.606 + 4 x 29.961 = 141.452 mW. The top's own logic saves 6 uW. Only 17
+cells were resized there, because 284 of its 304 candidates lie beside the
+851 nets of hold paths within 7 ps of the margin, and the first run, with 286
+resized cells, saved no more (5 uW).
 
 Leakage of the lane's standard cells, from the router's ``report_power`` on the
 final layouts (leakage does not depend on the activity), fell from 12.5 uW to
