@@ -356,12 +356,13 @@ cell area) in the lane and 669 (5.05%) at the top.
 Not run or open
 ---------------
 
-- No whole sign-off was run. On the final builds only slack, electrical and
-  power were run at both levels. On the first run's builds, placement,
-  routing, clocks, equivalence and LVS passed at both levels, DRC passed at
-  the lane (0 violations, 10,728 stock markers against the release's 10,661,
-  not judged) and did not finish at the top in time. IR drop, gate-level
-  simulation and the remaining checks were not run.
+- No whole sign-off was run. On the final lane, placement, routing (no
+  router violation), clocks, equivalence, LVS and DRC also passed (0
+  violations, 10,698 stock markers against the release's 10,661, which are not
+  judged), and on the final top placement, routing, clocks and equivalence.
+  On the first run's builds the same checks passed at the lane, and LVS as
+  well at the top, whose DRC did not finish in time. DRC and LVS of the final
+  top, IR drop, gate-level simulation and the remaining checks were not run.
 - The top was timed and its power taken with the release's views of the
   lane, and its total with the lanes is derived, not measured.
 - The lane's timing views, its abstract and the top laid out on them were not
