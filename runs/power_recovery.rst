@@ -360,9 +360,10 @@ Not run or open
   router violation), clocks, equivalence, LVS and DRC also passed (0
   violations, 10,698 stock markers against the release's 10,661, which are not
   judged), and on the final top placement, routing, clocks and equivalence.
-  On the first run's builds the same checks passed at the lane, and LVS as
-  well at the top, whose DRC did not finish in time. DRC and LVS of the final
-  top, IR drop, gate-level simulation and the remaining checks were not run.
+  On the first run's builds the same checks passed at both levels, with LVS
+  and DRC at the top too (0 violations, 98,464 stock markers against 98,451).
+  DRC and LVS of the final top, IR drop, gate-level simulation and the
+  remaining checks were not run.
 - The top was timed and its power taken with the release's views of the
   lane, and its total with the lanes is derived, not measured.
 - The lane's timing views, its abstract and the top laid out on them were not
