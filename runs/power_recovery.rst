@@ -16,10 +16,10 @@ below a margin, or whose loads see more than the slew margin, is taken back for
 good. The resized cells' nets are routed again with every other cell locked,
 and the stage stops on any routing or antenna violation.
 
-The setup margin at SS is 10 ps: the flow's ``setup_margin`` of 0 ps, the 0.9
-ps by which the flow read sign-off's worst ends lower (run record "Extraction
-against sign-off"), and about 9 ps for the new wires, which took 2.4 ps at the
-lane and 0.2 ps at the top. The hold margin at FF is the level's
+The setup margin at SS is 10 ps: the flow's ``setup_margin`` of 0 ps, the
+0.9 ps by which the flow read sign-off's worst ends lower (run record
+"Extraction against sign-off"), and about 9 ps for the new wires, which took
+2.4 ps at the lane and 0.2 ps at the top. The hold margin at FF is the level's
 ``route_hold_margin`` (7 ps lane, 11 ps top), and an end already under it (the
 top's AXI write data, from 4.5 ps) may lose nothing. The slew margin is 288 ps,
 the kit's 320 ps less the flow's 10% ``slew_margin``.
@@ -31,9 +31,9 @@ The first run, at commit ``6650a1c``, had no rule for the neighbours of
 rerouted wires and resized 1,154 lane cells and 286 top cells. Its builds were
 made from the working files just before that commit, and the committed stage
 chose exactly the same cells and masters on the same inputs. Both levels passed
-``--only slack,electrical``, and the lane's power fell from 30.050 mW to 29.955
-mW. At the top, however, four ends that had met the 11 ps hold margin at FF in
-release 1.1 fell below it, and one already below it lost 0.3 ps:
+``--only slack,electrical``, and the lane's power fell from 30.050 mW to
+29.955 mW. At the top, however, four ends that had met the 11 ps hold margin at
+FF in release 1.1 fell below it, and one already below it lost 0.3 ps:
 
 .. code-block:: text
 
@@ -57,28 +57,18 @@ level loses hold below its margin at sign-off, in either mode.
 Results
 -------
 
-Both levels were run on copies of release 1.1's build folders with the files
-of commit ``2ca2dcf``. The lane went through ``make build/jrx_lane/6_final.odb
+Both levels were run on copies of release 1.1's build folders with the files of
+commit ``2ca2dcf``. The lane went through ``make build/jrx_lane/6_final.odb
 build/jrx_lane/jrx_lane.gds`` at ``PNR_THREADS=4``. The top's steps were run
 with the same commands outside make, which would have rebuilt the whole top on
 new lane views, so the top was timed against release 1.1's views of the lane.
-Sign-off ran ``signoff run signoff/LEVEL.toml --only slack,electrical -j 4``
-and ``--only power -j 4``:
-
-.. code-block:: text
-
-   jrx_lane     PASS  slack        42 of 42 items passed
-                PASS  electrical   13 of 13 items passed
-                figures: setup_slack_ns=0.00817 hold_slack_ns=0.010798
-                PASS  power        4 of 4 items passed
-                figures: power_mw=29.961
-   gazelle_jrx  PASS  slack        45 of 45 items passed
-                PASS  electrical   13 of 13 items passed
-                figures: setup_slack_ns=0.010678 hold_slack_ns=0.004521
-                PASS  power        8 of 8 items passed
-                figures: power_mw=21.606
-
-Slacks are in ps and power in mW at TT, with the change in parentheses.
+``signoff run signoff/LEVEL.toml --only slack,electrical -j 4`` and ``--only
+power -j 4`` passed every item (42 slack, 13 electrical and 4 power items at
+the lane, 45, 13 and 8 at the top). They read ``setup_slack_ns=0.00817
+hold_slack_ns=0.010798`` and ``power_mw=29.961`` at the lane,
+``setup_slack_ns=0.010678 hold_slack_ns=0.004521`` and ``power_mw=21.606`` at
+the top. In the table, slacks are in ps and power in mW at TT, with the change
+in parentheses.
 
 ====================================  ==================  ======================  ===============  ===============================
 Figure                                Lane, 1.1           Lane, recovered         Top, 1.1         Top, recovered
@@ -106,20 +96,20 @@ Macros                                12.181              12.181 (0.000)
 Top with four lanes                                                               141.811          141.452 derived (-0.359, -0.3%)
 ====================================  ==================  ======================  ===============  ===============================
 
-The lane saves 0.088 mW, mostly in internal and then in switching power,
-which the smaller input capacitance of RVT cells lowers. The first run, with
-the same swaps and nearly twice the resized cells, saved 0.095 mW, so the
-resizing adds little. The keep-out left out 627 of the lane's 1,315
-candidates, beside 25 nets. Leakage at TT is almost all the SRAMs' (0.516 mW of
-0.523 mW). The router's ``report_power`` on the final layouts gives the lane's
-standard cells 6.6 uW of leakage instead of 12.5 uW at TT and 73 uW instead of
-112 uW at SS, and the SRAMs 516 uW at either corner.
+The lane saves 0.088 mW, mostly in internal and then in switching power, which
+the smaller input capacitance of RVT cells lowers. The first run, with the same
+swaps and nearly twice the resized cells, saved 0.095 mW, so the resizing adds
+little. The keep-out left out 627 of the lane's 1,315 candidates, beside 25
+nets. Leakage at TT is almost all the SRAMs' (0.516 mW of 0.523 mW). The
+router's ``report_power`` on the final layouts gives the lane's standard cells
+6.6 uW of leakage instead of 12.5 uW at TT and 73 uW instead of 112 uW at SS,
+and the SRAMs 516 uW at either corner.
 
 The top's power check found no sign-off run of the recovered lane and counted
 the lanes at nothing, so the total with four lanes is derived as 21.606 + 4 x
-29.961 = 141.452 mW. The top's own logic saves 6 uW. Only 17 cells were
-resized there, because 284 of its 304 candidates lie beside the 851 nets of
-hold paths within 7 ps of the margin. The first run resized 286 and saved 5 uW.
+29.961 = 141.452 mW. The top's own logic saves 6 uW. Only 17 cells were resized
+there, because 284 of its 304 candidates lie beside the 851 nets of hold paths
+within 7 ps of the margin. The first run resized 286 and saved 5 uW.
 
 The lane's ``shift`` setup falls most on the elastic FIFO's crossing into the
 gearbox, under ``set_max_delay`` of one ``core_clk`` period, which had 277 ps
