@@ -125,7 +125,8 @@ In the gated lane the tree's buffers draw 2.06 mW and the gates 1.20 mW, of
 which the 45 ``ICGx8DC`` SLVT gates take 0.47 mW. The hold buffers draw
 0.19 mW. Flat across both levels, with the gated lane in release 1.1's routed
 top (``make check-clocks`` with ``CHECK_DB_gazelle_jrx`` set to that top),
-every clock target holds, where release 1.1 gave 387.8 ps and 46.0 ps:
+every clock target holds (release 1.1 gave 387.8 ps and 46.0 ps for
+``core_clk``):
 
 .. code-block:: text
 
