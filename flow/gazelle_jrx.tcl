@@ -69,6 +69,11 @@ set balanced_clocks {{cfg_clk core_clk}}
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 
+# power recovery after routing
+# The top keeps its drive strengths after routing: downsizing saved 6 uW of its own logic on release 1.1, and on the
+# gated top its incremental route left three end-of-line markers on M5.
+set recovery_downsize 0
+
 # timing repair after the tree
 set hold_margin 15
 # Delay cells, which the kit's list of unused cells bars, give the PHY inputs their hold in about half the area of

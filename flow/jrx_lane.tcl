@@ -62,6 +62,9 @@ set clock_leaf_buffer BUFx6f_ASAP7_75t_L
 set clock_cluster_size 32
 set clock_cluster_diameter 20
 
+# power recovery after routing
+set recovery_downsize 1
+
 # timing repair after the tree
 set hold_margin 15
 set hold_cells {}

@@ -361,84 +361,89 @@ proc near_hold_path {inst} {
 }
 
 # downsizing of logic
-set targets {}
-set near_hold 0
-foreach inst $movable {
-  set clocked 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clocked 1
+set resized {}
+if {$recovery_downsize} {
+  set targets {}
+  set near_hold 0
+  foreach inst $movable {
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
     }
+    if {$clocked} {
+      continue
+    }
+    set weaker [weaker_master [$inst getMaster]]
+    if {$weaker eq ""} {
+      continue
+    }
+    if {[near_hold_path $inst]} {
+      incr near_hold
+      continue
+    }
+    lappend targets $inst [$weaker getName]
   }
-  if {$clocked} {
-    continue
-  }
-  set weaker [weaker_master [$inst getMaster]]
-  if {$weaker eq ""} {
-    continue
-  }
-  if {[near_hold_path $inst]} {
-    incr near_hold
-    continue
-  }
-  lappend targets $inst [$weaker getName]
+  puts "downsizing: [expr {[llength $targets] / 2}] candidates, $near_hold left out near [dict size $hold_nets] nets of hold paths"
+  set resized [recover size $targets]
 }
-puts "downsizing: [expr {[llength $targets] / 2}] candidates, $near_hold left out near [dict size $hold_nets] nets of hold paths"
-set resized [recover size $targets]
 
 # incremental route of the resized cells
-# The edits are undone and made again inside the incremental session, which follows only what changes in it.
-foreach change $resized {
-  lassign $change inst old
-  set new([$inst getName]) [$inst getMaster]
-  $inst swapMaster $old
-}
-remove_fillers
-global_route -start_incremental
 set touched {}
-foreach change $resized {
-  set inst [lindex $change 0]
-  $inst swapMaster $new([$inst getName])
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+if {[llength $resized]} {
+  # The edits are undone and made again inside the incremental session, which follows only what changes in it.
+  foreach change $resized {
+    lassign $change inst old
+    set new([$inst getName]) [$inst getMaster]
+    $inst swapMaster $old
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach change $resized {
+    set inst [lindex $change 0]
+    $inst swapMaster $new([$inst getName])
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
     }
   }
+
+  # Only the resized cells may move, since every other cell is locked while the placement is made legal.
+  set statuses {}
+  foreach inst [$block getInsts] {
+    dict set statuses $inst [$inst getPlacementStatus]
+    if {![info exists new([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_power.rpt
+  lassign [split $routing_layers -] bottom_layer top_layer
+  set drc_report $build/reports/route_drc_power.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set drc_file [open $drc_report]
+  set violations [regexp -all {violation type} [read $drc_file]]
+  close $drc_file
+  if {$violations} {
+    error "$violations routing violations after the power recovery, in $drc_report"
+  }
+  if {[check_antennas] > 0} {
+    error "antenna violations after the power recovery"
+  }
+  filler_placement $fill_cells
 }
 
-# Only the resized cells may move, since every other cell is locked while the placement is made legal.
-set statuses {}
-foreach inst [$block getInsts] {
-  dict set statuses $inst [$inst getPlacementStatus]
-  if {![info exists new([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $build/reports/congestion_power.rpt
-lassign [split $routing_layers -] bottom_layer top_layer
-set drc_report $build/reports/route_drc_power.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set drc_file [open $drc_report]
-set violations [regexp -all {violation type} [read $drc_file]]
-close $drc_file
-if {$violations} {
-  error "$violations routing violations after the power recovery, in $drc_report"
-}
-if {[check_antennas] > 0} {
-  error "antenna violations after the power recovery"
-}
-
-filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
