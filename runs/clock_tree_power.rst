@@ -140,6 +140,31 @@ every clock target holds (release 1.1 gave 387.8 ps and 46.0 ps for
 ``make check-hold-buffers`` and ``make check-slvt`` with
 ``CHECK_LEVELS=jrx_lane`` pass on the gated lane (2.01% and 2.0%).
 
+Leaves at the top
+-----------------
+
+The same leaves were tried at the top, as a trial change of
+``flow/gazelle_jrx.tcl`` that was not kept, on the gated lanes with the leaves
+above (``make handoff`` at 8 threads and ``signoff run
+signoff/gazelle_jrx.toml --only power``). The ``BUFx12f`` column is the gated
+top built the same way before the lanes' leaves changed. The top's own clock
+power fell from 1.46 to 1.16 mW and its own logic from 4.15 to 3.87 mW, but
+its registers came later than the lanes':
+
+============================================  ==========  ==========
+Flat ``core_clk`` at SS (``make check-clocks``)  ``BUFx12f``  ``BUFx6f``
+============================================  ==========  ==========
+mean arrival, the top's own registers (ps)    393.3       429.4
+mean arrival, the lanes' registers (ps)       not read    390.8
+spread over all sinks (ps)                    not read    85
+hold buffers at the top                       778         1,068
+============================================  ==========  ==========
+
+Port budgets count from the mean arrival, so flat timing read the ``sysref``
+hold 12.3 ps short of zero against the top's own budget, and the flat spread
+came near the specification's 100 ps. The top keeps ``BUFx12f`` leaves for
+0.28 mW of its 21.1 mW.
+
 Not run and open
 ----------------
 
@@ -147,8 +172,6 @@ Not run and open
 because gating shrank the cells while the outline stayed that of release 1.1.
 No whole sign-off was run, so the bench, gate-level simulation, equivalence,
 routing, DRC, LVS and IR checks of the new lanes are open, as are the scan
-check on the routed gated lane and flat timing. The top was not rebuilt. Its
-tree still uses ``BUFx12f`` leaves, and it was measured only as release 1.1's
-routed top around the new lane. The gates' sizes are the tree builder's.
+check on the routed gated lane and flat timing. The top's tree keeps ``BUFx12f`` leaves (section above). The gates' sizes are the tree builder's.
 Smaller gates behind a buffer, or banks placed closer to their gate, might save
 part of the 0.47 mW of the ``ICGx8DC`` gates.
