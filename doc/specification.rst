@@ -799,6 +799,13 @@ the top's flat timing.
 Power
 -----
 
+Power is judged at the testbench's sustained workload at TT, with the SRAMs
+set aside because their figure rests on the assumed 3 mW each. Each level must
+draw at least 20% less than release 1.1 by that measure: at most 14.30 mW in
+the lane (17.87 mW in release 1.1) and 60.71 mW in the top with its lanes
+(75.89 mW). The sign-off configurations hold the same bounds on ``power_mw``
+with the SRAMs at their release 1.1 figures, 26.48 mW and 126.63 mW.
+
 The static IR drop limit is 3% per rail, and the drops of the two levels add
 because the lane is fed through its M5 straps from the top's grid. The limit is
 split into 0.75% inside the lane and 2.25% in the top. The top's estimate of
