@@ -84,6 +84,12 @@ proc port_budget {direction edge latest ports {earliest 0}} {
   set_${direction}_delay {*}$edge -min $earliest $ports
 }
 
+# The layout flow repairs hold at the core_clk inputs (sysref and the scan inputs) as if their data came 60 ps before
+# the mean arrival. Flat timing of both levels counts their budget from the mean over the lanes' registers too, which
+# come up to 56 ps before the top's own at SS since the lanes' gated branches widened their clock spread, and would
+# otherwise read this hold that much thinner than the level does.
+set core_earliest [expr {$mode eq "layout" ? -60 : 0}]
+
 set axi_inputs [get_ports {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid}]
 
@@ -100,7 +106,7 @@ if {$mode eq "shift"} {
   foreach lane {0 1 2 3} {
     port_budget input $rx_edge($lane) 630 [get_ports phy_data$lane*]
   }
-  port_budget input $core_edge 470 [get_ports sysref]
+  port_budget input $core_edge 470 [get_ports sysref] $core_earliest
   port_budget output $core_edge 400 [get_ports out_*]
   port_budget input $cfg_edge 890 $axi_inputs
   port_budget output $cfg_edge 890 $axi_outputs
@@ -119,11 +125,7 @@ if {$mode ne "shift"} {
 
 # scan ports outside shift
 if {$mode ne "shift"} {
-  # The layout flow repairs hold at the core_clk scan inputs as if their data came 20 ps before the mean arrival.
-  # Flat timing of both levels counts their budget from the mean over the lanes' registers too, which have lain up
-  # to 18 ps before the top's own, and would otherwise read this hold that much thinner than the level does.
-  set scan_earliest [expr {$mode eq "layout" ? -20 : 0}]
-  port_budget input $core_edge 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}] $scan_earliest
+  port_budget input $core_edge 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}] $core_earliest
   port_budget output $core_edge 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
   foreach lane {0 1 2 3} {
     port_budget input $rx_edge($lane) 0 [get_ports "scan_in\[[expr {4 + $lane}]\]"]
