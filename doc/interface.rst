@@ -47,9 +47,11 @@ Transport output
 
 A beat is transferred in each cycle with ``out_valid`` high, and there is no
 back-pressure. ``out_data`` and ``out_frame_start`` carry meaning only with
-``out_valid``, and ``out_data`` holds the last beat while ``out_valid`` is
-low, so that the 160 outputs do not toggle between beats. Each lane's 40 bits continue its payload in line order, bit 0
-first. The bits of a lane that is not running are zero. ``out_frame_start``
+``out_valid``. Each lane's 40 bits continue its payload in line order, bit 0
+first, and in a beat with ``out_valid`` the bits of a lane that is not running
+are zero. While ``out_valid`` is low, ``out_data`` holds the last beat, so
+that the 160 outputs do not toggle between beats. After the last lane stops
+it keeps that beat until a ``core`` reset. ``out_frame_start``
 marks the beat that holds the first payload bit of a codeword, and codewords
 start at bit 0 and bit 20 of such beats in turn. ``out_valid`` follows the
 pacing, 2,313 beats per 2,725 cycles by default, from the first release until

@@ -654,15 +654,17 @@ is sized from the routed lane of the frozen RTL, which holds 5,350.6 um^2 of
 cells, 54.9 um^2 of taps and 1,123.6 um^2 of SRAMs, 6,529.1 um^2 in all. At
 53% and 2:1 the core is 156.98 x 78.57 um and the die, with its 1.08 um
 margin, 159.14 x 80.73 um (12,847 um^2, against a limit of 12,900 um^2). The
-routed lane on this outline is at 52.9%.
+routed lane of release 1.1 on this outline is at 52.9%. Release 1.2 keeps the
+outline, and its clock gating took 7% off the cell area, so the lane is at
+49.8%, below the 53% target (an open item).
 
 The four SRAMs stand unrotated in two back-to-back pairs along the north edge
 near the middle, pin edges facing out into logic. Rows under 14 um beside a
 macro get no taps, and each pin edge faces a channel of at least 14 um. A pair
 is 16.72 um wide, and the group spans 14 + 16.72 + 14 + 16.72 + 14 = 75.4 um
-of the 140 um with its outer channels, and 33.6 um of the 70 um height. The
-write path and syndrome unit lie west of the SRAMs, the key-equation array in
-the 36.4 um south of them, and the Chien and Forney unit, corrector and
+of the core's 156.98 um with its outer channels, and 33.6 um of its 78.57 um
+height. The write path and syndrome unit lie west of the SRAMs, the
+key-equation array in the 44.97 um south of them, and the Chien and Forney unit, corrector and
 descrambler east of them, with the output registers on the east edge.
 
 The west edge carries 66 pins (``rx_clk``, ``rx_rst_n``, ``phy_data``) and the
@@ -684,9 +686,9 @@ them.
 ==========  =======================================  ========
 Direction   Items                                    Size
 ==========  =======================================  ========
-width       14 west column + 140 lane + 35 strip     189 um
-height      4 x 70 lanes + 3 x 8 channels            304 um
-outline     with the north band and edge margins     200 x 320 um
+width       14 west column + 159.14 lane + 35 strip  208.14 um
+height      4 x 80.73 lanes + 3 x 8 channels         346.92 um
+outline     with the north band and edge margins     212.33 x 349.38 um
 ==========  =======================================  ========
 
 The top's logic is about 10,000 x 0.13 x 1.15 = 1,495 um^2 of cells and
