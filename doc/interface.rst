@@ -51,7 +51,7 @@ back-pressure. ``out_data`` and ``out_frame_start`` carry meaning only with
 first, and in a beat with ``out_valid`` the bits of a lane that is not running
 are zero. While ``out_valid`` is low, ``out_data`` holds the last beat, so
 that the 160 outputs do not toggle between beats. After the last lane stops
-it keeps that beat until a ``core`` reset. ``out_frame_start``
+it keeps that beat until the next beat or a ``core`` reset. ``out_frame_start``
 marks the beat that holds the first payload bit of a codeword, and codewords
 start at bit 0 and bit 20 of such beats in turn. ``out_valid`` follows the
 pacing, 2,313 beats per 2,725 cycles by default, from the first release until

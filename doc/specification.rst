@@ -811,7 +811,8 @@ with the SRAMs at their release 1.1 figures, 26.48 mW and 126.63 mW.
 The static IR drop limit is 3% per rail, and the drops of the two levels add
 because the lane is fed through its M5 straps from the top's grid. The limit is
 split into 0.75% inside the lane and 2.25% in the top. The top's estimate of
-85 to 100 mW over 0.059 mm^2 (1.4 to 1.7 W/mm^2) needs the larger share, while
+118 to 142 mW at the workload (releases 1.2 and 1.1) over its 0.074 mm^2 die
+(1.6 to 1.9 W/mm^2) needs the larger share, while
 the lane's drop is small. The top is fed from bumps on M9, 50 um apart for each
 rail, with the ground bumps half a pitch east of the supply bumps, and each
 bump's 16 um pad joins every M9 strap of its rail beneath it. The sign-off
