@@ -299,3 +299,80 @@ statuses are those of the bench at commit ``6700fca``.
        that carry errors in groups 0, 1, 50, 100, 128 and 135.
      - passes. Without the flag and with the search started 4 cycles
        earlier, the run fails on wrong output.
+
+Review of the power changes
+---------------------------
+
+The changes of release 1.2 (clock gates inferred for register sets with a
+common enable, the power bound, the held output beat, the lane's clock leaves,
+the power recovery after routing and the top's early hold margin at its
+``core_clk`` inputs) were reviewed from the requirements, the specification,
+the interface manual, the sign-off configurations, the top's constraints and
+the power record alone, with no run. The statuses are those of the release
+run of commit ``31c2044`` (run record "Release 1.2").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 7 27 12 6
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - G1
+     - The top's ``power_mw`` goal can pass while its power with the SRAMs
+       aside misses the bound, and the lane's bound of 14.30 mW is rounded up
+       from 14.295 mW.
+     - Lanes at 13.5 mW of logic each, deskew SRAMs at 4.0 mW instead of 4.3
+       and the top's own logic at 7.9 mW: 61.9 mW aside against 60.71 mW,
+       while ``power_mw`` is 126.62 mW against 126.63 mW.
+     - medium
+     - No figure of the top's run gives its lanes' logic alone, so its goal
+       stays a ceiling with the SRAMs at their release 1.1 figures, and the
+       release is judged on the figure aside, which
+       ``scripts/power_breakdown.py`` prints for both levels. The lane's
+       ``logic_power_mw`` goal holds its own figure aside. The rounding is
+       0.005 mW and is left.
+     - release run, ``scripts/power_breakdown.py`` on both runs
+     - passes. The lane is at 12.00 mW aside and the top with its lanes at
+       52.24 mW, 33% and 31% below release 1.1.
+   * - G2
+     - The interface manual said that the bits of a lane that is not running
+       are zero, while the output beat now holds its last value.
+     - Only lane 0 runs and ``rx_rst_n0`` is asserted. No lane runs, so
+       ``out_valid`` stays low, and ``out_data[39:0]`` keeps the last beat's
+       payload bits, which are not zero.
+     - medium
+     - The manual now says that the bits of a lane that is not running are
+       zero in beats with ``out_valid``, and that ``out_data`` keeps its last
+       beat while ``out_valid`` is low and after the last lane stops.
+     - the bench's output checker, which reads ``out_data`` only with
+       ``out_valid``
+     - fixed in the manual. No RTL change.
+   * - G3
+     - The power recovery keeps cells away only from the nets of each hold
+       end's worst path, and does not time hold again after its incremental
+       route.
+     - An end's worst path at margin + 2 ps and a second path through other
+       nets at margin + 4 ps. A downsized cell beside a net of the second
+       path is routed again and takes 6 ps from it, which leaves that path
+       2 ps under the margin.
+     - low
+     - Not changed in this release. The final stage extracts the routed
+       lane again and sign-off times hold on that extraction, so such a loss
+       cannot pass unseen. Only the lane downsizes cells.
+     - release run, sign-off's hold at FF
+     - open. The lane's hold at FF is +4.1 ps at sign-off.
+   * - G4
+     - The top's outline table and the lane's floorplan figures still used a
+       140 x 70 um lane.
+     - Four lanes of 80.73 um and three 8 um channels need 346.9 um of
+       height against the table's 320 um.
+     - low
+     - The tables and the power density now use the 159.14 x 80.73 um lane
+       and the measured power.
+     - the release run's die of 212.33 x 349.38 um
+     - fixed in the specification.
