@@ -300,6 +300,61 @@ statuses are those of the bench at commit ``6700fca``.
      - passes. Without the flag and with the search started 4 cycles
        earlier, the run fails on wrong output.
 
+Review of release 1.1
+---------------------
+
+Three findings came from reading the routed release 1.1. Their statuses are
+those of the release run of commit ``31c2044`` (run record "Release 1.2").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 7 27 12 6
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - L1
+     - The top's five worst setup paths seemed to lose 52 ps to clock skew
+       inside one counter.
+     - ``u_sysref_align.counter[0]`` launched at 383.3 ps and
+       ``counter[15]`` captured at 330.7 ps, +44.9 ps at SS.
+     - medium
+     - The flops share one clock leaf, and the 52 ps is the late launch
+       against the early capture on the same clock path, which the timer
+       gives back as clock reconvergence pessimism. The loss lay in the data
+       path: with no setup margin, repair after placement left the counters'
+       ripple chains as synthesis gave them. The top's setup repair now keeps
+       80 ps in hand, and the worst-path tables name a skew only after the
+       pessimism removal.
+     - run record "Review of the top's timing", ``make skew-report``
+     - fixed. The counters are no longer among the top's worst paths.
+   * - L2
+     - Flat timing read the hold at a scan input of the deskew unit thinner
+       than the top's own sign-off.
+     - ``scan_in[2]`` to ``u_deskew1.beat_data[8]/SI`` in ``shift`` at FF:
+       +0.5 ps flat against +11.8 ps at the top alone, because flat timing
+       counts the port budget from the mean over the lanes' registers too,
+       which arrive earlier.
+     - low
+     - The layout repairs hold at ``sysref`` and the ``core_clk`` scan inputs
+       as if their data came 60 ps early, which covers the 56 ps by which the
+       lanes' registers lead the top's own at SS in release 1.2.
+     - ``make check-flat-timing``
+     - fixed
+   * - L3
+     - The top's scan chains are unbalanced.
+     - Chains 0 to 3 hold 5,704 flops each or so, chains 4 to 7 hold 593 and
+       chain 8 holds 465, so the longest sets the test time.
+     - low
+     - Left for a later release. Clock gating did not change the chain
+       lengths.
+     - ``make check-scan``
+     - open
+
 Review of the power changes
 ---------------------------
 
