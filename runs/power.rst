@@ -211,8 +211,8 @@ SRAMs aside                            17.869     11.996     75.892           52
 With the SRAMs aside the lane draws 32.9% less and the top with its lanes
 31.2% less, against the bound of 20%. The clock gates took half of the
 registers' clock-pin power, for 0.62 mW of their own in a lane. The tree
-buffers fell by 1.25 mW in a lane, from the smaller leaves and from the 151
-buffers that the gated tree needs instead of 303. The held datapaths and the enables that the gates replaced gave
+buffers fell by 1.25 mW in a lane, from the smaller leaves and from the 172
+buffers of the gated tree instead of 303 (126 of them ``BUFx6f`` leaves). The held datapaths and the enables that the gates replaced gave
 the combinational logic 0.77 mW less. The top's own logic fell from 4.42 to
 4.25 mW, because only its output pipe has banks that synthesis gates, and its
 tree was left as it was (run record "Clock tree power").
