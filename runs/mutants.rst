@@ -140,6 +140,9 @@ seen, where the flag is 1 in the unchanged design as well. The group count is
 restarted by each start, so the syndromes and their valid are unchanged.
 
 Mutant 103 holds the descrambler's ``primed`` flag at 1 (``rtl/descrambler.sv:69``).
+In the draw of release 1.2, whose RTL gained enables in ``rs_chien_forney`` and
+``rs_corrector``, the same change is number 104, and its proof keeps the name
+``lane103``.
 The flag decides only at a start that is not flagged first, and after a reset
 such a start always follows a first one, which sets the flag in the unchanged
 design too.
