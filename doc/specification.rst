@@ -33,13 +33,13 @@ The lane is hardened once and placed four times in the top.
      - ``u_lane0`` (north) to ``u_lane3``
      - about 33,000 each at ``KES_CELLS`` = 12
      - 32,732 each
-     - 35,331 each
+     - 30,818 each
    * - top
      - ``gazelle_jrx``
      - one
      - about 5,200 own, about 137,000 in all
      - 5,198 own
-     - 7,242 own, 136,614 in all
+     - 7,484 own, 116,954 in all
 
 The first estimates were 27,000 cells for each lane and 10,000 for the top's
 own logic, 118,000 in all. The planned counts were set to what the first
@@ -56,8 +56,8 @@ The lane count is from the synthesis sweep of ``KES_CELLS`` (run record
 "Synthesis of the lane and choice of KES_CELLS") and includes the four
 symbol-buffer SRAMs. The top count is that of the netlist placed in the run
 record "Placement of the build netlists". The routed counts are the placed
-cells of the layouts of the release run of commit ``303cb6c``, and the count of
-all levels is that of the top's sign-off run there (run record "Release 1.1").
+cells of the layouts of the release run of commit ``31c2044``, and the count of
+all levels is that of the top's sign-off run there (run record "Release 1.2").
 
 The parameter ``KES_CELLS`` sets the number of processing cells in the
 key-equation array. It is legal from 12 to 24 and defaults to 12. The lanes are
@@ -694,8 +694,8 @@ outline     with the north band and edge margins     212.33 x 349.38 um
 The top's logic is about 10,000 x 0.13 x 1.15 = 1,495 um^2 of cells and
 1,124 um^2 of SRAM. The top routes on M1 to M7, and M8 and M9 carry power. The
 north edge carries 123 pins, the west edge 264 and the east edge 162. In the
-release run of commit ``303cb6c`` the routed top has a die of 212.33 x 349.38 um
-around the four lane abstracts and 1,036.2 um^2 of its own cells.
+release run of commit ``31c2044`` the routed top has a die of 212.33 x 349.38 um
+around the four lane abstracts and 1,063.2 um^2 of its own cells.
 
 Clocking
 --------
@@ -737,16 +737,17 @@ on SRAM clock gates. A gate placed after a balanced clock pin would clock its
 SRAM later than the registers that feed it, which costs hold at the SRAM
 inputs and setup on the read. The routed arrival is the mean arrival of the
 free sinks less that of the gate pins, measured flat across both levels by
-``make skew-report`` in the release run of commit ``303cb6c`` on that run's
-routed layouts, where every lane gives the same figure (skew schedule, section
-"Figures"). The clock check of the same run measures the same arrivals.
+the clock check on the routed layouts of the release run of commit
+``31c2044``, where every lane gives the same figure (run record "Release
+1.2"). ``make skew-report`` measures the same arrivals, and the skew schedule
+gives them for release 1.1 (skew schedule, section "Figures").
 
 ==================================  =====  ============  ===================================  ==============  ===============
 Sinks                               Level  Offset        Paths served                         Paths that pay  Routed arrival
 ==================================  =====  ============  ===================================  ==============  ===============
-symbol buffer SRAM clock gates (8)  lane   60 ps early   SRAM read to first register, hold    writes into     62.5 ps (+2.5)
+symbol buffer SRAM clock gates (8)  lane   60 ps early   SRAM read to first register, hold    writes into     56.4 ps (-3.6)
                                                          at the SRAM inputs                   the SRAM
-deskew SRAM clock gates (8)         top    110 ps early  SRAM read to first register, hold    writes into     107.7 ps (-2.3)
+deskew SRAM clock gates (8)         top    110 ps early  SRAM read to first register, hold    writes into     105.6 ps (-4.4)
                                                          at the SRAM inputs                   the SRAM
 ==================================  =====  ============  ===================================  ==============  ===============
 
@@ -869,11 +870,14 @@ and a scan shift simulation runs through each chain.
 Measured results
 ~~~~~~~~~~~~~~~~
 
-All eleven bench runs pass. The RTL has not changed since commit ``d55e2b7``,
-which set ``KES_CELLS`` to 12. In the release run of commit ``303cb6c`` a
-clean checkout rebuilt both levels with ``make signoff``, both give ``SIGNOFF
-PASS`` in whole sign-off runs, and every project check passes on the same
-layouts (run record "Release 1.1").
+All eleven bench runs pass. Commit ``d55e2b7`` set ``KES_CELLS`` to 12. The
+RTL changed last in release 1.2, whose enables in ``rs_chien_forney``,
+``rs_corrector`` and ``output_pipe`` hold idle registers (run record "Power at
+release 1.1", section "Activity at the source"). In the release run of commit
+``31c2044`` a clean checkout rebuilt both levels with ``make signoff``, and
+both give ``SIGNOFF PASS`` in whole sign-off runs. Every project check passes
+on the same layouts but the lane's utilization, which is open (run record
+"Release 1.2").
 
 ================================  ==================  ===============================================
 Figure                            Value               Source
@@ -888,7 +892,7 @@ decoder rate                      136.52 cycles       ``bench_decode_cycles`` of
                                                       28 codewords
 lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
                                   core cycles
-lane cells at ``KES_CELLS`` 12    32,858              sign-off size check
+lane cells at ``KES_CELLS`` 12    27,956              sign-off size check
 key-equation time at 12 cells     122 cycles          ``make unit-rs_key_equation``
 first AXI access after a reset    7th ``cfg_clk``     ``make bench-reset_cfg`` and
                                   edge after the pin  ``make bench-reset_core``, and sign-off's
@@ -901,29 +905,31 @@ of the release run. Figures that pass through the SRAMs are estimates.
 =====================================  ==============================  ==============================  ==============
 Figure                                 Lane                            Top                             Limit
 =====================================  ==============================  ==============================  ==============
-setup slack at SS                      +79.1 ps (``func``)             +44.9 ps (``func``)             0
-hold slack at FF                       +9.5 ps                         +4.5 ps                         0
-static IR drop, VDD and VSS            0.38% and 0.65%                 1.51% and 1.12%                 0.75%, 2.25%
-utilization                            52.9%                           not set                         53%
+setup slack at SS                      +11.1 ps (``func``)             +11.3 ps (``func``)             0
+hold slack at FF                       +4.1 ps                         +1.3 ps                         0
+static IR drop, VDD and VSS            0.64% and 0.51%                 1.47% and 0.92%                 0.75%, 2.25%
+utilization                            49.8% (open)                    not set                         53%
 die area                               12,847 um^2                     74,183 um^2                     12,900, 74,600
-hold buffers, share of cell area       456, 0.63%                      669, 5.05%                      under 10%
-SLVT share of cells                    1.5%                            2.2%                            32%
-``core_clk`` port skew                                                 2.7 ps                          44.4 ps
+hold buffers, share of cell area       1,340, 2.11%                    967, 7.07%                      under 10%
+SLVT share of cells                    1.1%                            1.4%                            32%
+``core_clk`` port skew                                                 9.8 ps                          44.4 ps
 router violations and DRC markers      0 and 0                         0 and 0
 =====================================  ==============================  ==============================  ==============
 
 Timing flat across both levels passes at SS and FF in both modes. The worst
-flat hold is +9.5 ps at FF, at a read address input of a symbol-buffer SRAM.
-The clock figures are measured flat at SS with the late derate.
+flat setup is +11.0 ps at SS in ``func``. The worst flat hold is +2.5 ps at FF,
+at a write data input of a deskew SRAM, and +1.2 ps from an input port to
+``u_axi_regs`` when the port is judged at each level. The clock figures are
+measured flat at SS with the late derate.
 
 =====================================  ==================  ==========
 Figure                                 Routed              Limit
 =====================================  ==================  ==========
-``core_clk`` insertion                 387.8 ps            595 ps
-``core_clk`` skew without offset       46.0 ps             100 ps
-``rx_clk`` insertion                   122.2 to 122.5 ps   350 ps
-``rx_clk`` skew                        5.4 ps              80 ps
-``cfg_clk`` to ``core_clk`` skew at    34.7 ps             100 ps
+``core_clk`` insertion                 450.2 ps            595 ps
+``core_clk`` skew without offset       94.7 ps             100 ps
+``rx_clk`` insertion                   124.0 to 124.3 ps   350 ps
+``rx_clk`` skew                        2.4 to 2.5 ps       80 ps
+``cfg_clk`` to ``core_clk`` skew at    79.9 ps             100 ps
 the crossing registers
 =====================================  ==================  ==========
 
