@@ -314,7 +314,8 @@ lane rounded up to whole cycles. Its bench check at commit ``c4d8cf5`` gives
 482, with lanes 0 to 3 at 478.65, 481.74, 474.70 and 474.56 core cycles, again
 the same after every event (run record "Latency across resets and relock").
 The release run of commit ``303cb6c`` gives the same 482 and the same four
-lane figures (run record "Release 1.1"). On the same lane phases both
+lane figures (run record "Release 1.1"), and that of commit ``31c2044`` gives
+482 again (run record "Release 1.2"). On the same lane phases both
 simulations print the same figures. The release run of commit ``0e5d598``
 recorded 481 (run record "Release 1.0"), because its bench drove SYSREF at a
 ``core_clk`` edge, which sign-off's simulation took one edge earlier than the
@@ -385,7 +386,7 @@ are not in the chains. Clock gates are enabled by ``scan_en`` during shift.
 ``scan_in[N]`` and ``scan_out[N]`` belong to chain N. The lane's chains 0 and
 1 hold 5,449 and 593 flops. The lengths were counted by
 ``scripts/scan_chains.py`` on the netlists of the release run of commit
-``303cb6c`` (run record "Release 1.1"), where a scan shift through every chain
+``31c2044`` (run record "Release 1.2"), where a scan shift through every chain
 passed. The same script gives the length and polarity of each chain of the
 delivered netlist for the test program.
 
@@ -421,10 +422,11 @@ out at once, reads as zero and returns by itself after it relocks.
 Layout figures
 --------------
 
-Figures come from the release run of commit ``303cb6c`` (run record
-"Release 1.1"), in which a clean checkout rebuilt both levels with ``make
-signoff``. Clock figures are measured flat across both levels at SS with the
-late derate.
+Figures come from the release run of commit ``31c2044`` (run record
+"Release 1.2"), in which a clean checkout rebuilt both levels with ``make
+signoff``. The output paths' figures are those of the release run of commit
+``303cb6c`` (run record "Release 1.1"). Clock figures are measured flat across
+both levels at SS with the late derate.
 
 All 20 SRAMs are ``fakeregfile_128x64``, whose kit views have a typical corner
 only. Their paths are timed with a 10% derate on the typical figures, so every
@@ -446,48 +448,48 @@ signing corners exist.
      - 12,900 and 74,600 um2
      - no
    * - ``core_clk`` insertion, pin to any sink
-     - 387.8 ps, both levels
+     - 450.2 ps, both levels
      - 
      - 595 ps
      - yes
    * - ``core_clk`` arrival at sinks without an offset
-     - 341.7 to 387.8 ps, both levels
+     - 355.5 to 450.2 ps, both levels
      - 
      - 100 ps spread
      - yes
    * - ``core_clk`` port registers from their mean
      - 
-     - 2.7 ps
+     - 9.8 ps
      - 44.4 ps
      - yes
    * - ``rx_clkN`` insertion and skew
-     - 122.2 to 122.5 ps and 5.4 ps in each lane
+     - 124.0 to 124.3 ps and 2.4 to 2.5 ps in each lane
      - 
      - 350 ps and 80 ps
      - no
    * - ``cfg_clk`` against ``core_clk`` at the crossing registers
-     - 34.7 ps
+     - 79.9 ps
      - 
      - 100 ps
      - yes
    * - deskew SRAM gate offset, planned 110 ps early
      - 
-     - 107.7 ps
+     - 105.6 ps
      - within 15 ps of plan, at most 120 ps
      - yes
    * - symbol-buffer SRAM gate offset, planned 60 ps early
-     - 62.5 ps in each lane
+     - 56.4 ps in each lane
      - 
      - within 15 ps of plan, at most 120 ps
      - yes
    * - setup slack at SS
-     - +79.1 ps
-     - +44.9 ps
+     - +11.1 ps
+     - +11.3 ps
      - 0
      - yes
    * - hold slack at FF
-     - +9.5 ps
-     - +4.5 ps
+     - +4.1 ps
+     - +1.3 ps
      - 0
      - yes
    * - output paths, setup at SS and hold at FF
@@ -496,17 +498,17 @@ signing corners exist.
      - 0
      - no
    * - worst hold on ``cfg_clk`` paths, flat, SS
-     - 44.0 ps, both levels
+     - 9.5 ps, both levels
      - 
      - 0
      - no
    * - static IR drop per rail, VDD and VSS
-     - 0.38% and 0.65%
-     - 1.51% and 1.12%
+     - 0.64% and 0.51%
+     - 1.47% and 0.92%
      - 0.75% and 2.25%
      - yes
    * - power at the workload, the top with its lanes
-     - 30.05 mW
-     - 141.8 mW
+     - 24.17 mW
+     - 118.1 mW
      - none
      - yes
