@@ -7,12 +7,16 @@ shown with a failing case, and the plan was fixed before design work began. A
 bench run is named by its test (``test=NAME``) in the top-level testbench, and
 a flow run by the stage and report that shows it. A status of "passes" means
 that the run passes on the complete RTL, in the sign-off command's bench runs
-at commit ``d55e2b7`` and in each ``make bench-NAME`` run. The RTL has not
-changed since that commit. Layout findings are judged in the release run of
-commit ``303cb6c``, in which a clean checkout rebuilt both levels, both give
-``SIGNOFF PASS`` in whole sign-off runs and every project check passes (run
-record "Release 1.1"). Every bench run of the sign-off command passes there
-too.
+at commit ``d55e2b7`` and in each ``make bench-NAME`` run. The RTL changed
+last in release 1.2, whose enables in ``rs_chien_forney``, ``rs_corrector``
+and ``output_pipe`` hold idle registers (run record "Power at release 1.1",
+section "Activity at the source"). Layout findings are judged in the release
+run of commit ``303cb6c``, in which a clean checkout rebuilt both levels, both
+give ``SIGNOFF PASS`` in whole sign-off runs and every project check passes
+(run record "Release 1.1"). Every bench run of the sign-off command passes
+there too. In the release run of commit ``31c2044`` both levels give
+``SIGNOFF PASS`` again with every bench run passing, and every project check
+passes but the lane's utilization, which is open (run record "Release 1.2").
 
 Review findings
 ---------------
