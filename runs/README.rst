@@ -307,6 +307,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0 (router)
      - 53,706
+   * - :doc:`release_1_2`, lane, ``31c2044``
+     - ``jrx_lane``
+     - clean rebuild, whole sign-off, pass
+     - +11.1
+     - 0
+     - +4.1
+     - none
+     - 0
+     - 6,145
+   * - :doc:`release_1_2`, top, ``31c2044``
+     - ``gazelle_jrx``
+     - clean rebuild, whole sign-off, pass
+     - +11.3
+     - 0
+     - +1.3
+     - none
+     - 0
+     - 53,734
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
@@ -319,5 +337,6 @@ and failing items of the last whole runs are in ``jrx_lane_signoff.txt`` and
 The hand-off views of both levels, their manifest and their read-back are
 recorded in :doc:`handoff`.
 
-Where the power of release 1.1 goes, by unit, group and enable, and the power
-target of release 1.2 are recorded in :doc:`power`.
+Where the power of release 1.1 goes, by unit, group and enable, the power
+target of release 1.2 and release 1.2 against release 1.1 are recorded in
+:doc:`power`.
