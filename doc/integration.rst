@@ -265,7 +265,9 @@ across resets and relock"). Lanes 0 to 3 measure 481.37, 476.82, 476.49 and
 476.52 core cycles, before and after every event. ``make bench`` and ``make
 check-latency`` gave the same figures at commit ``c4d8cf5``, and the latency
 check gave them again in the release run of commit ``303cb6c`` (run record
-"Release 1.1").
+"Release 1.1"). In the release run of commit ``31c2044`` it gave lane 0's
+481.37 core cycles in every run and every figure after an event unchanged
+again (run record "Release 1.2").
 
 .. list-table::
    :header-rows: 1

@@ -739,8 +739,8 @@ inputs and setup on the read. The routed arrival is the mean arrival of the
 free sinks less that of the gate pins, measured flat across both levels by
 the clock check on the routed layouts of the release run of commit
 ``31c2044``, where every lane gives the same figure (run record "Release
-1.2"). ``make skew-report`` measures the same arrivals, and the skew schedule
-gives them for release 1.1 (skew schedule, section "Figures").
+1.2"). ``make skew-report`` of the same run measures the same arrivals (skew
+schedule, section "Figures").
 
 ==================================  =====  ============  ===================================  ==============  ===============
 Sinks                               Level  Offset        Paths served                         Paths that pay  Routed arrival
