@@ -5,10 +5,9 @@ set macro_libs(TT) $macro_libs(SS)
 set macro_libs(FF) $macro_libs(SS)
 
 # floorplan
-# The core is sized so that the routed lane's cells, taps and SRAMs fill 53% of it. Scan, the clock tree
-# and repair add to the synthesized cells an area that only the routed layout shows, so the outline takes
-# the 6,529 um2 that the routed lane of the frozen RTL holds.
-set routed_area 6529.1
+# The core is sized so that the routed lane's cells, taps and SRAMs fill 53% of it. Release 1.2's routed lane
+# holds 6,144.7 um2, and the spare cells add about 60 um2.
+set routed_area 6205.0
 set utilization 0.53
 set utilization_range {0.52 0.54}
 # placed, before the tree and repair

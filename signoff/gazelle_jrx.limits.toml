@@ -71,5 +71,5 @@ figure = "bench_decode_cycles"     # FIGURE decode_cycles: core cycles between c
 max = 137
 
 [[goal]]
-figure = "die_area_um2"            # four lanes at their 53% outline stacked with 8 um channels, a 16 um west column and a 35 um east strip
-max = 74600
+figure = "die_area_um2"            # four lanes at their largest 53% outline (156.7 x 79.4 um) stacked with 8 um channels, a 14 um west column and a 35 um east strip, with release 1.2's edge margins: 209.9 x 344.2 um
+max = 72400

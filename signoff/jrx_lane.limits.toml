@@ -37,5 +37,5 @@ figure = "macro_area_um2"          # four two-port 128x64 SRAMs
 min = 1123.5
 
 [[goal]]
-figure = "die_area_um2"            # outline at 53% utilization of the frozen lane's routed cells, taps and SRAMs (about 6,530 um2), 2:1, with its 1.08 um core margin
-max = 12900
+figure = "die_area_um2"            # outline at 53% utilization, 2:1, with its 1.08 um core margin: release 1.2's routed cells, taps and SRAMs (6,149 um2) with about 3% for spare cells and repair (6,330 um2) give a 154.6 x 77.3 um core and a 156.7 x 79.4 um die
+max = 12450
