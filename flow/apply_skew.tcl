@@ -278,12 +278,48 @@ proc trim_offset_gates {parasitics} {
   }
 }
 
+# Swaps the threshold voltage of one cell at a time, each time the swap that brings the miss nearest zero, while the
+# miss lies beyond the tolerance and a swap still brings it nearer. Swaps change no wire.
+proc swap_thresholds {cells miss_command tolerance max_swaps} {
+  global trim_buffers
+  set db [ord::get_db]
+  set swaps 0
+  while {$swaps < $max_swaps} {
+    set miss [{*}$miss_command]
+    if {abs($miss) <= $tolerance} {
+      break
+    }
+    set best ""
+    set best_miss $miss
+    foreach inst $cells {
+      set kept [$inst getMaster]
+      foreach cell $trim_buffers {
+        if {$cell eq [$kept getName]} {
+          continue
+        }
+        $inst swapMaster [$db findMaster $cell]
+        set trial [{*}$miss_command]
+        if {abs($trial) < abs($best_miss)} {
+          set best [list $inst $cell]
+          set best_miss $trial
+        }
+        $inst swapMaster $kept
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    [lindex $best 0] swapMaster [$db findMaster [lindex $best 1]]
+    incr swaps
+  }
+  return $swaps
+}
+
 # On the routed layout the offset's delay cells change threshold voltage, one swap at a time, each the one that brings
 # the mean arrival of the gates nearest the plan, while the offset misses by more than a third of the tolerance.
 proc tune_offset_cells {} {
-  global skew_schedule level offset_tolerance trim_buffers
+  global skew_schedule level offset_tolerance
   set block [ord::get_db_block]
-  set db [ord::get_db]
   foreach offset $skew_schedule {
     if {[dict get $offset level] ne $level} {
       continue
@@ -301,35 +337,8 @@ proc tune_offset_cells {} {
     }]
     set target [expr {[balanced_arrival [dict get $offset clock] $scheduled] - [dict get $offset amount]}]
     set before [mean_miss $gates $target]
-    set swaps 0
-    while {$swaps < 2 * [llength $cells]} {
-      set miss [mean_miss $gates $target]
-      if {abs($miss) <= $offset_tolerance / 3.0} {
-        break
-      }
-      set best ""
-      set best_miss $miss
-      foreach inst $cells {
-        set kept [$inst getMaster]
-        foreach cell $trim_buffers {
-          if {$cell eq [$kept getName]} {
-            continue
-          }
-          $inst swapMaster [$db findMaster $cell]
-          set trial [mean_miss $gates $target]
-          if {abs($trial) < abs($best_miss)} {
-            set best [list $inst $cell]
-            set best_miss $trial
-          }
-          $inst swapMaster $kept
-        }
-      }
-      if {$best eq ""} {
-        break
-      }
-      [lindex $best 0] swapMaster [$db findMaster [lindex $best 1]]
-      incr swaps
-    }
+    set swaps [swap_thresholds $cells [list mean_miss $gates $target] [expr {$offset_tolerance / 3.0}] \
+      [expr {2 * [llength $cells]}]]
     puts [format "skew offset %s tuned: %d swaps among %d delay cells, mean miss %.1f ps before, %.1f ps after" \
       [dict get $offset name] $swaps [llength $cells] $before [mean_miss $gates $target]]
   }

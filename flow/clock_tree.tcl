@@ -45,12 +45,154 @@ foreach pair $sram_clocks {
 }
 
 estimate_parasitics -placement
-foreach pair $balanced_clocks {
-  balance_clock {*}$pair
-}
 
 # scheduled offsets at clock gates
+# The gates hang on nets high in the tree and load them, so the balances below follow them.
 hang_offset_gates
+
+# block clock pins
+# The tree builder balances a block's clock pin on the clock tree path of the block's timing view, which lies above
+# the mean arrival at the block's registers, and it turns a latency set on such a pin into a change of the whole
+# tree. Each pin is instead brought to the mean arrival of the top's registers less the insertion that the block's
+# own views session measured at the pin's slew.
+proc block_insertion_at {table slew} {
+  set last_slew 0.0
+  set last_insertion [lindex $table 1]
+  foreach {table_slew insertion} $table {
+    if {$slew <= $table_slew} {
+      if {$table_slew == $last_slew} {
+        return $insertion
+      }
+      return [expr {$last_insertion + ($insertion - $last_insertion) * ($slew - $last_slew) / ($table_slew - $last_slew)}]
+    }
+    set last_slew $table_slew
+    set last_insertion $insertion
+  }
+  return $last_insertion
+}
+
+proc block_pin_miss {pin clock table} {
+  set insertion [block_insertion_at $table [get_property $pin slew_max_rise]]
+  return [expr {[get_property $pin arrival_max_rise] + $insertion - [balanced_arrival $clock {}]}]
+}
+
+# Placement estimates of the long branches of the strip lie about 10 ps further above the extracted arrivals than
+# those of the short branches to the lane pins, so the router may estimate as for extraction here.
+proc estimate_clock_wires {} {
+  if {![hook clock_estimate]} {
+    estimate_parasitics -placement
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each step takes whichever change brings the pin nearest its target: the buffer that drives the pin alone in
+# another size or threshold voltage, or one more delay cell in front of the pin.
+proc balance_block_pin {iterm clock table} {
+  global block_balance_buffers block_balance_drivers
+  set db [ord::get_db]
+  set pin [sta_pin $iterm]
+  set name balance_[string map {/ _} [get_full_name $pin]]
+  set before [block_pin_miss $pin $clock $table]
+  set inserted 0
+  set swapped 0
+  set kept_cells {}
+  for {set step 0} {$step < 3} {incr step} {
+    set miss [block_pin_miss $pin $clock $table]
+    set best {}
+    set driver [net_driver [$iterm getNet]]
+    if {[[$iterm getNet] getITermCount] == 2 && [string match BUF* [[$driver getMaster] getName]]} {
+      set kept [$driver getMaster]
+      foreach cell $block_balance_drivers {
+        $driver swapMaster [$db findMaster $cell]
+        estimate_clock_wires
+        set trial [block_pin_miss $pin $clock $table]
+        if {abs($trial) < abs($miss)} {
+          set best [list swap $cell]
+          set miss $trial
+        }
+      }
+      $driver swapMaster $kept
+    }
+    foreach cell $block_balance_buffers {
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${name}_$inserted -net_name ${name}_$inserted
+      estimate_clock_wires
+      set trial [block_pin_miss $pin $clock $table]
+      if {abs($trial) < abs($miss)} {
+        set best [list insert $cell]
+        set miss $trial
+      }
+      remove_delay_cell $iterm
+    }
+    if {![llength $best]} {
+      break
+    }
+    lassign $best change cell
+    if {$change eq "swap"} {
+      $driver swapMaster [$db findMaster $cell]
+      lappend kept_cells [get_cells [$driver getName]]
+      incr swapped
+    } else {
+      lappend kept_cells [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${name}_$inserted \
+        -net_name ${name}_$inserted]
+      incr inserted
+    }
+    estimate_clock_wires
+  }
+  estimate_clock_wires
+
+  # repair would otherwise resize them
+  foreach cell $kept_cells {
+    set_dont_touch $cell
+  }
+  puts [format "clock pin %s balanced: %d delay cells, %d drivers swapped, block registers %.1f ps from the mean before, %.1f ps after" \
+    [get_full_name $pin] $inserted $swapped $before [block_pin_miss $pin $clock $table]]
+}
+
+if {[info exists balanced_blocks]} {
+  estimate_clock_wires
+  foreach {master clock insertion_file} $balanced_blocks {
+    source $insertion_file
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $master} {
+        balance_block_pin [$inst findITerm $clock] $clock $block_insertion($clock)
+      }
+    }
+  }
+  source flow/parasitics.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
+
+# The delay cells that balance a clock come in steps of about 30 ps and stop up to one step late, so each is then
+# swapped among the threshold voltages while that brings the clock's mean arrival nearer the other's.
+foreach pair $balanced_clocks {
+  balance_clock {*}$pair
+  lassign $pair clock reference
+  set pins [all_registers -clock $clock -clock_pins]
+  set target [balanced_arrival $reference {}]
+  set cells [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match balance_${clock}_* [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach inst $cells {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  set before [expr {[mean_arrival $pins] - $target}]
+  set swaps [swap_thresholds $cells [list apply {{pins target} {expr {[mean_arrival $pins] - $target}}} $pins $target] \
+    0 [expr {3 * [llength $cells]}]]
+  foreach inst $cells {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  puts [format "clock %s tuned: %d swaps among %d delay cells, %.1f ps from %s before, %.1f ps after" $clock $swaps \
+    [llength $cells] $before $reference [expr {[mean_arrival $pins] - $target}]]
+}
 
 # constraints again with the tree, so that port budgets follow the mean arrival
 set ::clock_tree_built 1

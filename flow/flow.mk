@@ -15,8 +15,9 @@ layout_stage = mkdir -p build/$(1)/logs && \
 layout_settings = flow/setup.tcl flow/kit.tcl flow/parasitics.tcl flow/$(1).tcl $(PNR_HOOK_FILES) $(level_views_$(1))
 clock_settings = $(layout_settings) flow/clock_tree.tcl flow/skew_schedule.tcl flow/apply_skew.tcl flow/report_stage.tcl
 
-# the top reads the lane's abstract and its timing at every corner
-level_views_gazelle_jrx := build/jrx_lane/jrx_lane.lef $(foreach corner,SS TT FF,build/jrx_lane/jrx_lane_$(corner).lib)
+# the top reads the lane's abstract, its timing at every corner and its measured clock insertion
+level_views_gazelle_jrx := build/jrx_lane/jrx_lane.lef $(foreach corner,SS TT FF,build/jrx_lane/jrx_lane_$(corner).lib) \
+  build/jrx_lane/jrx_lane_insertion.tcl
 
 # timing repair after the tree sees both corners at once
 REPAIR_CORNERS := SS FF

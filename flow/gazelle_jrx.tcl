@@ -66,6 +66,15 @@ set unit_report_slack 100.0
 # cfg_clk is delayed at its pin to the mean arrival of the core_clk registers, with which it exchanges data
 set clock_max_skew 40
 set balanced_clocks {{cfg_clk core_clk}}
+# after the tree each lane's core_clk pin is moved until the lane's registers meet the top's on average
+set balanced_blocks [list $lane_master core_clk $lane_views/jrx_lane_insertion.tcl]
+# A lane pin's own leaf buffer moves it by -6 to +23 ps in these sizes and thresholds at SS, and one delay cell in
+# front of it by 13.5 ps (BUFx6f_SL) to 32.3 ps (BUFx2_R).
+set block_balance_drivers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  BUFx24_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set block_balance_buffers {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 

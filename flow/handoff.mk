@@ -1,6 +1,7 @@
 .PHONY: $(addprefix views-,$(LAYOUT_LEVELS)) handoff check-handoff
 
-# abstract and timing models of each level from its routed database, one corner a session
+# abstract and timing models of each level from its routed database, one corner a session, and at SS the mean
+# insertion of each clock
 VIEW_CORNERS := SS TT FF
 
 views_from = build/$(1)/6_final.odb build/$(1)/$(1).spef constraints/$(1).sdc flow/write_views.tcl \
@@ -8,9 +9,9 @@ views_from = build/$(1)/6_final.odb build/$(1)/$(1).spef constraints/$(1).sdc fl
 
 # $(call view_rules,LEVEL,CORNER)
 define view_rules
-$(call stamped,build/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),build/$(1)/$(1).lef),build/$(1)/stamps/6_views_$(2),\
-  $(call views_from,$(1)))
-build/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),build/$(1)/$(1).lef) &:
+$(call stamped,build/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),build/$(1)/$(1).lef build/$(1)/$(1)_insertion.tcl),\
+  build/$(1)/stamps/6_views_$(2),$(call views_from,$(1)))
+build/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),build/$(1)/$(1).lef build/$(1)/$(1)_insertion.tcl) &:
 	$$(call layout_stage,$(1),write_views,6_views_$(2),FLOW_CORNER=$(2))
 
 endef
