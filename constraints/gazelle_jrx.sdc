@@ -79,17 +79,14 @@ foreach lane {0 1 2 3} {
   set rx_edge($lane) [at_mean_arrival rx_clk$lane]
 }
 
-proc port_budget {direction edge latest ports {earliest 0}} {
+proc port_budget {direction edge latest ports} {
   set_${direction}_delay {*}$edge -max $latest $ports
-  set_${direction}_delay {*}$edge -min $earliest $ports
+  set_${direction}_delay {*}$edge -min 0 $ports
 }
 
-# The layout flow repairs hold at the core_clk inputs (sysref and the scan inputs) as if their data came 60 ps before
-# the mean arrival. Flat timing of both levels counts their budget from the mean over the lanes' registers too, which
-# come up to 56 ps before the top's own at SS since the lanes' gated branches widened their clock spread, and would
-# otherwise read this hold that much thinner than the level does.
-set core_earliest [expr {$mode eq "layout" ? -60 : 0}]
-
+# The core_clk inputs (sysref and the scan inputs) keep an earliest delay of 0 in the layout too. Flat timing of both
+# levels counts their budget from the mean over the lanes' registers as well, and since the lanes' clock pins are
+# balanced on the lanes' measured insertion that mean lies no earlier than the top's own at FF.
 set axi_inputs [get_ports {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid}]
 
@@ -106,7 +103,7 @@ if {$mode eq "shift"} {
   foreach lane {0 1 2 3} {
     port_budget input $rx_edge($lane) 630 [get_ports phy_data$lane*]
   }
-  port_budget input $core_edge 470 [get_ports sysref] $core_earliest
+  port_budget input $core_edge 470 [get_ports sysref]
   port_budget output $core_edge 400 [get_ports out_*]
   port_budget input $cfg_edge 890 $axi_inputs
   port_budget output $cfg_edge 890 $axi_outputs
@@ -125,7 +122,7 @@ if {$mode ne "shift"} {
 
 # scan ports outside shift
 if {$mode ne "shift"} {
-  port_budget input $core_edge 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}] $core_earliest
+  port_budget input $core_edge 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
   port_budget output $core_edge 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
   foreach lane {0 1 2 3} {
     port_budget input $rx_edge($lane) 0 [get_ports "scan_in\[[expr {4 + $lane}]\]"]
