@@ -325,6 +325,25 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 53,734
+   * - :doc:`top_skew`, top before, ``5aa037f``
+     - ``gazelle_jrx``
+     - unchanged flow on the lane at 53%; routed, project checks; 4 threads
+     - +16.7 (flow)
+     - 0
+     - +6.6 (flow)
+     - none
+     - 0 (router)
+     - 51,265
+   * - :doc:`top_skew`, top, ``7d7a609``
+     - ``gazelle_jrx``
+     - lane pins balanced on the lanes' measured insertion, no early hold
+       budget; routed, ``--only slack,electrical``, pass; 4 threads
+     - +94.0
+     - 0
+     - +1.5
+     - none
+     - 0 (router)
+     - 51,251
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
