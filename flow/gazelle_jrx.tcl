@@ -73,6 +73,9 @@ set clock_cluster_diameter 20
 # The top keeps its drive strengths after routing: downsizing saved 6 uW of its own logic on release 1.1, and on the
 # gated top its incremental route left three end-of-line markers on M5.
 set recovery_downsize 0
+# The swaps keep the 80 ps that setup repair holds in hand and 10 ps more, since they saved only 6 uW of the top's
+# own logic for 34 ps of setup on release 1.1.
+set recovery_setup_keep 90
 
 # timing repair after the tree
 set hold_margin 15

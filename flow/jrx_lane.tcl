@@ -62,6 +62,9 @@ set clock_cluster_size 32
 set clock_cluster_diameter 20
 
 # power recovery after routing
+# The stage takes no end below 44 ps of setup at SS, 5% of the period. On the routed lane a keep of 10 ps saved only
+# 5 uW more than 44 ps at the workload and gave up 34 ps of setup for it.
+set recovery_setup_keep 44
 set recovery_downsize 1
 
 # timing repair after the tree

@@ -19,12 +19,12 @@ set stage 5_4_power_before
 source flow/report_stage.tcl
 
 # margins
-# Setup is read here on the routed wires, within a picosecond of sign-off, and a downsized cell is routed again
-# after its slack was read, so the margin also holds what its new wires may add.
-set recovery_setup_margin [expr {$setup_margin + 10.0}]
+# Setup is read here on the routed wires, within a picosecond of sign-off. The level's keep is the setup slack
+# at SS that no change may take an end below, and it also holds what the new wires of a downsized cell may add.
+set recovery_setup_margin $recovery_setup_keep
 set recovery_hold_margin $route_hold_margin
 set recovery_slew_limit [expr {320.0 * (1.0 - $slew_margin / 100.0)}]
-set slack_steps {400 300 250 200 170 140 120 100 85 70 60 50 40 30 20}
+set slack_steps {400 300 250 200 170 140 120 100 85 70 60 50 40 30 20 10}
 
 proc signal_pins {inst} {
   set pins {}
@@ -199,7 +199,7 @@ proc recover {kind targets} {
   global slack_steps recovery_setup_margin recovery_hold_margin db corners
   set changed {}
   set tried {}
-  foreach step [concat $slack_steps $recovery_setup_margin] {
+  foreach step $slack_steps {
     set batch {}
     foreach {inst master} $targets {
       if {[dict exists $tried $inst]} {

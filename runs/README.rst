@@ -325,6 +325,15 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 53,734
+   * - :doc:`power_recovery`, setup keep of 44 ps, lane, ``5aa037f``
+     - ``jrx_lane``
+     - 53% outline, power recovery again at keeps of 10 to 70 ps; ``--only power``; 4 threads
+     - +41.7 (flow)
+     - 0
+     - +4.3 (flow)
+     - none
+     - 0 (router)
+     - 6,155
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,

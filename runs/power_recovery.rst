@@ -11,15 +11,15 @@ where that cell is no wider. The flavours share footprint and pins, so the
 routed wires stay. Clock tree cells, clock gates, ``skew_*`` and ``hold*``
 cells, tie cells, ``dont_touch`` cells and registers are left alone, as is any
 cell with a pin under the hold margin. Cells are tried in batches by falling
-setup slack, from 410 ps down to 20 ps. A change near an end that lost slack
-below a margin, or whose loads see more than the slew margin, is taken back for
-good. The resized cells' nets are routed again with every other cell locked,
+setup slack, from 400 ps over the level's setup keep down to 10 ps over it. A
+change near an end that lost slack below a margin, or whose loads see more than
+the slew margin, is taken back for good. The resized cells' nets are routed again with every other cell locked,
 and the stage stops on any routing or antenna violation.
 
-The setup margin at SS is 10 ps: the flow's ``setup_margin`` of 0 ps, the
-0.9 ps by which the flow read sign-off's worst ends lower (run record
-"Extraction against sign-off"), and about 9 ps for the new wires, which took
-2.4 ps at the lane and 0.2 ps at the top. The hold margin at FF is the level's
+The setup keep at SS is a setting of each level (``recovery_setup_keep``), 44 ps
+at the lane and 90 ps at the top, and no end is taken below it (section "Setup
+keep"). It also covers the new wires of downsized cells, which took 2.4 ps at
+the lane and 0.2 ps at the top. The hold margin at FF is the level's
 ``route_hold_margin`` (7 ps lane, 11 ps top), and an end already under it (the
 top's AXI write data, from 4.5 ps) may lose nothing. The slew margin is 288 ps,
 the kit's 320 ps less the flow's 10% ``slew_margin``.
@@ -118,9 +118,51 @@ to give. The offsets read 62.2 ps at the lane (62.5 ps in the release) and
 check-utilization check-flat-timing`` passed, with the hold buffers unchanged
 at 456 (0.63% of the cell area) in the lane and 669 (5.05%) at the top.
 
+Setup keep
+----------
+
+Release 1.1 and 1.2 kept 10 ps of setup at SS, and the lane of release 1.2
+ended at +11.1 ps on the key-equation step, the specification's first named
+risk, for 0.3% of its power. The keep is now chosen from the stage's own trade
+of power saved against setup given. It was measured on one routed database,
+the lane of commit ``5aa037f`` at the 53% outline, built with ``make
+route-jrx_lane PNR_THREADS=4``. The stage was run again on that build's
+``5_3_offsets.odb`` with each keep, each in a folder of its own, followed by
+the final stage and its extraction. ``signoff run --only power -j 2`` on each
+final DEF gave the power at the workload (TT, the bench's activity), and the
+row without recovery is the final stage run directly on ``5_3_offsets.odb``.
+Setup and hold are the final stage's report on its own extraction, power is in
+mW and the saving in uW against the row without recovery.
+
+===========  ===========  =========  ========  =======  ========  ===============  =====
+Keep (ps)    Vt swaps     Resized    Setup SS  Hold FF  Power     SRAMs aside      Saved
+===========  ===========  =========  ========  =======  ========  ===============  =====
+none         0            0          +40.8     +4.2     24.239    12.062
+70           1,383        114        +41.7     +4.3     24.214    12.037           25
+44 (chosen)  1,662        132        +41.7     +4.3     24.206    12.029           33
+25           1,804        124        +25.0     +4.3     24.204    12.027           35
+10           1,873        139        +7.7      +4.3     24.201    12.024           38
+===========  ===========  =========  ========  =======  ========  ===============  =====
+
+Most of the saving comes from cells whose paths have far more slack than any
+keep. Below 44 ps the stage
+bought 5 uW (0.02% of the lane) for 34 ps of setup, about 0.15 uW a ps, so
+the lane keeps 44 ps, 5% of the period. The routed lane of this build reached
+only +40.8 ps before the stage, on the Chien search's ``inverse_power``
+registers, and an end that is already under the keep may lose nothing, so with
+this keep the lane's setup is what routing leaves.
+
+The top was not run again. It only swaps threshold voltages, which saved 6 uW
+of its own logic for 34.2 ps of setup on release 1.1 (0.18 uW a ps). Since its
+setup repair keeps 80 ps in hand, its margin was already 90 ps in release 1.2,
+and the top's keep stays at 90 ps. Its worst setup end in release 1.2
+(+11.3 ps) starts at ``sysref`` and was not touched by the stage.
+
 Not run or open
 ---------------
 
+- The keep trials were judged by the flow's slack and sign-off's power check
+  alone. The top's keep rests on release 1.1's figures and was not run.
 - No whole sign-off was run. On the final lane, placement, routing (no
   router violation), clocks, equivalence, LVS and DRC also passed (0
   violations, 10,698 stock markers against the release's 10,661, which are not
