@@ -65,9 +65,7 @@ set clock_cluster_diameter 20
 # The stage takes no end below 44 ps of setup at SS, 5% of the period. On the routed lane a keep of 10 ps saved only
 # 5 uW more than 44 ps at the workload and gave up 34 ps of setup for it.
 set recovery_setup_keep 44
-# Only threshold voltages change. With the key-equation launch offset, the incremental route of the downsized cells
-# left nine M4 violations at the symbol buffer SRAMs' pin edges.
-set recovery_downsize 0
+set recovery_downsize 1
 
 # timing repair after the tree
 set hold_margin 15

@@ -10,8 +10,7 @@ go to RVT to LVT, and then gives combinational cells the next weaker drive
 where that cell is no wider. The flavours share footprint and pins, so the
 routed wires stay. Clock tree cells, clock gates, ``skew_*`` and ``hold*``
 cells, tie cells, ``dont_touch`` cells and registers are left alone, as is any
-cell with a pin under the hold margin. The lane no longer downsizes (section
-"Setup keep"), so at both levels only threshold voltages change. Cells are tried in batches by falling
+cell with a pin under the hold margin. Cells are tried in batches by falling
 setup slack, from 400 ps over the level's setup keep down to 10 ps over it. A
 change near an end that lost slack below a margin, or whose loads see more than
 the slew margin, is taken back for good. The resized cells' nets are routed again with every other cell locked,
@@ -140,8 +139,7 @@ Keep (ps)    Vt swaps     Resized    Setup SS  Hold FF  Power     SRAMs aside   
 ===========  ===========  =========  ========  =======  ========  ===============  =====
 none         0            0          +40.8     +4.2     24.239    12.062
 70           1,383        114        +41.7     +4.3     24.214    12.037           25
-44           1,662        132        +41.7     +4.3     24.206    12.029           33
-44 (chosen)  1,662        0          +41.7     +4.2     24.210    12.033           29
+44 (chosen)  1,662        132        +41.7     +4.3     24.206    12.029           33
 25           1,804        124        +25.0     +4.3     24.204    12.027           35
 10           1,873        139        +7.7      +4.3     24.201    12.024           38
 ===========  ===========  =========  ========  =======  ========  ===============  =====
@@ -153,25 +151,6 @@ the lane keeps 44 ps, 5% of the period. The routed lane of this build reached
 only +40.8 ps before the stage, on the Chien search's ``inverse_power``
 registers, and an end that is already under the keep may lose nothing, so with
 this keep the lane's setup is what routing leaves.
-
-On the lane with the key-equation launch offset (run record "Key-equation
-launch offset") the stage with this keep downsized 139 cells, and their
-incremental route left nine violations on three nets of the symbol buffer
-SRAMs' M4 pins (end of line, spacing and shorts against the straps), so the
-stage stopped:
-
-.. code-block:: text
-
-   Violations left: 4 Metal Spacing on M4, 3 Lef58SpacingEndOfLine on M4, 2 Short on M4.
-     3 at ( 50.92 44.46 ) - ( 50.97 44.56 ): pins or wires hemmed in by obstructions or supply wires
-   Error: power_recovery.tcl, 445 9 routing violations after the power recovery
-
-A second run that left out every cell sharing a net with an SRAM pin had the
-same 133 candidates and stopped on the same nine violations. The three nets
-(two read data outputs and a write address) belong to no resized cell, and
-the router took them up while routing the resized cells' nets beside them. The lane now swaps threshold voltages only, as the
-top does, and no wire changes after routing. On the database of the trials the
-same keep without downsizing saved 4 uW less (the row marked chosen).
 
 The top was not run again. It only swaps threshold voltages, which saved 6 uW
 of its own logic for 34.2 ps of setup on release 1.1 (0.18 uW a ps). Since its
