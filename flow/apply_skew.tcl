@@ -69,68 +69,6 @@ proc is_gate {iterm} {
   return [string match ICG* [[[$iterm getInst] getMaster] getName]]
 }
 
-# the clock gate that drives a register's clock pin, or nothing
-proc driving_gate {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal] && [is_gate $pin]} {
-      return [[$pin getInst] findITerm CLK]
-    }
-  }
-  return ""
-}
-
-# registers behind a gate, measured in place of the gate's own pin where it clocks registers
-proc gated_registers {gate} {
-  set pins {}
-  set output [[$gate getInst] findITerm GCLK]
-  foreach pin [[$output getNet] getITerms] {
-    if {![$pin isOutputSignal] && [[$pin getMTerm] getName] eq "CLK"} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc gate_arrival {gate} {
-  set registers [gated_registers $gate]
-  if {![llength $registers]} {
-    return [get_property [sta_pin $gate] arrival_max_rise]
-  }
-  return [mean_arrival [lmap iterm $registers {sta_pin $iterm}]]
-}
-
-# An offset moves clock gates: those that it names, and those whose registers it names. A gate is moved only with
-# every register behind it, so that no other sink changes.
-proc offset_gates {offset} {
-  set sinks [offset_sinks $offset]
-  set names {}
-  foreach iterm $sinks {
-    dict set names [[$iterm getInst] getName] 1
-  }
-  set gates {}
-  foreach iterm $sinks {
-    if {[is_gate $iterm]} {
-      dict set gates $iterm 1
-      continue
-    }
-    set gate [driving_gate $iterm]
-    if {$gate eq "" || [dict exists $gates $gate]} {
-      continue
-    }
-    foreach pin [gated_registers $gate] {
-      if {![dict exists $names [[$pin getInst] getName]]} {
-        error "skew offset [dict get $offset name]: [[$gate getInst] getName] also clocks [[$pin getInst] getName]"
-      }
-    }
-    dict set gates $gate 1
-  }
-  return [dict keys $gates]
-}
-
 # Registers get their offset as a latency that the tree builds in, so this runs before the tree.
 proc request_offset_latencies {} {
   global skew_schedule level
@@ -140,7 +78,7 @@ proc request_offset_latencies {} {
     }
     set pins {}
     foreach iterm [offset_sinks $offset] {
-      if {![is_gate $iterm] && [driving_gate $iterm] eq ""} {
+      if {![is_gate $iterm]} {
         lappend pins [sta_pin $iterm]
       }
     }
@@ -152,27 +90,30 @@ proc request_offset_latencies {} {
 }
 
 # Clock gates are sinks of one pin each, so after the tree each is hung on the net above its leaf whose
-# arrival brings it, or the registers behind it, nearest the planned offset, and then a level up or down while it
-# misses by more than the tolerance.
+# arrival brings it nearest the planned offset, and then a level up or down while it misses by more than the
+# tolerance.
 proc hang_offset_gates {} {
   global skew_schedule level offset_tolerance delay_buffer
   foreach offset $skew_schedule {
     if {[dict get $offset level] ne $level} {
       continue
     }
-    set gates [offset_gates $offset]
+    set gates [lmap iterm [offset_sinks $offset] {expr {[is_gate $iterm] ? $iterm : [continue]}}]
     if {![llength $gates]} {
       continue
     }
     if {[dict get $offset direction] ne "early"} {
       error "skew offset [dict get $offset name]: a late offset at a clock gate is not supported"
     }
-    set scheduled [scheduled_pins $offset $gates]
+    set scheduled {}
+    foreach iterm $gates {
+      dict set scheduled [get_full_name [sta_pin $iterm]] 1
+    }
     set target [expr {[balanced_arrival [dict get $offset clock] $scheduled] - [dict get $offset amount]}]
     set hung {}
     foreach iterm $gates {
       set chain [clock_ancestors [$iterm getNet]]
-      set wire [expr {[gate_arrival $iterm] - [lindex $chain 0 1]}]
+      set wire [expr {[get_property [sta_pin $iterm] arrival_max_rise] - [lindex $chain 0 1]}]
       set best 0
       set best_error 1e9
       for {set index 1} {$index < [llength $chain]} {incr index} {
@@ -192,7 +133,7 @@ proc hang_offset_gates {} {
       set next {}
       foreach gate $hung {
         lassign $gate iterm chain index
-        set miss [gate_miss $iterm $target]
+        set miss [expr {[get_property [sta_pin $iterm] arrival_max_rise] - $target}]
         set step 0
         if {$miss < -$offset_tolerance && $index > 1} {
           set step -1
@@ -217,7 +158,7 @@ proc hang_offset_gates {} {
     set count 0
     foreach gate $hung {
       set iterm [lindex $gate 0]
-      while {[gate_miss $iterm $target] < -$offset_tolerance / 2.0 && $count < 32} {
+      while {[get_property [sta_pin $iterm] arrival_max_rise] - $target < -$offset_tolerance / 2.0 && $count < 32} {
         set name skew_[dict get $offset name]_$count
         insert_buffer -buffer_cell $delay_buffer -load_pins [sta_pin $iterm] -buffer_name $name -net_name $name
         estimate_parasitics -placement
@@ -241,16 +182,7 @@ proc remove_delay_cell {iterm} {
 }
 
 proc gate_miss {iterm target} {
-  return [expr {[gate_arrival $iterm] - $target}]
-}
-
-# sinks left out of the balanced arrival: the offset's own and its gates' pins
-proc scheduled_pins {offset gates} {
-  set scheduled {}
-  foreach iterm [concat [offset_sinks $offset] $gates] {
-    dict set scheduled [get_full_name [sta_pin $iterm]] 1
-  }
-  return $scheduled
+  return [expr {[get_property [sta_pin $iterm] arrival_max_rise] - $target}]
 }
 
 proc mean_miss {gates target} {
@@ -273,11 +205,14 @@ proc trim_offset_gates {parasitics} {
     if {[dict get $offset level] ne $level} {
       continue
     }
-    set gates [offset_gates $offset]
+    set gates [lmap iterm [offset_sinks $offset] {expr {[is_gate $iterm] ? $iterm : [continue]}}]
     if {![llength $gates]} {
       continue
     }
-    set scheduled [scheduled_pins $offset $gates]
+    set scheduled {}
+    foreach iterm $gates {
+      dict set scheduled [get_full_name [sta_pin $iterm]] 1
+    }
     set target [expr {[balanced_arrival [dict get $offset clock] $scheduled] - [dict get $offset amount]}]
     set before [mean_miss $gates $target]
     set delayed 0
@@ -353,11 +288,14 @@ proc tune_offset_cells {} {
     if {[dict get $offset level] ne $level} {
       continue
     }
-    set gates [offset_gates $offset]
+    set gates [lmap iterm [offset_sinks $offset] {expr {[is_gate $iterm] ? $iterm : [continue]}}]
     if {![llength $gates]} {
       continue
     }
-    set scheduled [scheduled_pins $offset $gates]
+    set scheduled {}
+    foreach iterm $gates {
+      dict set scheduled [get_full_name [sta_pin $iterm]] 1
+    }
     set cells [lmap inst [$block getInsts] {
       expr {[string match "skew_*[dict get $offset name]_*" [$inst getName]] ? $inst : [continue]}
     }]

@@ -15,17 +15,6 @@ set skew_schedule {
       would clock later than the registers that feed them}
   }
   {
-    level jrx_lane
-    name key_equation_launch
-    clock core_clk
-    registers {u_rs_decoder.u_key_equation.gamma* u_rs_decoder.u_key_equation.discrepancy*
-      u_rs_decoder.u_key_equation.swap*}
-    amount 40
-    direction early
-    paths {key-equation step from gamma, the discrepancy and swap into delta_bank and theta_bank, whose launch behind
-      its two clock gates parts from the free capture high in the tree and loses 20 to 32 ps to the derates}
-  }
-  {
     level gazelle_jrx
     name deskew_gates
     clock core_clk
