@@ -334,6 +334,42 @@ rest on their typical-only model and are estimates.
      - none
      - 0 (router)
      - 6,155
+   * - :doc:`key_equation_offset`, launch offset, lane, ``517cba3``
+     - ``jrx_lane``
+     - key-equation launch 40 ps early; ``--only slack,electrical,power``, pass; 4 threads; taken out
+     - +45.1
+     - 0
+     - +4.9
+     - none
+     - 9 (router)
+     - 6,170
+   * - :doc:`key_equation_offset`, launch offset, top, ``517cba3``
+     - ``gazelle_jrx``
+     - on the lane views of the launch offset, for ``make check-clocks``, pass; 4 threads
+     - +19.3 (flow)
+     - 0
+     - +8.6 (flow)
+     - none
+     - 0 (router)
+     - 51,264
+   * - :doc:`key_equation_offset`, lane, ``5a7d48e``
+     - ``jrx_lane``
+     - setup keep of 44 ps, no launch offset; ``--only slack,electrical,power``, pass; 4 threads
+     - +42.9
+     - 0
+     - +4.3
+     - none
+     - 0 (router)
+     - 6,155
+   * - :doc:`key_equation_offset`, top, ``5a7d48e``
+     - ``gazelle_jrx``
+     - on the lane views of ``5a7d48e``, for ``make check-clocks``, pass; 4 threads
+     - +12.9 (flow)
+     - 0
+     - -1.2 (flow)
+     - none
+     - 0 (router)
+     - 51,257
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,

@@ -13,13 +13,14 @@ cells, tie cells, ``dont_touch`` cells and registers are left alone, as is any
 cell with a pin under the hold margin. Cells are tried in batches by falling
 setup slack, from 400 ps over the level's setup keep down to 10 ps over it. A
 change near an end that lost slack below a margin, or whose loads see more than
-the slew margin, is taken back for good. The resized cells' nets are routed again with every other cell locked,
-and the stage stops on any routing or antenna violation.
+the slew margin, is taken back for good. The resized cells' nets are routed
+again with every other cell locked, and the stage stops on any routing or
+antenna violation.
 
-The setup keep at SS is a setting of each level (``recovery_setup_keep``), 44 ps
-at the lane and 90 ps at the top, and no end is taken below it (section "Setup
-keep"). It also covers the new wires of downsized cells, which took 2.4 ps at
-the lane and 0.2 ps at the top. The hold margin at FF is the level's
+The setup keep at SS is a setting of each level (``recovery_setup_keep``), 44
+ps at the lane and 90 ps at the top, and no end is taken below it (section
+"Setup keep"). It also covers the new wires of downsized cells, which took 2.4
+ps at the lane and 0.2 ps at the top. The hold margin at FF is the level's
 ``route_hold_margin`` (7 ps lane, 11 ps top), and an end already under it (the
 top's AXI write data, from 4.5 ps) may lose nothing. The slew margin is 288 ps,
 the kit's 320 ps less the flow's 10% ``slew_margin``.
@@ -145,12 +146,17 @@ none         0            0          +40.8     +4.2     24.239    12.062
 ===========  ===========  =========  ========  =======  ========  ===============  =====
 
 Most of the saving comes from cells whose paths have far more slack than any
-keep. Below 44 ps the stage
-bought 5 uW (0.02% of the lane) for 34 ps of setup, about 0.15 uW a ps, so
-the lane keeps 44 ps, 5% of the period. The routed lane of this build reached
-only +40.8 ps before the stage, on the Chien search's ``inverse_power``
-registers, and an end that is already under the keep may lose nothing, so with
-this keep the lane's setup is what routing leaves.
+keep. Below 44 ps the stage bought 5 uW (0.02% of the lane) for 34 ps of setup,
+about 0.15 uW a ps, so the lane keeps 44 ps, 5% of the period. The routed lane
+of this build reached only +40.8 ps before the stage, on the Chien search's
+``inverse_power`` registers, and an end that is already under the keep may lose
+nothing, so with this keep the lane's setup is what routing leaves.
+
+The lane of commit ``5a7d48e`` was built with this keep (run record
+"Key-equation launch offset", section "Results"), with 1,662 cells swapped and
+132 downsized. ``signoff run signoff/jrx_lane.toml --only slack,electrical``
+passed with ``setup_slack_ns=0.042924 hold_slack_ns=0.004294``, +187.6 ps of
+setup in ``shift``, and ``--only power`` gave ``power_mw=24.206``, 12.029 mW with the SRAMs aside.
 
 The top was not run again. It only swaps threshold voltages, which saved 6 uW
 of its own logic for 34.2 ps of setup on release 1.1 (0.18 uW a ps). Since its
@@ -163,6 +169,9 @@ Not run or open
 
 - The keep trials were judged by the flow's slack and sign-off's power check
   alone. The top's keep rests on release 1.1's figures and was not run.
+- The lane's setup at SS is +42.9 ps at sign-off, 1.1 ps under the 44 ps,
+  because routing left the Chien search's ``inverse_power`` step there, which
+  the stage does not touch. No repair margin was set to raise it.
 - No whole sign-off was run. On the final lane, placement, routing (no
   router violation), clocks, equivalence, LVS and DRC also passed (0
   violations, 10,698 stock markers against the release's 10,661, which are not
