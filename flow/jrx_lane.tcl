@@ -45,7 +45,9 @@ set clock_layers M4-M5
 set place_density 0.60
 set slew_margin 10
 set cap_margin 10
-set setup_margin 0
+# Setup repair keeps 60 ps in hand, so that routing leaves every end above the 44 ps that the power recovery keeps.
+# Without a margin, routing left the Chien search at +40.8 ps.
+set setup_margin 60
 set repair_tns 100
 
 # reports

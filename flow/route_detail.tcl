@@ -48,6 +48,10 @@ proc route_with_seed {seed args} {
 if {![hook detailed_route]} {
   route_with_seed [lindex $route_seeds 0]
 }
+lassign [knotted_nets $report] violations nets
+if {$violations} {
+  error "$violations routing violations after detailed route, on [llength $nets] nets"
+}
 if {[check_antennas] > 0} {
   error "antenna violations after detailed route"
 }
