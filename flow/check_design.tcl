@@ -10,11 +10,29 @@ with_output_to_variable setup_log {
   check_setup -unconstrained_endpoints -no_clock -verbose
 }
 puts -nonewline $setup_log
+
+# Spare flops keep their clock pins tied low until an ECO uses them, so their pins are taken out of each
+# warning's list. A warning stands if anything else is left in it.
+set warnings {}
 foreach line [split $setup_log "\n"] {
   if {[regexp {^Warning} $line]} {
-    lappend failures "timing: $line"
+    lappend warnings [list $line {}]
+  } elseif {[llength $warnings] && [regexp {^\s+(\S+)$} $line -> item]} {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list $item]]
   }
 }
+set spare_pins 0
+foreach entry $warnings {
+  lassign $entry line items
+  set others [lsearch -all -inline -not -glob $items ${spare_prefix}*]
+  incr spare_pins [expr {[llength $items] - [llength $others]}]
+  if {![llength $items]} {
+    lappend failures "timing: $line"
+  } elseif {[llength $others]} {
+    lappend failures "timing: $line, [llength $others] of them not on spare cells, such as [lindex $others 0]"
+  }
+}
+puts "design checks: $spare_pins pins of spare cells left out of the constraint warnings"
 
 # macros
 set block [ord::get_db_block]

@@ -73,7 +73,7 @@ build/$(1)/2_3_pdn.odb:
 	$$(call layout_stage,$(1),pdn,2_3_pdn)
 
 $(call stamped,build/$(1)/3_1_place_global.odb,build/$(1)/stamps/3_1_place_global,build/$(1)/2_3_pdn.odb \
-  constraints/$(1).sdc flow/place_global.tcl flow/check_design.tcl $(call layout_settings,$(1)))
+  constraints/$(1).sdc flow/place_global.tcl flow/spare_cells.tcl flow/check_design.tcl $(call layout_settings,$(1)))
 build/$(1)/3_1_place_global.odb:
 	$$(call layout_stage,$(1),place_global,3_1_place_global)
 

@@ -89,3 +89,18 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set route_hold_margin 11
 set routing_adjustment {M2-M7 0.1}
 set route_seeds {0 5 7 11 13}
+
+# spare cells
+# One cluster is the gates below with a tie cell. Two clusters stand on a grid over the core, and one more lies in
+# each of the AXI registers, the release control and the output pipe.
+set spare_prefix spare_
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_cluster {INVx1_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R
+  OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_row_width 4.0
+set spare_grid {1 2}
+set spare_units {
+  u_axi_regs 1
+  u_release_ctrl 1
+  u_output_pipe 1
+}

@@ -76,3 +76,20 @@ set hold_cells {}
 set route_hold_margin 7
 set routing_adjustment {M2-M5 0.1}
 set route_seeds {3 5 7 11 13}
+
+# spare cells
+# One cluster is the gates below with a tie cell. Ten clusters stand on a grid over the core, and twelve more
+# lie inside the decoder's arithmetic, the corrector and the descrambler.
+set spare_prefix spare_
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_cluster {INVx1_ASAP7_75t_R INVx3_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+  AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_row_width 4.0
+set spare_grid {5 2}
+set spare_units {
+  u_rs_decoder.u_key_equation 4
+  u_rs_decoder.u_chien_forney 4
+  u_rs_decoder.u_corrector 2
+  u_descrambler 2
+}

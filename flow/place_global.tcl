@@ -12,6 +12,9 @@ set_dont_use $dont_use
 buffer_ports -buffer_cell $port_buffer
 
 global_placement -timing_driven -density $place_density
+
+# spare cells
+source flow/spare_cells.tcl
 global_connect
 estimate_parasitics -placement
 

@@ -29,6 +29,9 @@ dict for {clock indexes} $chain_flops {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      continue
+    }
     if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
       lappend flops [list $inst $x $y]
