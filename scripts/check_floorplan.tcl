@@ -109,9 +109,11 @@ proc pin_side {bterm} {
 source scripts/check_floorplan_$level.tcl
 
 # scan flops
+# Spare flops are scan flops too, but they stay out of the chains with every input tied low.
 set plain 0
 set scan 0
 set loose 0
+set spare_flops {}
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 foreach cell $cells {
   set master [[$cell getMaster] getName]
@@ -120,6 +122,10 @@ foreach cell $cells {
     incr plain
   }
   if {![regexp {^SDFH} $master]} {
+    continue
+  }
+  if {[string match ${spare_prefix}* $name]} {
+    lappend spare_flops $cell
     continue
   }
   incr scan
@@ -147,7 +153,7 @@ foreach cell $cells {
     incr loose
   }
 }
-lappend notes "scan flops $scan, plain flops left $plain"
+lappend notes "scan flops $scan, plain flops left $plain, spare flops [llength $spare_flops]"
 if {$plain} {
   lappend failures "$plain flops were not swapped to scan flops"
 }
@@ -208,8 +214,17 @@ foreach chain $scan_chains {
     lappend failures "scan chain $index from scan_in\[$index\] ends at $end after $length flops"
   }
 }
-if {$scan != [dict size $chained]} {
-  lappend failures "[expr {$scan - [dict size $chained]}] scan flops are in no chain"
+set spares_chained 0
+foreach cell $spare_flops {
+  if {[dict exists $chained [$cell getName]]} {
+    incr spares_chained
+  }
+}
+if {$spares_chained} {
+  lappend failures "$spares_chained spare flops are in a chain"
+}
+if {$scan != [dict size $chained] - $spares_chained} {
+  lappend failures "[expr {$scan - [dict size $chained] + $spares_chained}] scan flops are in no chain"
 }
 
 # routing layers

@@ -26,8 +26,8 @@ foreach inst $logic_cells {
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
 
-report [format "%s: %d hold buffers, %.1f um2 of %.1f um2 cell area, %.2f%%" \
-  $level $hold_count $hold_area $cell_area $share]
+report [format "%s: %d hold buffers, %.1f um2 of %.1f um2 cell area, %.2f%%, %d spare cells apart" \
+  $level $hold_count $hold_area $cell_area $share [llength $spare_cells]]
 
 set failures {}
 if {[llength $strangers]} {

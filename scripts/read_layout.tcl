@@ -15,8 +15,17 @@ proc area_um2 {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# spare prefix of the level
+set settings [interp create]
+$settings eval [list set platform $platform]
+$settings eval [list source flow/$level.tcl]
+set spare_prefix [$settings eval {set spare_prefix}]
+interp delete $settings
+
 # instances by kind
+# Spare cells and their tie cells are kept apart from the logic.
 set logic_cells {}
+set spare_cells {}
 set taps {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -25,7 +34,11 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     lappend taps $inst
-  } elseif {![$master isFiller]} {
+  } elseif {[$master isFiller]} {
+    continue
+  } elseif {[string match ${spare_prefix}* [$inst getName]]} {
+    lappend spare_cells $inst
+  } else {
     lappend logic_cells $inst
   }
 }
