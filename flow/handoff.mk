@@ -37,6 +37,15 @@ handoff_copy = cp build/$(1)/$(1).gds build/$(1)/$(1).lef $(foreach corner,$(VIE
   cp build/$(1)/6_final.v $(HANDOFF)/$(1).v && \
   $(foreach corner,$(SPEF_CORNERS),cp build/$(1)/$(1).spef $(HANDOFF)/$(1)_$(corner).spef &&) true
 
+# spare-cell table of each level, written from its final DEF only where every spare passes its check
+handoff_views += build/$(1)/$(1)_spares.csv
+handoff_copy += && cp build/$(1)/$(1)_spares.csv $(HANDOFF)/
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval build/$(level)/$(level)_spares.csv: build/$(level)/6_final.def \
+  scripts/spare_cells.py flow/$(level).tcl ; python3 scripts/spare_cells.py --level $(level) --def $$< \
+  --platform $(PLATFORM_DIR) --lef $(KIT_LEFS) --table $$@ > build/$(level)/logs/spare_table.log \
+  || { cat build/$(level)/logs/spare_table.log; exit 1; }))
+
 handoff: $(foreach level,$(LAYOUT_LEVELS),$(call handoff_views,$(level))) flow/skew_schedule.tcl \
     scripts/handoff_manifest.py $(handoff_checkers)
 	rm -rf $(HANDOFF)

@@ -4,7 +4,7 @@ CHECK_LEVELS := jrx_lane gazelle_jrx
 CHECK_STAGE ?= 6_final
 CHECK_SCHEDULE ?= flow/skew_schedule.tcl
 CHECK_BUILD := build/checks
-CHECKS := flat-timing clocks utilization hold-buffers slvt reset scan latency
+CHECKS := flat-timing clocks utilization hold-buffers slvt reset scan latency spares
 
 check_database = $(or $(CHECK_DB_$(1)),build/$(1)/$(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE)).odb)
 check_level_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -107,6 +107,15 @@ check-scan: check-netlists $(check_cells)
 
 check-latency:
 	@python3 scripts/check_latency.py --logs $(CHECK_BUILD)/latency
+
+# spare cells of each routed layout: present, tied low and unconnected
+check_def = $(or $(CHECK_DEF_$(1)),build/$(1)/$(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE)).def)
+
+check-spares:
+	@rm -rf $(CHECK_BUILD)/spares && mkdir -p $(CHECK_BUILD)/spares
+	-@$(foreach level,$(CHECK_LEVELS),python3 scripts/spare_cells.py --level $(level) --def $(call check_def,$(level)) \
+	  --platform $(PLATFORM_DIR) --lef $(KIT_LEFS) > $(CHECK_BUILD)/spares/$(level).rpt;)
+	@python3 scripts/verdict.py --show "spare cells" $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/spares/$(level).rpt)
 
 # every level to its hand-off views, the sign-off command on each, the checks above, then the skew
 # schedule and the worst paths, so that a release's documents take every figure from one run

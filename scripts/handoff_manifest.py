@@ -15,6 +15,7 @@ VIEWS = (
     (r"{level}_(?P<corner>{corners})\.lib", "timing model (Liberty)"),
     (r"{level}_(?P<corner>{corners})\.spef", "parasitics (SPEF)"),
     (r"{level}_(?P<mode>{modes})\.sdc", "constraints (SDC)"),
+    (r"{level}_spares\.csv", "spare cells"),
 )
 COMMON = {"skew_schedule.tcl": "skew schedule"}
 MANIFEST = "manifest.csv"
@@ -65,7 +66,7 @@ def main():
     present = {row[0] for row in rows}
     expected = set(COMMON)
     for level in arguments.levels:
-        expected |= {f"{level}.gds", f"{level}.lef", f"{level}.v"}
+        expected |= {f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_spares.csv"}
         expected |= {f"{level}_{corner}.{suffix}" for corner in arguments.corners for suffix in ("lib", "spef")}
         expected |= {f"{level}_{mode}.sdc" for mode in arguments.modes}
     missing = sorted(expected - present)
