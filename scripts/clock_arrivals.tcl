@@ -8,10 +8,36 @@ if {!$tree_built} {
   exit 1
 }
 
+# spare prefixes of both levels
+set spare_patterns {}
+foreach level {jrx_lane gazelle_jrx} {
+  set settings [interp create]
+  $settings eval [list set platform $platform]
+  $settings eval [list source flow/$level.tcl]
+  lappend spare_patterns "[$settings eval {set spare_prefix}]*"
+  interp delete $settings
+}
+
+proc is_spare {name} {
+  global spare_patterns
+  foreach pattern $spare_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # sinks: register clock pins and both SRAM clocks, but no clock gate
+# Spare flops have their clock pin tied low and no clock, so they are counted and left out.
 set sinks {}
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_property $pin instance]
+  if {![llength [get_property $pin clocks]] && [is_spare [lindex [split [get_full_name $cell] /] end]]} {
+    incr spare_flops
+    continue
+  }
   set gate 0
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
     if {[llength [get_property $output clocks]]} {
@@ -117,4 +143,5 @@ dict for {name pin} $sinks {
     [dict exists $crossing $instance] $offset]
 }
 close $table
-report "PASS: [dict size $sinks] sinks, [dict size $crossing] crossing registers, [dict size $scheduled] scheduled sinks"
+report "PASS: [dict size $sinks] sinks, [dict size $crossing] crossing registers, [dict size $scheduled] scheduled sinks,\
+  $spare_flops spare flops left out"

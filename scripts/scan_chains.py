@@ -176,6 +176,7 @@ def main():
     parser.add_argument("--table", type=pathlib.Path, required=True)
     parser.add_argument("--include", type=pathlib.Path, required=True)
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells, which join no chain")
     arguments = parser.parse_args()
 
     try:
@@ -187,8 +188,13 @@ def main():
                 if re.fullmatch(pattern, instance):
                     blocks[instance] = inner
         table = trace(netlist, arguments.chains, blocks)
-        gates, gated = gating(netlist, [flop for chain in table.values() for flop in chain["flops"]],
-                              arguments.scan_enable)
+        chained = [flop for chain in table.values() for flop in chain["flops"]]
+        gates, gated = gating(netlist, chained, arguments.scan_enable)
+        spares = [name for name, cell in netlist.cells.items()
+                  if SCAN_FLOP.match(cell) and name.startswith(arguments.spare_prefix)]
+        spares_chained = sorted(set(spares) & set(chained))
+        if spares_chained:
+            raise ValueError(f"{len(spares_chained)} spare flops are in a chain, such as {spares_chained[0]}")
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: scan chains of {arguments.top}: {error}")
         sys.exit(1)
@@ -212,6 +218,7 @@ def main():
               f"{'inverted' if chain['inverted'] else 'not inverted'}{through}")
     print(f"{arguments.top}: {gates} clock gates, each with its test enable on {arguments.scan_enable}, "
           f"{len(gated)} of its own chain flops behind {len(set(gated.values()))} of them")
+    print(f"{arguments.top}: {len(spares)} spare flops, none in a chain")
     print(f"PASS: {arguments.chains} scan chains of {arguments.top} traced")
 
 
