@@ -142,7 +142,35 @@ if {$part eq "views"} {
 
   read_spef [need $folder/${level}_$corner.spef]
   read_sdc [need $folder/${level}_$mode.sdc]
-  check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+
+  # Spare flops keep their clock pins tied low, so those pins are taken out of each warning's list and counted.
+  # A warning is printed again for the log check while anything else is left in it.
+  source scripts/spare_prefix.tcl
+  set spare_prefix [spare_prefix $level $platform]
+  with_output_to_variable setup_log {
+    check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+  }
+  set messages {}
+  foreach line [split $setup_log "\n"] {
+    if {[llength $messages] && [regexp {^\s+(\S+)$} $line -> item]} {
+      lset messages end 1 [concat [lindex $messages end 1] [list $item]]
+    } elseif {$line ne ""} {
+      lappend messages [list $line {}]
+    }
+  }
+  set spare_pins 0
+  foreach entry $messages {
+    lassign $entry line items
+    set others [lsearch -all -inline -not -glob $items ${spare_prefix}*]
+    incr spare_pins [expr {[llength $items] - [llength $others]}]
+    if {![llength $items] || [llength $others]} {
+      puts $line
+      foreach item $others {
+        puts "  $item"
+      }
+    }
+  }
+  report "$check: $spare_pins pins of spare cells left out of the constraint warnings"
 
   set setup [worst_path max]
   set hold [worst_path min]

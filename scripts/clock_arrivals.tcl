@@ -9,14 +9,8 @@ if {!$tree_built} {
 }
 
 # spare prefixes of both levels
-set spare_patterns {}
-foreach level {jrx_lane gazelle_jrx} {
-  set settings [interp create]
-  $settings eval [list set platform $platform]
-  $settings eval [list source flow/$level.tcl]
-  lappend spare_patterns "[$settings eval {set spare_prefix}]*"
-  interp delete $settings
-}
+source scripts/spare_prefix.tcl
+set spare_patterns [lmap level {jrx_lane gazelle_jrx} {string cat [spare_prefix $level $platform] *}]
 
 proc is_spare {name} {
   global spare_patterns

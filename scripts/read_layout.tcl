@@ -15,15 +15,10 @@ proc area_um2 {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# spare prefix of the level
-set settings [interp create]
-$settings eval [list set platform $platform]
-$settings eval [list source flow/$level.tcl]
-set spare_prefix [$settings eval {set spare_prefix}]
-interp delete $settings
-
 # instances by kind
 # Spare cells and their tie cells are kept apart from the logic.
+source scripts/spare_prefix.tcl
+set spare_prefix [spare_prefix $level $platform]
 set logic_cells {}
 set spare_cells {}
 set taps {}
