@@ -325,6 +325,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 53,734
+   * - :doc:`spare_cells`, lane, ``cd96eac``
+     - ``jrx_lane``
+     - spare cells, outline at 53%; routed, ``--only slack,electrical``, pass; 4 threads
+     - +10.4
+     - 0
+     - +6.5
+     - not kept
+     - 0 (router)
+     - 6,215
+   * - :doc:`spare_cells`, top, ``cd96eac``
+     - ``gazelle_jrx``
+     - spare cells, on this run's lane views; routed, ``--only slack,electrical``, pass; 4 threads
+     - +6.3
+     - 0
+     - +7.7
+     - not kept
+     - 0 (router)
+     - 51,276
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
