@@ -16,7 +16,11 @@ proc area_um2 {master} {
 }
 
 # instances by kind
+# Spare cells and their tie cells are kept apart from the logic.
+source scripts/spare_prefix.tcl
+set spare_prefix [spare_prefix $level $platform]
 set logic_cells {}
+set spare_cells {}
 set taps {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -25,7 +29,11 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     lappend taps $inst
-  } elseif {![$master isFiller]} {
+  } elseif {[$master isFiller]} {
+    continue
+  } elseif {[string match ${spare_prefix}* [$inst getName]]} {
+    lappend spare_cells $inst
+  } else {
     lappend logic_cells $inst
   }
 }
