@@ -14,11 +14,18 @@ Hand-off views
 ``make handoff`` gathers the views of both levels in ``build/handoff``: the
 GDS, the LEF, the Liberty views at SS, TT and FF, the netlist, the SPEF of the
 routed extraction for each of those corners and the SDC of each mode
-(``func`` and ``shift``), with the skew schedule and a manifest of every file.
+(``func`` and ``shift``), the table of spare cells, with the skew schedule and
+a manifest of every file.
 Each view is read back before the manifest is written. The chip places
 ``gazelle_jrx`` from its LEF and times it from its Liberty views, whose arcs
 count from the clock pins, or from its netlist and SPEF with the lane's views
 below it.
+
+Each level's spare-cell table (``jrx_lane_spares.csv``,
+``gazelle_jrx_spares.csv``) lists every spare cell with its cell, its location
+in um and the unit nearest to it, written from the routed layout. Every input
+of a spare is on its cluster's tie-low net and every output is open, so a
+metal-only change connects a spare by rerouting these nets alone.
 
 Outline and pins
 ----------------
@@ -29,7 +36,7 @@ utilization in a 2:1 rectangle with the long side east-west. The top's core is
 the four lanes stacked north to south with 8 um channels, a 16 um column west
 of them for the PHY port buffers and a 35 um strip east of them for the deskew
 SRAMs and the output logic. Sign-off holds the lane's die to at most
-12,900 um2 and the top's die to at most 74,600 um2. The dies of the last
+12,450 um2 and the top's die to at most 72,400 um2. The dies of the last
 recorded layout are listed under `Layout figures`_.
 
 Lane 0 is the northmost, and lane N's band is the height of ``u_laneN``. Pins

@@ -650,21 +650,34 @@ A 2:1 rectangle of 9,736 um^2 is 139.5 x 69.8 um, and the plan's lane is
 140 x 70 um (52.7%), long side east-west, routed on M1 to M5 with M5 supply
 straps. Synthesis at 12 cells gave 5,703 um^2 with the SRAMs. Scan, the clock
 tree and repair add an area that only the routed layout shows, so the outline
-is sized from the routed lane of the frozen RTL, which holds 5,350.6 um^2 of
-cells, 54.9 um^2 of taps and 1,123.6 um^2 of SRAMs, 6,529.1 um^2 in all. At
-53% and 2:1 the core is 156.98 x 78.57 um and the die, with its 1.08 um
-margin, 159.14 x 80.73 um (12,847 um^2, against a limit of 12,900 um^2). The
-routed lane of release 1.1 on this outline is at 52.9%. Release 1.2 keeps the
-outline, and its clock gating took 7% off the cell area, so the lane is at
-49.8%, below the 53% target (an open item).
+is sized from a routed lane. Releases 1.1 and 1.2 used a core of 156.98 x
+78.57 um, sized on the lane before clock gating, which took 7% off the cell
+area and left release 1.2 at 49.8%. From release 1.3 the outline is sized on
+release 1.2's routed lane, which holds 4,970.8 um^2 of cells, 50.3 um^2 of
+taps and 1,123.6 um^2 of SRAMs, 6,144.7 um^2 in all, with about 60 um^2 more
+for the spare cells (see Spare cells below):
+
+=====================================  ======================
+Item                                   Size
+=====================================  ======================
+routed content with spare cells        6,205 um^2
+core area at 53%                       11,708 um^2
+core at 2:1, on whole sites and rows   153.04 x 76.68 um
+die with the 1.08 um margin            155.20 x 78.84 um
+die area                               12,236 um^2
+=====================================  ======================
+
+The die goal is 12,450 um^2 at most. The routed lane of release 1.3 holds
+4,996.5 um^2 of cells, 52.0 um^2 of spare cells, 49.3 um^2 of taps and the
+SRAMs, 53.0% of the core.
 
 The four SRAMs stand unrotated in two back-to-back pairs along the north edge
 near the middle, pin edges facing out into logic. Rows under 14 um beside a
 macro get no taps, and each pin edge faces a channel of at least 14 um. A pair
 is 16.72 um wide, and the group spans 14 + 16.72 + 14 + 16.72 + 14 = 75.4 um
-of the core's 156.98 um with its outer channels, and 33.6 um of its 78.57 um
+of the core's 153.04 um with its outer channels, and 33.6 um of its 76.68 um
 height. The write path and syndrome unit lie west of the SRAMs, the
-key-equation array in the 44.97 um south of them, and the Chien and Forney unit, corrector and
+key-equation array in the 43.08 um south of them, and the Chien and Forney unit, corrector and
 descrambler east of them, with the output registers on the east edge.
 
 The west edge carries 66 pins (``rx_clk``, ``rx_rst_n``, ``phy_data``) and the
@@ -683,19 +696,44 @@ leave the east edge beside lane N. The AXI, SYSREF, clock and scan pins are on
 the north edge, with ``axi_regs``, ``cfg_bridge`` and ``sysref_align`` below
 them.
 
-==========  =======================================  ========
+==========  =======================================  ==========================
 Direction   Items                                    Size
-==========  =======================================  ========
-width       14 west column + 159.14 lane + 35 strip  208.14 um
-height      4 x 80.73 lanes + 3 x 8 channels         346.92 um
-outline     with the north band and edge margins     212.33 x 349.38 um
-==========  =======================================  ========
+==========  =======================================  ==========================
+width       16 west column + 155.20 lane + 35 strip  206.20 um, 206.23 on sites
+height      4 x 78.84 lanes + 3 x 8 channels         339.36 um, 339.39 on rows
+die         with the 1.08 um edge margins            208.39 x 341.55 um
+==========  =======================================  ==========================
 
-The top's logic is about 10,000 x 0.13 x 1.15 = 1,495 um^2 of cells and
-1,124 um^2 of SRAM. The top routes on M1 to M7, and M8 and M9 carry power. The
-north edge carries 123 pins, the west edge 264 and the east edge 162. In the
-release run of commit ``31c2044`` the routed top has a die of 212.33 x 349.38 um
-around the four lane abstracts and 1,063.2 um^2 of its own cells.
+The die is 71,177 um^2 against a goal of 72,400 um^2. The top's logic is
+about 10,000 x 0.13 x 1.15 = 1,495 um^2 of cells and 1,124 um^2 of SRAM. The
+top routes on M1 to M7, and M8 and M9 carry power. The north edge carries 123
+pins, the west edge 264 and the east edge 162. Releases 1.1 and 1.2 had a die
+of 212.33 x 349.38 um around the larger lane.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for metal-only changes. Each
+cluster holds one tie-low cell and a set of RVT gates whose inputs are all on
+the tie cell's net and whose outputs are open. The gates and the tie cell are
+kept from every later step of the flow. The flops are not, because a held flop
+stops the tree builder, and they join no scan chain. The mix covers what a fix
+of this design needs: inversion and buffering, NAND2 and NOR2, AOI and OAI
+terms, XOR2 and XNOR2 for GF(2^10) arithmetic, AO22 as a 2:1 multiplexer
+(the kit has no MUX2 cell) and scan flops.
+
+===============  ========  =============  ===================================================
+Level            Clusters  Gates (flops)  Clusters inside units
+===============  ========  =============  ===================================================
+``jrx_lane``     22        308 (66)       key equation 4, Chien and Forney 4, corrector 2,
+                                          descrambler 2, and 10 on a 5 by 2 grid
+``gazelle_jrx``  5         55 (10)        AXI registers, release control and output pipe 1
+                                          each, and 2 on a 1 by 2 grid
+===============  ========  =============  ===================================================
+
+Spares count in the utilization but not in the hold-buffer or SLVT shares.
+The hand-off of each level holds a table of its spares with their cell,
+location and nearest unit, written from the routed layout.
 
 Clocking
 --------
@@ -721,8 +759,17 @@ The 595 ps limit covers scheduled sinks too. It allows 595 / 1.05 = 566.7 ps
 before derate. A sink without offset at 440 ps with a late offset of 120 ps
 reaches (440 + 120) x 1.05 = 588 ps. A late offset then leaves only 6.7 ps of
 the 15 ps arrival tolerance. A late offset plus the insertion of its branch
-must therefore be planned at 551 ps or less before derate. The top's sinks are
-balanced to the lanes' insertion from their timing views.
+must therefore be planned at 551 ps or less before derate.
+
+The tree builder balances a lane's clock pin on the clock tree path of the
+lane's timing view, which follows the lane's latest register and lies above the
+mean arrival at its registers. After the tree, each lane pin is therefore
+brought to the mean arrival of the top's registers less the lane's measured
+insertion: the mean arrival at the lane's registers without an offset, at the
+pin's slew, which the lane's SS timing view session writes from its routed
+layout. The pin's leaf buffer is resized or a delay cell is added in front of
+the pin. ``cfg_clk`` is then balanced to the ``core_clk`` registers that it
+exchanges data with.
 
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~
