@@ -164,14 +164,36 @@ setup repair keeps 80 ps in hand, its margin was already 90 ps in release 1.2,
 and the top's keep stays at 90 ps. Its worst setup end in release 1.2
 (+11.3 ps) starts at ``sysref`` and was not touched by the stage.
 
+Setup repair margin
+-------------------
+
+A keep only holds what routing leaves, and the lane reached the stage at
++40.8 ps. The lane's setup repair after placement, after the tree and on
+global routes therefore keeps 60 ps in hand, as the top's keeps 80 ps. Built
+at 8 threads with the spare cells (commit ``0764d02`` and ``ef735dc``'s
+margin), the routed lane reached the stage at +84.7 ps and left it at
++44.2 ps in the flow's report::
+
+   SS   setup WNS     84.7 ps  TNS        0.0 ps  hold WNS     26.8 ps
+   vt at 60 ps of slack: 117 changed, 2 given back, setup WNS 50.6 ps, hold WNS 5.6 ps
+   vt at 40 ps of slack: 99 changed, 3 given back, setup WNS 44.4 ps, hold WNS 5.6 ps
+   SS   setup WNS     44.2 ps  TNS        0.0 ps  hold WNS     31.4 ps
+
+The whole sign-off run of that layout (``signoff run signoff/jrx_lane.toml
+--record``) gave ``setup_slack_ns=0.044603``, ``hold_slack_ns=0.005543``,
+``power_mw=24.243`` and ``logic_power_mw=12.065``. The margin cost 37 uW at
+the workload against the keep trial above (24.206 mW) and kept the lane at
+53.0% utilization.
+
 Not run or open
 ---------------
 
 - The keep trials were judged by the flow's slack and sign-off's power check
   alone. The top's keep rests on release 1.1's figures and was not run.
-- The lane's setup at SS is +42.9 ps at sign-off, 1.1 ps under the 44 ps,
-  because routing left the Chien search's ``inverse_power`` step there, which
-  the stage does not touch. No repair margin was set to raise it.
+- In the keep trials the lane's setup at SS was +42.9 ps at sign-off, 1.1 ps
+  under the 44 ps, because routing left the Chien search's ``inverse_power``
+  step there, which the stage does not touch. The setup repair margin above
+  raises it.
 - No whole sign-off was run. On the final lane, placement, routing (no
   router violation), clocks, equivalence, LVS and DRC also passed (0
   violations, 10,698 stock markers against the release's 10,661, which are not
