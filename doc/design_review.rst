@@ -348,7 +348,8 @@ those of the release run of commit ``31c2044`` (run record "Release 1.2").
        as if their data came 60 ps early, which covers the 56 ps by which the
        lanes' registers lead the top's own at SS in release 1.2.
      - ``make check-flat-timing``
-     - fixed
+     - fixed. Release 1.3 balances the lanes and removes the early
+       budget (R3).
    * - L3
      - The top's scan chains are unbalanced.
      - Chains 0 to 3 hold 5,704 flops each or so, chains 4 to 7 hold 593 and
@@ -435,3 +436,106 @@ run of commit ``31c2044`` (run record "Release 1.2").
        and the measured power.
      - the release run's die of 212.33 x 349.38 um
      - fixed in the specification.
+
+Review of release 1.2
+---------------------
+
+Three findings came from reading the routed release 1.2 and its sign-off
+reports. Release 1.3 also changes the floorplan (the lane's outline at 53% of
+release 1.2's routed content, and spare cells at both levels), and three more
+cases came from working that change through the flow and the project's checks
+(S1 to S3). The statuses are those of the release run of release 1.3 (run
+record "Release 1.3").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 7 27 12 6
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - The power recovery after routing gave setup away for little power.
+     - In the lane it took the key-equation step from +81.7 to +11 ps at SS
+       in ``func`` for 0.088 mW, 0.3% of the lane's power. At the top it
+       took 34.2 ps for 6 uW.
+     - medium
+     - Each level now sets the recovery's setup keep. On one routed lane, a
+       keep of 10 ps saved 5 uW more than a keep of 44 ps and gave up 34 ps
+       for it, so the lane keeps 44 ps (5% of the period) and the top 90 ps.
+       Routing had left the lane's Chien search at +40.8 ps before the
+       stage, so the lane's setup repair now keeps 60 ps in hand.
+     - run record "Power recovery after routing", section "Setup keep"
+     - fixed. Setup at SS is +44.6 ps in the lane and +91.2 ps at the top.
+   * - R2
+     - The lane's gated tree seemed to cost the key-equation step about
+       30 ps.
+     - ``u_key_equation.gamma[4]`` into ``delta_bank[9][3][6]``: the
+       capture clock arrives 25.6 ps before the launch after pessimism
+       removal, and four more paths lose 20 to 32 ps.
+     - medium
+     - Explained, not a balance fault. Launch and capture arrive together
+       late (about 225 ps), but their branches share only the first 80.7 ps
+       of the tree, so the 5% derates on the unshared part put the early
+       capture before the late launch. An early offset of 40 ps on the
+       launch met timing, and was taken out because it cost 48 uW and
+       147 hold buffers and its detailed route did not close. With the
+       setup repair margin of R1 the five paths keep at least 44 ps.
+     - run record "Key-equation launch offset"
+     - closed by the margin. The derate on unshared branches remains.
+   * - R3
+     - The ``core_clk`` skew across both levels had doubled, and the top
+       repaired hold 60 ps early at its ``core_clk`` inputs to cover it.
+     - 94.7 ps of skew without offset against 100 ps, because the top
+       balanced each lane pin on the clock tree path of the lane's timing
+       view, which follows the lane's latest register. The ``cfg_clk`` to
+       ``core_clk`` crossing was at 79.9 ps, and the top had 967 hold
+       buffers (7.07% of its cell area).
+     - high
+     - Each lane pin is now brought after the tree to the top's mean
+       arrival less the lane's measured mean insertion, which the lane's SS
+       timing view session writes. The early hold budget is removed, since
+       flat timing then reads those inputs at least as well as the top
+       alone at FF.
+     - ``make check-clocks``, ``make check-flat-timing``, ``make
+       check-hold-buffers``, run record "Top clock balance on the lanes'
+       measured insertion"
+     - fixed for skew (46.3 ps, release 1.1 46.0 ps) and the crossing
+       (17.8 ps). The top's hold buffers are 756 (5.44%) against release
+       1.1's 5.05%, so that part stays open.
+   * - S1
+     - Spare flops have their clock pins tied low, which the project's
+       checks read as faults.
+     - The clock report stopped with an error on a spare flop without a
+       clock, and the hand-off read-back failed its log check on the tied
+       clock pins in every netlist session.
+     - medium
+     - The clock report, the design check and the read-back tell spares
+       apart by name and count them, and the scan trace fails if a spare
+       flop sits in a chain.
+     - ``make checks``, ``make handoff``
+     - fixed
+   * - S2
+     - The spare cells count in the utilization, which the outline must
+       allow for.
+     - 308 spare gates with their tie cells in the lane are 52.0 um^2,
+       0.44% of the new core.
+     - low
+     - The outline counts 60 um^2 of spares on top of release 1.2's routed
+       content.
+     - ``make check-utilization``
+     - fixed. The lane is at 53.0%.
+   * - S3
+     - The detailed route stage kept the last seed's wires even with
+       violations and passed.
+     - In a lane with the key-equation launch offset, none of eight seeds
+       closed and the stage left nine M4 violations at the symbol buffer
+       SRAM pins, which only the power recovery's route check caught.
+     - medium
+     - The stage now fails when the last seed leaves violations.
+     - the route stage's own report
+     - fixed

@@ -407,6 +407,24 @@ rest on their typical-only model and are estimates.
      - not kept
      - 0 (router)
      - 51,276
+   * - :doc:`release_1_3`, lane, ``0764d02``
+     - ``jrx_lane``
+     - integrated build at 8 threads, whole sign-off with ``--record``, pass
+     - +44.6
+     - 0
+     - +5.5
+     - none
+     - 0
+     - 6,221
+   * - :doc:`release_1_3`, top, ``0764d02``
+     - ``gazelle_jrx``
+     - integrated build at 8 threads, whole sign-off with ``--record``, pass
+     - +91.2
+     - 0
+     - +6.3
+     - none
+     - 0
+     - 51,271
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
