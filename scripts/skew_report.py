@@ -528,8 +528,8 @@ def read_levels(build, levels):
         report = build / "hold_buffers" / f"{level}.rpt"
         if not report.is_file():
             raise ReportError(f"{report} is missing")
-        match = re.search(r"^(\S+): (\d+) hold buffers, ([\d.]+) um2 of ([\d.]+) um2 cell area, ([\d.]+)%$",
-                          report.read_text(), re.M)
+        match = re.search(r"^(\S+): (\d+) hold buffers, ([\d.]+) um2 of ([\d.]+) um2 cell area, ([\d.]+)%, "
+                          r"\d+ spare cells apart$", report.read_text(), re.M)
         if not match or match.group(1) != level:
             raise ReportError(f"{report}: no hold buffer line for {level}")
         figures[level] = {"buffers": int(match.group(2)), "hold_area": float(match.group(3)),
