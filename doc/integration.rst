@@ -274,7 +274,8 @@ check-latency`` gave the same figures at commit ``c4d8cf5``, and the latency
 check gave them again in the release run of commit ``303cb6c`` (run record
 "Release 1.1"). In the release run of commit ``31c2044`` it gave lane 0's
 481.37 core cycles in every run and every figure after an event unchanged
-again (run record "Release 1.2").
+again (run record "Release 1.2"), and in that of commit ``90d0e9f`` as well
+(run record "Release 1.3").
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +325,8 @@ lane rounded up to whole cycles. Its bench check at commit ``c4d8cf5`` gives
 the same after every event (run record "Latency across resets and relock").
 The release run of commit ``303cb6c`` gives the same 482 and the same four
 lane figures (run record "Release 1.1"), and that of commit ``31c2044`` gives
-482 again (run record "Release 1.2"). On the same lane phases both
+482 again (run record "Release 1.2"), as does that of commit ``90d0e9f`` (run
+record "Release 1.3"). On the same lane phases both
 simulations print the same figures. The release run of commit ``0e5d598``
 recorded 481 (run record "Release 1.0"), because its bench drove SYSREF at a
 ``core_clk`` edge, which sign-off's simulation took one edge earlier than the
@@ -395,8 +397,8 @@ are not in the chains. Clock gates are enabled by ``scan_en`` during shift.
 ``scan_in[N]`` and ``scan_out[N]`` belong to chain N. The lane's chains 0 and
 1 hold 5,449 and 593 flops. The lengths were counted by
 ``scripts/scan_chains.py`` on the netlists of the release run of commit
-``31c2044`` (run record "Release 1.2"), where a scan shift through every chain
-passed. The same script gives the length and polarity of each chain of the
+``90d0e9f`` (run record "Release 1.3"), where a scan shift through every chain
+passed, and no spare flop sits in a chain. The same script gives the length and polarity of each chain of the
 delivered netlist for the test program.
 
 In ``shift`` the scan ports have 4 ns of the 10 ns period as their budget, on
@@ -431,8 +433,8 @@ out at once, reads as zero and returns by itself after it relocks.
 Layout figures
 --------------
 
-Figures come from the release run of commit ``31c2044`` (run record
-"Release 1.2"), in which a clean checkout rebuilt both levels with ``make
+Figures come from the release run of commit ``90d0e9f`` (run record
+"Release 1.3"), in which a clean checkout rebuilt both levels with ``make
 signoff``. The output paths' figures are those of the release run of commit
 ``303cb6c`` (run record "Release 1.1"). Clock figures are measured flat across
 both levels at SS with the late derate.
@@ -452,53 +454,53 @@ signing corners exist.
      - Limit
      - Estimate
    * - die
-     - 159.14 x 80.73 um, 12,847 um2
-     - 212.33 x 349.38 um, 74,183 um2
-     - 12,900 and 74,600 um2
+     - 155.20 x 78.84 um, 12,236 um2
+     - 208.39 x 341.55 um, 71,174 um2
+     - 12,450 and 72,400 um2
      - no
    * - ``core_clk`` insertion, pin to any sink
-     - 450.2 ps, both levels
+     - 425.2 ps, both levels
      - 
      - 595 ps
      - yes
    * - ``core_clk`` arrival at sinks without an offset
-     - 355.5 to 450.2 ps, both levels
+     - 378.9 to 425.2 ps, both levels
      - 
      - 100 ps spread
      - yes
    * - ``core_clk`` port registers from their mean
      - 
-     - 9.8 ps
+     - 10.2 ps
      - 44.4 ps
      - yes
    * - ``rx_clkN`` insertion and skew
-     - 124.0 to 124.3 ps and 2.4 to 2.5 ps in each lane
+     - 124.3 to 124.4 ps and 2.9 ps in each lane
      - 
      - 350 ps and 80 ps
      - no
    * - ``cfg_clk`` against ``core_clk`` at the crossing registers
-     - 79.9 ps
+     - 17.8 ps
      - 
      - 100 ps
      - yes
    * - deskew SRAM gate offset, planned 110 ps early
      - 
-     - 105.6 ps
+     - 107.4 ps
      - within 15 ps of plan, at most 120 ps
      - yes
    * - symbol-buffer SRAM gate offset, planned 60 ps early
-     - 56.4 ps in each lane
+     - 56.7 ps in each lane
      - 
      - within 15 ps of plan, at most 120 ps
      - yes
    * - setup slack at SS
-     - +11.1 ps
-     - +11.3 ps
+     - +44.6 ps
+     - +91.2 ps
      - 0
      - yes
    * - hold slack at FF
-     - +4.1 ps
-     - +1.3 ps
+     - +5.5 ps
+     - +6.3 ps
      - 0
      - yes
    * - output paths, setup at SS and hold at FF
@@ -507,17 +509,17 @@ signing corners exist.
      - 0
      - no
    * - worst hold on ``cfg_clk`` paths, flat, SS
-     - 9.5 ps, both levels
+     - 18.3 ps, both levels
      - 
      - 0
      - no
    * - static IR drop per rail, VDD and VSS
-     - 0.64% and 0.51%
-     - 1.47% and 0.92%
+     - 0.35% and 0.35%
+     - 2.22% and 1.76%
      - 0.75% and 2.25%
      - yes
    * - power at the workload, the top with its lanes
-     - 24.17 mW
-     - 118.1 mW
+     - 24.24 mW
+     - 118.3 mW
      - none
      - yes

@@ -33,13 +33,13 @@ The lane is hardened once and placed four times in the top.
      - ``u_lane0`` (north) to ``u_lane3``
      - about 33,000 each at ``KES_CELLS`` = 12
      - 32,732 each
-     - 30,818 each
+     - 31,426 each
    * - top
      - ``gazelle_jrx``
      - one
      - about 5,200 own, about 137,000 in all
      - 5,198 own
-     - 7,484 own, 116,954 in all
+     - 7,373 own, 116,984 in all
 
 The first estimates were 27,000 cells for each lane and 10,000 for the top's
 own logic, 118,000 in all. The planned counts were set to what the first
@@ -56,8 +56,9 @@ The lane count is from the synthesis sweep of ``KES_CELLS`` (run record
 "Synthesis of the lane and choice of KES_CELLS") and includes the four
 symbol-buffer SRAMs. The top count is that of the netlist placed in the run
 record "Placement of the build netlists". The routed counts are the placed
-cells of the layouts of the release run of commit ``31c2044``, and the count of
-all levels is that of the top's sign-off run there (run record "Release 1.2").
+cells of the layouts of the release run of commit ``90d0e9f``, spare cells and
+their tie cells included (330 in the lane, 60 in the top), and the count of all
+levels is that of the top's sign-off run there (run record "Release 1.3").
 
 The parameter ``KES_CELLS`` sets the number of processing cells in the
 key-equation array. It is legal from 12 to 24 and defaults to 12. The lanes are
@@ -704,7 +705,7 @@ height      4 x 78.84 lanes + 3 x 8 channels         339.36 um, 339.39 on rows
 die         with the 1.08 um edge margins            208.39 x 341.55 um
 ==========  =======================================  ==========================
 
-The die is 71,177 um^2 against a goal of 72,400 um^2. The top's logic is
+The die is 71,174 um^2 against a goal of 72,400 um^2. The top's logic is
 about 10,000 x 0.13 x 1.15 = 1,495 um^2 of cells and 1,124 um^2 of SRAM. The
 top routes on M1 to M7, and M8 and M9 carry power. The north edge carries 123
 pins, the west edge 264 and the east edge 162. Releases 1.1 and 1.2 had a die
@@ -785,16 +786,16 @@ SRAM later than the registers that feed it, which costs hold at the SRAM
 inputs and setup on the read. The routed arrival is the mean arrival of the
 free sinks less that of the gate pins, measured flat across both levels by
 the clock check on the routed layouts of the release run of commit
-``31c2044``, where every lane gives the same figure (run record "Release
-1.2"). ``make skew-report`` of the same run measures the same arrivals (skew
-schedule, section "Figures").
+``90d0e9f``, where every lane gives the same figure (run record "Release
+1.3"). ``make skew-report`` of the same run measures the same arrivals
+within 0.1 ps (skew schedule, section "Figures").
 
 ==================================  =====  ============  ===================================  ==============  ===============
 Sinks                               Level  Offset        Paths served                         Paths that pay  Routed arrival
 ==================================  =====  ============  ===================================  ==============  ===============
-symbol buffer SRAM clock gates (8)  lane   60 ps early   SRAM read to first register, hold    writes into     56.4 ps (-3.6)
+symbol buffer SRAM clock gates (8)  lane   60 ps early   SRAM read to first register, hold    writes into     56.7 ps (-3.3)
                                                          at the SRAM inputs                   the SRAM
-deskew SRAM clock gates (8)         top    110 ps early  SRAM read to first register, hold    writes into     105.6 ps (-4.4)
+deskew SRAM clock gates (8)         top    110 ps early  SRAM read to first register, hold    writes into     107.4 ps (-2.6)
                                                          at the SRAM inputs                   the SRAM
 ==================================  =====  ============  ===================================  ==============  ===============
 
@@ -859,8 +860,8 @@ with the SRAMs at their release 1.1 figures, 26.48 mW and 126.63 mW.
 The static IR drop limit is 3% per rail, and the drops of the two levels add
 because the lane is fed through its M5 straps from the top's grid. The limit is
 split into 0.75% inside the lane and 2.25% in the top. The top's estimate of
-118 to 142 mW at the workload (releases 1.2 and 1.1) over its 0.074 mm^2 die
-(1.6 to 1.9 W/mm^2) needs the larger share, while
+118 to 142 mW at the workload (releases 1.3 and 1.1) over its die of 0.071
+to 0.074 mm^2 (1.6 to 2.0 W/mm^2) needs the larger share, while
 the lane's drop is small. The top is fed from bumps on M9, 50 um apart for each
 rail, with the ground bumps half a pitch east of the supply bumps, and each
 bump's 16 um pad joins every M9 strap of its rail beneath it. The sign-off
@@ -921,10 +922,9 @@ All eleven bench runs pass. Commit ``d55e2b7`` set ``KES_CELLS`` to 12. The
 RTL changed last in release 1.2, whose enables in ``rs_chien_forney``,
 ``rs_corrector`` and ``output_pipe`` hold idle registers (run record "Power at
 release 1.1", section "Activity at the source"). In the release run of commit
-``31c2044`` a clean checkout rebuilt both levels with ``make signoff``, and
+``90d0e9f`` a clean checkout rebuilt both levels with ``make signoff``, and
 both give ``SIGNOFF PASS`` in whole sign-off runs. Every project check passes
-on the same layouts but the lane's utilization, which is open (run record
-"Release 1.2").
+on the same layouts (run record "Release 1.3").
 
 ================================  ==================  ===============================================
 Figure                            Value               Source
@@ -952,31 +952,31 @@ of the release run. Figures that pass through the SRAMs are estimates.
 =====================================  ==============================  ==============================  ==============
 Figure                                 Lane                            Top                             Limit
 =====================================  ==============================  ==============================  ==============
-setup slack at SS                      +11.1 ps (``func``)             +11.3 ps (``func``)             0
-hold slack at FF                       +4.1 ps                         +1.3 ps                         0
-static IR drop, VDD and VSS            0.64% and 0.51%                 1.47% and 0.92%                 0.75%, 2.25%
-utilization                            49.8% (open)                    not set                         53%
-die area                               12,847 um^2                     74,183 um^2                     12,900, 74,600
-hold buffers, share of cell area       1,340, 2.11%                    967, 7.07%                      under 10%
-SLVT share of cells                    1.1%                            1.4%                            32%
-``core_clk`` port skew                                                 9.8 ps                          44.4 ps
+setup slack at SS                      +44.6 ps (``func``)             +91.2 ps (``func``)             0
+hold slack at FF                       +5.5 ps                         +6.3 ps                         0
+static IR drop, VDD and VSS            0.35% and 0.35%                 2.22% and 1.76%                 0.75%, 2.25%
+utilization                            53.0%                           not set                         53%
+die area                               12,236 um^2                     71,174 um^2                     12,450, 72,400
+hold buffers, share of cell area       1,603, 2.52%                    756, 5.44%                      under 10%
+SLVT share of cells                    1.1%                            1.2%                            32%
+``core_clk`` port skew                                                 10.2 ps                         44.4 ps
 router violations and DRC markers      0 and 0                         0 and 0
 =====================================  ==============================  ==============================  ==============
 
 Timing flat across both levels passes at SS and FF in both modes. The worst
-flat setup is +11.0 ps at SS in ``func``. The worst flat hold is +2.5 ps at FF,
-at a write data input of a deskew SRAM, and +1.2 ps from an input port to
-``u_axi_regs`` when the port is judged at each level. The clock figures are
+flat setup is +44.5 ps at SS in ``func``. The worst flat hold is +5.6 ps at FF,
+at the write enable of a symbol buffer SRAM in ``u_lane3``, and +6.1 ps from an
+input port to ``u_axi_regs`` when the port is judged at each level. The clock figures are
 measured flat at SS with the late derate.
 
 =====================================  ==================  ==========
 Figure                                 Routed              Limit
 =====================================  ==================  ==========
-``core_clk`` insertion                 450.2 ps            595 ps
-``core_clk`` skew without offset       94.7 ps             100 ps
-``rx_clk`` insertion                   124.0 to 124.3 ps   350 ps
-``rx_clk`` skew                        2.4 to 2.5 ps       80 ps
-``cfg_clk`` to ``core_clk`` skew at    79.9 ps             100 ps
+``core_clk`` insertion                 425.2 ps            595 ps
+``core_clk`` skew without offset       46.3 ps             100 ps
+``rx_clk`` insertion                   124.3 to 124.4 ps   350 ps
+``rx_clk`` skew                        2.9 ps              80 ps
+``cfg_clk`` to ``core_clk`` skew at    17.8 ps             100 ps
 the crossing registers
 =====================================  ==================  ==========
 

@@ -425,6 +425,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 51,271
+   * - :doc:`release_1_3`, lane, ``90d0e9f``
+     - ``jrx_lane``
+     - clean rebuild, whole sign-off, pass
+     - +44.6
+     - 0
+     - +5.5
+     - none
+     - 0
+     - 6,221
+   * - :doc:`release_1_3`, top, ``90d0e9f``
+     - ``gazelle_jrx``
+     - clean rebuild, whole sign-off, pass
+     - +91.2
+     - 0
+     - +6.3
+     - none
+     - 0
+     - 51,271
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,

@@ -224,6 +224,21 @@ foretold. Registers whose synchronous reset comes from a reset synchronizer
 keep their enable multiplexers and are not gated (run record "Clock gating of
 register banks").
 
+Release 1.3
+-----------
+
+Release 1.3 was signed off in the release run of commit ``90d0e9f`` (run
+record "Release 1.3"). ``scripts/power_breakdown.py build/signoff`` on that
+run's sign-off folders gave, with the SRAMs aside, 12.065 mW for the lane
+(``power_mw`` 24.243 mW, its SRAMs 12.177 mW) and 52.415 mW for the top with
+its lanes (``power_mw`` 118.327 mW, SRAMs 65.913 mW), 32.5% and 30.9% below
+release 1.1's 17.869 and 75.892 mW. Release 1.2 had 11.996 and 52.232 mW.
+Of the lane's 69 uW more, 37 uW is the setup repair margin that keeps 44 ps
+after the power recovery (run record "Power recovery after routing", section
+"Setup repair margin"). The rest was not broken down, and the generated
+tables were not kept for release 1.3, since release 1.2's run folders were not
+at hand for the comparison.
+
 What was not checked
 --------------------
 
