@@ -46,7 +46,7 @@ module axi_regs (
 
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
-  localparam logic [31:0] DEVICE_ID = 32'h4A52_0001;
+  localparam logic [31:0] DEVICE_ID = 32'h4A52_0002;
 
   typedef enum logic [2:0] {
     IDLE,

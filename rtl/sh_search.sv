@@ -14,7 +14,7 @@ module sh_search (
 
   localparam logic [9:0] HEADER = 10'h01F;
   localparam int LOCK_MATCHES = 6;
-  localparam int LOSS_MISSES = 4;
+  localparam int LOSS_MISSES = 8;
 
   typedef enum logic [1:0] {
     HUNT,
