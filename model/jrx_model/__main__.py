@@ -16,6 +16,26 @@ def print_search(trials):
     print(f"  expected hunt, simulated     {simulated:.3f} frames ({trials} runs)")
 
 
+def duration(seconds):
+    for unit, size, least in (("years", 365.25 * 86400, 1), ("days", 86400, 2), ("hours", 3600, 2), ("minutes", 60, 2)):
+        if seconds >= least * size:
+            return f"{seconds / size:.3g} {unit}"
+    return f"{seconds:.3g} seconds"
+
+
+def print_loss_rates(bit_error_ratio, lanes):
+    print("lock loss of a healthy lane")
+    print(f"  bit error ratio              {bit_error_ratio:.2e}")
+    print(f"  header miss probability      {search.header_miss_probability(bit_error_ratio):.4e}")
+    print(f"  header positions per second  {search.frames_per_second():.4e}")
+    print(f"  misses  {'per lane':12s}  {'once in':15s}  {f'{lanes} lanes':12s}  once in")
+    for misses in (search.FORMER_LOSS_MISSES, search.LOSS_MISSES):
+        lane = search.loss_rate(misses, bit_error_ratio)
+        die = search.loss_rate(misses, bit_error_ratio, lanes)
+        print(f"  {misses:6d}  {f'{lane:.3e}/s':12s}  {duration(1 / lane):15s}  {f'{die:.3e}/s':12s}  {duration(1 / die)}")
+    print(f"  loss rule                    {search.LOSS_MISSES} misses in a row")
+
+
 def print_release():
     for name, period in (("line rate", release.LINE_PERIOD), ("full rate", release.FULL_RATE_PERIOD)):
         figures = release.summary(period, release.PACING_BEATS)
@@ -44,7 +64,15 @@ def print_schedule():
 def main():
     parser = argparse.ArgumentParser(prog="jrx_model")
     parser.add_argument("--trials", type=int, default=10000)
+    commands = parser.add_subparsers(dest="command")
+    loss = commands.add_parser("loss-rates", help="lock losses of a healthy lane after four and after eight misses")
+    loss.add_argument("--ber", type=float, default=search.RATED_BIT_ERROR_RATIO)
+    loss.add_argument("--lanes", type=int, default=search.DIE_LANES)
     arguments = parser.parse_args()
+
+    if arguments.command == "loss-rates":
+        print_loss_rates(arguments.ber, arguments.lanes)
+        return
     print_search(arguments.trials)
     print_release()
     print_schedule()

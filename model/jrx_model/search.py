@@ -5,8 +5,11 @@ from .framing import FRAME_BITS, HEADER_BITS, SYMBOL_BITS
 
 PATTERN = "".join(str(bit) for bit in HEADER_BITS)
 LOCK_MATCHES = 6
-LOSS_MISSES = 4
+LOSS_MISSES = 8
+FORMER_LOSS_MISSES = 4
 LINE_RATE = 40.5e9
+RATED_BIT_ERROR_RATIO = 2.4e-4
+DIE_LANES = 16
 
 
 def bit_string(bits):
@@ -74,6 +77,16 @@ def frames_per_second(line_rate=LINE_RATE):
 
 def false_lock_rate(line_rate=LINE_RATE):
     return candidates_per_frame() * frames_per_second(line_rate) * false_lock_probability()
+
+
+def header_miss_probability(bit_error_ratio=RATED_BIT_ERROR_RATIO):
+    return 1 - (1 - bit_error_ratio) ** SYMBOL_BITS
+
+
+# Each header position closes a run of n misses with probability q^n. The match that opens the run, a
+# factor of 1 - q, is left out, which overstates the rate by 0.24% at the rated bit error ratio.
+def loss_rate(misses=LOSS_MISSES, bit_error_ratio=RATED_BIT_ERROR_RATIO, lanes=1, line_rate=LINE_RATE):
+    return lanes * frames_per_second(line_rate) * header_miss_probability(bit_error_ratio) ** misses
 
 
 def expected_hunt_frames():
