@@ -205,7 +205,7 @@ module boundary_shifter_tb;
     run_vectors(1'b0);
     run_vectors(1'b1);
 
-    // own stream with lock lost at the header of frame 17
+    // own stream with lock lost at the header of frame 21, the eighth bad one
     rst_n = 1'b0;
     use_vectors = 1'b0;
     bit_reverse = 1'b0;
@@ -213,25 +213,25 @@ module boundary_shifter_tb;
     rst_n = 1'b1;
     source = new();
     clean_lead($urandom_range(5449, 10));
-    for (int frame = 0; frame < 40; frame++) source.add_frame(0, frame inside {[14:17]});
+    for (int frame = 0; frame < 44; frame++) source.add_frame(0, frame inside {[14:21]});
     source.add_random_bits(64 * 4);
     while (source.words_ready() > 0) sent.push_back(source.next_word());
-    send(sent, 40 * 152 + 100);
+    send(sent, 44 * 152 + 100);
 
-    $display("codewords out: %0d to %0d, then %0d to %0d", emitted[0], emitted[11], first_codewords[1],
+    $display("codewords out: %0d to %0d, then %0d to %0d", emitted[0], emitted[15], first_codewords[1],
              emitted[emitted.size() - 1]);
-    if (first_codewords.size() != 2 || first_codewords[0] != 5 || first_codewords[1] < 23) begin
-      $error("first codewords %p, expected 5 and one after 22", first_codewords);
+    if (first_codewords.size() != 2 || first_codewords[0] != 5 || first_codewords[1] < 27) begin
+      $error("first codewords %p, expected 5 and one after 26", first_codewords);
       errors++;
     end
     for (int index = 0; index < emitted.size(); index++) begin
-      if (emitted[index] != (index < 12 ? 5 + index : first_codewords[1] + index - 12)) begin
+      if (emitted[index] != (index < 16 ? 5 + index : first_codewords[1] + index - 16)) begin
         $error("codeword %0d out in place %0d", emitted[index], index);
         errors++;
       end
     end
-    if (emitted.size() < 12 || emitted[emitted.size() - 1] != 39) begin
-      $error("last codeword out %0d, expected 39", emitted.size() ? emitted[emitted.size() - 1] : -1);
+    if (emitted.size() < 16 || emitted[emitted.size() - 1] != 43) begin
+      $error("last codeword out %0d, expected 43", emitted.size() ? emitted[emitted.size() - 1] : -1);
       errors++;
     end
 

@@ -125,11 +125,11 @@ module sh_search_tb;
     int marks_before;
     source = new();
 
-    // random phase, then frames, bad headers at 30..32 and 38..41
+    // random phase, then frames, bad headers at 30..36 and 38..45
     first_end = $urandom_range(FAKE_LEAD + 600, FAKE_LEAD) + 9;
     source.add_random_bits(first_end - 9);
-    for (int frame = 0; frame < 110; frame++) begin
-      source.add_frame(0, frame inside {[30:32], [38:41]});
+    for (int frame = 0; frame < 114; frame++) begin
+      source.add_frame(0, frame inside {[30:36], [38:45]});
     end
 
     // a false header that data_matches five frames in a row, just ahead of the real one
@@ -149,11 +149,11 @@ module sh_search_tb;
       errors++;
     end
 
-    // three bad headers keep lock
+    // seven bad headers keep lock
     marks_before = marks;
     feed_to_frame(37);
     if (lock_falls != 0) begin
-      $error("lock lost after three bad headers");
+      $error("lock lost after seven bad headers");
       errors++;
     end
     if (marks - marks_before != 8) begin
@@ -161,14 +161,24 @@ module sh_search_tb;
       errors++;
     end
 
-    // the fourth drops it at its own header
-    feed_to_frame(41);
-    if (lock_falls != 1 || last_fall < header_end(41) || last_fall > header_end(41) + 160) begin
-      $error("lock fell %0d times, last at bit %0d, fourth bad header at %0d", lock_falls, last_fall,
-             header_end(41));
+    // the eighth drops it at its own header, and the seven before it are still marked
+    marks_before = marks;
+    feed_to_frame(44);
+    if (lock_falls != 0 || marks - marks_before != 7) begin
+      $error("lock fell %0d times with %0d marks over seven bad headers", lock_falls, marks - marks_before);
       errors++;
     end
-    wait_for_lock("relock", 70);
+    feed_to_frame(45);
+    if (lock_falls != 1 || last_fall < header_end(45) || last_fall > header_end(45) + 160) begin
+      $error("lock fell %0d times, last at bit %0d, eighth bad header at %0d", lock_falls, last_fall,
+             header_end(45));
+      errors++;
+    end
+    if (marks - marks_before != 7) begin
+      $error("%0d marks up to the eighth bad header, expected 7", marks - marks_before);
+      errors++;
+    end
+    wait_for_lock("relock", 74);
 
     // restart, as for a slip
     feed(500);
@@ -182,7 +192,7 @@ module sh_search_tb;
       $error("lock kept through a restart");
       errors++;
     end
-    wait_for_lock("lock after restart", 105);
+    wait_for_lock("lock after restart", 109);
 
     $display("header matches in data: %0.2f per frame", real'(data_matches) * FRAME_BITS / real'(searched));
     if (errors == 0) $display("BENCH PASS");
