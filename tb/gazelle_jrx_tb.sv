@@ -1194,6 +1194,91 @@ module gazelle_jrx_tb;
     run_codewords(6);
     check_events(32'h0, 32'h0, "three bad headers");
     expect_running(4'hF, "three bad headers");
+
+    bad_header_runs();
+  endtask
+
+  // the headers of count codewords from first on leave the lane's PHY with their first bit inverted
+  function automatic void corrupt_headers(int lane, int first, int count);
+    if (first <= transmitted[lane])
+      fail($sformatf("lane %0d cannot corrupt the header of codeword %0d, %0d already sent", lane, first,
+                     transmitted[lane]));
+    bad_header_first[lane] = first;
+    bad_header_last[lane] = first + count - 1;
+  endfunction
+
+  // Half a frame after the latest lane's PHY has taken the header of the codeword, every lane has
+  // checked that header and none has reached the next one.
+  task automatic wait_between_headers(int codeword);
+    longint middle;
+    longint latest;
+
+    latest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      middle = line_capture_ps(lane, longint'(lead_bits[lane]) + (2 * longint'(codeword) + 1) * FRAME_BITS / 2);
+      if (middle > latest)
+        latest = middle;
+    end
+    #(latest - $time);
+  endtask
+
+  // Seven bad headers in a row keep lock on every lane, and eight drop it. The line is scrambled zeros
+  // after the eighth, so each lane locks again on the sixth header after it, and its first codeword
+  // after lock is the one that plan_relock gives.
+  task automatic bad_header_runs();
+    int first;
+    int codeword;
+    int latest_sent;
+
+    first = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (transmitted[lane] + 2 > first)
+        first = transmitted[lane] + 2;
+    for (int lane = 0; lane < LANES; lane++)
+      corrupt_headers(lane, first, 7);
+    run_codewords(10);
+    check_events(32'h0, 32'h0, "seven bad headers");
+    expect_running(4'hF, "seven bad headers");
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(lane_register(lane, 2), 32'hFFFF, 32'h0, "seven bad headers");
+
+    // eight bad headers from seventeen codewords before a release point, so that each lane locks again
+    // four codewords before it, as after an rx reset
+    latest_sent = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (transmitted[lane] > latest_sent)
+        latest_sent = transmitted[lane];
+    codeword = release_codeword(0, 0);
+    while (codeword - 17 <= latest_sent + 1)
+      codeword += FRAMES_PER_PERIOD;
+    first = codeword - 17;
+    keep_latency(4'hF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_may_drop[lane] = 1'b1;
+      corrupt_headers(lane, first, 8);
+      void'(plan_relock(lane, codeword - 4));
+    end
+
+    wait_between_headers(first + 6);
+    expect_register(REG_LINK_STATUS, 32'hFFF, 32'h0FF, "seventh bad header");
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(lane_register(lane, 2), 32'hFFFF, 32'h0, "seventh bad header");
+    wait_between_headers(first + 7);
+    expect_register(REG_LINK_STATUS, 32'hFFF, 32'hF00, "eighth bad header");
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(lane_register(lane, 2), 32'hFFFF, 32'h0100, "eighth bad header");
+    check_events(32'h0000_F000, 32'h0000_F000, "eighth bad header");
+
+    for (int lane = 0; lane < LANES; lane++)
+      expect_return(lane, codeword);
+    for (int lane = 0; lane < LANES; lane++)
+      compare_latency(lane, codeword, "eight bad headers");
+    run_codewords(2);
+    check_counters("eight bad headers");
+    check_events(32'h0, 32'h0, "relock after eight bad headers");
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(lane_register(lane, 2), 32'hFFFF, 32'h0100, "relock after eight bad headers");
+    expect_running(4'hF, "relock after eight bad headers");
   endtask
 
   task automatic test_bitrev();

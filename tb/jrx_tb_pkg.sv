@@ -24,7 +24,7 @@ package jrx_tb_pkg;
   localparam logic [7:0] REG_COMMAND = 8'h14;
   localparam logic [7:0] REG_LINK_STATUS = 8'h18;
   localparam logic [7:0] REG_EVENTS = 8'h1C;
-  localparam logic [31:0] ID_VALUE = 32'h4A52_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4A52_0002;
 
   function automatic logic [7:0] lane_register(int lane, int index);
     return 8'h20 + 8'(16 * lane) + 8'(4 * index);
