@@ -131,7 +131,7 @@ byte whose strobe is low keeps its bits, clears no event and gives no command.
 ================  ================  ======  ============  ============================================================
 Address           Name              Access  Reset         Bits
 ================  ================  ======  ============  ============================================================
-0x00              ID                RO      0x4A52_0001   identification
+0x00              ID                RO      0x4A52_0002   [31:16] block code 0x4A52, [15:0] metal revision
 0x04              LANE_CTRL         RW      0x0000_000F   [3:0] lane enable, [7:4] bit reversal, lane N in bits N and 4+N
 0x08              RELEASE_PERIOD    RW      0x0000_0AA5   [15:0] release period in core cycles (2,725)
 0x0C              RELEASE_OFFSET    RW      0x0000_0064   [15:0] counter value of the release point (100)
@@ -148,6 +148,13 @@ Address           Name              Access  Reset         Bits
 A read of 0x60 to 0xFC returns 0 with SLVERR, and a write there is ignored
 with SLVERR. A write to a read-only register within 0x00 to 0x5C is ignored
 with OKAY. A read of COMMAND returns 0 with OKAY.
+
+ID
+~~
+
+The high half of ID, 0x4A52, identifies the block and is the same in every
+release. The low half is the metal revision of the block, 0x0001 up to release
+1.3 and 0x0002 from release 1.4.
 
 Controls
 ~~~~~~~~
