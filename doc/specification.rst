@@ -147,13 +147,13 @@ moves on through the frame phase.
 Condition                Rule
 =======================  =====================================================
 lock                     six headers in a row match exactly (the candidate and five checks)
-loss                     four header positions in a row without an exact match
+loss                     eight header positions in a row without an exact match
 restart                  FIFO slip, lane disabled, ``rx`` reset seen on ``core_clk``, ``core`` reset
 =======================  =====================================================
 
 A restart drops lock at once and returns to hunting from the next group. Only
 exact matches count. While locked, a header position that matches clears the
-miss count.
+miss count. The loss count of eight is derived under `Loss of lock`_.
 
 Scrambled data matches the 10-bit header at a given position with probability
 2^-10, which is 5,450 x 2^-10 = 5.3 random matches per frame. The lane bench
@@ -163,10 +163,42 @@ each random match as a candidate, a lane that hunts without pause at 7.43
 million frames per second locks falsely at most 3.5 x 10^-8 times per second,
 once in 0.90 years of hunting. The true rate is lower, because a candidate holds
 the search for the frame in which it is checked. A false lock is dropped after
-four missed headers. From a random phase the search locks after 8.2 frames on
-average (about 1,240 core cycles), including the six headers. These figures are
-printed by the reference model (``PYTHONPATH=model python3 -m jrx_model``),
-which also simulates the hunt.
+eight missed headers, about 1,210 core cycles at line rate. From a random phase
+the search locks after 8.2 frames on average (about 1,240 core cycles),
+including the six headers. These figures are printed by the reference model
+(``PYTHONPATH=model python3 -m jrx_model``), which also simulates the hunt.
+
+Loss of lock
+~~~~~~~~~~~~
+
+A healthy line has bit errors, which the decoder is there to correct, and the
+loss count must keep such a lane locked. RS(544,514) is commonly rated at a
+line bit error ratio of 2.4 x 10^-4. At that ratio the 10-bit header misses an
+exact match with probability q = 1 - (1 - 2.4 x 10^-4)^10 = 2.40 x 10^-3. A lane
+sees 7.43 million header positions per second, so *n* misses in a row occur
+about 7.43 x 10^6 x q^n times per second in each lane.
+
+=============  ================================  ==================================
+Misses         One lane                          16 lanes of the converter die
+=============  ================================  ==================================
+4              2.45 x 10^-4 per second,          3.93 x 10^-3 per second,
+               once in 67.9 minutes              once in 4.2 minutes
+8              8.11 x 10^-15 per second,         1.30 x 10^-13 per second,
+               once in 3.9 million years         once in 244,000 years
+=============  ================================  ==================================
+
+Each loss drops codewords, takes the lane out of the output until a later
+release point, counts a lock loss and sets the lane's lock-lost event. A count
+of four, the rule up to release 1.3, would do this every few minutes somewhere
+on the die, and the count is therefore eight. The reference model prints both
+rates (``PYTHONPATH=model python3 -m jrx_model loss-rates``).
+
+The longer count has a cost. A true slip of the line, which moves the header,
+is detected four header positions later than with a count of four, about 606
+more core cycles at line rate (4 x 151.4). Until then the lane passes the
+codewords at the old position, up to seven of them, and the decoder will almost
+always count them as failed. A FIFO slip restarts the search at once and does
+not wait for the misses.
 
 Lane datapath
 -------------
@@ -208,7 +240,7 @@ gearbox would read stale words. No slip is reported during the flush.
 The boundary shifter passes only whole codewords whose header was seen while
 locked. The search marks the header position at the sixth matching header and
 at every header position while locked, missed ones included, so a codeword
-that follows up to three bad headers is still passed. The first codeword is the
+that follows up to seven bad headers is still passed. The first codeword is the
 one after the sixth matching header. Each codeword is 136 groups, marked at
 group 0 as a start and, for the first codeword after each lock, as first. A
 codeword cut short by loss of lock is abandoned, and the next start restarts
@@ -903,7 +935,10 @@ drift           a lasting frequency offset on one lane raises drift and takes th
                 clock above gearbox saturation slips the FIFO, and the lane returns on the
                 codeword of the release period on which it was first released, at the same
                 latency
-errors          up to 15 symbol errors corrected, more counted as failed, counters
+errors          up to 15 symbol errors corrected, more counted as failed, counters, then seven
+                bad headers in a row on every lane, which keep lock, and eight, which drop it at
+                the eighth with one lock loss and the lock-lost event, after which each lane
+                relocks and returns at its latency
 bitrev          reversed PHY words received with bit reversal set
 missing         a lane absent at the release point is missing, the others flow, it is released later
 axi             reset values, strobes, error responses, ordering and the EVENTS set-and-clear rule,
@@ -918,13 +953,18 @@ and a scan shift simulation runs through each chain.
 Measured results
 ~~~~~~~~~~~~~~~~
 
-All eleven bench runs pass. Commit ``d55e2b7`` set ``KES_CELLS`` to 12. The
-RTL changed last in release 1.2, whose enables in ``rs_chien_forney``,
+All eleven bench runs pass on the RTL of release 1.4 in ``make bench`` and in
+sign-off's bench checks of both levels at commit ``5f243d8``, which give
+``bench_latency_cycles`` 482 and ``bench_decode_cycles`` 136.52 as in release
+1.3. Commit ``d55e2b7`` set ``KES_CELLS`` to 12. Release 1.4 changed the RTL in the loss
+count and the ID register only (see `Change record`_). Before it the RTL
+changed last in release 1.2, whose enables in ``rs_chien_forney``,
 ``rs_corrector`` and ``output_pipe`` hold idle registers (run record "Power at
-release 1.1", section "Activity at the source"). In the release run of commit
-``90d0e9f`` a clean checkout rebuilt both levels with ``make signoff``, and
-both give ``SIGNOFF PASS`` in whole sign-off runs. Every project check passes
-on the same layouts (run record "Release 1.3").
+release 1.1", section "Activity at the source"). The figures below come from
+release 1.3. In the release run of commit ``90d0e9f`` a clean checkout rebuilt
+both levels with ``make signoff``, and both give ``SIGNOFF PASS`` in whole
+sign-off runs. Every project check passes on the same layouts (run record
+"Release 1.3").
 
 ================================  ==================  ===============================================
 Figure                            Value               Source
@@ -983,3 +1023,26 @@ the crossing registers
 No control output is unknown after reset in the RTL or in either synthesized
 netlist, and the scan shift passes through the lane's two chains and the top's
 nine chains.
+
+Change record
+-------------
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 changes the function of release 1.3 in two ways.
+
+* The search drops lock after eight header positions in a row without an exact
+  match, where release 1.3 dropped it after four. At the bit error ratio at
+  which RS(544,514) is rated, four misses in a row would drop the lock of a
+  healthy lane every few minutes somewhere on the converter die, although the
+  decoder corrects such errors, and each loss costs codewords and takes the
+  lane out of the output. Lock acquisition and the restart conditions are
+  unchanged. `Loss of lock`_ gives the rates and the cost, a true slip found
+  four header positions later.
+* The ID register reads 0x4A52_0002. Its low half is the metal revision of the
+  block, which was 0x0001 up to release 1.3 (interface manual, section ID).
+
+The reference model, its tests, the unit benches of the search, the boundary
+shifter and the register slave, and the errors and axi runs of the testbench
+follow both changes.
