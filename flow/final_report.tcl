@@ -22,3 +22,8 @@ set stage 6_final
 source flow/report_stage.tcl
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $build/reports/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $build/reports/6_final_paths.rpt
+
+# paths through the pins that a metal-only patch connected
+if {[info exists ::env(FLOW_PATCH)]} {
+  source flow/eco_paths.tcl
+}

@@ -1,9 +1,19 @@
 include tools/pnr.mk
+include flow/base.mk
 
 LAYOUT_LEVELS := jrx_lane gazelle_jrx
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_VIEWER ?= openroad
 LAYOUT_CHECKS ?= fail
+
+# Release 1.4's final layouts are release 1.3's, rebuilt from the tree with the change taken out (flow/base.mk) and
+# patched by metal alone. LAYOUT_FINAL = flow builds them from the RTL through every stage instead.
+LAYOUT_FINAL ?= eco
+ECO_HOLDS := scan_en=0 test_mode=0
+ECO_SCRIPTS = flow/eco_paths.tcl $(ECO_ROUTE_SCRIPTS)
+ECO_IGNORE := 'output:scan_out*' 'macro:*/scan_in*'
+eco_macro_libs_jrx_lane := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+eco_macro_libs_gazelle_jrx := $(eco_macro_libs_jrx_lane) $(BASE_TREE)/build/jrx_lane/jrx_lane_SS.lib
 
 layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_NETLIST=build/$(1)/1_synth.v FLOW_SDC=constraints/$(1).sdc FLOW_CHECKS=$(LAYOUT_CHECKS)
@@ -129,6 +139,7 @@ $(call stamped,build/$(1)/5_4_power.odb,build/$(1)/stamps/5_4_power,build/$(1)/5
 build/$(1)/5_4_power.odb:
 	$$(call layout_stage,$(1),power_recovery,5_4_power,FLOW_CORNERS="$(REPAIR_CORNERS)")
 
+ifeq ($(LAYOUT_FINAL),flow)
 $(call stamped,build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef,\
   build/$(1)/stamps/6_final,build/$(1)/5_4_power.odb constraints/$(1).sdc flow/final.tcl flow/read_def.tcl \
   flow/extract.tcl flow/final_report.tcl $(call clock_settings,$(1)),$$(extract_settings))
@@ -136,6 +147,26 @@ build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(
 	$$(call layout_stage,$(1),final,6_final,FLOW_CORNERS="$(REPAIR_CORNERS)")
 	$$(call extract_run,$(1),build/$(1)/6_final.def,build/$(1)/$(1).spef,build/$(1)/logs/6_extract.log)
 	$$(call layout_stage,$(1),final_report,6_report,FLOW_CORNERS="$(REPAIR_CORNERS)")
+else
+# the change of the RTL, found against the base's netlist and made of moved pins and spare cells
+$(call stamped,build/$(1)/eco/patch.tcl build/$(1)/eco/patch.json,build/$(1)/stamps/6_patch,$(base_outputs_$(1)) \
+  build/$(1)/1_synth.v scripts/eco_patch.py scripts/gate_netlist.py,--setting 'holds=$(ECO_HOLDS)')
+build/$(1)/eco/patch.tcl build/$(1)/eco/patch.json &:
+	mkdir -p build/$(1)/eco
+	python3 scripts/eco_patch.py --top $(1) --base $(BASE_TREE)/build/$(1)/6_final.v --new build/$(1)/1_synth.v \
+	  --def $(BASE_TREE)/build/$(1)/6_final.def --platform $(PLATFORM_DIR) $$(addprefix --macro-lib ,$(eco_macro_libs_$(1))) \
+	  $(addprefix --hold ,$(ECO_HOLDS)) $(addprefix --ignore ,$(ECO_IGNORE)) \
+	  --patch build/$(1)/eco/patch.tcl --record build/$(1)/eco/patch.json > build/$(1)/eco/patch.log 2>&1 || \
+	  { tail -20 build/$(1)/eco/patch.log; exit 1; }
+
+$(call stamped,build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef,\
+  build/$(1)/stamps/6_final,$(base_outputs_$(1)) build/$(1)/eco/patch.tcl $(ECO_SCRIPTS) constraints/$(1).sdc \
+  flow/read_def.tcl flow/extract.tcl flow/final_report.tcl $(call clock_settings,$(1)),$$(extract_settings))
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef &:
+	$$(call eco_stage,$(1))
+	$$(call extract_run,$(1),build/$(1)/6_final.def,build/$(1)/$(1).spef,build/$(1)/logs/6_extract.log)
+	$$(call layout_stage,$(1),final_report,6_report,FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_PATCH=build/$(1)/eco/patch.tcl)
+endif
 
 $(call stamped,build/$(1)/$(1).gds,build/$(1)/stamps/6_gds,build/$(1)/6_final.def flow/merge_gds.py \
   $(KIT_LEFS) $(KIT_GDS) $(macro_lefs_$(1)) $(macro_gds_$(1)))
