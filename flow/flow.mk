@@ -47,6 +47,12 @@ macro_gds_gazelle_jrx := build/jrx_lane/jrx_lane.gds
 GDS_MERGE = klayout -zz -r flow/merge_gds.py -rd layer_tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
   -rd allow_empty=fakeregfile_128x64
 
+# $(call gds_merge,LEVEL,DEF,GDS,MACRO_GDS,LOG)
+gds_merge = mkdir -p build/$(1)/logs && \
+  $(GDS_MERGE) -rd def_file=$(2) -rd top_name=$(1) -rd out_file=$(3) \
+  -rd "lefs=$(KIT_LEFS) $(macro_lefs_$(1))" -rd "gds_files=$(KIT_GDS) $(4)" \
+  > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+
 .DEFAULT_GOAL := handoff
 
 .PHONY: layout-ci views-jrx_lane handoff readme-picture $(foreach level,$(LAYOUT_LEVELS),place-$(level) floorplan-$(level) \
@@ -140,10 +146,7 @@ build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(
 $(call stamped,build/$(1)/$(1).gds,build/$(1)/stamps/6_gds,build/$(1)/6_final.def flow/merge_gds.py \
   $(KIT_LEFS) $(KIT_GDS) $(macro_lefs_$(1)) $(macro_gds_$(1)))
 build/$(1)/$(1).gds:
-	mkdir -p build/$(1)/logs
-	$(GDS_MERGE) -rd def_file=build/$(1)/6_final.def -rd top_name=$(1) -rd out_file=$$@ \
-	  -rd "lefs=$(KIT_LEFS) $(macro_lefs_$(1))" -rd "gds_files=$(KIT_GDS) $(macro_gds_$(1))" \
-	  > build/$(1)/logs/6_gds.log 2>&1 || { tail -20 build/$(1)/logs/6_gds.log; exit 1; }
+	$$(call gds_merge,$(1),build/$(1)/6_final.def,$$@,$(macro_gds_$(1)),build/$(1)/logs/6_gds.log)
 
 $(call stamped,build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc,build/$(1)/stamps/6_sdc,build/$(1)/6_final.odb \
   build/$(1)/$(1).spef constraints/$(1).sdc flow/write_sdc.tcl $(call layout_settings,$(1)))
