@@ -179,3 +179,4 @@ readme-picture: build/gazelle_jrx/6_final.def
 layout-ci: build/jrx_lane/3_1_place_global.odb check-floorplan-jrx_lane
 
 include flow/handoff.mk
+include flow/eco.mk
