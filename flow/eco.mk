@@ -23,14 +23,20 @@ $(call stamped,build/$(1)/7_eco.odb build/$(1)/7_eco.def build/$(1)/7_eco.v,buil
   $(ECO_BASE_$(1)) $(ECO_PATCH_$(1)) $(call eco_scripts,$(1)) $(call eco_lefs,$(1)),\
   $$(layout_stamp_settings) --setting 'eco_top_layer=$(ECO_TOP_LAYER)')
 build/$(1)/7_eco.odb build/$(1)/7_eco.def build/$(1)/7_eco.v &:
-	rm -rf build/$(1)/eco/scratch* build/$(1)/eco/route_drc.rpt
-	mkdir -p build/$(1)/eco
+	rm -rf build/$(1)/eco/scratch* build/$(1)/eco/drc_*.rpt build/$(1)/eco/route_drc.rpt
+	mkdir -p build/$(1)/eco build/$(1)/reports
+	date +%s > build/$(1)/eco/started
 	$$(call layout_stage,$(1),eco,7_eco_patch,$(call eco_env,$(1)) FLOW_DEF=$(ECO_BASE_$(1)) \
 	  ECO_PATCH=$(ECO_PATCH_$(1)))
 	$$(call layout_stage,$(1),eco_route,7_eco_route,$(call eco_env,$(1)) FLOW_DEF=build/$(1)/eco/scratch.def)
 	$$(call eco_python,$(1),splice --patched build/$(1)/eco/patched.def --routed build/$(1)/eco/scratch_routed.def \
-	  --plan build/$(1)/eco/plan.json --output build/$(1)/eco/spliced.def,build/$(1)/logs/7_eco_splice.log)
+	  --plan build/$(1)/eco/plan.json --lef $(call eco_lefs,$(1)) --output build/$(1)/eco/spliced.def \
+	  --boxes build/$(1)/eco/boxes.txt,build/$(1)/logs/7_eco_splice.log)
 	$$(call layout_stage,$(1),eco_write,7_eco_write,$(call eco_env,$(1)) FLOW_DEF=build/$(1)/eco/spliced.def)
+	$$(call eco_python,$(1),check --base $(ECO_BASE_$(1)) --eco build/$(1)/7_eco.def --plan build/$(1)/eco/plan.json \
+	  --drc build/$(1)/eco/route_drc.rpt --boxes build/$(1)/eco/boxes.txt --lef $(call eco_lefs,$(1)) \
+	  --started build/$(1)/eco/started --report build/$(1)/reports/eco.rpt,build/$(1)/logs/7_eco_check.log)
+	@cat build/$(1)/reports/eco.rpt
 
 $(call stamped,build/$(1)/7_eco.gds,build/$(1)/stamps/7_eco_gds,build/$(1)/7_eco.def flow/merge_gds.py \
   $(KIT_LEFS) $(KIT_GDS) $(macro_lefs_$(1)) $(eco_macro_gds_$(1)))

@@ -2,6 +2,8 @@
 import argparse
 import json
 import re
+import sys
+import time
 from collections import defaultdict
 from pathlib import Path
 
@@ -805,8 +807,10 @@ def write_scratch(path, design, held, routed):
 def splice(args):
     patched = Design(args.patched, read_cells=False)
     routed = Design(args.routed, read_cells=False)
+    technology = Technology(args.lef, patched.units)
     plan = json.loads(Path(args.plan).read_text())
     entries = []
+    boxes = []
     for entry in patched.entries:
         record = plan["nets"].get(entry.name)
         if record is None:
@@ -820,8 +824,263 @@ def splice(args):
                 raise SystemExit(f"net {name} has no wiring in the routed scratch layout")
             wiring += routed.nets[name].wiring
         entries.append(render(entry.header, wiring))
+        added, removed = differences(entry.wiring, wiring)
+        rects = [rect for bodies, indices in ((wiring, added), (entry.wiring, removed)) for items in
+                 Wiring(bodies, patched, technology, entry.rule).element_shapes(indices).values()
+                 for _, rect in items]
+        if rects:
+            margin = args.margin
+            boxes.append((min(rect[0] for rect in rects) - margin, min(rect[1] for rect in rects) - margin,
+                          max(rect[2] for rect in rects) + margin, max(rect[3] for rect in rects) + margin))
     Path(args.output).write_text(patched.text(entries))
-    print(f"wrote {args.output} with the wiring of {len(plan['nets'])} touched nets")
+    Path(args.boxes).write_text("".join(" ".join(map(str, box)) + "\n" for box in boxes))
+    print(f"wrote {args.output} with the wiring of {len(plan['nets'])} touched nets, changed in {len(boxes)} areas")
+
+
+def differences(old, new):
+    """Indices of the new elements that the old wiring lacks, and of the old ones that the new lacks."""
+    return unmatched(new, old), unmatched(old, new)
+
+
+def unmatched(bodies, others):
+    pool = list(others)
+    missing = set()
+    for index, body in enumerate(bodies):
+        if body in pool:
+            pool.remove(body)
+        else:
+            missing.add(index)
+    return missing
+
+
+def wire_length(wiring, elements):
+    lengths = defaultdict(int)
+    for segment in wiring.segments:
+        if segment["element"] in elements:
+            (x1, y1, _), (x2, y2, _) = segment["start"], segment["end"]
+            lengths[segment["layer"]] += abs(x2 - x1) + abs(y2 - y1)
+    return lengths
+
+
+def check(args):
+    base = Design(args.base)
+    eco = Design(args.eco)
+    plan = json.loads(Path(args.plan).read_text())
+    technology = Technology(args.lef, eco.units)
+    touched = set(plan["nets"])
+    failures = []
+    lines = []
+
+    # differences from the base
+    problems = []
+    if base.before != eco.before:
+        problems.append("the text ahead of NETS differs")
+    if base.after != eco.after:
+        problems.append("the text after NETS differs")
+    base_order = [entry.name for entry in base.entries if entry.name not in touched]
+    eco_order = [entry.name for entry in eco.entries if entry.name not in touched]
+    if base_order != eco_order:
+        problems.append("untouched nets were added, dropped or reordered")
+    changed = [entry.name for entry in eco.entries
+               if entry.name not in touched and entry.name in base.nets and entry.text != base.nets[entry.name].text]
+    if changed:
+        problems.append(f"{len(changed)} untouched nets differ, first {changed[0]}")
+    missing = [name for name in touched if name not in eco.nets]
+    if missing:
+        problems.append(f"touched nets missing: {' '.join(missing)}")
+    lines.append(result("only the touched nets differ from the base", problems, failures))
+
+    # held layers
+    top_index = technology.index(plan["top_layer"])
+    problems = []
+    changes = []
+    for name in sorted(touched):
+        if name not in eco.nets:
+            continue
+        old_entry = base.nets.get(name)
+        new_entry = eco.nets[name]
+        old_bodies = list(old_entry.wiring) if old_entry else []
+        old_wiring = Wiring(old_bodies, base, technology, old_entry.rule if old_entry else None)
+        new_wiring = Wiring(new_entry.wiring, eco, technology, new_entry.rule)
+        added, removed = differences(old_bodies, new_entry.wiring)
+        new_layers = new_wiring.layers(added)
+        held_new = sorted(layer for layer in new_layers - old_wiring.layers()
+                          if technology.index(layer) > top_index)
+        if held_new:
+            problems.append(f"{name} gained wire on {' '.join(held_new)}")
+        changes.append((name, old_wiring, removed, new_wiring, added))
+    lines.append(result(f"no touched net gained a layer above {plan['top_layer']}", problems, failures))
+
+    # router markers
+    # In the scratch layout a branch and its net are two nets that meet on the anchor pin, so the router marks
+    # the net's own via there as a short with the pin and as too small a piece of metal. Those markers, and
+    # only those, are left out here. The router's check of the spliced layout, where the two are one net,
+    # must then be clean.
+    problems = []
+    markers = read_markers(Path(args.drc), eco.units, problems)
+    owners = {}
+    anchors = defaultdict(list)
+    for name, record in plan["nets"].items():
+        for routed_name in record["routed"]:
+            owners[routed_name] = name
+        owners[name] = name
+        if record.get("anchor"):
+            anchors[name] += eco.pin_shapes(technology, tuple(record["anchor"]))
+    artefacts = 0
+    for marker in markers:
+        nets = {owners.get(net, net) for net in marker["nets"]}
+        if len(nets) == 1 and nets <= set(anchors) and any(
+                layer == marker["layer"] and touches(rect, marker["box"]) for layer, rect in anchors[nets.pop()]):
+            artefacts += 1
+        else:
+            problems.append(f"{marker['type']} on {marker['layer']} ({' '.join(marker['nets'])})")
+    boxes = Path(args.boxes)
+    count = len(boxes.read_text().splitlines()) if boxes.is_file() else 0
+    if not count:
+        problems.append(f"{boxes} names no area for the check of the spliced layout")
+    for index in range(count):
+        for marker in read_markers(boxes.with_name(f"drc_{index}.rpt"), eco.units, problems):
+            problems.append(f"{marker['type']} on {marker['layer']} in the spliced layout ({' '.join(marker['nets'])})")
+    title = "the router left no violation"
+    if artefacts:
+        title += f" ({artefacts} markers where a branch meets its net on the anchor pin left out)"
+    lines.append(result(title, problems, failures))
+
+    # connectivity
+    problems = []
+    for name in sorted(touched):
+        if name not in eco.nets:
+            continue
+        entry = eco.nets[name]
+        wiring = Wiring(entry.wiring, eco, technology, entry.rule)
+        shapes = {pin: eco.pin_shapes(technology, pin) for pin in entry.pins}
+        empty = [pin for pin, items in shapes.items() if not items]
+        if empty:
+            problems.append(f"{name}: no shape for {' '.join(pin_text(pin) for pin in empty)}")
+            continue
+        if not entry.pins:
+            if entry.wiring:
+                problems.append(f"{name}: wiring on a net without pins")
+            continue
+        groups = net_groups(wiring, shapes)
+        roots = {groups.find(item) for item in groups.parent}
+        if len(roots) > 1:
+            pins_apart = len({groups.find(("pin", pin)) for pin in entry.pins})
+            problems.append(f"{name}: {len(roots)} groups of metal, pins in {pins_apart}")
+        lost = [pin for pin in base.nets.get(name, entry).pins if pin not in entry.pins]
+        wire_shapes = [shape for items in wiring.element_shapes().values() for shape in items]
+        for pin in lost:
+            if any(layer == pin_layer and touches(rect, pin_rect) for layer, rect in wire_shapes
+                   for pin_layer, pin_rect in eco.pin_shapes(technology, pin)):
+                problems.append(f"{name}: wiring still touches its lost pin {pin_text(pin)}")
+    lines.append(result("every touched net is one piece of metal with all its pins", problems, failures))
+
+    if args.report:
+        write_report(args, plan, changes, lines, technology)
+    print("\n".join(lines))
+    if failures:
+        sys.exit(1)
+
+
+def read_markers(path, units, problems):
+    """Violations in one of the router's reports."""
+    if not path.is_file():
+        problems.append(f"{path} is missing")
+        return []
+    markers = []
+    for block in re.split(r"^(?=violation type:)", path.read_text(), flags=re.M):
+        if not block.strip():
+            continue
+        kind = re.match(r"violation type: (.*)", block)
+        box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", block)
+        if not kind or not box:
+            problems.append(f"unread violation in {path}: {block.strip()[:60]}")
+            continue
+        corners = [int(round(float(value) * units)) for value in box.groups()[:4]]
+        markers.append({"type": kind.group(1).strip(), "layer": box.group(5), "box": tuple(corners),
+                        "nets": re.findall(r"net:(\S+)", block)})
+    return markers
+
+
+def result(title, problems, failures):
+    if problems:
+        failures.append(title)
+        return f"FAIL {title}: " + "; ".join(problems[:8]) + (f" and {len(problems) - 8} more" if len(problems) > 8 else "")
+    return f"PASS {title}"
+
+
+def via_counts(wiring, elements):
+    counts = defaultdict(int)
+    for via in wiring.vias:
+        if via["element"] in elements:
+            for layer, _ in wiring.via_shapes(via["name"]):
+                if not wiring.technology.routing(layer):
+                    counts[layer] += 1
+    return counts
+
+
+def write_report(args, plan, changes, lines, technology):
+    micron = 1000.0
+    width = max([len(name) for name, *_ in changes] + [3])
+    out = [f"ECO of {plan['level']}: new wire on M1 to {plan['top_layer']}, every layer above it held", ""]
+    out.append(f"{'net':{width}}  {'kind':5}  {'treatment':11}  {'added um':>8}  {'removed um':>10}  masks added / removed")
+    added_length = defaultdict(int)
+    removed_length = defaultdict(int)
+    added_vias = defaultdict(int)
+    removed_vias = defaultdict(int)
+    nets_adding = defaultdict(int)
+    nets_removing = defaultdict(int)
+    notes = []
+    for name, old_wiring, removed, new_wiring, added in changes:
+        record = plan["nets"][name]
+        add = wire_length(new_wiring, added)
+        cut = wire_length(old_wiring, removed)
+        for layer, value in add.items():
+            added_length[layer] += value
+        for layer, value in cut.items():
+            removed_length[layer] += value
+        for layer, value in via_counts(new_wiring, added).items():
+            added_vias[layer] += value
+        for layer, value in via_counts(old_wiring, removed).items():
+            removed_vias[layer] += value
+        gained = sorted(new_wiring.layers(added), key=technology.index)
+        lost = sorted(old_wiring.layers(removed), key=technology.index)
+        for layer in gained:
+            nets_adding[layer] += 1
+        for layer in lost:
+            nets_removing[layer] += 1
+        out.append(f"{name:{width}}  {record['kind']:5}  {record['treatment']:11}  {sum(add.values()) / micron:8.3f}  "
+                   f"{sum(cut.values()) / micron:10.3f}  {' '.join(gained) or '-'} / {' '.join(lost) or '-'}")
+        if record.get("anchor"):
+            notes.append(f"{name}: branch from {pin_text(record['anchor'])} to "
+                         f"{' '.join(pin_text(pin) for pin in record['gained'])}")
+        if record.get("removed_on_pins"):
+            pieces = "piece" if record["removed_on_pins"] == 1 else "pieces"
+            notes.append(f"{name}: {record['removed_on_pins']} {pieces} of wiring on "
+                         f"{' '.join(pin_text(pin) for pin in record['lost'])} removed, with the dead wire behind")
+        if record.get("held_removed"):
+            notes.append(f"{name}: dead wire removed on held layers too, since {record['held_removed']}")
+        if record.get("held_stub"):
+            stub = Wiring(record["held_stub"], old_wiring.design, technology, None)
+            length = sum(wire_length(stub, set(range(len(stub.bodies)))).values())
+            notes.append(f"{name}: dead wire of {length / micron:.3f} um kept, since it reaches a held layer")
+        if record.get("reason"):
+            notes.append(f"{name}: routed anew, {record['reason']}")
+    out += ["", f"{'mask':5}  {'added':>12}  {'removed':>12}  nets adding / removing"]
+    for layer in sorted(set(nets_adding) | set(nets_removing), key=technology.index):
+        if technology.routing(layer):
+            figures = f"{added_length[layer] / micron:9.3f} um  {removed_length[layer] / micron:9.3f} um"
+        else:
+            figures = f"{added_vias[layer]:7} cuts  {removed_vias[layer]:7} cuts"
+        out.append(f"{layer:5}  {figures}  {nets_adding[layer]} / {nets_removing[layer]}")
+    held = [layer for layer in set(nets_adding) | set(nets_removing)
+            if technology.index(layer) > technology.index(plan["top_layer"])]
+    out += ["", f"held masks changed: {' '.join(sorted(held, key=technology.index)) or 'none'}"]
+    if args.started:
+        started = float(Path(args.started).read_text())
+        out.append(f"run time: {time.time() - started:.0f} s")
+    out += [""] + notes + [""] + lines
+    Path(args.report).write_text("\n".join(out) + "\n")
 
 
 def main():
@@ -829,16 +1088,20 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     required = {
         "scratch": ["level", "base", "patched", "touched", "top-layer", "scratch", "plan"],
-        "splice": ["patched", "routed", "plan", "output"],
+        "splice": ["patched", "routed", "plan", "output", "boxes"],
+        "check": ["base", "eco", "plan", "drc", "boxes"],
     }
     subparsers = {}
     for command, names in required.items():
         subparsers[command] = commands.add_parser(command)
         for name in names:
             subparsers[command].add_argument(f"--{name}", required=True)
-    subparsers["scratch"].add_argument("--lef", nargs="+", required=True)
+        subparsers[command].add_argument("--lef", nargs="+", required=True)
+    subparsers["splice"].add_argument("--margin", type=int, default=1000)
+    subparsers["check"].add_argument("--report")
+    subparsers["check"].add_argument("--started")
     args = parser.parse_args()
-    {"scratch": scratch, "splice": splice}[args.command](args)
+    {"scratch": scratch, "splice": splice, "check": check}[args.command](args)
 
 
 if __name__ == "__main__":
