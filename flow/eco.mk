@@ -3,7 +3,10 @@
 # metal-only ECO of a routed level
 # The patch and the base layout of each level can be named on make's command line, for example
 # ECO_PATCH_jrx_lane=eco/lane.tcl. New wire stays on M1 to ECO_TOP_LAYER, and every layer above it is held.
+# Dead wire behind a lost pin is removed on every layer, unless ECO_KEEP_STUBS=1 keeps the dead wire that
+# reaches a held layer, which leaves those masks as they were at the cost of a dangling stub on the net.
 ECO_TOP_LAYER ?= M3
+ECO_KEEP_STUBS ?= 0
 $(foreach level,$(LAYOUT_LEVELS),$(eval ECO_PATCH_$(level) ?= build/$(level)/eco/patch.tcl))
 $(foreach level,$(LAYOUT_LEVELS),$(eval ECO_BASE_$(level) ?= build/$(level)/6_final.def))
 
@@ -11,7 +14,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval ECO_BASE_$(level) ?= build/$(level)/6_fi
 eco_macro_gds_gazelle_jrx := build/jrx_lane/7_eco.gds
 
 eco_lefs = $(KIT_LEFS) $(macro_lefs_$(1))
-eco_env = ECO_WORK=build/$(1)/eco ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_LEFS="$(call eco_lefs,$(1))"
+eco_env = ECO_WORK=build/$(1)/eco ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_KEEP_STUBS=$(ECO_KEEP_STUBS) \
+  ECO_LEFS="$(call eco_lefs,$(1))"
 eco_scripts = flow/eco.tcl flow/eco_route.tcl flow/eco_write.tcl flow/read_def.tcl flow/kit.tcl flow/$(1).tcl \
   scripts/eco_def.py
 
@@ -21,7 +25,7 @@ eco_python = python3 scripts/eco_def.py $(2) > $(3) 2>&1 || { cat $(3); rm -f bu
 define eco_rules
 $(call stamped,build/$(1)/7_eco.odb build/$(1)/7_eco.def build/$(1)/7_eco.v,build/$(1)/stamps/7_eco,\
   $(ECO_BASE_$(1)) $(ECO_PATCH_$(1)) $(call eco_scripts,$(1)) $(call eco_lefs,$(1)),\
-  $$(layout_stamp_settings) --setting 'eco_top_layer=$(ECO_TOP_LAYER)')
+  $$(layout_stamp_settings) --setting 'eco_top_layer=$(ECO_TOP_LAYER)' --setting 'eco_keep_stubs=$(ECO_KEEP_STUBS)')
 build/$(1)/7_eco.odb build/$(1)/7_eco.def build/$(1)/7_eco.v &:
 	rm -rf build/$(1)/eco/scratch* build/$(1)/eco/drc_*.rpt build/$(1)/eco/route_drc.rpt
 	mkdir -p build/$(1)/eco build/$(1)/reports

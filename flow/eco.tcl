@@ -64,6 +64,7 @@ close $list
 write_def $work/patched.def
 
 # scratch layout for the router
+set stubs [expr {$::env(ECO_KEEP_STUBS) ? "--keep-stubs" : ""}]
 puts [exec python3 scripts/eco_def.py scratch --level $level --base $::env(FLOW_DEF) --patched $work/patched.def \
   --touched $work/touched.tsv --top-layer $::env(ECO_TOP_LAYER) --lef {*}$::env(ECO_LEFS) \
-  --scratch $work/scratch.def --plan $work/plan.json 2>@1]
+  --scratch $work/scratch.def --plan $work/plan.json {*}$stubs 2>@1]

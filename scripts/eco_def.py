@@ -685,19 +685,18 @@ def scratch(args):
         kept_shapes = {pin: patched.pin_shapes(technology, pin) for pin in kept_pins}
         lost_shapes = {pin: base.pin_shapes(technology, pin) for pin in lost}
         if lost:
-            kept_wiring, removed = prune(wiring, old.rule, kept_shapes, lost_shapes, held_layers)
+            kept_wiring, removed = prune(wiring, old.rule, kept_shapes, lost_shapes)
             record["removed_on_pins"] = removed
-            bare, _ = prune(wiring, old.rule, kept_shapes, lost_shapes)
-            if kept_wiring is not None and bare is not None:
-                stub = set(kept_wiring.bodies) - set(bare.bodies)
-                record["held_stub"] = [body for body in kept_wiring.bodies if body in stub]
+            if args.keep_stubs and kept_wiring is not None:
+                stubbed, _ = prune(wiring, old.rule, kept_shapes, lost_shapes, held_layers)
                 # A dead stub stays only whole: where its lowest via would lose the wire under it, the dead
                 # wire goes on the held layers too.
-                landing = unlanded_via(kept_wiring, held_layers, kept_shapes)
+                landing = unlanded_via(stubbed, held_layers, kept_shapes) if stubbed else "a via was cut"
                 if landing:
-                    kept_wiring = bare
-                    record["held_stub"] = []
                     record["held_removed"] = landing
+                else:
+                    record["held_stub"] = [body for body in stubbed.bodies if body not in set(kept_wiring.bodies)]
+                    kept_wiring = stubbed
             if kept_wiring is None:
                 problem = "a piece of wiring that holds a via was cut in two"
             else:
@@ -1030,6 +1029,7 @@ def write_report(args, plan, changes, lines, technology):
     removed_vias = defaultdict(int)
     nets_adding = defaultdict(int)
     nets_removing = defaultdict(int)
+    removers = defaultdict(set)
     notes = []
     for name, old_wiring, removed, new_wiring, added in changes:
         record = plan["nets"][name]
@@ -1049,6 +1049,7 @@ def write_report(args, plan, changes, lines, technology):
             nets_adding[layer] += 1
         for layer in lost:
             nets_removing[layer] += 1
+            removers[layer].add(name)
         out.append(f"{name:{width}}  {record['kind']:5}  {record['treatment']:11}  {sum(add.values()) / micron:8.3f}  "
                    f"{sum(cut.values()) / micron:10.3f}  {' '.join(gained) or '-'} / {' '.join(lost) or '-'}")
         if record.get("anchor"):
@@ -1073,9 +1074,9 @@ def write_report(args, plan, changes, lines, technology):
         else:
             figures = f"{added_vias[layer]:7} cuts  {removed_vias[layer]:7} cuts"
         out.append(f"{layer:5}  {figures}  {nets_adding[layer]} / {nets_removing[layer]}")
-    held = [layer for layer in set(nets_adding) | set(nets_removing)
+    held = [f"{layer} ({', '.join(sorted(removers[layer]))})" for layer in sorted(removers, key=technology.index)
             if technology.index(layer) > technology.index(plan["top_layer"])]
-    out += ["", f"held masks changed: {' '.join(sorted(held, key=technology.index)) or 'none'}"]
+    out += ["", f"held masks changed by dead wire removed: {', '.join(held) or 'none'}"]
     if args.started:
         started = float(Path(args.started).read_text())
         out.append(f"run time: {time.time() - started:.0f} s")
@@ -1097,6 +1098,7 @@ def main():
         for name in names:
             subparsers[command].add_argument(f"--{name}", required=True)
         subparsers[command].add_argument("--lef", nargs="+", required=True)
+    subparsers["scratch"].add_argument("--keep-stubs", action="store_true")
     subparsers["splice"].add_argument("--margin", type=int, default=1000)
     subparsers["check"].add_argument("--report")
     subparsers["check"].add_argument("--started")
