@@ -928,7 +928,8 @@ def check(args):
     artefacts = 0
     for marker in markers:
         nets = {owners.get(net, net) for net in marker["nets"]}
-        if len(nets) == 1 and nets <= set(anchors) and any(
+        only_nets = len(marker["nets"]) == len(marker["sources"])
+        if only_nets and len(nets) == 1 and nets <= set(anchors) and any(
                 layer == marker["layer"] and touches(rect, marker["box"]) for layer, rect in anchors[nets.pop()]):
             artefacts += 1
         else:
@@ -996,8 +997,10 @@ def read_markers(path, units, problems):
             problems.append(f"unread violation in {path}: {block.strip()[:60]}")
             continue
         corners = [int(round(float(value) * units)) for value in box.groups()[:4]]
+        sources = re.search(r"srcs:(.*)", block)
         markers.append({"type": kind.group(1).strip(), "layer": box.group(5), "box": tuple(corners),
-                        "nets": re.findall(r"net:(\S+)", block)})
+                        "nets": re.findall(r"net:(\S+)", block),
+                        "sources": sources.group(1).split() if sources else []})
     return markers
 
 
