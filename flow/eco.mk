@@ -3,10 +3,10 @@
 # metal-only ECO of a routed level
 # The patch and the base layout of each level can be named on make's command line, for example
 # ECO_PATCH_jrx_lane=eco/lane.tcl. New wire stays on M1 to ECO_TOP_LAYER, and every layer above it is held.
-# Dead wire behind a lost pin is removed on every layer, unless ECO_KEEP_STUBS=1 keeps the dead wire that
-# reaches a held layer, which leaves those masks as they were at the cost of a dangling stub on the net.
+# Dead wire behind a lost pin is removed, but where it reaches a held layer it is kept as a dangling stub on the
+# net, so that those masks stay as they were. ECO_KEEP_STUBS=0 removes it on every layer.
 ECO_TOP_LAYER ?= M3
-ECO_KEEP_STUBS ?= 0
+ECO_KEEP_STUBS ?= 1
 $(foreach level,$(LAYOUT_LEVELS),$(eval ECO_PATCH_$(level) ?= build/$(level)/eco/patch.tcl))
 $(foreach level,$(LAYOUT_LEVELS),$(eval ECO_BASE_$(level) ?= build/$(level)/6_final.def))
 

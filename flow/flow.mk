@@ -10,7 +10,9 @@ LAYOUT_CHECKS ?= fail
 # patched by metal alone. LAYOUT_FINAL = flow builds them from the RTL through every stage instead.
 LAYOUT_FINAL ?= eco
 ECO_HOLDS := scan_en=0 test_mode=0
-ECO_SCRIPTS = flow/eco_paths.tcl $(ECO_ROUTE_SCRIPTS)
+$(foreach level,$(LAYOUT_LEVELS),$(eval ECO_BASE_$(level) ?= $(BASE_TREE)/build/$(level)/6_final.def))
+# the spares that a patch connects, for the spare check and the hand-off's table
+eco_spares_used = $(if $(filter eco,$(LAYOUT_FINAL)),--used build/$(1)/eco/patch.json)
 ECO_IGNORE := 'output:scan_out*' 'macro:*/scan_in*'
 eco_macro_libs_jrx_lane := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 eco_macro_libs_gazelle_jrx := $(eco_macro_libs_jrx_lane) $(BASE_TREE)/build/jrx_lane/jrx_lane_SS.lib
@@ -166,10 +168,13 @@ build/$(1)/eco/patch.tcl build/$(1)/eco/patch.json &:
 	  { tail -20 build/$(1)/eco/patch.log; exit 1; }
 
 $(call stamped,build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef,\
-  build/$(1)/stamps/6_final,$(base_outputs_$(1)) build/$(1)/eco/patch.tcl $(ECO_SCRIPTS) constraints/$(1).sdc \
-  flow/read_def.tcl flow/extract.tcl flow/final_report.tcl $(call clock_settings,$(1)),$$(extract_settings))
+  build/$(1)/stamps/6_final,build/$(1)/7_eco.odb build/$(1)/7_eco.def build/$(1)/7_eco.v build/$(1)/eco/patch.tcl \
+  constraints/$(1).sdc flow/read_def.tcl flow/extract.tcl flow/final_report.tcl flow/eco_paths.tcl \
+  $(call clock_settings,$(1)),$$(extract_settings))
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/$(1).spef &:
-	$$(call eco_stage,$(1))
+	cp build/$(1)/7_eco.odb build/$(1)/6_final.odb
+	cp build/$(1)/7_eco.def build/$(1)/6_final.def
+	cp build/$(1)/7_eco.v build/$(1)/6_final.v
 	$$(call extract_run,$(1),build/$(1)/6_final.def,build/$(1)/$(1).spef,build/$(1)/logs/6_extract.log)
 	$$(call layout_stage,$(1),final_report,6_report,FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_PATCH=build/$(1)/eco/patch.tcl)
 endif
@@ -206,6 +211,13 @@ readme-picture: build/gazelle_jrx/6_final.def
 	$(call layout_env,gazelle_jrx) FLOW_DEF=build/gazelle_jrx/6_final.def FLOW_IMAGE=runs/gazelle_jrx_small.png \
 	  FLOW_IMAGE_WIDTH=320 FLOW_IMAGE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/save_image.tcl
+
+# a level's patched region with the touched nets highlighted, which needs the viewer's selection
+.PHONY: $(addprefix eco-picture-,$(LAYOUT_LEVELS))
+$(addprefix eco-picture-,$(LAYOUT_LEVELS)): eco-picture-%: build/%/6_final.def
+	$(call layout_env,$*) FLOW_DEF=build/$*/6_final.def FLOW_ECO_NETS="$$(cut -f1 build/$*/eco/touched.tsv)" \
+	  FLOW_IMAGE=runs/$*_eco.png FLOW_IMAGE_WIDTH=800 FLOW_IMAGE_MARGIN=2 QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) -gui -no_init -no_splash flow/save_eco_image.tcl
 
 layout-ci: build/jrx_lane/3_1_place_global.odb check-floorplan-jrx_lane
 

@@ -43,8 +43,9 @@ handoff_views += build/$(1)/$(1)_spares.csv
 handoff_copy += && cp build/$(1)/$(1)_spares.csv $(HANDOFF)/
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval build/$(level)/$(level)_spares.csv: build/$(level)/6_final.def \
-  scripts/spare_cells.py flow/$(level).tcl ; python3 scripts/spare_cells.py --level $(level) --def $$< \
-  --platform $(PLATFORM_DIR) --lef $(KIT_LEFS) --table $$@ > build/$(level)/logs/spare_table.log \
+  scripts/spare_cells.py flow/$(level).tcl $(if $(filter eco,$(LAYOUT_FINAL)),build/$(level)/eco/patch.json) ; \
+  python3 scripts/spare_cells.py --level $(level) --def $$< --platform $(PLATFORM_DIR) --lef $(KIT_LEFS) \
+  $(call eco_spares_used,$(level)) --table $$@ > build/$(level)/logs/spare_table.log \
   || { cat build/$(level)/logs/spare_table.log; exit 1; }))
 
 handoff: $(foreach level,$(LAYOUT_LEVELS),$(call handoff_views,$(level))) flow/skew_schedule.tcl \

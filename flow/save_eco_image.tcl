@@ -31,3 +31,4 @@ set window [list [expr {double($x0 - $margin) / $dbu}] [expr {double($y0 - $marg
 save_image -area $window -width $::env(FLOW_IMAGE_WIDTH) -display_option {Nets/Power false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
+exit

@@ -114,7 +114,8 @@ check_def = $(or $(CHECK_DEF_$(1)),build/$(1)/$(or $(CHECK_STAGE_$(1)),$(CHECK_S
 check-spares:
 	@rm -rf $(CHECK_BUILD)/spares && mkdir -p $(CHECK_BUILD)/spares
 	-@$(foreach level,$(CHECK_LEVELS),python3 scripts/spare_cells.py --level $(level) --def $(call check_def,$(level)) \
-	  --platform $(PLATFORM_DIR) --lef $(KIT_LEFS) > $(CHECK_BUILD)/spares/$(level).rpt;)
+	  --platform $(PLATFORM_DIR) --lef $(KIT_LEFS) $(call eco_spares_used,$(level)) \
+	  > $(CHECK_BUILD)/spares/$(level).rpt;)
 	@python3 scripts/verdict.py --show "spare cells" $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/spares/$(level).rpt)
 
 # every level to its hand-off views, the sign-off command on each, the checks above, then the skew
