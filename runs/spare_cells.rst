@@ -130,6 +130,40 @@ and on the routed DEF of both levels::
    PASS: jrx_lane spare cells present, tied low and unconnected
    PASS: gazelle_jrx spare cells present, tied low and unconnected
 
+After release 1.4's patch
+-------------------------
+
+Release 1.4's metal-only patch (run record "Metal-only ECO of release 1.4")
+connects one spare, ``spare_01_8`` (AO22x1) at the top, and none in the lane.
+The check then reads the patch's record (``--used build/LEVEL/eco/patch.json``,
+which make passes where the final layout is a patch): each used spare must
+have the pins that the patch names on the nets that it names, its output must
+drive a routed net, and its other inputs must stay on the cluster's tie net.
+Every other spare keeps the rules above. The table gains a column
+``used_by_patch`` with the used spare's connections, and the check prints the
+cells left in each cluster that the patch drew from.
+
+It was seen to fail on two copies of the patched top's DEF, one with
+``( spare_01_8 Y )`` taken off the net ``eco_0`` and one with
+``( spare_02_2 Y )`` added to it::
+
+   FAIL: gazelle_jrx spare cells: 1 fault, the first spare_01_8/Y, used by the patch, is on no net, not on eco_0
+   FAIL: gazelle_jrx spare cells: 1 fault, the first spare_02_2/Y drives net eco_0
+
+Without the record, release 1.3's check fails on the patched top, as it
+should, starting with ``spare_01_8/A1 is on net u_axi_regs._0181_``. On both
+patched layouts it gives::
+
+   PASS: jrx_lane spare cells present, tied low and unconnected
+   PASS: gazelle_jrx spare cells present, 1 connected as the patch says, the others tied low and unconnected
+
+================  =====================================================================================
+Cluster           Cells left after release 1.4
+================  =====================================================================================
+``spare_01``      AOI21x1, AOI22x1, BUFx4, INVx1, NAND2x1, NOR2x1, OAI21x1, XOR2x2, 2 SDFHx1 (no AO22x1)
+every other       the full mix: 14 cells in each of the lane's 22, 11 in each of the top's other 4
+================  =====================================================================================
+
 Other project checks
 --------------------
 
