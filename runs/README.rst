@@ -443,6 +443,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 51,271
+   * - :doc:`release_1_4`, lane, ``bb3bcd1``
+     - ``jrx_lane``
+     - release 1.3 rebuilt, metal-only patch, whole sign-off with frozen check, pass
+     - +44.6
+     - 0
+     - +5.5
+     - none
+     - 0
+     - 6,221
+   * - :doc:`release_1_4`, top, ``bb3bcd1``
+     - ``gazelle_jrx``
+     - release 1.3 rebuilt, metal-only patch, whole sign-off with frozen check, pass
+     - +91.2
+     - 0
+     - +6.3
+     - none
+     - 0
+     - 51,271
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
@@ -453,7 +471,8 @@ and failing items of the last whole runs are in ``jrx_lane_signoff.txt`` and
 ``gazelle_jrx_signoff.txt``, and ``signoff.csv`` holds their recorded figures.
 
 The hand-off views of both levels, their manifest and their read-back are
-recorded in :doc:`handoff`.
+recorded in :doc:`handoff`. How release 1.4's change was patched into release
+1.3's layouts in metal alone is recorded in :doc:`eco_1_4`.
 
 Where the power of release 1.1 goes, by unit, group and enable, the power
 target of release 1.2 and release 1.2 against release 1.1 are recorded in

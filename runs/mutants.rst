@@ -322,6 +322,16 @@ the same run. ``reset_rx`` grew from 9 to 31 us of simulated time, and the
 eleven runs took 30.9 s together in that bench check (walltime lines), against
 22.6 s in the release run, with other jobs on the machine.
 
+Release 1.4
+-----------
+
+Release 1.4's loss rule and ID changed the search, the register slave, their
+unit benches and the testbench's errors and axi runs. Sign-off's draw over
+release 1.4's RTL and bench in the release run of commit ``bb3bcd1`` caught
+30 of 30 and 18 of 20 mutants in the lane and 28 of 30 and 20 of 20 at the
+top, with the same survivors as before: the lane's 91 and 104 and the top's 6
+and 19.
+
 What is not checked
 -------------------
 
