@@ -25,7 +25,16 @@ Each level's spare-cell table (``jrx_lane_spares.csv``,
 ``gazelle_jrx_spares.csv``) lists every spare cell with its cell, its location
 in um and the unit nearest to it, written from the routed layout. Every input
 of a spare is on its cluster's tie-low net and every output is open, so a
-metal-only change connects a spare by rerouting these nets alone.
+metal-only change connects a spare by rerouting these nets alone. A spare
+that such a change has connected is marked in the table's ``used_by_patch``
+column with its connections.
+
+Release 1.4 is a metal-only revision of release 1.3. The die, the pins and
+their order, every cell and its place and every mask from V3 up are release
+1.3's, so a chip floorplan and base layers made for release 1.3 stand. The
+netlist and the wiring on M1 to M3 differ, and with them the Liberty views and
+the SPEF (run record "Metal-only ECO of release 1.4"). Software tells the two
+apart by the low half of the ID register (interface manual, section ID).
 
 Outline and pins
 ----------------
@@ -435,7 +444,8 @@ Layout figures
 
 Figures come from the release run of commit ``90d0e9f`` (run record
 "Release 1.3"), in which a clean checkout rebuilt both levels with ``make
-signoff``. The output paths' figures are those of the release run of commit
+signoff``. The release run of release 1.4's metal-only revision, commit
+``bb3bcd1``, gave the same figures (run record "Release 1.4"). The output paths' figures are those of the release run of commit
 ``303cb6c`` (run record "Release 1.1"). Clock figures are measured flat across
 both levels at SS with the late derate.
 

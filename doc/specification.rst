@@ -59,6 +59,7 @@ record "Placement of the build netlists". The routed counts are the placed
 cells of the layouts of the release run of commit ``90d0e9f``, spare cells and
 their tie cells included (330 in the lane, 60 in the top), and the count of all
 levels is that of the top's sign-off run there (run record "Release 1.3").
+Release 1.4's metal-only patch keeps every placed cell.
 
 The parameter ``KES_CELLS`` sets the number of processing cells in the
 key-equation array. It is legal from 12 to 24 and defaults to 12. The lanes are
@@ -764,6 +765,9 @@ Level            Clusters  Gates (flops)  Clusters inside units
                                           each, and 2 on a 1 by 2 grid
 ===============  ========  =============  ===================================================
 
+Release 1.4's change uses one of the top's spares, the AO22 of cluster
+``spare_01``, and none of the lane's.
+
 Spares count in the utilization but not in the hold-buffer or SLVT shares.
 The hand-off of each level holds a table of its spares with their cell,
 location and nearest unit, written from the routed layout.
@@ -961,10 +965,11 @@ count and the ID register only (see `Change record`_). Before it the RTL
 changed last in release 1.2, whose enables in ``rs_chien_forney``,
 ``rs_corrector`` and ``output_pipe`` hold idle registers (run record "Power at
 release 1.1", section "Activity at the source"). The figures below come from
-release 1.3. In the release run of commit ``90d0e9f`` a clean checkout rebuilt
-both levels with ``make signoff``, and both give ``SIGNOFF PASS`` in whole
-sign-off runs. Every project check passes on the same layouts (run record
-"Release 1.3").
+release 1.4. In the release run of commit ``bb3bcd1`` a clean checkout rebuilt
+release 1.3's layouts, patched the change into them in metal with
+``make signoff``, and both levels give ``SIGNOFF PASS`` in whole sign-off runs.
+Every project check passes on the same layouts (run record "Release 1.4").
+The layout figures equal release 1.3's.
 
 ================================  ==================  ===============================================
 Figure                            Value               Source
@@ -979,7 +984,7 @@ decoder rate                      136.52 cycles       ``bench_decode_cycles`` of
                                                       28 codewords
 lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
                                   core cycles
-lane cells at ``KES_CELLS`` 12    27,956              sign-off size check
+lane cells at ``KES_CELLS`` 12    27,793              sign-off size check of release 1.4's synthesis
 key-equation time at 12 cells     122 cycles          ``make unit-rs_key_equation``
 first AXI access after a reset    7th ``cfg_clk``     ``make bench-reset_cfg`` and
                                   edge after the pin  ``make bench-reset_core``, and sign-off's
@@ -1046,3 +1051,10 @@ Release 1.4 changes the function of release 1.3 in two ways.
 The reference model, its tests, the unit benches of the search, the boundary
 shifter and the register slave, and the errors and axi runs of the testbench
 follow both changes.
+
+Both changes are made in metal on release 1.3's routed layouts, which the
+flow rebuilds and checks against release 1.3's digests first. The lane's
+change moves one gate input from ``count[2]`` to its inverse, and the top's
+ties one term of the read data's bit 0 low and adds the ID term to bit 1 with
+one spare AO22. Only M1, V1, M2, V2 and M3 change, and no cell is added,
+moved, resized or removed (run record "Metal-only ECO of release 1.4").
