@@ -145,7 +145,10 @@ the spliced layout covers 1 um around each changed net. Sign-off's DRC deck
 ran on a draw of 36 of the lane's 128 windows and 147 of the top's 735, and
 whether a drawn window holds a patched net was not looked at; its comparison
 of the GDS with the database and its routing check cover the whole die. Clock nets held as special wiring keep the LEF's spacing
-from new wires, not their non-default rule's; no new wire runs beside one.
+from new wires, not their non-default rule's. No new wire runs beside one: on
+the release run's DEFs, a scratch measurement found the nearest new wire
+0.37 um from such a net at the top (``clknet_1_0_0_core_clk``, M3) and
+26.9 um in the lane.
 
 Sign-off
 --------
