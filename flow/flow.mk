@@ -6,9 +6,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_VIEWER ?= openroad
 LAYOUT_CHECKS ?= fail
 
-# Release 1.4's final layouts are release 1.3's, rebuilt from the tree with the change taken out (flow/base.mk) and
-# patched by metal alone. LAYOUT_FINAL = flow builds them from the RTL through every stage instead.
-LAYOUT_FINAL ?= eco
+# The final layouts are built from the RTL through every stage. LAYOUT_FINAL = eco instead patches a change by metal
+# alone into a base layout that flow/base.mk rebuilds.
+LAYOUT_FINAL ?= flow
 ECO_HOLDS := scan_en=0 test_mode=0
 $(foreach level,$(LAYOUT_LEVELS),$(eval ECO_BASE_$(level) ?= $(BASE_TREE)/build/$(level)/6_final.def))
 # the spares that a patch connects, for the spare check and the hand-off's table

@@ -27,29 +27,8 @@ synth = "build/gazelle_jrx/1_synth.v"
 def = "build/gazelle_jrx/6_final.def"
 gds = "build/gazelle_jrx/gazelle_jrx.gds"
 
-# Release 1.4 is release 1.3's layout with the change patched in by metal alone: the patch moves pins and connects
-# spare cells, and the touched nets are routed on M1 to M3 only, so that every mask from V3 up is held.
-[frozen]
-start = "build/base/build/gazelle_jrx/6_final.def"
-keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "metal-only change of release 1.3's routed layout, rebuilt from the tree with release 1.4's change taken out and checked against release 1.3's digests"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+# [frozen] is not applicable: release 1.5 is a full-layer revision, built from the RTL through every stage, and
+# no layer is held from an earlier layout.
 
 # scan
 [[inserted]]

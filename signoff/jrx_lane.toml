@@ -18,29 +18,8 @@ synth = "build/jrx_lane/1_synth.v"
 def = "build/jrx_lane/6_final.def"
 gds = "build/jrx_lane/jrx_lane.gds"
 
-# Release 1.4 is release 1.3's layout with the change patched in by metal alone: the patch moves pins and connects
-# spare cells, and the touched nets are routed on M1 to M3 only, so that every mask from V3 up is held.
-[frozen]
-start = "build/base/build/jrx_lane/6_final.def"
-keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5"]
-reason = "metal-only change of release 1.3's routed layout, rebuilt from the tree with release 1.4's change taken out and checked against release 1.3's digests"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+# [frozen] is not applicable: release 1.5 is a full-layer revision, built from the RTL through every stage, and
+# no layer is held from an earlier layout.
 
 # lane port budgets, derived from the top's in constraints/jrx_lane.sdc
 [[timing.port]]
