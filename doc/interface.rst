@@ -131,7 +131,7 @@ byte whose strobe is low keeps its bits, clears no event and gives no command.
 ================  ================  ======  ============  ============================================================
 Address           Name              Access  Reset         Bits
 ================  ================  ======  ============  ============================================================
-0x00              ID                RO      0x4A52_0002   [31:16] block code 0x4A52, [15:0] metal revision
+0x00              ID                RO      0x4A52_0101   [31:16] block code 0x4A52, [15:8] base revision, [7:0] metal revision
 0x04              LANE_CTRL         RW      0x0000_000F   [3:0] lane enable, [7:4] bit reversal, lane N in bits N and 4+N
 0x08              RELEASE_PERIOD    RW      0x0000_0AA5   [15:0] release period in core cycles (2,725)
 0x0C              RELEASE_OFFSET    RW      0x0000_0064   [15:0] counter value of the release point (100)
@@ -153,8 +153,31 @@ ID
 ~~
 
 The high half of ID, 0x4A52, identifies the block and is the same in every
-release. The low half is the metal revision of the block, 0x0001 up to release
-1.3 and 0x0002 from release 1.4.
+release. The low half identifies the layout and is set by this rule:
+
+* The base revision (bits 15:8) counts the revisions of the block that are
+  built again through every mask layer. A full-layer revision adds one to it
+  and sets the metal revision to 1.
+* The metal revision (bits 7:0) counts the layouts made on one base. The base
+  layout itself reads 1, and each revision that changes only metal and via
+  layers on an earlier layout adds one, while the base revision stays.
+
+A release that changes neither the RTL nor any mask keeps the ID of the layout
+that it ships. Releases 1.0 to 1.3 predate the rule and read 0x0001, which the
+rule reads as base 0, metal 1, although each of releases 1.1 to 1.3 rebuilt at
+least one level through every layer. The ID therefore does not tell those four
+apart, while every layout from release 1.4 on reads an ID of its own.
+
+=======  ===============================================  ============  ====  =====
+Release  Layout                                           ID            Base  Metal
+=======  ===============================================  ============  ====  =====
+1.0      first layout of both levels                      0x4A52_0001   0     1
+1.1      top rebuilt through every layer, lane as 1.0     0x4A52_0001   0     1
+1.2      both levels rebuilt through every layer          0x4A52_0001   0     1
+1.3      both levels rebuilt through every layer          0x4A52_0001   0     1
+1.4      metal-only revision of release 1.3's layouts     0x4A52_0002   0     2
+1.5      both levels rebuilt through every layer          0x4A52_0101   1     1
+=======  ===============================================  ============  ====  =====
 
 Controls
 ~~~~~~~~

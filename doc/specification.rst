@@ -1058,3 +1058,16 @@ change moves one gate input from ``count[2]`` to its inverse, and the top's
 ties one term of the read data's bit 0 low and adds the ID term to bit 1 with
 one spare AO22. Only M1, V1, M2, V2 and M3 change, and no cell is added,
 moved, resized or removed (run record "Metal-only ECO of release 1.4").
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is built again through every mask layer from release 1.4's RTL.
+
+* The ID register reads 0x4A52_0101. Its low half is split into a base
+  revision (bits 15:8), which counts the revisions built through every layer,
+  and a metal revision (bits 7:0), which counts the layouts made on one base
+  and starts at 1. Release 1.5 is base 1, metal 1, and release 1.4's
+  0x4A52_0002 reads as base 0, metal 2 (interface manual, section ID).
+
+The register slave's unit bench and the testbench's axi run follow the new ID.

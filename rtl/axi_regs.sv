@@ -46,7 +46,10 @@ module axi_regs (
 
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
-  localparam logic [31:0] DEVICE_ID = 32'h4A52_0002;
+  localparam logic [15:0] BLOCK_CODE = 16'h4A52;
+  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [7:0] METAL_REVISION = 8'd1;
+  localparam logic [31:0] DEVICE_ID = {BLOCK_CODE, BASE_REVISION, METAL_REVISION};
 
   typedef enum logic [2:0] {
     IDLE,

@@ -5,6 +5,7 @@ module axi_regs_tb;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [31:0] ID_VALUE = 32'h4A52_0101;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -290,7 +291,7 @@ module axi_regs_tb;
     cfg_rst_n = 1'b1;
 
     // reset values and every register through the mirror
-    expect_read(8'h00, 32'h4A52_0002, OKAY, "ID");
+    expect_read(8'h00, ID_VALUE, OKAY, "ID");
     check_defaults("reset");
     expect_read(8'h14, 32'd0, OKAY, "COMMAND");
     expect_read(8'h18, 32'h0001_083B, OKAY, "LINK_STATUS");
@@ -333,7 +334,7 @@ module axi_regs_tb;
     expect_write(8'h00, 32'h0, 4'hF, OKAY, "write ID");
     expect_write(8'h18, 32'h0, 4'hF, OKAY, "write LINK_STATUS");
     expect_write(8'h5C, 32'h0, 4'hF, OKAY, "write LANE_DESKEW 3");
-    expect_read(8'h00, 32'h4A52_0002, OKAY, "ID after write");
+    expect_read(8'h00, ID_VALUE, OKAY, "ID after write");
     expect_read(8'h5C, {16'd0, fill[3], 1'b0, release_age[3]}, OKAY, "LANE_DESKEW 3 after write");
     expect_read(8'h08, 32'h0000_CDAB, OKAY, "period after unmapped writes");
 
