@@ -1040,23 +1040,49 @@ module gazelle_jrx_tb;
   // The search must lock on the sixth header after a reset wherever the header falls in the 40-bit
   // group. The group grid moves by 24 bits with each PHY word and the header by 10 bits with each
   // frame, so relocks released on five successive rx_clk edges, each on headers in four successive
-  // frame positions, put the header at all twenty offsets of its lane's bit parity.
-  localparam int OFFSET_RELOCKS = 20;
+  // frame positions, put the header at all twenty offsets of one bit parity. The gearbox takes whole
+  // words, so the parity is that of the header's bit in its PHY word. The line slips by one bit before
+  // relock SLIP_FIRST and back before relock SLIP_LAST + 1, so every lane relocks twenty times at
+  // each parity whatever its line offset.
+  localparam int OFFSET_RELOCKS = 40;
   localparam int OFFSET_SPACING = 7;
+  localparam int SLIP_FIRST = 10;
+  localparam int SLIP_LAST = 29;
+
+  int parity_relocks[LANES][2];
+
+  // The slip falls at the end of the codeword before the relock's first header, after the lane was
+  // reset and before it hunts again, in a line of scrambled zeros.
+  function automatic void slip_line(int lane, int codeword, int bits);
+    if (transmitted[lane] > codeword)
+      fail($sformatf("lane %0d cannot slip the line after codeword %0d, %0d already sent", lane, codeword,
+                     transmitted[lane]));
+    line_slip_codeword[lane] = codeword;
+    line_slip_bits[lane] = bits;
+  endfunction
 
   // The line stays scrambled zeros, which hold no false header, and the first codeword after each
   // lock carries five errors. A lane that locks one header late never decodes it, so its count of
   // corrected symbols falls short.
   task automatic relock_offsets(int lane, int first_header);
     int header;
+    int slip;
+    longint position;
     longint release_ps;
 
+    slip = 0;
     for (int relock = 0; relock < OFFSET_RELOCKS; relock++) begin
       header = first_header + relock * OFFSET_SPACING;
       while (transmitted[lane] <= lone_error_codeword[lane])
         @(posedge rx_clk[lane]);
+      if (relock == SLIP_FIRST || relock == SLIP_LAST + 1) begin
+        slip = relock == SLIP_FIRST ? 1 : 0;
+        slip_line(lane, header - 1, relock == SLIP_FIRST ? 1 : -1);
+      end
       lone_error_codeword[lane] = header + 5;
-      release_ps = header_capture_ps(lane, header) - 100 * CORE_PERIOD_PS + (relock % 5) * grid_period_ps[lane];
+      position = longint'(lead_bits[lane]) + longint'(header) * FRAME_BITS + slip;
+      parity_relocks[lane][position % 2]++;
+      release_ps = line_capture_ps(lane, position) - 100 * CORE_PERIOD_PS + (relock % 5) * grid_period_ps[lane];
       if (release_ps - 20 * rx_period_ps[lane] < $time + rx_period_ps[lane])
         fail($sformatf("lane %0d relock %0d on header %0d comes too late", lane, relock, header));
       release_rx_reset(lane, release_ps, 1'b1);
@@ -1094,6 +1120,13 @@ module gazelle_jrx_tb;
       relock_offsets(3, first_header);
     join
 
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d relocked %0d times at even and %0d at odd header bit offsets", lane,
+               parity_relocks[lane][0], parity_relocks[lane][1]);
+      if (parity_relocks[lane][0] != OFFSET_RELOCKS / 2 || parity_relocks[lane][1] != OFFSET_RELOCKS / 2)
+        fail($sformatf("header offset relocks: lane %0d relocked %0d times at even and %0d at odd offsets", lane,
+                       parity_relocks[lane][0], parity_relocks[lane][1]));
+    end
     for (int lane = 0; lane < LANES; lane++)
       compare_latency(lane, last_header + 7, "header offset relocks");
     for (int lane = 0; lane < LANES; lane++) begin

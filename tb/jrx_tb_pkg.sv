@@ -143,6 +143,8 @@ package jrx_tb_pkg;
   int lone_error_codeword[LANES] = '{default: -1};
   int bad_header_first[LANES] = '{default: -1};
   int bad_header_last[LANES] = '{default: -1};
+  int line_slip_codeword[LANES] = '{default: -1};
+  int line_slip_bits[LANES] = '{default: 0};
 
   // transmitted record, indexed by codeword
   payload_t expected[LANES][$];
