@@ -12,14 +12,15 @@ AFTER = re.compile(r"^PHY-to-output latency: ([0-9.]+) core cycles at the releas
 REFERENCE_RUN = "workload"
 LANES = range(4)
 
-# the figures that each run must print after its resets or relock, by event and lane
+# the figures that each run must print after its resets or relocks, by event and lane
 AFTER_EVENTS = {
     "reset_core": [("core reset", lane) for lane in LANES] + [("short core resets", lane) for lane in LANES],
     "reset_cfg": [("cfg reset", lane) for lane in LANES],
     "reset_rx": [("rx reset", lane) for lane in LANES] + [("header offset relocks", lane) for lane in LANES],
     "drift": [("relock", 1)],
+    "errors": [("eight bad headers", lane) for lane in LANES],
 }
-RESET_RUNS = tuple(AFTER_EVENTS)
+COMPARED_RUNS = tuple(AFTER_EVENTS)
 
 
 def run_bench(name, logs):
@@ -68,7 +69,7 @@ def main():
     failures = []
     latencies = {}
     outputs = {}
-    for name in (REFERENCE_RUN,) + RESET_RUNS:
+    for name in (REFERENCE_RUN,) + COMPARED_RUNS:
         latency, output, problem = run_bench(name, arguments.logs)
         if problem:
             failures.append(problem)
@@ -80,20 +81,20 @@ def main():
 
     reference = latencies.get(REFERENCE_RUN)
     compared = 0
-    for name in RESET_RUNS:
+    for name in COMPARED_RUNS:
         if reference and name in latencies and latencies[name] != reference:
             failures.append(f"{name} latency {latencies[name]} differs from {reference}")
         if name in outputs:
             problems, count = check_after(name, outputs[name], reference)
             failures += problems
             compared += count
-            print(f"figures after resets or relock in {name}: {count}")
+            print(f"figures after resets or relocks in {name}: {count}")
 
     if failures:
         print(f"FAIL: latency across resets: {'; '.join(failures)}")
         sys.exit(1)
     print(f"PASS: latency across resets, {reference} core cycles in every run, "
-          f"{compared} figures after resets and a relock unchanged")
+          f"{compared} figures after resets and relocks unchanged")
 
 
 if __name__ == "__main__":

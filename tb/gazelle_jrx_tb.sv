@@ -1229,6 +1229,7 @@ module gazelle_jrx_tb;
     expect_running(4'hF, "three bad headers");
 
     bad_header_runs();
+    report_latency();
   endtask
 
   // the headers of count codewords from first on leave the lane's PHY with their first bit inverted
