@@ -275,7 +275,7 @@ cycles down or 37 cycles up.
 The runs below were made with ``make bench-NAME`` at commit ``160aee7``, on
 RTL unchanged since commit ``d55e2b7``. The latency check of ``make
 check-latency`` (``scripts/check_latency.py``) runs the first four and
-``drift``, and passed there with lane 0 at 481.37 core cycles in every run and
+``drift`` (and ``errors`` since release 1.5), and passed there with lane 0 at 481.37 core cycles in every run and
 every figure after an event equal to the one before it (run record "Latency
 across resets and relock"). Lanes 0 to 3 measure 481.37, 476.82, 476.49 and
 476.52 core cycles, before and after every event. ``make bench`` and ``make
@@ -312,6 +312,10 @@ again (run record "Release 1.2"), and in that of commit ``90d0e9f`` as well
      - Lane 1 drifts out of its window and then slips the FIFO above 703 MHz,
        relocks and returns.
      - lane 1 on codeword 45
+   * - ``errors``
+     - Eight bad headers in a row drop the lock of every lane, which relocks
+       and returns.
+     - every lane, on codeword 387 (commit ``8372495``)
    * - ``skew``
      - Lane 1 is reset, relocks, is missing at the next release point and
        returns one period later on codeword 63.

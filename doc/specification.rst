@@ -932,9 +932,10 @@ reset_core      ``core_rst_n`` in mid-traffic, idle output, defaults, same laten
 reset_cfg       ``cfg_rst_n`` in mid-traffic, output and latency unchanged, registers read back
                 the working copies, AXI access in the first cycle after the reset
 reset_rx        each ``rx_rst_nN`` alone in mid-traffic with one SYSREF pulse, the lane returns
-                at the same latency and the others are undisturbed, then 20 relocks of every
-                lane with the header at each group offset of its bit parity, each locking on
-                the sixth header, with 5 corrected errors in its first codeword
+                at the same latency and the others are undisturbed, then 40 relocks of every
+                lane, 20 at each bit parity of the header, which a one-bit slip of the line
+                gives, each locking on the sixth header, with 5 corrected errors in its first
+                codeword
 drift           a lasting frequency offset on one lane raises drift and takes the lane out, a
                 clock above gearbox saturation slips the FIFO, and the lane returns on the
                 codeword of the release period on which it was first released, at the same

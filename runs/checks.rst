@@ -171,15 +171,17 @@ Latency across resets
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/check_latency.py`` runs ``make bench-workload``, ``bench-reset_core``,
-``bench-reset_cfg``, ``bench-reset_rx`` and ``bench-drift``, requires ``BENCH
-PASS`` in each, reads lane 0's line ``PHY-to-output latency: N core cycles at
-the release point`` from each, and requires every other run to print the
-workload's figure. It also reads the figure that each of these runs prints
-for a lane after a reset or relock, and requires one for every lane and event
-of its list (every lane after the ``core`` reset, after the short ``core``
-pulses and after the ``cfg`` reset, each lane after its own ``rx`` reset, and
-lane 1 after the drift relock), each equal to the figure before the event and,
-for lane 0, to the workload's. Its results on commit ``160aee7`` and its runs on
+``bench-reset_cfg``, ``bench-reset_rx``, ``bench-drift`` and ``bench-errors``,
+requires ``BENCH PASS`` in each, reads lane 0's line ``PHY-to-output latency:
+N core cycles at the release point`` from each, and requires every other run to
+print the workload's figure. It also reads the figure that each of these runs
+prints for a lane after a reset or relock, and requires one for every lane and
+event of its list (every lane after the ``core`` reset, after the short
+``core`` pulses and after the ``cfg`` reset, each lane after its own ``rx``
+reset and after the header offset relocks, lane 1 after the drift relock, and
+every lane after the loss of lock at eight bad headers), each equal to the
+figure before the event and, for lane 0, to the workload's. The errors run
+joined the list in release 1.5. Its results on commit ``160aee7`` and its runs on
 bad inputs are in the run record "Latency across resets and relock".
 
 Results on the final layouts
