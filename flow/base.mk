@@ -1,12 +1,12 @@
-# Release 1.4 changes release 1.3's routed layouts in metal alone. Release 1.3's layouts are rebuilt in a copy of
-# this tree whose RTL and benches have release 1.4's change taken out again, and must equal release 1.3's layouts
-# byte for byte before the change is patched into them.
+# A metal-only change patches a released layout. The release is rebuilt in a copy of this tree with the change taken
+# out again (BASE_CHANGE, a patch of the RTL and benches; none rebuilds the tree as it stands) and must equal the
+# release's layouts byte for byte (BASE_DIGESTS) before the change is patched into it.
 BASE_TREE := build/base
-BASE_CHANGE := eco/release_1_4.patch
-BASE_DIGESTS := eco/release_1_3.sha256
+BASE_CHANGE ?=
+BASE_DIGESTS ?= eco/release_1_5.sha256
 BASE_FILES := Makefile flow tools scripts constraints designs design.json models rtl tb tests model
 
-# release 1.3 was built at eight threads, and its layouts repeat only at that count
+# releases are built at eight threads, and their layouts repeat only at that count
 base_settings := PNR_THREADS=8 SYNTH_THREADS=8 LAYOUT_FINAL=flow
 
 base_outputs_jrx_lane := $(addprefix $(BASE_TREE)/build/jrx_lane/,6_final.def 6_final.v jrx_lane.gds)
@@ -18,7 +18,7 @@ base_outputs_gazelle_jrx := $(addprefix $(BASE_TREE)/build/gazelle_jrx/,6_final.
 base-tree:
 	mkdir -p $(BASE_TREE)
 	rsync -a --checksum --delete --exclude /build $(BASE_FILES) $(BASE_TREE)/
-	cd $(BASE_TREE) && patch -R -p1 -s --no-backup-if-mismatch < $(abspath $(BASE_CHANGE))
+	$(if $(BASE_CHANGE),cd $(BASE_TREE) && patch -R -p1 -s --no-backup-if-mismatch < $(abspath $(BASE_CHANGE)))
 
 # The copy's own stamps keep its stages from running again, and the digests are checked on every call.
 $(base_outputs_jrx_lane) &: FORCE | base-tree
