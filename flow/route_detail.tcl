@@ -6,7 +6,8 @@ source flow/parasitics.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Some SRAM pins lie in line with the SRAM's own supply stripes on M4 and can only be entered from above. The
-# nets at the router's last knots lose their wires and are routed again, up to three times.
+# nets at the router's last knots, and those with a pin or a guide within 1 um of one, lose their wires and are routed again,
+# up to three times.
 lassign [split $routing_layers -] bottom_layer top_layer
 set report $build/reports/route_drc.rpt
 set block [ord::get_db_block]
@@ -24,6 +25,45 @@ proc knotted_nets {report} {
   return [list [regexp -all {violation type} $text] $nets]
 }
 
+# nets with a pin or a routing guide within reach of a violation
+# A knot at a macro pin often lies between the pins of its neighbours and the wires that pass by, which block the
+# only way in.
+proc nets_near {report reach} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set drc [open $report]
+  set text [read $drc]
+  close $drc
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {round(($x1 - $reach) * $dbu)}] [expr {round(($y1 - $reach) * $dbu)}] \
+      [expr {round(($x2 + $reach) * $dbu)}] [expr {round(($y2 + $reach) * $dbu)}]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set shapes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach guide [$net getGuides] {
+      lappend shapes [$guide getBox]
+    }
+    foreach box $boxes {
+      lassign $box left bottom right top
+      foreach shape $shapes {
+        if {[$shape xMax] >= $left && [$shape xMin] <= $right && [$shape yMax] >= $bottom && [$shape yMin] <= $top} {
+          lappend nets [$net getName]
+          break
+        }
+      }
+      if {[lindex $nets end] eq [$net getName]} {
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 proc route_with_seed {seed args} {
   global report bottom_layer top_layer block
   detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -33,8 +73,10 @@ proc route_with_seed {seed args} {
     if {!$violations || ![llength $nets]} {
       break
     }
+    set nets [lsort -unique [concat [lmap name $nets {string map {\\ {}} $name}] [nets_near $report 1.0]]]
+    puts "rerouting [llength $nets] nets at the knots"
     foreach name $nets {
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
