@@ -332,6 +332,23 @@ release 1.4's RTL and bench in the release run of commit ``bb3bcd1`` caught
 top, with the same survivors as before: the lane's 91 and 104 and the top's 6
 and 19.
 
+Release 1.5
+-----------
+
+``reset_rx`` no longer takes its header parities from the seed. The PHY
+source slips the line by one bit for the middle 20 of now 40 relocks, so every
+lane relocks 20 times at each parity, and the run fails unless each lane
+counts both (run record "Test changes of release 1.5"). Sign-off's draw over
+the RTL and bench of commit ``8372495``, whose RTL differs from release 1.4
+only in the ID, caught 30 of 30 and 18 of 20 in the lane and 28 of 30 and 20
+of 20 at the top, with the same survivors, the lane's 91 and 104 and the top's
+6 and 19, in these runs::
+
+   signoff run signoff/jrx_lane.toml --only mutants -j 2 --out build/signoff/func_lane_mut
+   signoff run signoff/gazelle_jrx.toml --only mutants -j 2 --out build/signoff/func_top_mut
+
+The lane's mutant 2 is still caught by ``test=reset_rx``.
+
 What is not checked
 -------------------
 

@@ -127,5 +127,17 @@ pass at both levels, with ``bench_latency_cycles`` 482 and
    signoff run signoff/jrx_lane.toml --only design,bench -j 2 --out build/signoff/func_lane
    signoff run signoff/gazelle_jrx.toml --only design,bench -j 2 --out build/signoff/func_top
 
-Coverage, gate-level runs and the latency check in sign-off's simulation were
-not run.
+Sign-off's mutant checks on the same tree keep release 1.4's figures and
+survivors (run record "Mutant runs of both levels", section "Release 1.5"):
+
+===============  =======  ===============  ==================  ====================
+Level            Draw     Release 1.4      ``8372495``         Survivors
+===============  =======  ===============  ==================  ====================
+``jrx_lane``     all      30 of 30         30 of 30
+``jrx_lane``     control  18 of 20         18 of 20            91, 104
+``gazelle_jrx``  all      28 of 30         28 of 30            6, 19
+``gazelle_jrx``  control  20 of 20         20 of 20
+===============  =======  ===============  ==================  ====================
+
+The lane's check took 488 s and the top's 1,114 s at ``-j 2``. Coverage,
+gate-level runs and the latency check in sign-off's simulation were not run.
