@@ -1,4 +1,4 @@
-.PHONY: $(foreach level,$(LAYOUT_LEVELS),eco-$(level) eco-gds-$(level))
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),eco-$(level) eco-gds-$(level) eco-drc-windows-$(level))
 
 # metal-only ECO of a routed level
 # The patch and the base layout of each level can be named on make's command line, for example
@@ -49,6 +49,11 @@ build/$(1)/7_eco.gds:
 
 eco-$(1): build/$(1)/7_eco.def
 eco-gds-$(1): build/$(1)/7_eco.gds
+
+# the patch's changed areas against the windows that the level's last sign-off run drew for DRC
+eco-drc-windows-$(1):
+	$$(or $$(PYTHON_EXE),python3) scripts/drc_windows.py --drc $$(or $$(ECO_SIGNOFF_$(1)),build/signoff/$(1))/drc \
+	  --boxes build/$(1)/eco/boxes.txt --report build/$(1)/reports/eco_drc_windows.rpt
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call eco_rules,$(level))))

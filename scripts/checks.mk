@@ -119,7 +119,8 @@ check-spares:
 	@python3 scripts/verdict.py --show "spare cells" $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/spares/$(level).rpt)
 
 # every level to its hand-off views, the sign-off command on each, the checks above, then the skew
-# schedule and the worst paths, so that a release's documents take every figure from one run
+# schedule and the worst paths, so that a release's documents take every figure from one run; a metal-only
+# release also names the DRC windows that sign-off drew over each patched area
 # the top's sign-off reads the lane's Liberty at every corner, which the GDS goals alone do not build
 SIGNOFF_LAYOUTS ?= handoff
 
@@ -135,6 +136,9 @@ signoff:
 	  $(MAKE) --no-print-directory check-$$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory skew-report || status=1; \
+	$(if $(filter eco,$(LAYOUT_FINAL)),for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory eco-drc-windows-$$level || status=1; \
+	done;) \
 	if [ -s signoff/pending ]; then echo "pending:"; cat signoff/pending; fi; \
 	exit $$status
 
