@@ -42,11 +42,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the symbol buffer SRAM has a typical view only, so its delays and checks carry 10% instead of 5%
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+# the symbol buffer SRAM has a typical view only, so it carries the kit's flop and latch spread from TT to FF and SS
+set_timing_derate -early -cell_delay 0.66 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.62 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.32 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.61 [get_lib_cells */fakeregfile_128x64]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

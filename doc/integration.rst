@@ -450,9 +450,10 @@ signoff``. The release run of release 1.4's metal-only revision, commit
 both levels at SS with the late derate.
 
 All 20 SRAMs are ``fakeregfile_128x64``, whose kit views have a typical corner
-only. Their paths are timed with a 10% derate on the typical figures, so every
-figure marked as an estimate below rests on that model until views for the
-signing corners exist.
+only. Their paths are timed with derates on the typical figures that stand
+for the kit's own spread from TT to FF and SS (the specification, section "SRAM
+margin"), so every figure marked as an estimate below rests on that model until
+views for the signing corners exist.
 
 .. list-table::
    :header-rows: 1

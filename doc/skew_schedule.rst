@@ -8,7 +8,7 @@ clock gates of the lane's four symbol buffer SRAMs and those of the top's four
 deskew SRAMs. Each SRAM clock pin (``rclk`` and ``wclk``) is driven by a gate of
 its own, so a gate clocked at the balanced arrival would clock its SRAM one
 gate delay later than the registers that feed it, about 50 ps at SS. The SRAM
-inputs need 50 ps of hold, 55 ps with the derate of the macro's typical-only
+inputs need 50 ps of hold, 66 ps with the margin of the macro's typical-only
 view, so a late SRAM clock would cost hold buffers on every address, data and
 enable input and shorten the read to the first register. Clocking the gates
 early gives that time back.

@@ -657,9 +657,10 @@ All 20 SRAMs are ``fakeregfile_128x64``, two-port, 8.36 x 33.6 um, with every
 signal pin on M4 along the west edge. One wrapper, ``sram_2p_128x64``, serves
 the symbol buffer and the deskew buffer. A read of the address being written
 in the same cycle returns the old word. The macro has a typical view only, so
-its paths carry a 10% derate and the figures that depend on it are
-estimates. Its inputs need 50 ps of hold. The clocks of SRAMs that are not
-accessed in a cycle are gated.
+its paths carry the margin derived under `SRAM margin`_ and the figures that
+depend on it are estimates. Its inputs need 50 ps of hold in that view, 66 ps
+with the margin. The clocks of SRAMs that are not accessed in a cycle are
+gated.
 
 Floorplan
 ---------
@@ -855,9 +856,10 @@ Setup uncertainty is 30 ps on ``core_clk`` and 50 ps on ``rx_clk`` and
 A ``core_clk`` stage has 888.9 - 30 = 858.9 ps. The 5% late derate leaves 858.9
 / 1.05 = 818 ps of delay before derate, and OCV on the clock branches that
 launch and capture do not share takes a little more. About 800 ps is the budget
-for clock to output, logic, wire and setup. An SRAM read takes 218 ps, 240 ps
-with its 10% derate, which leaves about 550 ps from the SRAM to its first
-register. The key-equation step fits one such stage with its broadcast.
+for clock to output, logic, wire and setup. An SRAM read takes 218 ps in the
+macro's typical view and 353 ps with its margin, which leaves about 450 ps from
+the SRAM to its first register. The key-equation step fits one such stage with
+its broadcast.
 
 ==================  ==========  ============  ===================================================
 Port                Clock       Delay         Time left in the period
@@ -882,6 +884,81 @@ SLVT cells under 32% of cells.
 Paths between ``cfg_clk`` and ``core_clk`` are timed over one ``core_clk``
 period, the closest pair of edges. The lane's port budgets are derived from
 the top's flat timing.
+
+SRAM margin
+~~~~~~~~~~~
+
+The kit gives ``fakeregfile_128x64`` a typical view only (TT, 0.7 V, 25 C), and
+that view is read at every corner. Its read takes 218 ps from ``rclk`` to
+``rdata_out``, and every input needs 50 ps of setup and 50 ps of hold at its
+clock. The macro's arcs at SS and FF are estimated from the kit's own
+sequential cells, whose Liberty exists at all three corners: the flop
+``DFFHQNx1``, the scan flop ``SDFHx1`` that the layout uses, the latch
+``DHLx1`` and the clock gate ``ICGx1``, in the RVT, LVT and SLVT libraries that
+the flow reads. Each arc is looked up at the same points in the three
+libraries, at clock slews of 10 to 80 ps (48 ps at most at the SRAM clock pins
+at SS), data slews of 10 to 160 ps and loads of 1.44 to 11.52 fF (11 fF on
+``rdata_out``). Clock-to-output is
+compared as a ratio to TT. Setup and hold are compared as a difference in
+picoseconds, because they lie near zero and their ratios mean little.
+``scripts/sram_margin.py`` reads the libraries and prints both tables.
+
+==========  ====================  ================  ================
+Cell        Arc                   FF against TT     SS against TT
+==========  ====================  ================  ================
+DFFHQNx1    clock to output       0.701 to 0.785    1.352 to 1.525
+DFFHQNx1    setup                 -11.5 to +5.4 ps  -6.3 to +14.3 ps
+DFFHQNx1    hold                  -7.1 to +6.0 ps   -7.5 to +11.2 ps
+SDFHx1      clock to output       0.701 to 0.784    1.352 to 1.524
+SDFHx1      setup                 -21.9 to +4.0 ps  -0.5 to +25.3 ps
+SDFHx1      hold                  -6.6 to +8.5 ps   -13.3 to +9.8 ps
+DHLx1       clock to output       0.695 to 0.780    1.357 to 1.542
+DHLx1       setup                 -9.0 to +5.3 ps   -2.8 to +10.3 ps
+DHLx1       hold                  -5.1 to +7.2 ps   -6.7 to +6.5 ps
+ICGx1       setup (enable)        -19.8 to -0.2 ps  +4.8 to +30.3 ps
+ICGx1       hold (enable)         -1.6 to +15.6 ps  -14.8 to +0.3 ps
+==========  ====================  ================  ================
+
+The scan flop's rows cover its data, scan and scan enable pins.
+
+The macro is given the worst of these spreads in the direction that hurts
+each check. Its read delay takes the least ratio at FF and the largest at SS,
+each with the 5% OCV that the standard cells carry on top of their own corner
+views. Its setup and hold take the largest growth of any setup or hold
+constraint, added to the 50 ps of the view. Timing checks of the standard
+cells carry no derate, so the checks get none beyond the spread. The derates
+are rounded outward to two places.
+
+===========================  ==========  ============================  =======  ==========
+Macro arc                    Typical     Spread used                   Derate   Derated
+===========================  ==========  ============================  =======  ==========
+read, early (hold paths)     218 ps      0.695 at FF (DHLx1), x 0.95   0.66     144 ps
+read, late (setup paths)     218 ps      1.542 at SS (DHLx1), x 1.05   1.62     353 ps
+hold at every input          50 ps       +15.6 ps at FF (ICGx1)        1.32     66 ps
+setup at every input         50 ps       +30.3 ps at SS (ICGx1)        1.61     80.5 ps
+===========================  ==========  ============================  =======  ==========
+
+Both levels apply these as ``set_timing_derate`` on the macro's library cell,
+early for the hold side and late for the setup side, in place of the 5%
+derates on every other cell. A derate holds at every corner, since the flow
+repairs SS and FF in one session. Each factor is set by its worse corner, so
+the other corner is judged more harshly than it needs to be (setup at FF sees a
+353 ps read, hold at SS a 144 ps one). Both have a wide margin there. The sign-off
+rule of at least 10% on an instance with a typical view only is met by every
+factor.
+
+The margin assumes that the macro is built from devices like the flow's
+logic cells. The kit's SRAM-flavor cells, which the flow never places, spread
+more: their clock to output reaches 1.625 at SS, and their clock gate's setup
+grows by up to 39.1 ps and its hold by up to 19.4 ps. A macro built from such
+devices could read about 5% later at SS than the margin allows, and its checks
+could need up to 9 ps more setup and 4 ps more hold.
+
+The slowest SRAM input in the lane ramps at 226 ps at SS, beyond the 160 ps of
+the lookup points. Taken up to the tables' 320 ps, the same cells ask for 83.5
+ps of setup and 69.5 ps of hold (derates of 1.67 and 1.39). The larger hold
+growth comes only with slow data ramps, while the SRAM inputs with the least
+hold slack ramp at about 54 ps.
 
 Power
 -----

@@ -17,9 +17,9 @@ CORNERS = ("TT", "FF", "SS")
 CELLS = ("DFFHQNx1", "SDFHx1", "DHLx1", "ICGx1")
 
 # slews (ps) and loads (fF) that the design's clock pins, data pins and register outputs see
-CLOCK_SLEWS = (10.0, 20.0, 40.0)
-DATA_SLEWS = (10.0, 20.0, 40.0)
-LOADS = (1.44, 2.88, 5.76)
+CLOCK_SLEWS = (10.0, 20.0, 40.0, 80.0)
+DATA_SLEWS = (10.0, 20.0, 40.0, 80.0, 160.0)
+LOADS = (1.44, 2.88, 5.76, 11.52)
 
 # the macro's typical view and the kit's on-chip variation
 MACRO_CLOCK_TO_OUTPUT = 218.0
