@@ -97,8 +97,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # The margin covers what detailed routing takes and what the flow still reads apart from sign-off. Of the ends
 # under 20 ps of hold at FF on global routes, the routed top lost up to 10.3 ps at sign-off with a margin of 7 ps
 # and 5.8 ps with 10 ps, most at the AXI inputs, whose hold is spent on the derated cfg_clk insertion against a
-# budget counted from the mean arrival. The flow read sign-off's worst holds within 0.3 ps.
-set route_hold_margin 11
+# budget counted from the mean arrival. The flow read sign-off's worst holds within 0.3 ps. With the SRAM margin's
+# 66 ps hold, three deskew SRAM data inputs lost 12 ps to detailed routing and missed by 1.6 ps at 11 ps.
+set route_hold_margin 14
 set routing_adjustment {M2-M7 0.1}
 set route_seeds {0 5 7 11 13}
 
