@@ -461,6 +461,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 51,271
+   * - :doc:`sram_margin`, lane, ``2de868d``
+     - ``jrx_lane``
+     - final, 2 threads, baseline netlist, sign-off timing only (slack pass, electrical fails on ``core_rst_n``)
+     - +44.5
+     - 0
+     - +9.3
+     - not read
+     - 3
+     - 6,173
+   * - :doc:`sram_margin`, top, ``2de868d``
+     - ``gazelle_jrx``
+     - final, 2 threads, sign-off timing only, pass
+     - +61.1
+     - 0
+     - +0.4
+     - not read
+     - 0
+     - 51,291
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
