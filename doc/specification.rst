@@ -896,9 +896,9 @@ sequential cells, whose Liberty exists at all three corners: the flop
 ``DFFHQNx1``, the scan flop ``SDFHx1`` that the layout uses, the latch
 ``DHLx1`` and the clock gate ``ICGx1``, in the RVT, LVT and SLVT libraries that
 the flow reads. Each arc is looked up at the same points in the three
-libraries, at clock slews of 10 to 80 ps (48 ps at most at the SRAM clock pins
-at SS), data slews of 10 to 160 ps and loads of 1.44 to 11.52 fF (11 fF on
-``rdata_out``). Clock-to-output is
+libraries, at clock slews of 10 to 80 ps, data slews of 10 to 160 ps and loads
+of 1.44 to 11.52 fF. The layouts of run record "SRAM margin" give the SRAM
+clock pins at most 48 ps at SS and ``rdata_out`` 11 fF. Clock-to-output is
 compared as a ratio to TT. Setup and hold are compared as a difference in
 picoseconds, because they lie near zero and their ratios mean little.
 ``scripts/sram_margin.py`` reads the libraries and prints both tables.
@@ -954,8 +954,8 @@ grows by up to 39.1 ps and its hold by up to 19.4 ps. A macro built from such
 devices could read about 5% later at SS than the margin allows, and its checks
 could need up to 9 ps more setup and 4 ps more hold.
 
-The slowest SRAM input in the lane ramps at 226 ps at SS, beyond the 160 ps of
-the lookup points. Taken up to the tables' 320 ps, the same cells ask for 83.5
+In the same layouts the slowest SRAM input in the lane ramps at 226 ps at SS,
+beyond the 160 ps of the lookup points. Taken up to the tables' 320 ps, the same cells ask for 83.5
 ps of setup and 69.5 ps of hold (derates of 1.67 and 1.39). The larger hold
 growth comes only with slow data ramps, while the SRAM inputs with the least
 hold slack ramp at about 54 ps.
