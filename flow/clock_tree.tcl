@@ -50,6 +50,70 @@ estimate_parasitics -placement
 # The gates hang on nets high in the tree and load them, so the balances below follow them.
 hang_offset_gates
 
+# early branch for the port capture registers
+# An input whose data window opens at the clock edge is captured after the whole insertion of the tree, which the
+# level above otherwise pays for in hold cells on every bit. Its capture registers are therefore taken off the
+# tree's leaves and driven, in clusters along their column, by leaf buffers fed straight from the clock pin.
+if {[info exists capture_branch]} {
+  lassign $capture_branch clock pattern cell cluster_size
+  set pin_net [[$block findBTerm $clock] getNet]
+  set dbu [$block getDbUnitsPerMicron]
+  set captures {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend captures [list [$inst findITerm CLK] $y]
+    }
+  }
+  if {![llength $captures]} {
+    error "capture branch of $clock: $pattern matches no register"
+  }
+  set captures [lsort -integer -index 1 $captures]
+  set clusters [expr {int(ceil([llength $captures] / double($cluster_size)))}]
+  set share [expr {int(ceil([llength $captures] / double($clusters)))}]
+  for {set index 0} {$index < $clusters} {incr index} {
+    set members [lrange $captures [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set iterm [lindex $member 0]
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x / double($dbu)}]
+      set sum_y [expr {$sum_y + $y / double($dbu)}]
+      $iterm disconnect
+      $iterm connect $pin_net
+      lappend pins [sta_pin $iterm]
+    }
+    set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set name capture_${clock}_$index
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name \
+      -net_name $name]
+    set_dont_touch $buffer
+  }
+
+  # leaves left without registers go
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getITermCount] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match capture_${clock}_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "capture branch of %s: %d registers on %d leaves from the pin, arrival %.1f ps against a mean of %.1f ps" \
+    $clock [llength $captures] $clusters [mean_arrival [lmap member $captures {sta_pin [lindex $member 0]}]] \
+    [balanced_arrival $clock {}]]
+}
+
 # block clock pins
 # The tree builder balances a block's clock pin on the clock tree path of the block's timing view, which lies above
 # the mean arrival at the block's registers, and it turns a latency set on such a pin into a change of the whole
@@ -169,6 +233,44 @@ if {[info exists balanced_blocks]} {
   source flow/parasitics.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
+}
+
+# root buffers of clocks that feed one block pin
+# Such a clock's edge at the block pin, and the slew that the block's hold times are read at, set the hold delay that
+# every input captured on it needs, so its root buffer takes the cell that leaves those inputs the most hold slack.
+proc input_hold_slack {inputs} {
+  set paths [find_timing_paths -path_delay min -from [get_ports $inputs] -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+if {[info exists fast_block_clocks]} {
+  set db [ord::get_db]
+  foreach {clock inputs} $fast_block_clocks {
+    set loads [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $loads] != 1} {
+      error "clock $clock: expected one root buffer on its port, found [llength $loads] loads"
+    }
+    set root [[lindex $loads 0] getInst]
+    set best [$root getMaster]
+    set before [input_hold_slack $inputs]
+    set best_slack $before
+    foreach cell $fast_clock_drivers {
+      $root swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set trial [input_hold_slack $inputs]
+      if {$trial > $best_slack} {
+        set best [$root getMaster]
+        set best_slack $trial
+      }
+    }
+    $root swapMaster $best
+    set_dont_touch [get_cells [$root getName]]
+    estimate_parasitics -placement
+    puts [format "clock %s root %s: hold slack of %s %.1f ps before, %.1f ps after" $clock [$best getName] $inputs \
+      $before [input_hold_slack $inputs]]
+  }
 }
 
 # The delay cells that balance a clock come in steps of about 30 ps and stop up to one step late, so each is then

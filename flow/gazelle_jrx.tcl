@@ -77,6 +77,11 @@ set block_balance_buffers {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_7
   BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set clock_cluster_size 24
 set clock_cluster_diameter 20
+# Each rx_clk reaches only its lane's clock pin, and the lane hangs its PHY capture registers on that pin, so the
+# root buffer that the tree builder gives it is swapped for the cell that leaves the PHY inputs the most hold slack.
+set fast_block_clocks {rx_clk0 phy_data0* rx_clk1 phy_data1* rx_clk2 phy_data2* rx_clk3 phy_data3*}
+set fast_clock_drivers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # power recovery after routing
 # The top keeps its drive strengths after routing: downsizing saved 6 uW of its own logic on release 1.1, and on the
