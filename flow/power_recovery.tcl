@@ -389,33 +389,31 @@ if {$recovery_downsize} {
   set resized [recover size $targets]
 }
 
-# incremental route of the resized cells
-set touched {}
-if {[llength $resized]} {
-  # The edits are undone and made again inside the incremental session, which follows only what changes in it.
-  foreach change $resized {
-    lassign $change inst old
-    set new([$inst getName]) [$inst getMaster]
+# incremental route of changed cells
+# The edits are undone and made again inside the incremental session, which follows only what changes in it. Only
+# the changed cells may move, since every other cell is locked while the placement is made legal.
+proc route_changes {changes} {
+  global block build routing_layers fill_cells
+  foreach change $changes {
+    lassign $change inst old new
     $inst swapMaster $old
   }
   remove_fillers
   global_route -start_incremental
-  foreach change $resized {
-    set inst [lindex $change 0]
-    $inst swapMaster $new([$inst getName])
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
+  set touched {}
+  set moved {}
+  foreach change $changes {
+    lassign $change inst old new
+    $inst swapMaster $new
+    dict set moved $inst 1
+    foreach net [cell_nets [list $inst]] {
+      dict set touched [$net getName] $net
     }
   }
-
-  # Only the resized cells may move, since every other cell is locked while the placement is made legal.
   set statuses {}
   foreach inst [$block getInsts] {
     dict set statuses $inst [$inst getPlacementStatus]
-    if {![info exists new([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $moved $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -442,6 +440,160 @@ if {[llength $resized]} {
     error "antenna violations after the power recovery"
   }
   filler_placement $fill_cells
+  return [dict size $touched]
+}
+
+# Extraction of the routed wires, as for sign-off, into this session. The cut resistances are set in ohms for the
+# extractor and put back afterwards, because the estimates read the kit's kilohms.
+proc extract_routed {} {
+  global platform build corners
+  set rc_file [open $platform/setRC.tcl]
+  set rc_text [read $rc_file]
+  close $rc_file
+  set kept {}
+  foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $rc_text] {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    lappend kept $cut [$cut getResistance]
+    $cut setResistance [expr {$kilohms * 1000.0}]
+  }
+  define_process_corner -ext_model_index 0 rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_4_power_check.spef
+  foreach {cut resistance} $kept {
+    $cut setResistance $resistance
+  }
+  if {[llength $corners] > 1} {
+    foreach scene $corners {
+      read_spef -corner $scene $build/5_4_power_check.spef
+    }
+  } else {
+    read_spef $build/5_4_power_check.spef
+  }
+}
+
+# Ends that lost slack on the new wires
+# The rerouted nets move their neighbours' coupling, which the parasitics from before the change do not show. The
+# layout is therefore extracted here before the resized cells go in and again after their route, and the
+# difference is added to the slack on the stage's parasitics, so that the extractor's own offset from sign-off
+# cancels. An end may not fall below its margin, or below where it stood if it was already under it.
+proc lost_paths {} {
+  global unchanged extracted_before ends_before recovery_setup_margin recovery_hold_margin
+  set lost {}
+  foreach side {max min} margin [list $recovery_setup_margin $recovery_hold_margin] {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max [expr {$margin + 40.0}]] {
+      set end [get_full_name [get_property $path endpoint]]
+      set after [get_property $path slack]
+      set estimate $after
+      if {[dict exists $unchanged($side) $end] && [dict exists $extracted_before($side) $end]} {
+        set estimate [expr {[dict get $unchanged($side) $end] + $after - [dict get $extracted_before($side) $end]}]
+      }
+      set floor $margin
+      if {[dict exists $ends_before($side) $end]} {
+        set floor [expr {min($floor, [dict get $ends_before($side) $end])}]
+      }
+      if {$estimate < $floor - 0.01} {
+        lappend lost [list $path $side $end $estimate $floor]
+      }
+    }
+  }
+  return $lost
+}
+
+# changes whose nets run within a micron of a net of the path, or lie on it
+proc changes_near {changes path} {
+  global block
+  set bins {}
+  foreach point [get_property $path points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if {$net eq ""} {
+      continue
+    }
+    set net [$block findNet [string map {\\ {}} [get_full_name $net]]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      set bins [dict merge $bins [guide_bins $net 1]]
+    }
+  }
+  set near {}
+  foreach change $changes {
+    foreach net [cell_nets [list [lindex $change 0]]] {
+      if {[llength [lmap key [dict keys [guide_bins $net 0]] {expr {[dict exists $bins $key] ? 1 : [continue]}}]]} {
+        lappend near $change
+        break
+      }
+    }
+  }
+  return $near
+}
+
+set touched 0
+set check_rounds 0
+set lost_count 0
+set undone_count 0
+if {[llength $resized]} {
+  set changes [lmap change $resized {list {*}$change [[lindex $change 0] getMaster]}]
+  foreach change $changes {
+    lassign $change inst old new
+    $inst swapMaster $old
+  }
+  foreach side {max min} margin [list $recovery_setup_margin $recovery_hold_margin] {
+    set unchanged($side) [slack_ends $side [expr {$margin + 60.0}]]
+  }
+  extract_routed
+  foreach side {max min} margin [list $recovery_setup_margin $recovery_hold_margin] {
+    set extracted_before($side) [slack_ends $side [expr {$margin + 60.0}]]
+  }
+  set touched [route_changes $changes]
+
+  # Each round gives back the changes near the paths that lost, and routes them again. Where none lies near, every
+  # change is given back, and a loss that still stands then stops the stage.
+  for {set check_rounds 1} {$check_rounds <= 3} {incr check_rounds} {
+    extract_routed
+    set lost [lost_paths]
+    foreach item $lost {
+      lassign $item path side end estimate floor
+      puts [format "after routing: %s %s at %.1f ps, under %.1f ps" $end [expr {$side eq "min" ? "hold" : "setup"}] \
+        $estimate $floor]
+    }
+    if {![llength $lost]} {
+      break
+    }
+    incr lost_count [llength $lost]
+    set undo {}
+    foreach item $lost {
+      foreach change [changes_near $changes [lindex $item 0]] {
+        if {[lsearch -exact $undo $change] < 0} {
+          lappend undo $change
+        }
+      }
+    }
+    if {![llength $undo]} {
+      if {![llength $changes]} {
+        error "[llength $lost] ends under their margin after the power recovery, with every change given back"
+      }
+      set undo $changes
+    }
+    set changes [lmap change $changes {expr {[lsearch -exact $undo $change] < 0 ? $change : [continue]}}]
+    incr undone_count [llength $undo]
+    puts "after routing: [llength $lost] ends under their margin, [llength $undo] changes near them given back"
+    route_changes [lmap change $undo {
+      lassign $change inst old new
+      list $inst $new $old
+    }]
+  }
+  if {$check_rounds > 3} {
+    error "ends still under their margin after three rounds of giving back changes"
+  }
+  set resized [lmap change $changes {lrange $change 0 1}]
+
+  # the stage report stays on the parasitics of the stage's input, as before the check
+  if {[llength $corners] > 1} {
+    foreach scene $corners {
+      read_spef -corner $scene $build/5_2_route.spef
+    }
+  } else {
+    read_spef $build/5_2_route.spef
+  }
 }
 
 global_connect
@@ -451,7 +603,9 @@ set stage 5_4_power
 source flow/report_stage.tcl
 set report [open $build/reports/5_4_power.rpt a]
 puts $report [format "threshold voltage swaps %d, downsized cells %d, rerouted nets %d" \
-  [llength $swapped] [llength $resized] [dict size $touched]]
+  [llength $swapped] [llength $resized] $touched]
+puts $report [format "after routing: %d extracted checks, %d ends under their margin, %d changes given back" \
+  $check_rounds $lost_count $undone_count]
 close $report
 
 write_db $build/5_4_power.odb
