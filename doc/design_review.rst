@@ -421,11 +421,16 @@ run of commit ``31c2044`` (run record "Release 1.2").
        path is routed again and takes 6 ps from it, which leaves that path
        2 ps under the margin.
      - low
-     - Not changed in this release. The final stage extracts the routed
-       lane again and sign-off times hold on that extraction, so such a loss
-       cannot pass unseen. Only the lane downsizes cells.
-     - release run, sign-off's hold at FF
-     - open. The lane's hold at FF is +4.1 ps at sign-off.
+     - The stage extracts the layout before the resized cells go in and
+       again after their route, and an end that falls below its margin, or
+       below where it stood, at setup or hold gets back the changes near its
+       path, which are routed again and checked once more. Only the lane
+       downsizes cells.
+     - the stage's report line "after routing" (run records "Power recovery
+       after routing", section "Check after the incremental route", and "PHY
+       input hold at the capture clock")
+     - fixed in release 1.5. On the lane no end fell under its margin after
+       the route.
    * - G4
      - The top's outline table and the lane's floorplan figures still used a
        140 x 70 um lane.

@@ -461,6 +461,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 51,271
+   * - :doc:`phy_hold`, lane
+     - ``jrx_lane``
+     - final layout at 4 threads, sign-off slack, clocks, electrical and power
+     - +44.2
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 6,192
+   * - :doc:`phy_hold`, top
+     - ``gazelle_jrx``
+     - final layout at 4 threads on that lane, sign-off slack, clocks and electrical
+     - +92.0
+     - 0
+     - +7.7
+     - none
+     - 0
+     - 51,249
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,

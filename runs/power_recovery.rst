@@ -185,6 +185,49 @@ The whole sign-off run of that layout (``signoff run signoff/jrx_lane.toml
 the workload against the keep trial above (24.206 mW) and kept the lane at
 53.0% utilization.
 
+Check after the incremental route
+---------------------------------
+
+The keep-out above guards only the nets of each end's worst path, and the
+stage used to time on the parasitics from before the change, so a resized cell
+beside a second path of an end could take its hold unseen until the final
+extraction. The stage now extracts the routed layout in its own session twice:
+before the resized cells go in, with every other change made, and after their
+incremental route. For each end the difference between the two is added to the
+slack on the stage's own parasitics, which cancels the offset of the router's
+extractor from sign-off's. An end may not fall below its margin, or below where
+it stood if it was already under it, at either setup or hold. Where one does,
+the resized cells whose route guides lie within a micron of a net of its path
+are given back and routed again, and the check is repeated, up to three rounds.
+Where no change lies near, every change is given back, and a loss that still
+stands stops the stage. The stage report records the rounds, the ends found
+and the changes given back.
+
+On this branch's lane (run record "PHY input hold at the capture clock") the
+stage resized 77 cells, routed 117 nets again and found no end under its
+margin::
+
+   threshold voltage swaps 2823, downsized cells 77, rerouted nets 117
+   after routing: 1 extracted checks, 0 ends under their margin, 0 changes given back
+
+The first build of that record's branch resized 136 cells, routed 198 nets and
+found none either. The top downsizes nothing, so it routes nothing again and
+the check does not run there.
+
+The check was also seen to act. A probe copy of the stage, run outside make on
+the same lane's ``5_3_offsets.odb`` with every end's floor set to 0.5 ps under
+where it stood, resized 77 cells and then found and gave back::
+
+   after routing: 40 ends under their margin, 68 changes near them given back
+   after routing: 10 ends under their margin, 9 changes near them given back
+   Error: probe_loss.tcl, 598 10 ends under their margin after the power recovery, with every change given back
+
+Giving a change back restores the cell but not the wires of its nets, which
+are routed afresh, so the last 10 ends stayed up to 0.6 ps under that floor,
+and the probe stopped as the stage would. With the real floors the stage found
+no end under its margin. The copy differs from the stage in that one line and
+was not committed.
+
 Not run or open
 ---------------
 
