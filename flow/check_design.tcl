@@ -81,7 +81,8 @@ foreach net {VDD VSS} {
 }
 
 # clock gates open in shift
-# A test enable may reach scan_en through buffers and pairs of inverters only.
+# A test enable may reach scan_en through buffers and pairs of inverters only, the kit's clock inverters among them,
+# which timing-driven placement uses when it rebuffers scan_en.
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 foreach inst [$block getInsts] {
   if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
@@ -97,7 +98,7 @@ foreach inst [$block getInsts] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^(?:CK)?(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
       break
     }
     set inverted [expr {$inverted ^ ($kind eq "INV")}]
