@@ -32,13 +32,10 @@ set sram_pin_shift 0.024
 set sram_strap_offset 4.0
 
 # scan chains
-# The core_clk chains of the top run through the strip beside each lane and on into the lane's own chain.
+# Chains 0 to 7 are the lanes' own, wired from port to port in the RTL. The top's flops form chain 8, which crosses
+# from cfg_clk to core_clk through a lock-up latch.
 set scan_chains {
-  {0 core_clk u_lane0/scan_in[0]}
-  {1 core_clk u_lane1/scan_in[0]}
-  {2 core_clk u_lane2/scan_in[0]}
-  {3 core_clk u_lane3/scan_in[0]}
-  {8 cfg_clk scan_out[8]}
+  {8 {cfg_clk core_clk} scan_out[8]}
 }
 
 # power grid

@@ -28,9 +28,11 @@ set macro_orientations {R0 MY}
 set west_ports {phy_data* rx_clk rx_rst_n}
 
 # scan chains
+# Each entry is a chain, its clocks in chain order and its output. The core_clk flops are shared out so that both
+# chains come out equal, and chain 1 crosses from rx_clk to core_clk through a lock-up latch.
 set scan_chains {
   {0 core_clk scan_out[0]}
-  {1 rx_clk scan_out[1]}
+  {1 {rx_clk core_clk} scan_out[1]}
 }
 
 # power grid

@@ -18,6 +18,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_skip_pattern {*.hold_stage*}
 set scan_sync_pattern {*.first_stage*}
 set scan_band 10.0
+# transparent while its clock is low
+set scan_lockup_latch DLLx1_ASAP7_75t_R
 set clock_gate_pattern ICG*
 set clock_gate_test_pin SE
 

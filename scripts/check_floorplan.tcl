@@ -178,6 +178,8 @@ proc next_stop {net} {
         set pin [[$iterm getMTerm] getName]
         if {[regexp {^SDFH} [$master getName]] && $pin eq "SI"} {
           return [list flop $inst]
+        } elseif {[string match $scan_lockup_latch [$master getName]] && $pin eq "D"} {
+          return [list latch $inst]
         } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
           return [list block [[$inst findITerm "scan_out\[$index\]"] getNet]]
         } elseif {[regexp {^(BUF|INV)} [$master getName]] && [$iterm isInputSignal]} {
@@ -195,6 +197,7 @@ foreach chain $scan_chains {
   set index [lindex $chain 0]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
+  set latches 0
   set end "nothing"
   while {$net ne "NULL" && $length <= [llength $cells]} {
     lassign [next_stop $net] kind target
@@ -202,6 +205,9 @@ foreach chain $scan_chains {
       dict set chained [$target getName] $index
       incr length
       set net [[$target findITerm QN] getNet]
+    } elseif {$kind eq "latch"} {
+      incr latches
+      set net [[$target findITerm Q] getNet]
     } elseif {$kind eq "block"} {
       set net $target
     } else {
@@ -209,7 +215,10 @@ foreach chain $scan_chains {
       break
     }
   }
-  lappend notes "scan chain $index: $length flops, ends at $end"
+  lappend notes "scan chain $index: $length flops, $latches lock-up latches, ends at $end"
+  if {$latches != [llength [lindex $chain 1]] - 1} {
+    lappend failures "scan chain $index has $latches lock-up latches for [llength [lindex $chain 1]] clocks"
+  }
   if {$end ne "scan_out\[$index\]" || $length == 0} {
     lappend failures "scan chain $index from scan_in\[$index\] ends at $end after $length flops"
   }
