@@ -93,12 +93,12 @@ set axi_outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arr
 if {$mode eq "shift"} {
   foreach lane {0 1 2 3} {
     port_budget input $rx_edge($lane) 4000 [get_ports "phy_data$lane* scan_in\[[expr {4 + $lane}]\]"]
-    port_budget output $rx_edge($lane) 4000 [get_ports "scan_out\[[expr {4 + $lane}]\]"]
   }
   port_budget input $core_edge 4000 [get_ports {sysref scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-  port_budget output $core_edge 4000 [get_ports {out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+  port_budget output $core_edge 4000 [get_ports {out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
   port_budget input $cfg_edge 4000 [concat $axi_inputs [get_ports {scan_in[8]}]]
-  port_budget output $cfg_edge 4000 [concat $axi_outputs [get_ports {scan_out[8]}]]
+  port_budget output $cfg_edge 4000 $axi_outputs
 } else {
   foreach lane {0 1 2 3} {
     port_budget input $rx_edge($lane) 630 [get_ports phy_data$lane*]
@@ -123,13 +123,11 @@ if {$mode ne "shift"} {
 # scan ports outside shift
 if {$mode ne "shift"} {
   port_budget input $core_edge 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-  port_budget output $core_edge 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+  port_budget output $core_edge 0 [get_ports scan_out*]
   foreach lane {0 1 2 3} {
     port_budget input $rx_edge($lane) 0 [get_ports "scan_in\[[expr {4 + $lane}]\]"]
-    port_budget output $rx_edge($lane) 0 [get_ports "scan_out\[[expr {4 + $lane}]\]"]
   }
   port_budget input $cfg_edge 0 [get_ports {scan_in[8]}]
-  port_budget output $cfg_edge 0 [get_ports {scan_out[8]}]
 }
 if {$mode eq "layout"} {
   # scan_en switches only between shift and capture under the 10 ns test clock, so it is bounded by the shift period

@@ -61,10 +61,14 @@ set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
 # elastic fifo crossing
 # the pointers cross in Gray code and the slip event as a toggle, each through a two-flop synchronizer, and a fifo word
 # is read only after its write pointer has passed both flops, so one core period bounds every path between the clocks
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks rx_clk]
-set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+# shift keeps no exception here, because its only path between the clocks is chain 1's step from rx_clk to core_clk
+# through the lock-up latch, which is timed for setup and hold like any other chain path
+if {$mode ne "shift"} {
+  set_max_delay -ignore_clock_latency 888.9 -from [get_clocks rx_clk] -to [get_clocks core_clk]
+  set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks rx_clk]
+  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+}
 
 # port budgets
 source /opt/signoff/sdc.tcl
@@ -79,8 +83,7 @@ proc port_budget {direction edge latest ports} {
 if {$mode eq "shift"} {
   port_budget input $rx_edge 4000 [get_ports {phy_data* scan_in[1]}]
   port_budget input $core_edge 4000 [get_ports {ctl_* scan_in[0]}]
-  port_budget output $rx_edge 4000 [get_ports {scan_out[1]}]
-  port_budget output $core_edge 4000 [get_ports {lane_* sts_* scan_out[0]}]
+  port_budget output $core_edge 4000 [get_ports {lane_* sts_* scan_out[0] scan_out[1]}]
 } else {
   # the top gives its PHY ports 630 ps of rx_clk and spends up to 70 ps more on its port buffer, hold buffers and the
   # wire to the west pins, and on core_clk it keeps 500 ps for its own side of every lane port
@@ -93,8 +96,7 @@ if {$mode eq "shift"} {
 if {$mode ne "shift"} {
   port_budget input $core_edge 0 [get_ports {scan_in[0]}]
   port_budget input $rx_edge 0 [get_ports {scan_in[1]}]
-  port_budget output $core_edge 0 [get_ports {scan_out[0]}]
-  port_budget output $rx_edge 0 [get_ports {scan_out[1]}]
+  port_budget output $core_edge 0 [get_ports {scan_out[0] scan_out[1]}]
 }
 if {$mode eq "layout"} {
   # scan_en switches only between shift and capture under the 10 ns test clock, so it is bounded by the shift period
