@@ -89,12 +89,14 @@ check-reset: $(check_cells)
 	  $(CHECK_BUILD)/reset/$(run).log)
 
 # shift through every chain of the stitched layouts
+# the longest chain sets the shift cycles of every pattern, so it may lie at most 10% above the mean
+scan_balance := --max-over-mean 10
 check-scan: check-netlists $(check_cells)
 	@rm -rf $(CHECK_BUILD)/scan && mkdir -p $(CHECK_BUILD)/scan/jrx_lane $(CHECK_BUILD)/scan/gazelle_jrx
-	-python3 scripts/scan_chains.py --netlist $(CHECK_BUILD)/jrx_lane/jrx_lane.v --top jrx_lane --chains 2 \
+	-python3 scripts/scan_chains.py --netlist $(CHECK_BUILD)/jrx_lane/jrx_lane.v --top jrx_lane --chains 2 $(scan_balance) \
 	  --table $(CHECK_BUILD)/scan/jrx_lane.json --include $(CHECK_BUILD)/scan/jrx_lane/chains.svh \
 	  > $(CHECK_BUILD)/scan/jrx_lane_chains.log
-	-python3 scripts/scan_chains.py --netlist $(CHECK_BUILD)/gazelle_jrx/gazelle_jrx.v --top gazelle_jrx --chains 9 \
+	-python3 scripts/scan_chains.py --netlist $(CHECK_BUILD)/gazelle_jrx/gazelle_jrx.v --top gazelle_jrx --chains 9 $(scan_balance) \
 	  --block 'u_lane[0-3]' $(CHECK_BUILD)/scan/jrx_lane.json --table $(CHECK_BUILD)/scan/gazelle_jrx.json \
 	  --include $(CHECK_BUILD)/scan/gazelle_jrx/chains.svh > $(CHECK_BUILD)/scan/gazelle_jrx_chains.log
 	-$(call check_simulate,scan_shift_tb,$(check_cells) $(check_sram) $(CHECK_BUILD)/jrx_lane/jrx_lane.v \

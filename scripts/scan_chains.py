@@ -7,8 +7,9 @@ import sys
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDFH")
+LOCKUP_LATCH = re.compile(r"^DLL")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(CK)?INV")
 CLOCK_GATE = re.compile(r"^ICG")
 OUTPUTS = ("Y", "GCLK", "L", "H")
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
@@ -81,6 +82,8 @@ class Netlist:
                 cell = self.cells[instance]
                 if SCAN_FLOP.match(cell) and pin == "SI":
                     found.append(("flop", instance, None, inverted))
+                elif LOCKUP_LATCH.match(cell) and pin == "D":
+                    found.append(("latch", instance, None, inverted))
                 elif instance in blocks and pin.startswith("scan_in["):
                     found.append(("block", instance, pin, inverted))
                 elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A" and (instance, "Y") in self.pins:
@@ -106,6 +109,20 @@ class Netlist:
             inverted ^= bool(INVERTER.match(cell))
             net = self.pins[(driver, "A")]
         raise ValueError(f"net {net} loops back on itself")
+
+    def clock_root(self, instance):
+        """Follows a clock pin back through the tree and clock gates to its port, with its polarity."""
+        net = self.pins[(instance, "CLK")]
+        inverted = False
+        for _ in range(100):
+            driver, net, flipped = self.back(net)
+            inverted ^= flipped
+            if driver is None:
+                return net, inverted
+            if not CLOCK_GATE.match(self.cells[driver]):
+                return driver, inverted
+            net = self.pins[(driver, "CLK")]
+        raise ValueError(f"clock of {instance} passes more than 100 clock gates")
 
 
 def gating(netlist, flops, scan_enable):
@@ -135,7 +152,10 @@ def trace(netlist, chains, blocks):
         inverted = False
         path = []
         flops = []
+        latches = []
         behind_gates = 0
+        previous = None
+        latched = False
         while True:
             try:
                 kind, name, pin, inverting = netlist.follow(net, blocks)
@@ -147,22 +167,38 @@ def trace(netlist, chains, blocks):
                     raise ValueError(f"chain {index} ends at {name}")
                 break
             if kind == "flop":
+                # a step between clock trees must pass a lock-up latch on the clock of the flop before it
+                if previous is not None and not latched and \
+                        netlist.clock_root(name) != netlist.clock_root(previous):
+                    raise ValueError(f"chain {index} steps from {previous} to {name} on another clock "
+                                     f"without a lock-up latch")
                 length += 1
                 flops.append(name)
                 inverted = not inverted
                 net = netlist.pins[(name, "QN")]
+                previous = name
+                latched = False
+            elif kind == "latch":
+                if previous is None or latched or netlist.clock_root(name) != netlist.clock_root(previous):
+                    raise ValueError(f"chain {index}: lock-up latch {name} is not clocked by the flop before it")
+                latches.append(name)
+                net = netlist.pins[(name, "Q")]
+                latched = True
             else:
                 block_chain = int(pin[len("scan_in["):-1])
                 inner = blocks[name][block_chain]
                 length += inner["length"]
                 behind_gates += inner["gated"]
                 inverted ^= inner["inverted"]
+                latches += [f"{name}/{latch}" for latch in inner["latches"]]
+                previous = None
+                latched = False
                 path.append(f"{name} chain {block_chain}")
                 net = netlist.pins[(name, f"scan_out[{block_chain}]")]
             if length > 1_000_000:
                 raise ValueError(f"chain {index} loops")
         table[index] = {"length": length, "inverted": inverted, "through": path, "flops": flops,
-                         "gated": behind_gates}
+                         "gated": behind_gates, "latches": latches}
     return table
 
 
@@ -171,6 +207,8 @@ def main():
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--max-over-mean", type=float, required=True, metavar="PERCENT",
+                        help="how far the longest chain may lie above the mean length")
     parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("PATTERN", "TABLE"),
                         help="instances of a hardened block and the chain table of its own netlist")
     parser.add_argument("--table", type=pathlib.Path, required=True)
@@ -206,19 +244,33 @@ def main():
     lengths = ", ".join(str(table[index]["length"]) for index in range(arguments.chains))
     inversions = ", ".join(str(int(table[index]["inverted"])) for index in range(arguments.chains))
     behind_gates = ", ".join(str(table[index]["gated"]) for index in range(arguments.chains))
+    latch_counts = ", ".join(str(len(table[index]["latches"])) for index in range(arguments.chains))
     arguments.include.write_text(
         f"localparam int CHAINS = {arguments.chains};\n"
         f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n"
         f"localparam bit CHAIN_INVERTED [CHAINS] = '{{{inversions}}};\n"
-        f"localparam int CHAIN_GATED [CHAINS] = '{{{behind_gates}}};\n")
+        f"localparam int CHAIN_GATED [CHAINS] = '{{{behind_gates}}};\n"
+        f"localparam int CHAIN_LATCHES [CHAINS] = '{{{latch_counts}}};\n")
     for index in range(arguments.chains):
         chain = table[index]
         through = f", through {', '.join(chain['through'])}" if chain["through"] else ""
+        latches = f", lock-up latches {', '.join(chain['latches'])}" if chain["latches"] else ""
         print(f"{arguments.top} chain {index}: {chain['length']} flops, {chain['gated']} behind clock gates, "
-              f"{'inverted' if chain['inverted'] else 'not inverted'}{through}")
+              f"{'inverted' if chain['inverted'] else 'not inverted'}{through}{latches}")
     print(f"{arguments.top}: {gates} clock gates, each with its test enable on {arguments.scan_enable}, "
           f"{len(gated)} of its own chain flops behind {len(set(gated.values()))} of them")
     print(f"{arguments.top}: {len(spares)} spare flops, none in a chain")
+
+    # balance
+    longest = max(chain["length"] for chain in table.values())
+    mean = sum(chain["length"] for chain in table.values()) / arguments.chains
+    bound = mean * (1 + arguments.max_over_mean / 100)
+    print(f"{arguments.top}: longest chain {longest} flops, {longest / mean - 1:.1%} above the mean of {mean:.1f}, "
+          f"bound {bound:.1f} ({arguments.max_over_mean:g}% above the mean), {longest} shift cycles per pattern")
+    if longest > bound:
+        print(f"FAIL: scan chains of {arguments.top}: the longest chain holds {longest} flops, above the bound "
+              f"of {bound:.1f}")
+        sys.exit(1)
     print(f"PASS: {arguments.chains} scan chains of {arguments.top} traced")
 
 

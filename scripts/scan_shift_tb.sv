@@ -65,14 +65,14 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (mismatches[chain] || early[chain]) begin
         failed++;
-        $display("chain %0d: %0d flops, %0d behind clock gates, %0d of %0d bits wrong%s", chain,
-                 CHAIN_LENGTH[chain], CHAIN_GATED[chain], mismatches[chain], PATTERN_BITS,
-                 early[chain] ? ", data one edge early" : "");
+        $display("chain %0d: %0d flops, %0d lock-up latches, %0d behind clock gates, %0d of %0d bits wrong%s",
+                 chain, CHAIN_LENGTH[chain], CHAIN_LATCHES[chain], CHAIN_GATED[chain], mismatches[chain],
+                 PATTERN_BITS, early[chain] ? ", data one edge early" : "");
       end
       else
-        $display("chain %0d: %0d flops, %0d behind clock gates, %0d bits after exactly %0d edges%s", chain,
-                 CHAIN_LENGTH[chain], CHAIN_GATED[chain], PATTERN_BITS, CHAIN_LENGTH[chain],
-                 CHAIN_INVERTED[chain] ? ", inverted" : "");
+        $display("chain %0d: %0d flops, %0d lock-up latches, %0d behind clock gates, %0d bits after exactly %0d edges%s",
+                 chain, CHAIN_LENGTH[chain], CHAIN_LATCHES[chain], CHAIN_GATED[chain], PATTERN_BITS,
+                 CHAIN_LENGTH[chain], CHAIN_INVERTED[chain] ? ", inverted" : "");
     end
     if (failed) begin
       $error("%0d scan chains failed", failed);
