@@ -61,14 +61,18 @@ set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
 # elastic fifo crossing
 # the pointers cross in Gray code and the slip event as a toggle, each through a two-flop synchronizer, and a fifo word
 # is read only after its write pointer has passed both flops, so one core period bounds every path between the clocks
-# shift keeps no exception here, because its only path between the clocks is chain 1's step from rx_clk to core_clk
-# through the lock-up latch, which is timed for setup and hold like any other chain path
-if {$mode ne "shift"} {
-  set_max_delay -ignore_clock_latency 888.9 -from [get_clocks rx_clk] -to [get_clocks core_clk]
-  set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks rx_clk]
-  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+# The timer keeps the checks on the flops' D pins in shift, although scan_en selects their scan inputs, so the bound
+# holds there too, but from the rx_clk flip-flops only. Chain 1's step from rx_clk to core_clk starts at its lock-up
+# latch and is therefore timed for setup and hold like every other chain path.
+if {$mode eq "shift"} {
+  set rx_launch [all_registers -clock rx_clk -edge_triggered]
+} else {
+  set rx_launch [get_clocks rx_clk]
 }
+set_max_delay -ignore_clock_latency 888.9 -from $rx_launch -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from $rx_launch -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # port budgets
 source /opt/signoff/sdc.tcl

@@ -52,13 +52,13 @@ if {$tree_built} {
 
 # lane crossings
 # Each lane's elastic FIFO crossing carries the bound of the lane's own constraints, since the
-# top's constraints never see the registers behind the lane's pins. Shift keeps none, as in the lane.
-if {$mode ne "shift"} {
-  foreach index {0 1 2 3} {
-    set rx_clock [get_clocks rx_clk$index]
-    set_max_delay -ignore_clock_latency 888.9 -from $rx_clock -to [get_clocks core_clk]
-    set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to $rx_clock
-    set_false_path -hold -from $rx_clock -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks core_clk] -to $rx_clock
-  }
+# top's constraints never see the registers behind the lane's pins. In shift it starts at the
+# rx_clk flip-flops only, as in the lane, so the chains' lock-up latches are timed.
+foreach index {0 1 2 3} {
+  set rx_clock [get_clocks rx_clk$index]
+  set rx_launch [expr {$mode eq "shift" ? [all_registers -clock $rx_clock -edge_triggered] : $rx_clock}]
+  set_max_delay -ignore_clock_latency 888.9 -from $rx_launch -to [get_clocks core_clk]
+  set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to $rx_clock
+  set_false_path -hold -from $rx_launch -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to $rx_clock
 }
