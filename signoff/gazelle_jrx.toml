@@ -32,10 +32,15 @@ gds = "build/gazelle_jrx/gazelle_jrx.gds"
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, "u_lane*/scan_in[0]" = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the chains, so the scan ports are tied low in the RTL and in the synthesized netlist, and each core_clk chain of the top now ends on its lane's first scan input, which the RTL takes straight from scan_in and which the lane ignores while scan_en is low"
+reason = "the layout flow swaps the top's flops for scan flops and stitches them into chain 8, so scan_out[8] is tied low in the RTL and in the synthesized netlist; chains 0 to 7 are the lanes' own, wired from port to port in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch of chain 8 where it steps from the cfg_clk flops to the core_clk flops, clocked by cfg_clk and open while cfg_clk is low, so the core_clk flop after it meets hold in shift whatever the skew between the two trees; only the scan input of that flop reads it, which scan_en = 0 deselects outside shift"
 
 # unused AXI bits
 [[allow]]
@@ -65,7 +70,7 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 modes = ["func"]
-reason = "the lanes' rx_clk chains start at the scan_in port, which carries nothing outside shift, and inside each lane scan_en = 0 selects the functional input of every scan flop"
+reason = "every lane chain starts at a scan_in port, which carries nothing outside shift, and inside each lane scan_en = 0 selects the functional input of every scan flop"
 
 # power at the workload, SRAMs aside, at least 20% below release 1.1
 # Release 1.1 drew 141.81 mW with its lanes. Aside are the four deskew SRAMs (17.20 mW) and the lanes' sixteen

@@ -53,7 +53,12 @@ load_ff = 10.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches both chains, so the scan ports are tied low in the RTL and in the synthesized netlist"
+reason = "the layout flow swaps the flops for scan flops and stitches both chains, chain 1 through a lock-up latch, so the scan ports are tied low in the RTL and in the synthesized netlist"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch of chain 1 where it steps from the rx_clk flops to the core_clk flops, clocked by rx_clk and open while rx_clk is low, so the core_clk flop after it meets hold in shift whatever the skew between the two trees; only the scan input of that flop reads it, which scan_en = 0 deselects outside shift"
 
 # crossings
 [[crossing]]
