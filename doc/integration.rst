@@ -384,35 +384,45 @@ are not in the chains. Clock gates are enabled by ``scan_en`` during shift.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 48 28
+   :widths: 10 22 40 10 18
 
    * - Chain
-     - Clock
+     - Clocks in chain order
      - Contents
      - Flops
+     - Lock-up latch
    * - 0 to 3
      - ``core_clk``
-     - a segment of top flops, then lane N's chain 0
-     - 5,704, 5,704, 5,704 and 5,701
+     - lane N's chain 0
+     - 3,021
+     - none
    * - 4 to 7
-     - ``rx_clkN``
+     - ``rx_clkN``, ``core_clk``
      - lane N's chain 1
-     - 593 each
+     - 3,021
+     - ``u_laneN/scan_lockup_1_1``
    * - 8
-     - ``cfg_clk``
-     - the top's ``cfg_clk`` flops
-     - 465
+     - ``cfg_clk``, ``core_clk``
+     - the top's 465 ``cfg_clk`` flops, then its 1,017 ``core_clk`` flops
+     - 1,482
+     - ``scan_lockup_8_1``
 
-``scan_in[N]`` and ``scan_out[N]`` belong to chain N. The lane's chains 0 and
-1 hold 5,449 and 593 flops. The lengths were counted by
-``scripts/scan_chains.py`` on the netlists of the release run of commit
-``90d0e9f`` (run record "Release 1.3"), where a scan shift through every chain
-passed, and no spare flop sits in a chain. The same script gives the length and polarity of each chain of the
-delivered netlist for the test program.
+``scan_in[N]`` and ``scan_out[N]`` belong to chain N. A pattern takes 3,021
+shift cycles, against 5,704 in release 1.4, whose chains 0 to 3 held 5,704,
+5,704, 5,704 and 5,701 flops, chains 4 to 7 held 593 and chain 8 held 465. A
+lock-up latch is transparent while its clock is low and adds no shift cycle,
+so each bit appears at ``scan_out[N]`` exactly as many edges after it enters
+as the chain has flops. The lengths, latches and polarities were counted by
+``scripts/scan_chains.py`` on the netlists of the run in run record "Balanced
+scan chains", where a scan shift through every chain passed, and no spare
+flop sits in a chain. The same script gives the length and polarity of each
+chain of the delivered netlist for the test program.
 
-In ``shift`` the scan ports have 4 ns of the 10 ns period as their budget, on
-the clock of their chain and counted from its mean arrival, like the
-functional ports. ``scan_en`` is held at 1 there and at 0 in ``func``, so
+In ``shift`` the scan ports have 4 ns of the 10 ns period as their budget,
+counted from the mean arrival of the clock of the first flop behind a
+``scan_in`` port or of the last flop before a ``scan_out`` port, like the
+functional ports, so every ``scan_out`` port is timed on ``core_clk``.
+``scan_en`` is held at 1 there and at 0 in ``func``, so
 neither mode times its change. The layout bounds the path from the
 ``scan_en`` pin to every flop and clock gate at 6 ns, the shift period less
 the 4 ns port budget. The chip must therefore change ``scan_en`` at the pin at

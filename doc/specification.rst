@@ -636,19 +636,49 @@ Scan
 ----
 
 There are two modes, ``func`` and ``shift``. In ``shift`` all clock pins run
-at 100 MHz, ``scan_en`` and ``test_mode`` are held at 1, and only chain paths
-are timed. Clock gates take ``scan_en`` on their test enable. Chains are
-stitched in the flow, and in the RTL the lane's ``scan_out`` is tied low.
+at 100 MHz, ``scan_en`` and ``test_mode`` are held at 1, and every flop
+shifts through its scan input. Clock gates take ``scan_en`` on their test
+enable. Chains are stitched in the flow in the order of placement, and in the
+RTL the scan outputs are tied low.
 
-======  =========  ==============  ============================================
-Level   Chain      Clock           Contents
-======  =========  ==============  ============================================
-lane    0          ``core_clk``    the lane's core flops
-lane    1          ``rx_clk``      the lane's ``rx`` flops
-top     0 to 3     ``core_clk``    a segment of top flops, then lane N chain 0
-top     4 to 7     ``rx_clkN``     lane N chain 1
-top     8          ``cfg_clk``     the top's ``cfg`` flops
-======  =========  ==============  ============================================
+Every pattern takes as many shift cycles as the longest chain has flops, so the
+top's nine chains are balanced: the longest may lie at most 10% above their
+mean. The 25,650 chain flops give a mean of 2,850 and a bound of 3,135 flops.
+Each lane has two chains of equal length, and the top's own flops form a
+chain of their own.
+
+======  =========  =========================  ====================================================  ======
+Level   Chain      Clocks in chain order      Contents                                              Flops
+======  =========  =========================  ====================================================  ======
+lane    0          ``core_clk``               the northern half of the lane's core flops            3,021
+lane    1          ``rx_clk``, ``core_clk``   the lane's 593 ``rx`` flops, a lock-up latch, the     3,021
+                                              other 2,428 core flops
+top     0 to 3     ``core_clk``               lane N chain 0                                        3,021
+top     4 to 7     ``rx_clkN``, ``core_clk``  lane N chain 1                                        3,021
+top     8          ``cfg_clk``, ``core_clk``  the top's 465 ``cfg`` flops, a lock-up latch, the     1,482
+                                              top's 1,017 core flops
+======  =========  =========================  ====================================================  ======
+
+A chain that passes from one clock tree to another does so through a lock-up
+latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is low). The latch
+is clocked by the flop before it and placed beside that flop, so the flop after
+it takes each bit half a shift period after its launch, whatever the skew
+between the two trees. The latch adds no shift cycle, and a chain's length is
+its flop count. There are five latches, ``scan_lockup_1_1`` in each lane and
+``scan_lockup_8_1`` in the top. In ``shift`` these steps are timed like every
+other chain path, for setup at SS and hold at FF, and no false path, maximum
+delay or clock group applies to them. The timer still checks the flops' data
+inputs in ``shift``, so the elastic FIFO's bound holds there as well, but only
+from the ``rx_clk`` flip-flops, which leaves out the latch. First synchronizer
+stages stand at the front of each clock's segment, so no segment ends on one.
+
+=====================  ================  ===========================================
+Release                Shift cycles      Longest chain
+=====================  ================  ===========================================
+1.4                    5,704             top chains 0 to 2 (a top segment, then lane
+                                         N's 5,449 core flops)
+1.5                    3,021             every lane chain, 6.0% above the mean
+=====================  ================  ===========================================
 
 Memories
 --------
