@@ -461,6 +461,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 51,271
+   * - :doc:`scan_chains`, lane, ``811897b``
+     - ``jrx_lane``
+     - final, sign-off timing and logic, electrical fails on ``core_rst_n``
+     - +45.1
+     - 0
+     - +8.5
+     - none
+     - 0
+     - 6,225
+   * - :doc:`scan_chains`, top, ``811897b``
+     - ``gazelle_jrx``
+     - final, sign-off timing, structure, crossings and equivalence, pass
+     - +91.7
+     - 0
+     - +5.8
+     - none
+     - 0
+     - 51,277
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
