@@ -24,7 +24,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # test pins
 if {$mode eq "shift"} {
-  # shift holds every flop on its scan input and the reset synchronizers released, so only chain paths are timed
+  # shift selects the scan input of every flop and holds the reset synchronizers released
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 } else {
