@@ -24,7 +24,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # test pins
 if {$mode eq "shift"} {
-  # shift holds every flop on its scan input and the reset synchronizers released, so only chain paths are timed
+  # shift selects the scan input of every flop and holds the reset synchronizers released
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 } else {
@@ -61,9 +61,17 @@ set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
 # elastic fifo crossing
 # the pointers cross in Gray code and the slip event as a toggle, each through a two-flop synchronizer, and a fifo word
 # is read only after its write pointer has passed both flops, so one core period bounds every path between the clocks
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks rx_clk] -to [get_clocks core_clk]
+# The timer keeps the checks on the flops' D pins in shift, although scan_en selects their scan inputs, so the bound
+# holds there too, but from the rx_clk flip-flops only. Chain 1's step from rx_clk to core_clk starts at its lock-up
+# latch and is therefore timed for setup and hold like every other chain path.
+if {$mode eq "shift"} {
+  set rx_launch [all_registers -clock rx_clk -edge_triggered]
+} else {
+  set rx_launch [get_clocks rx_clk]
+}
+set_max_delay -ignore_clock_latency 888.9 -from $rx_launch -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks rx_clk]
-set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $rx_launch -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # port budgets
@@ -79,8 +87,7 @@ proc port_budget {direction edge latest ports} {
 if {$mode eq "shift"} {
   port_budget input $rx_edge 4000 [get_ports {phy_data* scan_in[1]}]
   port_budget input $core_edge 4000 [get_ports {ctl_* scan_in[0]}]
-  port_budget output $rx_edge 4000 [get_ports {scan_out[1]}]
-  port_budget output $core_edge 4000 [get_ports {lane_* sts_* scan_out[0]}]
+  port_budget output $core_edge 4000 [get_ports {lane_* sts_* scan_out[0] scan_out[1]}]
 } else {
   # the top gives its PHY ports 630 ps of rx_clk and spends up to 70 ps more on its port buffer, hold buffers and the
   # wire to the west pins, and on core_clk it keeps 500 ps for its own side of every lane port
@@ -93,8 +100,7 @@ if {$mode eq "shift"} {
 if {$mode ne "shift"} {
   port_budget input $core_edge 0 [get_ports {scan_in[0]}]
   port_budget input $rx_edge 0 [get_ports {scan_in[1]}]
-  port_budget output $core_edge 0 [get_ports {scan_out[0]}]
-  port_budget output $rx_edge 0 [get_ports {scan_out[1]}]
+  port_budget output $core_edge 0 [get_ports {scan_out[0] scan_out[1]}]
 }
 if {$mode eq "layout"} {
   # scan_en switches only between shift and capture under the 10 ns test clock, so it is bounded by the shift period
