@@ -6,9 +6,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 # M8 and M9 carry only power, at 0.4 ohm a square: a pair of straps every 10 um spreads each bump's current over
-# the east strip, whose logic and SRAMs draw most of the top's own power.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0 -extend_to_boundary
+# the east strip, whose logic and SRAMs draw most of the top's own power. The straps are at the kit's largest width,
+# with their centres where the 1.6 um straps of earlier releases had them, so the bumps stand over the same straps.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 10.0 -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 10.0 -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -27,5 +28,11 @@ add_pdn_connect -grid lanes -layers {M5 M6}
 define_pdn_grid -name sram -macro -cells $sram_master -halo [list $macro_halo_x $macro_halo_x] \
   -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset $sram_strap_offset
+# The core's M7 straps pass west of the SRAM, so its current ran up to 8 um east along the thin M6 straps to its own
+# M5 straps, about 6 mV on each rail. Two M7 pairs of its own over those M5 straps take it down from M8 instead.
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.128 -pitch 2.16 -offset $sram_strap_offset \
+  -number_of_straps 2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
