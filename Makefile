@@ -47,3 +47,12 @@ ci:
 power-sources: build/gazelle_jrx/6_final.def
 	python3 scripts/power_sources.py --def $< \
 	  --output signoff/gazelle_jrx_power.toml
+
+# drop map of the top from the ir folder of a sign-off run
+DROP_RUN ?= build/signoff/gazelle_jrx
+DROP_MAP ?= runs/gazelle_jrx_drop.png
+.PHONY: drop-map
+
+drop-map: build/gazelle_jrx/6_final.def
+	python3 scripts/drop_map.py --ir $(DROP_RUN)/ir --def $< --sources signoff/gazelle_jrx_power.toml \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/jrx_lane/jrx_lane.lef --output $(DROP_MAP)
