@@ -141,11 +141,12 @@ Power
 -----
 
 The top's grid has rails on M1 and M2 and straps on M5 to M9. M8 and M9 carry
-the chip's feed. Their straps are 1.6 um wide, M8 running east-west and M9
-north-south, with one VDD and one VSS strap in every 10 um, 1.6 um apart, out
+the chip's feed. Their straps are 2.0 um wide, M8 running east-west and M9
+north-south, with one VDD and one VSS strap in every 10 um, 1.2 um apart, out
 to the die edge. The M9 straps are the block's supply pins. Each lane is fed
 through its own M5 straps, which the top's M6 straps cross, and each deskew
-SRAM has M5 straps of its own over its east part.
+SRAM has M5 straps of its own over its east part, with M7 straps of its own
+over them.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. The lane has 0.75% and the top 2.25%. Sign-off feeds the top

@@ -896,20 +896,26 @@ with the SRAMs at their release 1.1 figures, 26.48 mW and 126.63 mW.
 The static IR drop limit is 3% per rail, and the drops of the two levels add
 because the lane is fed through its M5 straps from the top's grid. The limit is
 split into 0.75% inside the lane and 2.25% in the top. The top's estimate of
-118 to 142 mW at the workload (releases 1.3 and 1.1) over its die of 0.071
-to 0.074 mm^2 (1.6 to 2.0 W/mm^2) needs the larger share, while
-the lane's drop is small. The top is fed from bumps on M9, 50 um apart for each
-rail, with the ground bumps half a pitch east of the supply bumps, and each
-bump's 16 um pad joins every M9 strap of its rail beneath it. The sign-off
-configuration gives these bumps as the feed points (``scripts/power_sources.py``
-writes them from the routed straps). M8 and M9 carry only power, so their
-straps are set 10 um apart. Each SRAM is counted at no less than the assumed
-3 mW: the symbol-buffer SRAMs draw about 1.6 mW in their typical-only view at
-the workload and get 1.4 mW more, and the deskew SRAMs draw about 4.3 mW and
-are left as they are. Each deskew SRAM has M5 straps of its own at a fifth of
-the core's pitch, because one or two core straps across it dropped 11 mV
-between the M6 straps and its pins. Power density is checked
-at the first placement.
+118 to 142 mW at the workload (releases 1.3 and 1.1) over its die of 0.071 to
+0.074 mm^2 (1.6 to 2.0 W/mm^2) needs the larger share, while the lane's drop is
+small. The top's static drop is held to 1.5% on each rail, two thirds of its
+share, so that a third is left for the dynamic drop. The top is fed from bumps
+on M9, 50 um apart for each rail, with the ground bumps half a pitch east of
+the supply bumps, and each bump's 16 um pad joins every M9 strap of its rail
+beneath it. The sign-off configuration gives these bumps as the feed points
+(``scripts/power_sources.py`` writes them from the routed straps). M8 and M9
+carry only power, so their straps are set 10 um apart at 2.0 um, the kit's
+largest width. Each SRAM is counted at no less than the assumed 3 mW: the
+symbol-buffer SRAMs draw about 1.6 mW in their typical-only view at the
+workload and get 1.4 mW more, and the deskew SRAMs draw about 4.3 mW and are
+left as they are. Each deskew SRAM has M5 straps of its own at a fifth of the
+core's pitch, because one or two core straps across it dropped 11 mV between
+the M6 straps and its pins. It also has two pairs of M7 straps of its own over
+those M5 straps, joined to the M6 straps below and the M8 straps above. The
+core's last M7 straps run along the SRAM's west edge, and without its own the
+SRAM's 6.1 mA per rail ran up to 8 um east along the 0.288 um M6 straps, about
+7 mV on each rail (run record "Static drop at the top"). Power density is
+checked at the first placement.
 
 Verification
 ------------

@@ -461,6 +461,15 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 51,271
+   * - :doc:`static_drop`, top
+     - ``gazelle_jrx``
+     - rebuilt from the grid at 3 threads on a stand-in lane, sign-off slack, clocks, electrical, power and ir, pass
+     - +90.2
+     - 0
+     - +2.7
+     - none
+     - 0
+     - 51,262
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
@@ -473,6 +482,11 @@ and failing items of the last whole runs are in ``jrx_lane_signoff.txt`` and
 The hand-off views of both levels, their manifest and their read-back are
 recorded in :doc:`handoff`. How release 1.4's change was patched into release
 1.3's layouts in metal alone is recorded in :doc:`eco_1_4`.
+
+How the top's static drop was traced to the deskew SRAMs' feed and brought to
+1.19% on VDD and 0.99% on VSS is recorded in :doc:`static_drop`, with drop
+maps of the top before and after in ``gazelle_jrx_drop_before.png`` and
+``gazelle_jrx_drop_after.png``.
 
 Where the power of release 1.1 goes, by unit, group and enable, the power
 target of release 1.2 and release 1.2 against release 1.1 are recorded in
