@@ -470,6 +470,15 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 51,262
+   * - :doc:`static_drop`, top, 8 threads
+     - ``gazelle_jrx``
+     - both levels rebuilt with the grid change, sign-off slack, clocks, power and ir, pass
+     - +91.0
+     - 0
+     - +5.3
+     - none
+     - 0
+     - 51,276
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,

@@ -162,22 +162,43 @@ the rebuild. Hold is met, and this was not traced further. With the lane at
 with the SRAMs aside is 117.89 - 4 x 24.14 - 17.20 + 4 x 11.97 = 52.0 mW,
 within 1% of release 1.4's 52.41 mW.
 
+Eight threads
+-------------
+
+Both levels were then built once more with the fix at eight threads, the
+release's count. This time the lane's route closed at seed 5, its layout
+passed sign-off's LVS and its power read 24.14 mW, and the top on it read:
+
+.. code-block:: text
+
+   drop/VDD: 1.1887 % (at most 2.25), 8.32 mV at u_deskew0.u_sram.u_macro (202.924, 301.152)
+   drop/VSS: 0.98943 % (at most 2.25), 6.93 mV at u_lane0 (94.26, 301.02)
+   figures: power_mw=117.96
+
+Sign-off's slack and clocks checks gave +91.0 ps of setup at SS, +5.3 ps of
+hold at FF (+4.8 ps at SS, on ``u_cfg_bridge.mirror_deskew[34]``) and 10.3 ps
+of ``core_clk`` port skew. ``make check-clocks check-hold-buffers
+check-utilization`` gave 35.4 ps of ``core_clk`` skew without offset, 703 hold
+buffers (5.10% of the top's cell area) and 73.3% utilization. No layout
+without the fix was built at eight threads.
+
 Not checked
 -----------
 
 - The baseline build of this release's tree stopped in the lane's detailed
   route, at every seed, with three violations on one net at a symbol-buffer
-  SRAM pin (``net2230`` shorted to VSS on M4 at (50.95, 64.94)). The lane used
-  here was built through the rest of its flow with that stop turned off in a
-  working copy only, never committed, so it keeps that short, and its LVS
-  fails on it. It
-  stands in for the lane's views and power only, and none of its figures are
-  the release's. The top's drop with the release's lane must be read again in
-  the release run.
-- Both tops were built at three threads, not the release's eight, so their
-  placement and timing differ from the release's layout in detail.
+  SRAM pin (``net2230`` shorted to VSS on M4 at (50.95, 64.94)). The lane of
+  the three-thread runs was built through the rest of its flow with that stop
+  turned off in a working copy only, never committed, so it keeps that short,
+  and its LVS fails on it. It stands in for the lane's views and power only.
+  The eight-thread lane above routed clean on the same sources, so the route
+  at that pin does not repeat from run to run at one thread count. This was
+  not traced further.
+- The before and after figures of the tables come from tops built at three
+  threads, so their placement and timing differ from the release's in detail.
+  Only the fixed top was also built at eight threads.
 - DRC, LVS, routing, grid and the remaining sign-off checks of the rebuilt top
   were not run. The wider M8 and M9 straps are at the kit's largest width,
   which DRC must confirm in the release run.
-- The lane's own drop was not run again. Its layout and grid did not change.
+- The lane's own drop was not run. Its grid did not change.
 - Current density is not judged by sign-off, and was not checked here.
