@@ -166,8 +166,9 @@ Eight threads
 -------------
 
 Both levels were then built once more with the fix at eight threads, the
-release's count. This time the lane's route closed at seed 5, its layout
-passed sign-off's LVS and its power read 24.14 mW, and the top on it read:
+release's count, after the tree had taken the reroute around routing knots of
+commit ``64bb9bf``. The lane's route closed at seed 5, its layout passed
+sign-off's LVS and its power read 24.14 mW, and the top on it read:
 
 .. code-block:: text
 
@@ -191,12 +192,13 @@ Not checked
   the three-thread runs was built through the rest of its flow with that stop
   turned off in a working copy only, never committed, so it keeps that short,
   and its LVS fails on it. It stands in for the lane's views and power only.
-  The eight-thread lane above routed clean on the same sources, so the route
-  at that pin does not repeat from run to run at one thread count. This was
-  not traced further.
+  The eight-thread lane above was built after commit ``64bb9bf`` and routed
+  clean.
 - The before and after figures of the tables come from tops built at three
   threads, so their placement and timing differ from the release's in detail.
-  Only the fixed top was also built at eight threads.
+  Only the fixed top was also built at eight threads. The top without the fix
+  was routed before commit ``64bb9bf`` and the top with it after, which
+  changes signal routing only.
 - DRC, LVS, routing, grid and the remaining sign-off checks of the rebuilt top
   were not run. The wider M8 and M9 straps are at the kit's largest width,
   which DRC must confirm in the release run.
