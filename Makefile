@@ -56,3 +56,12 @@ DROP_MAP ?= runs/gazelle_jrx_drop.png
 drop-map: build/gazelle_jrx/6_final.def
 	python3 scripts/drop_map.py --ir $(DROP_RUN)/ir --def $< --sources signoff/gazelle_jrx_power.toml \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/jrx_lane/jrx_lane.lef --output $(DROP_MAP)
+
+# the top's scan chains over its floorplan, from the chain tables of the last scan check
+SCAN_TABLES ?= build/checks/scan
+.PHONY: scan-picture
+
+scan-picture: build/gazelle_jrx/6_final.def build/jrx_lane/6_final.def
+	$(or $(PYTHON_EXE),python3) scripts/scan_picture.py --top-def build/gazelle_jrx/6_final.def \
+	  --lane-def build/jrx_lane/6_final.def --top-table $(SCAN_TABLES)/gazelle_jrx.json \
+	  --lane-table $(SCAN_TABLES)/jrx_lane.json --output runs/gazelle_jrx_scan.png

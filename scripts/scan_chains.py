@@ -238,7 +238,7 @@ def main():
         sys.exit(1)
 
     for chain in table.values():
-        chain["gated"] += sum(1 for flop in chain.pop("flops") if flop in gated)
+        chain["gated"] += sum(1 for flop in chain["flops"] if flop in gated)
     arguments.table.parent.mkdir(parents=True, exist_ok=True)
     arguments.table.write_text(json.dumps(table, indent=1))
     lengths = ", ".join(str(table[index]["length"]) for index in range(arguments.chains))
