@@ -55,19 +55,32 @@ hang_offset_gates
 # level above otherwise pays for in hold cells on every bit. Its capture registers are therefore taken off the
 # tree's leaves and driven, in clusters along their column, by leaf buffers fed straight from the clock pin.
 if {[info exists capture_branch]} {
-  lassign $capture_branch clock pattern cell cluster_size
+  lassign $capture_branch clock pattern cell cluster_size trunk_cell
   set pin_net [[$block findBTerm $clock] getNet]
   set dbu [$block getDbUnitsPerMicron]
   set captures {}
+  set sum_x 0
+  set sum_y 0
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
       lassign [$inst getLocation] x y
       lappend captures [list [$inst findITerm CLK] $y]
+      incr sum_x $x
+      incr sum_y $y
     }
   }
   if {![llength $captures]} {
     error "capture branch of $clock: $pattern matches no register"
   }
+
+  # one trunk buffer at the registers' centre ahead of the leaves
+  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] capture_${clock}_trunk]
+  set trunk_net [odb::dbNet_create $block capture_${clock}_trunk]
+  [$trunk findITerm A] connect $pin_net
+  [$trunk findITerm Y] connect $trunk_net
+  $trunk setLocation [expr {$sum_x / [llength $captures]}] [expr {$sum_y / [llength $captures]}]
+  $trunk setPlacementStatus PLACED
+  set_dont_touch [get_cells capture_${clock}_trunk]
   set captures [lsort -integer -index 1 $captures]
   set clusters [expr {int(ceil([llength $captures] / double($cluster_size)))}]
   set share [expr {int(ceil([llength $captures] / double($clusters)))}]
@@ -82,7 +95,7 @@ if {[info exists capture_branch]} {
       set sum_x [expr {$sum_x + $x / double($dbu)}]
       set sum_y [expr {$sum_y + $y / double($dbu)}]
       $iterm disconnect
-      $iterm connect $pin_net
+      $iterm connect $trunk_net
       lappend pins [sta_pin $iterm]
     }
     set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
@@ -109,7 +122,7 @@ if {[info exists capture_branch]} {
     }
   }
   estimate_parasitics -placement
-  puts [format "capture branch of %s: %d registers on %d leaves from the pin, arrival %.1f ps against a mean of %.1f ps" \
+  puts [format "capture branch of %s: %d registers on %d leaves behind a trunk buffer at the pin, arrival %.1f ps against a mean of %.1f ps" \
     $clock [llength $captures] $clusters [mean_arrival [lmap member $captures {sta_pin [lindex $member 0]}]] \
     [balanced_arrival $clock {}]]
 }
