@@ -75,7 +75,7 @@ if {[info exists capture_branch]} {
 
   # one trunk buffer at the registers' centre ahead of the leaves
   set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] capture_${clock}_trunk]
-  set trunk_net [odb::dbNet_create $block capture_${clock}_trunk]
+  set trunk_net [odb::dbNet_create $block capture_${clock}_trunk_out]
   [$trunk findITerm A] connect $pin_net
   [$trunk findITerm Y] connect $trunk_net
   $trunk setLocation [expr {$sum_x / [llength $captures]}] [expr {$sum_y / [llength $captures]}]

@@ -66,9 +66,11 @@ set clock_cluster_size 32
 set clock_cluster_diameter 20
 # The PHY capture registers take rx_clk from leaves of their own on the clock pin, because their data window opens
 # at the clock edge and the top pays for their whole insertion in hold cells on every PHY bit. Eight BUFx6f leaves
-# of 8 registers give a sharp edge, which also shortens the registers' hold time. A trunk buffer ahead of them
-# keeps the branch within the 80 ps rx_clk skew limit, which the leaves alone on the pin missed by 3.5 ps at SS.
-set capture_branch {rx_clk u_rx_capture.cap_data* BUFx6f_ASAP7_75t_L 8 BUFx12f_ASAP7_75t_R}
+# of 8 registers give a sharp edge, which also shortens the registers' hold time. Alone on the pin they loaded it
+# enough to slow the rest of the tree, and the skew reached 83.5 ps at SS against the limit of 80 ps. A trunk
+# buffer ahead of them keeps that load off the pin, and SLVT for both stages keeps the branch as early as before,
+# since every picosecond on it is hold delay on the PHY bits.
+set capture_branch {rx_clk u_rx_capture.cap_data* BUFx6f_ASAP7_75t_SL 8 BUFx12f_ASAP7_75t_SL}
 
 # power recovery after routing
 # The stage takes no end below 44 ps of setup at SS, 5% of the period. On the routed lane a keep of 10 ps saved only
