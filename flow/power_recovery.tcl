@@ -599,6 +599,122 @@ if {[llength $resized]} {
   }
 }
 
+
+# hold mend on the extracted wires
+# The tree's last balances and the detailed route can leave a hold end a fraction of a picosecond under zero at one
+# corner, which repair on the global routes did not foresee. Each register input under the floor on the extracted
+# wires gets a buffer at its pin, if its setup can spare it, and the buffers are placed and routed incrementally.
+# With both corners in one session a crossing from core_clk to cfg_clk read 1.6 ps where sign-off, one corner at a
+# time, read -0.1 ps, so the floor lies above that. Block and SRAM inputs are left to their own margins, the SRAMs'
+# that of their typical-only model, and a buffer at an SRAM's pin column has knotted the router.
+set hold_mend_floor 3.0
+set hold_mend_cell BUFx2_ASAP7_75t_R
+set mended {}
+extract_routed
+set mend_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $hold_mend_floor] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port] || [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  if {[get_property $pin slack_max] < $recovery_setup_margin + 30.0} {
+    puts [format "hold mend: %s at %.1f ps has too little setup to spare" [get_full_name $pin] \
+      [get_property $path slack]]
+    continue
+  }
+  lappend mend_ends $pin [get_property $path slack]
+}
+if {[llength $mend_ends]} {
+  remove_fillers
+  global_route -start_incremental
+  set moved {}
+  set old_nets {}
+  set new_nets {}
+  set index 0
+  foreach {pin slack} $mend_ends {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend old_nets [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set name hold_mend_$index
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $hold_mend_cell -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]]
+    dict set moved $buffer 1
+    puts [format "hold mend: %s at %.1f ps, %s inserted" [get_full_name $pin] $slack [$buffer getName]]
+    lappend mended [$buffer getName]
+    lappend new_nets [[$buffer findITerm Y] getNet]
+    incr index
+  }
+  set statuses {}
+  foreach inst [$block getInsts] {
+    dict set statuses $inst [$inst getPlacementStatus]
+    if {![dict exists $moved $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  # the new cells stand where other nets' wires may run, so nets whose guides reach them are routed again too
+  set boxes {}
+  foreach inst [dict keys $moved] {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] \
+      [expr {[$box yMax] + $dbu}]]
+  }
+  set rerouted $old_nets
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set shape [$guide getBox]
+      foreach box $boxes {
+        lassign $box left bottom right top
+        if {[$shape xMax] >= $left && [$shape xMin] <= $right && [$shape yMax] >= $bottom && [$shape yMin] <= $top} {
+          lappend rerouted $net
+          break
+        }
+      }
+      if {[lindex $rerouted end] eq $net} {
+        break
+      }
+    }
+  }
+  foreach net [lsort -unique [concat $rerouted $new_nets]] {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "hold mend: [llength [lsort -unique $rerouted]] nets routed again around [llength $mended] buffers"
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_mend.rpt
+  lassign [split $routing_layers -] bottom_layer top_layer
+  set drc_report $build/reports/route_drc_mend.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set drc_file [open $drc_report]
+  set violations [regexp -all {violation type} [read $drc_file]]
+  close $drc_file
+  if {$violations} {
+    error "$violations routing violations after the hold mend, in $drc_report"
+  }
+  filler_placement $fill_cells
+  extract_routed
+  foreach {pin slack} $mend_ends {
+    puts [format "hold mend: %s now at %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
+  }
+} else {
+  puts [format "hold mend: no register input under %.1f ps" $hold_mend_floor]
+  if {[llength $corners] > 1} {
+    foreach scene $corners {
+      read_spef -corner $scene $build/5_2_route.spef
+    }
+  } else {
+    read_spef $build/5_2_route.spef
+  }
+}
+
 global_connect
 check_placement -verbose
 
@@ -609,6 +725,7 @@ puts $report [format "threshold voltage swaps %d, downsized cells %d, rerouted n
   [llength $swapped] [llength $resized] $touched]
 puts $report [format "after routing: %d extracted checks, %d ends under their margin, %d changes given back" \
   $check_rounds $lost_count $undone_count]
+puts $report [format "hold mend: %d ends under %.1f ps given a buffer" [llength $mended] $hold_mend_floor]
 close $report
 
 write_db $build/5_4_power.odb
