@@ -816,11 +816,12 @@ The PHY data window opens at the ``rx_clk`` edge, and the top has no ``rx_clk``
 register of its own, so its PHY budget counts from its ``rx_clk`` pin and every
 picosecond from that pin to the lane's capture registers is hold delay on each
 PHY bit. The lane's 64 capture registers therefore hang on eight leaf buffers
-of their own, fed straight from the lane's ``rx_clk`` pin, while the FIFO and
-the rest of the domain stay on the tree. At FF they are clocked about 40 ps
-before the FIFO word registers, whose paths from the capture registers keep
-their hold with a buffer on some bits. The early branch takes most of the
-``rx_clk`` skew limit, about 70 ps of 80 ps at SS. In the top, the root buffer
+of their own behind one trunk buffer at the lane's ``rx_clk`` pin, while the
+FIFO and the rest of the domain stay on the tree. The capture registers are
+clocked before the FIFO word registers, whose paths from the capture registers
+keep their hold with a buffer on some bits. The early branch takes most of the
+``rx_clk`` skew limit of 80 ps at SS. Without the trunk buffer, the leaves on
+the pin itself put the skew at 83.5 ps in one build. In the top, the root buffer
 of each ``rx_clkN``, whose only sink is its lane's pin, is the cell that leaves
 the PHY inputs the most hold slack. Each PHY bit then takes one delay cell in
 the top and none in the lane (run record "PHY input hold at the capture
