@@ -1,9 +1,9 @@
 source scripts/check_report.tcl
 source scripts/read_layout.tcl
 
-# Hold repair names each buffer it inserts hold<N>, so the name picks them out. Anything else under
-# that name would make the figure wrong, so such a cell fails the check.
-set hold_pattern {^hold[0-9]+$}
+# Hold repair names each buffer it inserts hold<N>, and the hold mend after routing hold_mend_<N>, so the name
+# picks them out. Anything else under that name would make the figure wrong, so such a cell fails the check.
+set hold_pattern {^hold([0-9]+|_mend_[0-9]+)$}
 set buffer_pattern {^(BUF|HB)}
 
 set cell_area 0.0
