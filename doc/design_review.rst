@@ -7,10 +7,12 @@ shown with a failing case, and the plan was fixed before design work began. A
 bench run is named by its test (``test=NAME``) in the top-level testbench, and
 a flow run by the stage and report that shows it. A status of "passes" means
 that the run passes on the complete RTL, in the sign-off command's bench runs
-at commit ``d55e2b7`` and in each ``make bench-NAME`` run. The RTL changed
-last in release 1.2, whose enables in ``rs_chien_forney``, ``rs_corrector``
-and ``output_pipe`` hold idle registers (run record "Power at release 1.1",
-section "Activity at the source"). Layout findings are judged in the release
+at commit ``d55e2b7`` and in each ``make bench-NAME`` run. Release 1.2 added
+enables in ``rs_chien_forney``, ``rs_corrector`` and ``output_pipe`` that hold
+idle registers (run record "Power at release 1.1", section "Activity at the
+source"), release 1.4 changed the loss count and the ID, and release 1.5 the ID
+alone, and every bench run passes on each (run records "Release 1.4" and
+"Release 1.5"). Layout findings are judged in the release
 run of commit ``303cb6c``, in which a clean checkout rebuilt both levels, both
 give ``SIGNOFF PASS`` in whole sign-off runs and every project check passes
 (run record "Release 1.1"). Every bench run of the sign-off command passes

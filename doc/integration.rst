@@ -29,12 +29,13 @@ metal-only change connects a spare by rerouting these nets alone. A spare
 that such a change has connected is marked in the table's ``used_by_patch``
 column with its connections.
 
-Release 1.4 is a metal-only revision of release 1.3. The die, the pins and
-their order, every cell and its place and every mask from V3 up are release
-1.3's, so a chip floorplan and base layers made for release 1.3 stand. The
-netlist and the wiring on M1 to M3 differ, and with them the Liberty views and
-the SPEF (run record "Metal-only ECO of release 1.4"). Software tells the two
-apart by the low half of the ID register (interface manual, section ID).
+Release 1.5 is a full-layer revision of release 1.4, built again from the RTL
+through every mask layer, so every view changes and no mask of release 1.4
+stands. The outlines and the pin places come from the same floorplan scripts
+as release 1.4's, and the lane keeps its two scan-in and scan-out pairs, whose
+chains are now balanced (section "Scan"). Software tells the releases apart by
+the ID register, whose low half gives the base and metal revisions (interface
+manual, section ID).
 
 Outline and pins
 ----------------
