@@ -163,6 +163,7 @@ if {$loose} {
 
 # scan chains
 proc next_stop {net} {
+  global scan_lockup_latch
   set nets [list $net]
   for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
     set further {}
