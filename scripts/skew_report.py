@@ -15,7 +15,7 @@ CORNERS = ("SS", "FF")
 WORST_COUNT = 5
 SKEW_NOTE_PS = 10.0
 SRAM_CELL = "fakeregfile_128x64"
-HOLD_BUFFER = re.compile(r"^hold\d+$")
+HOLD_BUFFER = re.compile(r"^hold(\d+|_mend_\d+)$")
 BEGIN_MARK = ".. begin generated"
 END_MARK = ".. end generated"
 
@@ -26,10 +26,12 @@ EVENT_ROW = re.compile(
     r"(clock (\S+) \((?:rise|fall) edge\)|clock source latency|clock uncertainty|inter-clock uncertainty"
     r"|clock reconvergence pessimism|clock network delay \((?:propagated|ideal)\)"
     r"|library (?:setup|hold|recovery|removal) time|clock gating (?:setup|hold) time"
-    r"|input external delay|output external delay|max_delay|min_delay)$")
+    r"|input external delay|output external delay|max_delay|min_delay"
+    r"|time borrowed from endpoint|time given to startpoint)$")
 TOTAL_ROW = re.compile(rf"^\s*({NUMBER})\s+(data arrival time|data required time)$")
 SLACK_ROW = re.compile(rf"^\s*({NUMBER})\s+slack \((?:MET|VIOLATED)\)$")
 RULE = re.compile(r"^-+$")
+BORROW_ROW = re.compile(rf"^(\S.*?)\s+({NUMBER})$")
 ROUNDING_PS = 0.011
 
 
@@ -77,8 +79,20 @@ class Path:
         sections = [[]]
         totals = {}
         self.slack = None
+        self.borrow = None
+        borrowing = False
         for line in lines[index + 1:]:
             if not line.strip() or RULE.match(line.strip()):
+                continue
+            # a path into a latch ends with the figures of the time that it may borrow
+            if self.slack is not None and line.strip() == "Time Borrowing Information":
+                borrowing = True
+                continue
+            if borrowing:
+                if not (match := BORROW_ROW.match(line)):
+                    self.fail(f"unparsed time borrowing line: {line!r}")
+                if match.group(1) == "actual time borrow":
+                    self.borrow = float(match.group(2))
                 continue
             if (match := TOTAL_ROW.match(line)):
                 totals.setdefault(match.group(2), float(match.group(1)))
@@ -128,6 +142,7 @@ class Path:
         self.launch_edge = None
         self.launch_clock = None
         self.external = 0.0
+        self.given = 0.0
         position = 0
         if rows and rows[0][0] == "event" and rows[0][3].startswith("clock "):
             self.launch_edge = rows[0][2]
@@ -155,6 +170,8 @@ class Path:
                 self.data_rows.append(row)
             elif name == "input external delay":
                 self.external += delay
+            elif name == "time given to startpoint":
+                self.given += delay
             else:
                 self.fail(f"unexpected {name} in the data path")
         if not self.data_rows:
@@ -198,6 +215,7 @@ class Path:
         self.library = 0.0
         self.bound = None
         self.output_external = 0.0
+        self.borrowed = 0.0
         self.check_name = None
         clock_time = None
         for row in rows:
@@ -221,6 +239,8 @@ class Path:
                 self.bound = delay
             elif name == "output external delay":
                 self.output_external += delay
+            elif name == "time borrowed from endpoint":
+                self.borrowed += delay
             else:
                 self.fail(f"unexpected {name} in the required time")
         if self.capture_edge is not None and clock_time is not None:
@@ -229,13 +249,14 @@ class Path:
     # slack as the sum of what it is spent on, each term signed as it adds to the slack
     def spend(self):
         sign = 1 if self.type == "max" else -1
-        data = self.clock_to_output + self.cell_delay + self.wire_delay + self.external
+        data = self.clock_to_output + self.cell_delay + self.wire_delay + self.external + self.given
         terms = {
             "data": -sign * data,
             "uncertainty": sign * self.uncertainty,
             "pessimism": sign * self.pessimism,
             "library": sign * self.library,
             "output": sign * self.output_external,
+            "borrow": sign * self.borrowed,
         }
         if self.bound is not None:
             terms["budget"] = sign * self.bound
