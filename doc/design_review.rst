@@ -546,3 +546,208 @@ record "Release 1.3").
      - The stage now fails when the last seed leaves violations.
      - the route stage's own report
      - fixed
+
+Review of the changes of release 1.5
+------------------------------------
+
+Release 1.5 is a full-layer revision built from release 1.4's RTL. Its changes
+answer the open points of release 1.4 (P1 to P9) under the margins of P10 and
+the release of P11, and six more cases came from building the revision
+through the flow and the project's checks (S4 to S9).
+The statuses are those of the release run of release 1.5 (run record
+"Release 1.5").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 7 27 12 6
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - P1
+     - The top's scan chains were unbalanced, so every pattern took twice
+       the shift cycles that the flop count needs.
+     - Chains of 5,704 (three), 5,701, 593 (four) and 465 flops: 5,704 shift
+       cycles a pattern against a mean chain of 2,850.
+     - medium
+     - Two chains of 3,021 flops in each lane, the second crossing from
+       ``rx_clk`` to ``core_clk`` through a lock-up latch, and a ninth chain
+       of the top's ``cfg_clk`` and ``core_clk`` flops through a second
+       latch. The crossings are timed in shift under no exception, and the
+       scan check fails on a chain more than 10% above the mean.
+     - ``make check-scan``, ``make check-flat-timing``, sign-off's
+       ``shift`` mode and structure check (run record "Balanced scan
+       chains")
+     - fixed. The longest chain holds 3,021 flops, 6.0% above the mean of 2,850, and a pattern takes 3,021 shift cycles. The shift simulation passes through all nine chains, and every crossing meets setup at SS and hold at FF in ``shift``.
+   * - P2
+     - The top's static drop left nothing for the dynamic drop.
+     - VDD at 2.22% against 2.25% at the deskew SRAMs, whose current ran
+       4.8 to 8 um east along 0.288 um M6 straps to their own M5 straps.
+     - medium
+     - Each SRAM's macro grid has two M7 pairs of its own over its M5
+       straps, and the M8 and M9 straps are 2.0 um wide. The SRAMs keep
+       their 4.3 mW, their places and the bumps.
+     - sign-off's ``ir`` check, drop maps (run record "Static drop at the
+       top")
+     - fixed. The top's worst static drop is 1.19% on VDD and 1.00% on VSS. The lane's is 0.37% and 0.44%, above release 1.4's 0.35%, and stays open (S7).
+   * - P3
+     - The PHY inputs took two delay cells a bit at the top.
+     - 512 of the top's 756 hold buffers sat on the PHY data bits, making up
+       for the ``rx_clk`` insertion to the lanes' capture registers.
+     - medium
+     - The lane's 64 capture registers hang on eight SLVT leaves behind one
+       SLVT trunk buffer at the lane's ``rx_clk`` pin, and the top's
+       ``rx_clkN`` root buffer is the cell that leaves the PHY inputs the
+       most hold slack.
+     - ``make check-hold-buffers``, ``make check-clocks`` (run record "PHY
+       input hold at the capture clock")
+     - fixed. 256 delay cells on the PHY bits in the top, one a bit, and none in the lanes. The top's hold-buffer share is 4.55% and the lane's 2.50%.
+   * - P4
+     - Every figure at an SRAM pin rested on the macro's typical-only model.
+     - Hold at FF of +5.5 ps at a symbol-buffer SRAM's write enable, with a
+       flat 10% derate on the macro.
+     - medium
+     - The specification derives derates from the kit's own flops and
+       latches between TT, FF and SS (0.66 and 1.62 on the macro's delays,
+       1.32 and 1.61 on its checks), and both levels' constraints apply
+       them.
+     - sign-off's ``slack`` at every corner (run record "SRAM margin")
+     - applied. Hold at FF is +1.4 ps at a symbol-buffer SRAM's write data in the lane and +7.0 ps at a deskew SRAM's at the top, and setup passes at SS at both levels. The factor applies at every corner, which is pessimistic at SS.
+   * - P5
+     - Design review G3: the power recovery did not time hold again after
+       its incremental route.
+     - See G3.
+     - low
+     - See G3.
+     - the power recovery's report line "after routing"
+     - fixed. In the release layouts no end fell under its margin after the route. A probe with tighter floors showed it giving changes back.
+   * - P6
+     - The ``reset_rx`` relocks reached both sync-header bit parities only
+       through the seed's random line offsets.
+     - A search that mishandles one parity passed release 1.4's bench at
+       seed 1 in the lane whose offset gave only the other parity.
+     - medium
+     - The PHY source slips one bit before the tenth relock and back before
+       the thirtieth, so every lane relocks 20 times at each parity, and the
+       run counts them.
+     - ``test=reset_rx`` (run record "Test changes of release 1.5")
+     - fixed
+   * - P7
+     - The latency check did not read the errors run's return after the
+       eight-header loss.
+     - A latency one cycle late after the loss in lane 2 passed release
+       1.4's check.
+     - medium
+     - The errors run prints its final latency, and the check compares every
+       lane's figure after the loss with the one before and with the
+       workload's.
+     - ``make check-latency``
+     - fixed
+   * - P8
+     - The ID did not tell full-layer revisions apart.
+     - Releases 1.0 to 1.3 all read 0x4A52_0001.
+     - low
+     - The interface manual gives the rule for the low half (base revision
+       in bits 15:8, metal revision in bits 7:0), and release 1.5 reads
+       0x4A52_0101.
+     - ``test=axi``, the unit bench of ``axi_regs``
+     - fixed
+   * - P9
+     - Release 1.4's record did not say whether sign-off's DRC draw held the
+       patched nets.
+     - 36 of the lane's 128 windows and 147 of the top's 735 were drawn.
+     - low
+     - A sign-off run keeps each drawn window as a GDS clip, whose cuts give
+       the window's place. Release 1.4's run folder no longer exists, and two
+       lane layouts of the same die drew 35 of the same 36 windows, so the
+       draw follows the layout and release 1.4's windows cannot be read
+       again. ``make eco-drc-windows-LEVEL`` now names the drawn windows over
+       each patched area, and ``make signoff`` runs it for a metal-only
+       release.
+     - ``scripts/drc_windows.py`` on sign-off runs of the lane
+     - fixed for the next metal change. Open for release 1.4.
+   * - P10
+     - The fixes could have given margin away elsewhere.
+     - Release 1.4 held setup at SS at +44.6 ps in the lane and +91.2 ps at
+       the top, ``core_clk`` skew at 46.3 ps and 53% utilization in the
+       lane.
+     - medium
+     - Every figure of release 1.4 is compared with release 1.5's in the
+       README, and each that moved is explained there.
+     - the release run and its project checks
+     - kept. Setup at SS is +43.7 ps in the lane and +82.8 ps at the top, ``core_clk`` skew 30.9 ps, offsets within 3.5 ps of plan, the lane at 53.0%, both dies unchanged, and the lane's power with the SRAMs aside 12.14 mW. The mutants and coverage are those of release 1.4.
+   * - P11
+     - Release 1.5 had to be rebuilt and signed off whole from a clean
+       checkout.
+     - -
+     - high
+     - ``make signoff`` builds both levels from the RTL, signs them off,
+       runs the project's checks, the skew report and the hand-off views.
+     - run record "Release 1.5"
+     - signed off. Both levels give ``SIGNOFF PASS`` and every project check passes.
+   * - S4
+     - The lane built from release 1.4's RTL did not close detailed routing.
+     - Every seed left a short to the SRAM's own VSS stripe at ``waddr_in[2]``
+       of the first symbol-buffer bank, whose pin lies in line with the
+       stripe.
+     - high
+     - The nets with a pin or a routing guide within 1 um of a violation
+       lose their wires with the knotted net and are routed again.
+     - the route stage's own report
+     - fixed. The lane closed at its second seed.
+   * - S5
+     - Timing-driven placement took the lane's ``core_rst_n`` port buffer
+       out again.
+     - The port fed the reset synchronizers directly, and sign-off's
+       electrical check failed its port-buffer item.
+     - medium
+     - The port buffers are untouchable until global placement ends.
+     - sign-off's ``electrical`` check
+     - fixed
+   * - S6
+     - The capture branch put the lane's ``rx_clk`` skew over its limit.
+     - Eight leaves on the lane's clock pin gave 83.5 ps of skew at SS
+       against 80 ps, because their load on the pin also slowed the rest of
+       the tree.
+     - medium
+     - A trunk buffer carries the leaves, both in SLVT, so the branch stays
+       early and the pin keeps its load low.
+     - ``make check-clocks``
+     - fixed. The ``rx_clk`` skew is 65.7 ps.
+   * - S7
+     - The lane's static drop rose above release 1.4's 0.35%.
+     - 0.37% on VDD and 0.44% on VSS, at ``core_clk`` leaf buffers midway
+       between M5 strap pairs, with the same grid as release 1.4.
+     - low
+     - Moving every clock buffer beside its nearest M5 strap pair was tried
+       once, and the lane's detailed route left six violations on two nets
+       after its last seed, so the layout keeps the release's grid. The
+       lane's limit is 0.75%.
+     - sign-off's ``ir`` check at the lane
+     - open
+   * - S8
+     - Sign-off read a top hold end 0.1 ps under zero at SS that the flow's
+       two-corner session read at +1.6 ps.
+     - ``u_cfg_bridge.mirror_deskew[62]``, a ``cfg_clk`` register that takes
+       a ``core_clk`` bit, at -0.09 ps in ``func`` and ``shift``.
+     - medium
+     - The power recovery's last step mends hold on the extracted wires: each
+       register input under 3 ps gets a buffer, placed and routed
+       incrementally with the nets around it.
+     - sign-off's ``slack`` at the top (run record "Power recovery after
+       routing", section "Hold mend")
+     - fixed. Six buffers, and the top's worst hold is +3.0 ps at SS.
+   * - S9
+     - Timing-driven placement rebuffered ``scan_en`` through clock
+       inverters, which the design check did not accept.
+     - 15 clock gates of the corrector took their test enable through a
+       ``CKINVDCx16`` pair.
+     - low
+     - The design check takes the kit's clock inverters in pairs, as the
+       floorplan check does.
+     - the global placement stage's design check
+     - fixed

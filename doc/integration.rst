@@ -458,12 +458,10 @@ out at once, reads as zero and returns by itself after it relocks.
 Layout figures
 --------------
 
-Figures come from the release run of commit ``90d0e9f`` (run record
-"Release 1.3"), in which a clean checkout rebuilt both levels with ``make
-signoff``. The release run of release 1.4's metal-only revision, commit
-``bb3bcd1``, gave the same figures (run record "Release 1.4"). The output paths' figures are those of the release run of commit
-``303cb6c`` (run record "Release 1.1"). Clock figures are measured flat across
-both levels at SS with the late derate.
+Figures come from the release run of commit ``be7612f`` (run record
+"Release 1.5"), in which a clean checkout built both levels from the RTL with
+``make signoff``. Clock figures are measured flat across both levels at SS
+with the late derate.
 
 All 20 SRAMs are ``fakeregfile_128x64``, whose kit views have a typical corner
 only. Their paths are timed with derates on the typical figures that stand
@@ -486,67 +484,68 @@ views for the signing corners exist.
      - 12,450 and 72,400 um2
      - no
    * - ``core_clk`` insertion, pin to any sink
-     - 425.2 ps, both levels
+     - 425.6 ps, both levels
      - 
      - 595 ps
      - yes
    * - ``core_clk`` arrival at sinks without an offset
-     - 378.9 to 425.2 ps, both levels
+     - 394.8 to 425.6 ps, both levels
      - 
      - 100 ps spread
      - yes
    * - ``core_clk`` port registers from their mean
      - 
-     - 10.2 ps
+     - 4.1 ps
      - 44.4 ps
      - yes
    * - ``rx_clkN`` insertion and skew
-     - 124.3 to 124.4 ps and 2.9 ps in each lane
+     - 129.9 to 130.3 ps and 65.7 to 65.8 ps in each lane, the PHY
+       capture registers on their own early branch
      - 
      - 350 ps and 80 ps
      - no
    * - ``cfg_clk`` against ``core_clk`` at the crossing registers
-     - 17.8 ps
+     - 27.2 ps
      - 
      - 100 ps
      - yes
    * - deskew SRAM gate offset, planned 110 ps early
      - 
-     - 107.4 ps
+     - 106.5 ps
      - within 15 ps of plan, at most 120 ps
      - yes
    * - symbol-buffer SRAM gate offset, planned 60 ps early
-     - 56.7 ps in each lane
+     - 56.5 ps in each lane
      - 
      - within 15 ps of plan, at most 120 ps
      - yes
    * - setup slack at SS
-     - +44.6 ps
-     - +91.2 ps
+     - +43.7 ps
+     - +82.8 ps
      - 0
      - yes
    * - hold slack at FF
-     - +5.5 ps
-     - +6.3 ps
+     - +1.4 ps
+     - +7.0 ps
      - 0
      - yes
    * - output paths, setup at SS and hold at FF
      - 
-     - +261.1 ps and +54.5 ps
+     - +244.8 ps and +53.2 ps
      - 0
      - no
    * - worst hold on ``cfg_clk`` paths, flat, SS
-     - 18.3 ps, both levels
+     - 3.2 ps, both levels
      - 
      - 0
      - no
    * - static IR drop per rail, VDD and VSS
-     - 0.35% and 0.35%
-     - 2.22% and 1.76%
+     - 0.37% and 0.44%
+     - 1.19% and 1.00%
      - 0.75% and 2.25%
      - yes
    * - power at the workload, the top with its lanes
-     - 24.24 mW
-     - 118.3 mW
+     - 24.31 mW
+     - 118.6 mW
      - none
      - yes

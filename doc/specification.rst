@@ -1086,19 +1086,18 @@ and a scan shift simulation runs through each chain.
 Measured results
 ~~~~~~~~~~~~~~~~
 
-All eleven bench runs pass on the RTL of release 1.4 in ``make bench`` and in
-sign-off's bench checks of both levels at commit ``5f243d8``, which give
+All eleven bench runs pass on the RTL of release 1.5 in ``make bench`` and in
+sign-off's bench checks of both levels in the release run, which give
 ``bench_latency_cycles`` 482 and ``bench_decode_cycles`` 136.52 as in release
-1.3. Commit ``d55e2b7`` set ``KES_CELLS`` to 12. Release 1.4 changed the RTL in the loss
-count and the ID register only (see `Change record`_). Before it the RTL
-changed last in release 1.2, whose enables in ``rs_chien_forney``,
-``rs_corrector`` and ``output_pipe`` hold idle registers (run record "Power at
-release 1.1", section "Activity at the source"). The figures below come from
-release 1.4. In the release run of commit ``bb3bcd1`` a clean checkout rebuilt
-release 1.3's layouts, patched the change into them in metal with
-``make signoff``, and both levels give ``SIGNOFF PASS`` in whole sign-off runs.
-Every project check passes on the same layouts (run record "Release 1.4").
-The layout figures equal release 1.3's.
+1.3. Commit ``d55e2b7`` set ``KES_CELLS`` to 12. Release 1.4 changed the RTL in
+the loss count and the ID register, and release 1.5 in the ID register alone
+(see `Change record`_). Before them the RTL changed last in release 1.2, whose
+enables in ``rs_chien_forney``, ``rs_corrector`` and ``output_pipe`` hold idle
+registers (run record "Power at release 1.1", section "Activity at the
+source"). The figures below come from release 1.5. In the release run of
+commit ``be7612f`` a clean checkout built both levels from the RTL with ``make
+signoff``, and both give ``SIGNOFF PASS`` in whole sign-off runs. Every
+project check passes on the same layouts (run record "Release 1.5").
 
 ================================  ==================  ===============================================
 Figure                            Value               Source
@@ -1113,7 +1112,7 @@ decoder rate                      136.52 cycles       ``bench_decode_cycles`` of
                                                       28 codewords
 lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
                                   core cycles
-lane cells at ``KES_CELLS`` 12    27,793              sign-off size check of release 1.4's synthesis
+lane cells at ``KES_CELLS`` 12    27,781              sign-off size check of release 1.5's synthesis
 key-equation time at 12 cells     122 cycles          ``make unit-rs_key_equation``
 first AXI access after a reset    7th ``cfg_clk``     ``make bench-reset_cfg`` and
                                   edge after the pin  ``make bench-reset_core``, and sign-off's
@@ -1126,31 +1125,31 @@ of the release run. Figures that pass through the SRAMs are estimates.
 =====================================  ==============================  ==============================  ==============
 Figure                                 Lane                            Top                             Limit
 =====================================  ==============================  ==============================  ==============
-setup slack at SS                      +44.6 ps (``func``)             +91.2 ps (``func``)             0
-hold slack at FF                       +5.5 ps                         +6.3 ps                         0
-static IR drop, VDD and VSS            0.35% and 0.35%                 2.22% and 1.76%                 0.75%, 2.25%
+setup slack at SS                      +43.7 ps (``func``)             +82.8 ps (``func``)             0
+hold slack at FF                       +1.4 ps                         +7.0 ps                         0
+hold slack at SS                       +39.0 ps                        +3.0 ps                         0
+static IR drop, VDD and VSS            0.37% and 0.44%                 1.19% and 1.00%                 0.75%, 2.25%
 utilization                            53.0%                           not set                         53%
 die area                               12,236 um^2                     71,174 um^2                     12,450, 72,400
-hold buffers, share of cell area       1,603, 2.52%                    756, 5.44%                      under 10%
-SLVT share of cells                    1.1%                            1.2%                            32%
-``core_clk`` port skew                                                 10.2 ps                         44.4 ps
+hold buffers, share of cell area       1,657, 2.50%                    589, 4.55%                      under 10%
+SLVT share of cells                    1.1%                            0.9%                            32%
 router violations and DRC markers      0 and 0                         0 and 0
 =====================================  ==============================  ==============================  ==============
 
 Timing flat across both levels passes at SS and FF in both modes. The worst
-flat setup is +44.5 ps at SS in ``func``. The worst flat hold is +5.6 ps at FF,
-at the write enable of a symbol buffer SRAM in ``u_lane3``, and +6.1 ps from an
-input port to ``u_axi_regs`` when the port is judged at each level. The clock figures are
-measured flat at SS with the late derate.
+flat setup is +43.5 ps at SS in ``func``. The worst flat hold is +1.4 ps at
+FF, at the write data of a symbol buffer SRAM in ``u_lane3``, and +3.2 ps at
+SS at a ``cfg_clk`` mirror register of the top. The clock figures are measured
+flat at SS with the late derate.
 
 =====================================  ==================  ==========
 Figure                                 Routed              Limit
 =====================================  ==================  ==========
-``core_clk`` insertion                 425.2 ps            595 ps
-``core_clk`` skew without offset       46.3 ps             100 ps
-``rx_clk`` insertion                   124.3 to 124.4 ps   350 ps
-``rx_clk`` skew                        2.9 ps              80 ps
-``cfg_clk`` to ``core_clk`` skew at    17.8 ps             100 ps
+``core_clk`` insertion                 425.6 ps            595 ps
+``core_clk`` skew without offset       30.9 ps             100 ps
+``rx_clk`` insertion                   129.9 to 130.3 ps   350 ps
+``rx_clk`` skew                        65.7 to 65.8 ps     80 ps
+``cfg_clk`` to ``core_clk`` skew at    27.2 ps             100 ps
 the crossing registers
 =====================================  ==================  ==========
 
@@ -1200,3 +1199,12 @@ Release 1.5 is built again through every mask layer from release 1.4's RTL.
   0x4A52_0002 reads as base 0, metal 2 (interface manual, section ID).
 
 The register slave's unit bench and the testbench's axi run follow the new ID.
+
+The layouts change where a metal-only revision could not change them. The
+scan chains are balanced with lock-up latches (`Scan`_), the deskew SRAMs get
+M7 straps of their own and the top's M8 and M9 straps widen to 2.0 um, the
+lane's PHY capture registers take ``rx_clk`` from an early branch of their
+own, and both levels' constraints carry the derived margin of the SRAM's
+typical-only model (`SRAM margin`_). The power recovery after routing times
+both corners again after its incremental route and ends with a hold mend on
+the extracted wires (run record "Power recovery after routing").

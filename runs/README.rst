@@ -461,6 +461,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 51,271
+   * - :doc:`release_1_5`, lane, ``be7612f``
+     - ``jrx_lane``
+     - built from the RTL, whole sign-off, pass
+     - +43.7
+     - 0
+     - +1.4
+     - none
+     - 0
+     - 6,217
+   * - :doc:`release_1_5`, top, ``be7612f``
+     - ``gazelle_jrx``
+     - built from the RTL, whole sign-off, pass
+     - +82.8
+     - 0
+     - +3.0
+     - none
+     - 0
+     - 51,276
    * - :doc:`sram_margin`, lane, ``2de868d``
      - ``jrx_lane``
      - final, 2 threads, baseline netlist, sign-off timing only (slack pass, electrical fails on ``core_rst_n``)
@@ -547,9 +565,11 @@ recorded in :doc:`handoff`. How release 1.4's change was patched into release
 1.3's layouts in metal alone is recorded in :doc:`eco_1_4`.
 
 How the top's static drop was traced to the deskew SRAMs' feed and brought to
-1.19% on VDD and 0.99% on VSS is recorded in :doc:`static_drop`, with drop
-maps of the top before and after in ``gazelle_jrx_drop_before.png`` and
-``gazelle_jrx_drop_after.png``.
+1.19% on VDD and 1.00% on VSS in the release layouts is recorded in :doc:`static_drop`, with drop maps of the top
+before and after in ``gazelle_jrx_drop_before.png`` and
+``gazelle_jrx_drop_after.png``. The tests that release 1.5 changed or added
+are listed with their reasons in :doc:`tests_1_5`, and the top's scan chains
+of release 1.5 are drawn in ``gazelle_jrx_scan.png``.
 
 Where the power of release 1.1 goes, by unit, group and enable, the power
 target of release 1.2 and release 1.2 against release 1.1 are recorded in

@@ -228,6 +228,49 @@ and the probe stopped as the stage would. With the real floors the stage found
 no end under its margin. The copy differs from the stage in that one line and
 was not committed.
 
+Setup allowance
+---------------
+
+In the 8-thread build of release 1.5's layouts, two ends of the gearbox stood
+at the lane's 44 ps setup keep before the stage and read 43.7 and 44.0 ps after
+its incremental route. Three rounds gave back 20, 44 and then every change,
+and the two ends still read 43.7 and 43.8 ps, so the stage stopped::
+
+   after routing: u_gearbox.buffer[56]$_DFF_P_/D setup at 43.7 ps, under 44.0 ps
+   after routing: u_gearbox.buffer[41]$_DFF_P_/D setup at 43.8 ps, under 44.0 ps
+   Error: power_recovery.tcl, 597 2 ends under their margin after the power recovery, with every change given back
+
+With every change given back, the loss came from the wires that the nets
+routed again had taken, not from a resized cell. Setup may now read up to
+0.5 ps under the keep after the route. Hold keeps no allowance.
+
+Hold mend
+---------
+
+The release layouts' top first read -0.1 ps of hold at SS in sign-off, at
+``u_cfg_bridge.mirror_deskew[62]``, a ``cfg_clk`` register that takes a
+``core_clk`` bit with 644 ps of setup to spare. The stage's own session, with
+SS and FF loaded together, read the same path at +1.6 ps, and the flow's
+repair on the global routes had not foreseen it. As its last step the stage
+now extracts the routed layout again and gives every register input under
+3 ps of hold a ``BUFx2`` at its pin, where setup keeps 30 ps over the level's
+keep. The buffers are placed with every other cell locked and routed
+incrementally, together with every net whose route guides reach within a
+micron of a new cell, since the new cells stand where other nets' wires run.
+Without those nets the first try left 118 shorts and spacing violations. Block
+and SRAM inputs are left to their own margins.
+
+In the release layouts the top took six buffers on the mirror registers of
+``u_cfg_bridge``, and 364 nets were routed again::
+
+   hold mend: u_cfg_bridge.mirror_lane_control[2]$_DFF_P_/D at 1.2 ps, hold_mend_02335 inserted
+   hold mend: 364 nets routed again around 6 buffers
+   hold mend: u_cfg_bridge.mirror_deskew[62]$_DFF_P_/D now at 31.6 ps
+
+The lane had no register input under the floor. The SRAM input at +1.4 ps
+of hold at FF (``wdata_in[41]`` of the first symbol-buffer bank) is left to
+the SRAM margin.
+
 Not run or open
 ---------------
 

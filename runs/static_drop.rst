@@ -183,6 +183,27 @@ check-utilization`` gave 35.4 ps of ``core_clk`` skew without offset, 703 hold
 buffers (5.10% of the top's cell area) and 73.3% utilization. No layout
 without the fix was built at eight threads.
 
+Release layouts and the lane
+----------------------------
+
+In the release run of release 1.5 (run record "Release 1.5"), the top's
+worst static drop is 1.19% on VDD, 8.31 mV at ``u_deskew0``'s SRAM, and
+1.00% on VSS, 6.97 mV at ``u_lane0``'s supply pin, as in the eight-thread
+build above. A top run without the lane's whole sign-off run beside it lends
+the lanes no power and reads 1.08% and 0.61%, which no record uses. The
+lane, whose grid did not change, reads
+0.37% on VDD and 0.44% on VSS, above release 1.4's 0.35% on both rails::
+
+   ir drop/VDD 0.366 % (at most 0.75), 2.56 mV at clkbuf_leaf_9_core_clk (68.688, 26.73)
+   ir drop/VSS 0.43843 % (at most 0.75), 3.07 mV at clkbuf_leaf_2_core_clk (32.13, 57.78)
+
+Only three instances on VDD and twelve on VSS, fillers included, lie over
+0.35%, all beside five ``core_clk`` leaf buffers midway between M5 strap pairs,
+which are 5.4 um apart. One attempt moved every clock buffer of the lane
+across its row to the nearest strap pair after the tree was built. The lane's
+detailed route then left six violations on two nets after its last seed, so the
+attempt was dropped and the lane keeps release 1.4's grid and tree.
+
 Not checked
 -----------
 
