@@ -97,9 +97,9 @@ sample taken by the mirror, which copies the working copies and the status in
 each ``cfg_clk`` cycle. The next transaction is accepted only after the
 response handshake of the last one.
 
-No ready is high while the logic behind it is in reset. The readies fall in
-the cycle in which the ``cfg`` logic enters reset. After a fall of
-``core_rst_n`` the slave offers no new ready from core edge 3 or 4, and a ready
+No ready is high while the logic behind it is in reset. The readies,
+``axi_bvalid`` and ``axi_rvalid`` fall in the cycle in which the ``cfg`` logic
+enters reset. After a fall of ``core_rst_n`` the slave offers no new ready from core edge 3 or 4, and a ready
 already offered completes its handshake by core edge 4 at the latest, the edge
 at which the working copies enter reset. The outcome of an access taken in
 those last cycles is given under `Where requests meet`_. After either reset
@@ -131,7 +131,7 @@ byte whose strobe is low keeps its bits, clears no event and gives no command.
 ================  ================  ======  ============  ============================================================
 Address           Name              Access  Reset         Bits
 ================  ================  ======  ============  ============================================================
-0x00              ID                RO      0x4A52_0101   [31:16] block code 0x4A52, [15:8] base revision, [7:0] metal revision
+0x00              ID                RO      0x4A52_0201   [31:16] block code 0x4A52, [15:8] base revision, [7:0] metal revision
 0x04              LANE_CTRL         RW      0x0000_000F   [3:0] lane enable, [7:4] bit reversal, lane N in bits N and 4+N
 0x08              RELEASE_PERIOD    RW      0x0000_0AA5   [15:0] release period in core cycles (2,725)
 0x0C              RELEASE_OFFSET    RW      0x0000_0064   [15:0] counter value of the release point (100)
@@ -177,6 +177,7 @@ Release  Layout                                           ID            Base  Me
 1.3      both levels rebuilt through every layer          0x4A52_0001   0     1
 1.4      metal-only revision of release 1.3's layouts     0x4A52_0002   0     2
 1.5      both levels rebuilt through every layer          0x4A52_0101   1     1
+1.6      top rebuilt through every layer, lane as 1.5     0x4A52_0201   2     1
 =======  ===============================================  ============  ====  =====
 
 Controls

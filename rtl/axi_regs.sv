@@ -47,7 +47,7 @@ module axi_regs (
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
   localparam logic [15:0] BLOCK_CODE = 16'h4A52;
-  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [7:0] BASE_REVISION = 8'd2;
   localparam logic [7:0] METAL_REVISION = 8'd1;
   localparam logic [31:0] DEVICE_ID = {BLOCK_CODE, BASE_REVISION, METAL_REVISION};
 
@@ -64,6 +64,8 @@ module axi_regs (
   state_t      state;
   logic        write_offer;
   logic        read_offer;
+  logic        write_answer;
+  logic        read_answer;
   logic        access_open;
   logic [5:0]  write_register;
   logic [5:0]  write_map;
@@ -75,10 +77,12 @@ module axi_regs (
 
   assign access_open = access_enable & core_rst_early_n;
 
-  // readies drop in the first cycle of a cfg reset
+  // readies and responses drop in the first cycle of a cfg reset
   assign axi_awready = write_offer & rst_n;
   assign axi_wready = write_offer & rst_n;
   assign axi_arready = read_offer & rst_n;
+  assign axi_bvalid = write_answer & rst_n;
+  assign axi_rvalid = read_answer & rst_n;
 
   // write decode: LANE_CTRL, RELEASE_PERIOD, RELEASE_OFFSET, PACING_BEATS, COMMAND, EVENTS
   assign write_register = axi_awaddr[7:2];
@@ -130,10 +134,10 @@ module axi_regs (
     if (!rst_n) begin
       state <= IDLE;
       write_offer <= 1'b0;
-      axi_bvalid <= 1'b0;
+      write_answer <= 1'b0;
       axi_bresp <= RESPONSE_OKAY;
       read_offer <= 1'b0;
-      axi_rvalid <= 1'b0;
+      read_answer <= 1'b0;
       axi_rresp <= RESPONSE_OKAY;
       axi_rdata <= 32'd0;
       write_request <= 1'b0;
@@ -153,16 +157,19 @@ module axi_regs (
           end
         end
 
+        // a master that withdraws its valids before the handshake leaves nothing to carry out
         WRITE_OFFER: begin
           write_offer <= 1'b0;
           write_select <= write_map;
           write_data <= axi_wdata;
           write_strobe <= axi_wstrb;
-          if (write_map != 6'd0) begin
+          if (!(axi_awvalid && axi_wvalid)) begin
+            state <= IDLE;
+          end else if (write_map != 6'd0) begin
             write_request <= 1'b1;
             state <= WRITE_WAIT;
           end else begin
-            axi_bvalid <= 1'b1;
+            write_answer <= 1'b1;
             axi_bresp <= write_mapped ? RESPONSE_OKAY : RESPONSE_SLVERR;
             state <= WRITE_RESPONSE;
           end
@@ -172,7 +179,7 @@ module axi_regs (
         WRITE_WAIT: begin
           if (!core_rst_early_n || write_acknowledge) begin
             write_request <= 1'b0;
-            axi_bvalid <= 1'b1;
+            write_answer <= 1'b1;
             axi_bresp <= core_rst_early_n ? RESPONSE_OKAY : RESPONSE_SLVERR;
             state <= WRITE_RESPONSE;
           end
@@ -180,7 +187,7 @@ module axi_regs (
 
         WRITE_RESPONSE: begin
           if (axi_bready) begin
-            axi_bvalid <= 1'b0;
+            write_answer <= 1'b0;
             axi_bresp <= RESPONSE_OKAY;
             state <= IDLE;
           end
@@ -189,11 +196,11 @@ module axi_regs (
         READ_OFFER: begin
           read_offer <= 1'b0;
           read_register <= axi_araddr[7:2];
-          state <= READ_DATA;
+          state <= axi_arvalid ? READ_DATA : IDLE;
         end
 
         READ_DATA: begin
-          axi_rvalid <= 1'b1;
+          read_answer <= 1'b1;
           axi_rdata <= read_value;
           axi_rresp <= read_mapped ? RESPONSE_OKAY : RESPONSE_SLVERR;
           state <= READ_RESPONSE;
@@ -201,7 +208,7 @@ module axi_regs (
 
         READ_RESPONSE: begin
           if (axi_rready) begin
-            axi_rvalid <= 1'b0;
+            read_answer <= 1'b0;
             axi_rdata <= 32'd0;
             axi_rresp <= RESPONSE_OKAY;
             state <= IDLE;

@@ -25,7 +25,7 @@ package jrx_tb_pkg;
   localparam logic [7:0] REG_LINK_STATUS = 8'h18;
   localparam logic [7:0] REG_EVENTS = 8'h1C;
   localparam logic [15:0] ID_BLOCK_CODE = 16'h4A52;
-  localparam int ID_BASE_REVISION = 1;
+  localparam int ID_BASE_REVISION = 2;
   localparam int ID_METAL_REVISION = 1;
   localparam logic [31:0] ID_VALUE = {ID_BLOCK_CODE, 8'(ID_BASE_REVISION), 8'(ID_METAL_REVISION)};
 

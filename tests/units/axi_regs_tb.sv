@@ -5,7 +5,7 @@ module axi_regs_tb;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
-  localparam logic [31:0] ID_VALUE = 32'h4A52_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4A52_0201;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
