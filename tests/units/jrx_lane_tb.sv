@@ -46,7 +46,11 @@ module jrx_lane_tb;
 
   jrx_lane dut (.*);
 
-  always #(CORE_PERIOD / 2) core_clk = !core_clk;
+  // unequal halves of the odd period keep rx_clk at exactly 9/16 of core_clk
+  initial forever begin
+    #(CORE_PERIOD / 2) core_clk = 1'b1;
+    #(CORE_PERIOD - CORE_PERIOD / 2) core_clk = 1'b0;
+  end
 
   initial begin
     #($urandom_range(RX_PERIOD));
@@ -78,8 +82,9 @@ module jrx_lane_tb;
       start_times.push_back(no_times);
       restarted = 1'b0;
     end
+    // credited to the edge on which the lane's output register launched it
     if (lane_valid && lane_frame_start && start_times.size() != 0) begin
-      start_times[start_times.size() - 1].push_back($time);
+      start_times[start_times.size() - 1].push_back($time - CORE_PERIOD);
     end
     if (lane_valid && out_bits.size() != 0) begin
       for (int index = 0; index < 40; index++) out_bits[out_bits.size() - 1].push_back(lane_data[index]);
@@ -143,7 +148,7 @@ module jrx_lane_tb;
       end
     end
 
-    // from the rx edge that captures the first payload bit to its frame start
+    // from the rx edge that captures the first payload bit to the core edge that launches its frame start
     for (int index = 0; index < compared / PAYLOAD_BITS; index++) begin
       latency = real'(start_times[segment][index] - word_time[first_payload_bit(first + index) / 64]) / CORE_PERIOD;
       if (index == 0 || latency < latency_min) latency_min = latency;
