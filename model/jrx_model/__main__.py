@@ -48,8 +48,20 @@ def print_release():
         print(f"  longest gap between reads    {figures['longest_gap']} cycles")
         print(f"  cycles per frame             {float(figures['frame_cycles']):.3f}")
         print(f"  mean cycles between starts   {float(interval):.3f} (over 18 codewords)")
+        print(f"  start age growth             {float(figures['age_rate']):.3f} beats per cycle")
+        window = float(figures['skew_cycles'])
         print(f"  skew window                  {figures['skew_beats']} beats, "
-              f"{float(figures['skew_cycles']):.2f} core cycles")
+              f"{window:.2f} core cycles ({window / release.CORE_CLOCK * 1e9:.2f} ns)")
+
+
+def print_drift(core_period, rx_period, age):
+    ppm = release.offset_ppm(core_period, rx_period)
+    periods = release.periods_to_flag(age, ppm)
+    seconds = periods * release.LINE_PERIOD / release.CORE_CLOCK
+    print(f"drift, periods of {core_period:.4f} and {rx_period:.3f} ns")
+    print(f"  frequency offset             {ppm:.1f} ppm")
+    print(f"  start age per period         {release.drift_beats(ppm):.3f} beats")
+    print(f"  {f'flagged from age {age} after':29s}{periods:.1f} periods ({seconds * 1e3:.3f} ms)")
 
 
 def print_schedule():
@@ -75,6 +87,7 @@ def main():
         return
     print_search(arguments.trials)
     print_release()
+    print_drift(0.8889, 1.580, 32)
     print_schedule()
 
 

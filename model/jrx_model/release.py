@@ -1,6 +1,6 @@
 from fractions import Fraction
 
-from .framing import BEAT_BITS, BEATS_PER_PAIR, FRAME_BITS, PAYLOAD_BITS
+from .framing import BEAT_BITS, BEATS_PER_PAIR, FRAME_BITS, GROUP_BITS, PAYLOAD_BITS, WORD_BITS
 
 CORE_CLOCK = 1.125e9
 BITS_PER_CYCLE = 36
@@ -11,6 +11,7 @@ FULL_RATE_PERIOD = int(FRAMES_PER_PERIOD * FULL_RATE_FRAME_CYCLES)
 PACING_BEATS = FRAMES_PER_PERIOD // 2 * BEATS_PER_PAIR
 YOUNG_BEATS = 64
 BUFFER_BEATS = 128
+GROUPS_PER_PERIOD = Fraction(FRAMES_PER_PERIOD * FRAME_BITS, GROUP_BITS)
 
 
 def pacing(period=LINE_PERIOD, beats=PACING_BEATS, cycles=None):
@@ -36,9 +37,29 @@ def beats_per_codeword():
     return Fraction(PAYLOAD_BITS, BEAT_BITS)
 
 
-def skew_window(period=LINE_PERIOD, beats=PACING_BEATS):
-    cycles = Fraction(YOUNG_BEATS) * period / beats
-    return YOUNG_BEATS, cycles
+# The 64 beats after a start are message beats, one per gearbox group, so an age grows at the group
+# rate. The paced rate is lower, because it averages over the parity gap of each codeword.
+def age_rate(period=LINE_PERIOD):
+    return GROUPS_PER_PERIOD / period
+
+
+def skew_window(period=LINE_PERIOD):
+    return YOUNG_BEATS, YOUNG_BEATS / age_rate(period)
+
+
+def offset_ppm(core_period, rx_period):
+    return (WORD_BITS * core_period / rx_period / BITS_PER_CYCLE - 1) * 1e6
+
+
+def drift_beats(ppm):
+    return float(GROUPS_PER_PERIOD) * ppm * 1e-6
+
+
+def periods_to_flag(age, ppm):
+    beats = drift_beats(ppm)
+    if beats > 0:
+        return (YOUNG_BEATS - age) / beats
+    return (age + 1) / -beats
 
 
 def frame_start_beats(codewords):
@@ -61,7 +82,7 @@ def summary(period, beats):
     reads, remainder = pacing(period, beats)
     idle = sorted(set(range(period)) - set(reads))
     gaps = [later - earlier for earlier, later in zip(reads, reads[1:])]
-    window_beats, window_cycles = skew_window(period, beats)
+    window_beats, window_cycles = skew_window(period)
     return {
         "period": period,
         "beats": beats,
@@ -74,4 +95,5 @@ def summary(period, beats):
         "frame_cycles": Fraction(period, FRAMES_PER_PERIOD),
         "skew_beats": window_beats,
         "skew_cycles": window_cycles,
+        "age_rate": age_rate(period),
     }

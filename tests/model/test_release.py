@@ -46,11 +46,24 @@ def test_young_start_rule():
     assert not release.is_young(64)
 
 
-@pytest.mark.parametrize("period, cycles", [(2725, 75.40), (2457, 67.98)])
+def test_ages_grow_at_the_group_rate():
+    assert release.age_rate(2725) == Fraction(36, 40)
+    assert release.GROUPS_PER_PERIOD == Fraction(4905, 2)
+
+
+@pytest.mark.parametrize("period, cycles", [(2725, 71.11), (2457, 64.12)])
 def test_skew_window(period, cycles):
-    beats, window = release.skew_window(period, 2313)
+    beats, window = release.skew_window(period)
     assert beats == 64
     assert float(window) == pytest.approx(cycles, abs=0.01)
+
+
+def test_drift_of_the_start_age():
+    ppm = release.offset_ppm(0.8889, 1.580)
+    assert ppm == pytest.approx(168.8, abs=0.1)
+    assert release.drift_beats(ppm) == pytest.approx(0.414, abs=0.001)
+    assert release.periods_to_flag(32, ppm) == pytest.approx(77.3, abs=0.1)
+    assert release.periods_to_flag(32, -ppm) == pytest.approx(79.7, abs=0.1)
 
 
 @pytest.mark.parametrize("period, interval", [(2725, Fraction(2725, 18)), (2457, Fraction(273, 2))])
