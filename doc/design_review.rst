@@ -82,7 +82,7 @@ Review findings
    * - R5
      - Read pacing assumed a clock ratio that was not stated.
      - Periods of 0.8889 and 1.580 ns give 36.006 bits per cycle, 169 ppm
-       fast. A lane gains 0.39 beats per period, and a latency compared across
+       fast. A lane gains 0.41 beats per period, and a latency compared across
        a reset 10,000 cycles later differs by one or two cycles.
      - medium
      - ``rx_clk`` is locked at 16:9 to ``core_clk`` in the system, and the
@@ -174,7 +174,7 @@ specification's port timing.
      - high
      - Fixed. Only a start younger than 64 beats counts at a release point.
        LANE_DESKEW reports the age, and the supported skew is the 64-beat
-       window (75.4 core cycles) placed by RELEASE_OFFSET. A lane more than
+       window (71.1 core cycles) placed by RELEASE_OFFSET. A lane more than
        about 64.5 beats late still pairs with the previous codeword, which the
        integration notes tell the user to avoid with the offset.
      - ``test=skew``

@@ -130,10 +130,11 @@ world is bitstream alignment?, section Design Guide: Why is my RX not Locking?).
 
 A lasting frequency offset is a system fault. The block does not correct it. It
 detects it and reports it as drift, takes the lane out and releases it again.
-An offset of *f* ppm moves a running lane's start age by 2,313 x *f* x 10^-6
+An offset of *f* ppm moves a running lane's start age by 2,452.5 x *f* x 10^-6
 beats per release period. As an example, periods of 0.8889 ns and 1.580 ns
-instead of the exact ratio give 169 ppm and 0.39 beats per period. A lane
-released with its age at 32 is then flagged after about 82 periods (0.2 ms).
+instead of the exact ratio give 169 ppm and 0.41 beats per period. A lane
+released with its age at 32 is then flagged after about 77 periods (0.19 ms),
+as the reference model prints.
 Offsets large enough to run ``rx_clk`` above 703 MHz also slip the FIFO.
 
 In scan shift all clock pins run at 100 MHz.
@@ -241,10 +242,10 @@ RELEASE_PERIOD and below it, as at the line-rate setting of 2,313 beats in
 2,725 cycles. The time of the codeword at the PHY is set by the system, so
 the latency is RELEASE_OFFSET + 6 core cycles plus the time from that
 codeword's first bit at the PHY to edge 0. Each core cycle added to
-RELEASE_OFFSET adds one core cycle to the latency of every lane and 0.849
+RELEASE_OFFSET adds one core cycle to the latency of every lane and 0.9
 beats to each lane's start age, as long as every age stays within 0 to 63
-beats. The window thus lets the latency be placed within 75.4 core cycles
-(67.0 ns). RELEASE_PERIOD only sets how often the release points recur. The
+beats. The window thus lets the latency be placed within 71.1 core cycles
+(63.2 ns). RELEASE_PERIOD only sets how often the release points recur. The
 latency repeats from period to period only when RELEASE_PERIOD is a multiple
 of 2,725 cycles, which is 18 frames, with PACING_BEATS the same multiple of
 2,313 and SYSREF on that grid.
@@ -271,8 +272,8 @@ cycles. SYSREF is placed by the bench, and RELEASE_OFFSET stays at its default
 of 100. The lanes' ages at the first release point are 26 to 31 beats in the
 simulator and 24 to 31 beats in sign-off's simulation at commit ``c4d8cf5``,
 which draws other lane phases from the same seed. In the simulator
-RELEASE_OFFSET could therefore move the latency of these lanes by about 30
-cycles down or 37 cycles up.
+RELEASE_OFFSET could therefore move the latency of these lanes by about 29
+cycles down or 35 cycles up.
 
 The runs below were made with ``make bench-NAME`` at commit ``160aee7``, on
 RTL unchanged since commit ``d55e2b7``. The latency check of ``make
@@ -351,7 +352,7 @@ Release offset and lane skew
 ----------------------------
 
 At each release point a lane is released only if its newest codeword start is
-younger than 64 beats. This window is 75.4 core cycles (67 ns) at line rate,
+younger than 64 beats. This window is 71.1 core cycles (63.2 ns) at line rate,
 and RELEASE_OFFSET places it. The lane-to-lane skew that the block supports is
 therefore the window less a margin for each start's arrival, which varies with
 the valid pattern. A lane released with an age near 0 or 63 has no margin, and
@@ -364,16 +365,17 @@ the window. The offset must therefore be found as below, and the skew between
 lanes must stay well below 64 beats.
 
 RELEASE_OFFSET is found once per board from the ages that LANE_DESKEW reports,
-which do not change while the clocks stay in their ratio:
+which change by at most one beat between release points while the clocks stay
+in their ratio:
 
 1. Bring the link up with the default offset of 100 and read the age *A* of
    each enabled lane, whether it is running or missing.
 2. Codeword starts repeat once per 128.5 beats. Place the ages on a circle of
    128.5 beats and take the smallest arc that holds them all. Its length is the
    skew in beats, and it must be well below 64 beats to leave room at both ends.
-3. With *C* the middle of that arc, add (32 - *C*) x 2,725 / 2,313 core cycles
-   to RELEASE_OFFSET, modulo the period. One core cycle of offset moves every
-   age by 0.849 beats.
+3. With *C* the middle of that arc, add (32 - *C*) / 0.9 core cycles to
+   RELEASE_OFFSET, modulo the period. One core cycle of offset moves every age
+   by 0.9 beats.
 4. Write the offset with the counter stopped (after a ``core`` reset, before
    SYSREF), give SYSREF, and check that the ages lie near 32 with no lane out.
 

@@ -352,9 +352,11 @@ the end is not output. After a relock, packing starts again at bit 0 with the
 second codeword after the lock.
 
 The lane latency, from the ``rx_clk`` edge that captures the PHY word holding a
-codeword's first payload bit to ``lane_frame_start``, is 438.3 to 441.8 core
-cycles at line rate. It was measured by the lane bench (``make unit-jrx_lane
-SEED=N``, seeds 1 to 6) and is the same after ``rx`` and ``core`` resets.
+codeword's first payload bit to the ``core_clk`` edge on which
+``lane_frame_start`` leaves, is 437.8 to 441.3 core cycles at line rate. It was
+measured by the lane bench (``make unit-jrx_lane SEED=N``, seeds 1 to 50). The
+range holds after ``rx`` and ``core`` resets, and a codeword's figure can change
+within it from one lock to the next, which the deskew buffer absorbs.
 
 Lane status
 ~~~~~~~~~~~
@@ -467,9 +469,11 @@ release point under the same rule, with the same latency as before.
 Skew window
 ~~~~~~~~~~~
 
-At line rate the buffer is written at 2,313 / 2,725 = 0.849 beats per cycle,
-and the 64-beat window is 75.4 core cycles wide (68.0 at the full-rate
-settings), as the reference model prints. Every lane's codeword start must
+The 64 beats after a start are message beats, one per gearbox group. Near a
+start the buffer is therefore written at the group rate, which is 0.9 beats per
+core cycle at line rate and about 1.0 at the full-rate settings. The 64-beat
+window is 71.1 core cycles wide at line rate and about 64 at the full-rate
+settings, as the reference model prints. Every lane's codeword start must
 reach its buffer within the 64 beats before the release point, and
 RELEASE_OFFSET places the window. A lane whose start arrives up to about 64.5
 beats after the release point finds only the previous start, older than 64
@@ -497,9 +501,13 @@ value above the period behaves as the period.
 Drift
 ~~~~~
 
-With clocks in the exact ratio the age of a running lane is the same at each
-release point. A lasting offset of *f* ppm moves it by 2,313 x *f* x 10^-6
-beats per period. The drift is flagged when the age leaves 0 to 63. A slow
+With clocks in the exact ratio the age of a running lane changes by at most
+one beat between release points. A release period is 1,532.8 ``rx_clk`` words,
+so a start's arrival moves by a fraction of a core cycle from period to period,
+in a pattern that repeats every 16 periods, while the PHY-to-output latency
+stays the same. A lasting offset of *f* ppm moves the age by 2,452.5 x *f* x
+10^-6 beats per period, which is 0.9 beats per cycle over 2,725 cycles. The
+drift is flagged when the age leaves 0 to 63. A slow
 drift usually empties or fills the buffer first, and it then shows as an
 underflow or overflow before the check fires.
 
@@ -1110,7 +1118,7 @@ PHY-to-output latency             481.37 core         lane 0 at the release poin
                                                       ``c4d8cf5`` and in the release run
 decoder rate                      136.52 cycles       ``bench_decode_cycles`` of the sign-off runs,
                                                       28 codewords
-lane latency                      438.3 to 441.8      ``make unit-jrx_lane SEED=N``, seeds 1 to 6
+lane latency                      437.8 to 441.3      ``make unit-jrx_lane SEED=N``, seeds 1 to 50
                                   core cycles
 lane cells at ``KES_CELLS`` 12    27,781              sign-off size check of release 1.5's synthesis
 key-equation time at 12 cells     122 cycles          ``make unit-rs_key_equation``
