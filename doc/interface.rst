@@ -90,9 +90,13 @@ idle cycle in which it sees both ``axi_awvalid`` and ``axi_wvalid``, it raises
 ``axi_awready`` and ``axi_wready`` together in the next cycle. A write address
 without its data raises no ready and does not hold back a read. In an idle
 cycle with ``axi_arvalid`` and no complete write, ``axi_arready`` rises in the
-next cycle, and ``axi_rvalid`` follows two cycles after the read handshake. A
-write is answered after the ``core_clk`` working copy has taken the value, so a
-read accepted after the B handshake returns the new value. A read returns a
+next cycle. ``axi_rvalid`` rises at the ``cfg_clk`` edge after the read
+handshake and is first sampled high at the second edge after it. A write is
+answered after the ``core_clk`` working copy has taken the value, so a read
+accepted after the B handshake returns the new value. ``axi_bvalid`` is first
+sampled high at the second ``cfg_clk`` edge after the write handshake for
+LANE_CTRL, RELEASE_PERIOD, RELEASE_OFFSET, PACING_BEATS, COMMAND and EVENTS,
+and at the first edge after it for any other address. A read returns a
 sample taken by the mirror, which copies the working copies and the status in
 each ``cfg_clk`` cycle. The next transaction is accepted only after the
 response handshake of the last one.
