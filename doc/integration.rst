@@ -378,7 +378,9 @@ which do not change while the clocks stay in their ratio:
    SYSREF), give SYSREF, and check that the ages lie near 32 with no lane out.
 
 A change of the offset while the counter runs also works, but the running lanes
-report drift once and return one period later.
+report drift once and return one period later. A move of one cycle later is
+the exception while PACING_BEATS is below the period, and the running lanes
+follow it at once without an event.
 
 Scan
 ----

@@ -204,10 +204,15 @@ PACING_BEATS       Must not exceed the period. A larger value behaves as the per
 =================  ===================================================================================
 
 RELEASE_PERIOD, RELEASE_OFFSET and PACING_BEATS are set while the release
-counter is stopped, which is after a ``core`` reset or before a re-arm edge.
-A change of RELEASE_OFFSET while the counter runs moves the release point.
-Running lanes then fail the check at the new point, set their drift events and
-are released again one period later, with a latency changed by the move.
+counter is stopped, which is after a ``core`` reset and before the first
+SYSREF edge. A change of RELEASE_OFFSET while the counter runs moves the
+release point. Running lanes then fail the check at the new point, set their
+drift events and are released again one period later, with a latency changed
+by the move. A move of one cycle later is the exception when PACING_BEATS is
+below the period, because no read then falls in the cycle after the old point.
+The check passes at the new point while the ages stay below 64, no event is
+set, no lane is released again, and every running lane's latency grows by one
+cycle at once.
 
 COMMAND
 ~~~~~~~
