@@ -197,7 +197,14 @@ Field              Effect
 lane enable        A cleared bit holds the lane's search in restart. The lane drops lock, and a
                    running lane is taken out. Its out bit stays clear.
 bit reversal       Exchanges ``phy_data`` bits *i* and 63 - *i* of the lane before the gearbox. A
-                   change while the lane is locked breaks the headers, and the lane relocks.
+                   change applies to whole words as the gearbox takes them from the elastic FIFO,
+                   from the second ``core_clk`` edge after the working copy changes. Unless the
+                   FIFO slips, a word is taken less than seven ``rx_clk`` cycles after its
+                   capture. The first word with the new setting was therefore captured less than
+                   5.9 ``rx_clk`` cycles (seven less two ``core_clk`` cycles) before the working
+                   copy changed. Which word it is cannot be seen at the ports, so a header near
+                   the change can be read either way. A change while the lane is locked breaks
+                   the headers, and the lane loses lock until the setting matches the PHY again.
 RELEASE_PERIOD     A value below 256 behaves as 256 and reads back as written.
 RELEASE_OFFSET     Must be below the period, or no release point occurs.
 PACING_BEATS       Must not exceed the period. A larger value behaves as the period.
