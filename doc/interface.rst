@@ -344,8 +344,10 @@ COMMAND re-arm and a SYSREF edge                            an edge after the B 
                                                             the next edge
 SYSREF edge while ``core`` logic is in reset                ignored, and a SYSREF still high when the reset ends
                                                             is not taken
-deskew buffer write while 128 beats are held                overflow, even when the same cycle reads
-paced read of an empty deskew buffer                        underflow, even when the same cycle writes
+deskew buffer write while 128 beats are held                overflow, even when the same cycle reads. The written beat
+                                                            is dropped, and a beat read in that cycle is output
+paced read of an empty deskew buffer                        underflow, even when the same cycle writes. The lane's
+                                                            bits in that output beat are zero
 SRAM read and write of one address in one cycle             the read returns the old word
 lane drops lock in the cycle of a release point             the lane is not released, and it is missing
 release point and a lane fault in one cycle                 the lane is taken out and flagged
