@@ -200,8 +200,9 @@ the specification's port budget, and it must be high for at least one
 ``core_clk`` cycle. Its rising edges must come at a multiple of RELEASE_PERIOD,
 2,725 core cycles (2.422 us) by default. One edge after each ``core`` reset is
 enough, and a periodic SYSREF is accepted. That edge must rise after the top's
-``core`` logic has left reset, because a SYSREF that is already high then is
-not taken. An edge off the grid sets EVENTS bit 20 and is otherwise ignored.
+``core`` logic has left reset, because an earlier one can be ignored (the
+specification's section on the release counter gives the edges). An edge off
+the grid sets EVENTS bit 20 and is otherwise ignored.
 
 The grid can be moved only by COMMAND bit 1 (re-arm), after which the next
 rising edge restarts the counter. Re-arming while lanes run moves their release

@@ -342,8 +342,8 @@ COMMAND re-arm and a SYSREF edge                            an edge after the B 
                                                             the counter. An edge seen in the cycle the re-arm
                                                             arrives is judged without it, and the re-arm waits for
                                                             the next edge
-SYSREF edge while ``core`` logic is in reset                ignored, and a SYSREF still high when the reset ends
-                                                            is not taken
+SYSREF edge while ``core`` logic is in reset                ignored, and so is a rise that the port register first
+                                                            samples by core edge 7 after ``core_rst_n`` rises
 deskew buffer write while 128 beats are held                overflow, even when the same cycle reads. The written beat
                                                             is dropped, and a beat read in that cycle is output
 paced read of an empty deskew buffer                        underflow, even when the same cycle writes. The lane's

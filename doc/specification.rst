@@ -396,9 +396,9 @@ seen one cycle later. The release counter counts from 0 to RELEASE_PERIOD - 1
 and wraps. It stands still after a ``core`` reset, and the first rising edge
 seen after the reset starts it, so that the counter is 0 in the cycle after
 the one in which the edge is seen. The port register samples SYSREF during the
-reset too. A SYSREF that is already high when the top's ``core`` logic leaves
-reset is therefore not taken, while one that rises in the first cycle after
-is.
+reset too. Counting ``core_clk`` edges from the rise of ``core_rst_n`` as
+under `Resets`_, a rise that the port register first samples at edge 8 or
+later is taken, and one that it first samples by edge 7 is not.
 
 A later edge is on the grid when it is seen while the counter is at
 RELEASE_PERIOD - 1, so that the counter would be 0 in the next cycle anyway.
