@@ -152,9 +152,13 @@ loss                     eight header positions in a row without an exact match
 restart                  FIFO slip, lane disabled, ``rx`` reset seen on ``core_clk``, ``core`` reset
 =======================  =====================================================
 
-A restart drops lock at once and returns to hunting from the next group. Only
-exact matches count. While locked, a header position that matches clears the
-miss count. The loss count of eight is derived under `Loss of lock`_.
+A restart drops lock at once and returns to hunting from the next group. A
+restart other than a ``core`` reset keeps the bits that the gearbox and the
+search already hold, so the first candidate after it can span the restart.
+After an ``rx`` reset or a slip, which break the line, a candidate that spans
+the restart is false and costs the hunt a frame. Only exact matches count.
+While locked, a header position that matches clears the miss count. The loss
+count of eight is derived under `Loss of lock`_.
 
 Scrambled data matches the 10-bit header at a given position with probability
 2^-10, which is 5,450 x 2^-10 = 5.3 random matches per frame. The lane bench
