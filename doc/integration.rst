@@ -188,9 +188,15 @@ Bring-up
    EVENTS.
 3. Wait until LINK_STATUS shows lock on the enabled lanes.
 4. Give SYSREF. LINK_STATUS shows the counter running.
-5. After two release periods, check that the enabled lanes are running, that
-   their out bits and EVENTS are clear, and that their LANE_DESKEW ages lie in
-   the window.
+5. After one release period, clear EVENTS. After one more period, check that
+   the enabled lanes are running, that their out bits and EVENTS are clear,
+   and that their LANE_DESKEW ages lie in the window.
+
+The first codeword after each lock is not output, so a lane's first codeword
+start reaches its deskew buffer about a frame and a lane latency after lock.
+A SYSREF given soon after lock puts the first release point before that
+start. Every lane is then missing there, sets its missing event and is
+released at the next release point, and step 5 clears those events.
 
 SYSREF
 ------
