@@ -189,9 +189,15 @@ Bring-up
    EVENTS.
 3. Wait until LINK_STATUS shows lock on the enabled lanes.
 4. Give SYSREF. LINK_STATUS shows the counter running.
-5. After two release periods, check that the enabled lanes are running, that
-   their out bits and EVENTS are clear, and that their LANE_DESKEW ages lie in
-   the window.
+5. After one release period, clear EVENTS. After one more period, check that
+   the enabled lanes are running, that their out bits and EVENTS are clear,
+   and that their LANE_DESKEW ages lie in the window.
+
+The first codeword after each lock is not output, so a lane's first codeword
+start reaches its deskew buffer about a frame and a lane latency after lock.
+A SYSREF given soon after lock puts the first release point before that
+start. Every lane is then missing there, sets its missing event and is
+released at the next release point, and step 5 clears those events.
 
 SYSREF
 ------
@@ -201,8 +207,9 @@ the specification's port budget, and it must be high for at least one
 ``core_clk`` cycle. Its rising edges must come at a multiple of RELEASE_PERIOD,
 2,725 core cycles (2.422 us) by default. One edge after each ``core`` reset is
 enough, and a periodic SYSREF is accepted. That edge must rise after the top's
-``core`` logic has left reset, because a SYSREF that is already high then is
-not taken. An edge off the grid sets EVENTS bit 20 and is otherwise ignored.
+``core`` logic has left reset, because an earlier one can be ignored (the
+specification's section on the release counter gives the edges). An edge off
+the grid sets EVENTS bit 20 and is otherwise ignored.
 
 The grid can be moved only by COMMAND bit 1 (re-arm), after which the next
 rising edge restarts the counter. Re-arming while lanes run moves their release
@@ -380,7 +387,9 @@ in their ratio:
    SYSREF), give SYSREF, and check that the ages lie near 32 with no lane out.
 
 A change of the offset while the counter runs also works, but the running lanes
-report drift once and return one period later.
+report drift once and return one period later. A move of one cycle later is
+the exception while PACING_BEATS is below the period, and the running lanes
+follow it at once without an event.
 
 Scan
 ----

@@ -90,9 +90,13 @@ idle cycle in which it sees both ``axi_awvalid`` and ``axi_wvalid``, it raises
 ``axi_awready`` and ``axi_wready`` together in the next cycle. A write address
 without its data raises no ready and does not hold back a read. In an idle
 cycle with ``axi_arvalid`` and no complete write, ``axi_arready`` rises in the
-next cycle, and ``axi_rvalid`` follows two cycles after the read handshake. A
-write is answered after the ``core_clk`` working copy has taken the value, so a
-read accepted after the B handshake returns the new value. A read returns a
+next cycle. ``axi_rvalid`` rises at the ``cfg_clk`` edge after the read
+handshake and is first sampled high at the second edge after it. A write is
+answered after the ``core_clk`` working copy has taken the value, so a read
+accepted after the B handshake returns the new value. ``axi_bvalid`` is first
+sampled high at the second ``cfg_clk`` edge after the write handshake for
+LANE_CTRL, RELEASE_PERIOD, RELEASE_OFFSET, PACING_BEATS, COMMAND and EVENTS,
+and at the first edge after it for any other address. A read returns a
 sample taken by the mirror, which copies the working copies and the status in
 each ``cfg_clk`` cycle. The next transaction is accepted only after the
 response handshake of the last one.
@@ -194,17 +198,29 @@ Field              Effect
 lane enable        A cleared bit holds the lane's search in restart. The lane drops lock, and a
                    running lane is taken out. Its out bit stays clear.
 bit reversal       Exchanges ``phy_data`` bits *i* and 63 - *i* of the lane before the gearbox. A
-                   change while the lane is locked breaks the headers, and the lane relocks.
+                   change applies to whole words as the gearbox takes them from the elastic FIFO,
+                   from the second ``core_clk`` edge after the working copy changes. Unless the
+                   FIFO slips, a word is taken less than seven ``rx_clk`` cycles after its
+                   capture. The first word with the new setting was therefore captured less than
+                   5.9 ``rx_clk`` cycles (seven less two ``core_clk`` cycles) before the working
+                   copy changed. Which word it is cannot be seen at the ports, so a header near
+                   the change can be read either way. A change while the lane is locked breaks
+                   the headers, and the lane loses lock until the setting matches the PHY again.
 RELEASE_PERIOD     A value below 256 behaves as 256 and reads back as written.
 RELEASE_OFFSET     Must be below the period, or no release point occurs.
 PACING_BEATS       Must not exceed the period. A larger value behaves as the period.
 =================  ===================================================================================
 
 RELEASE_PERIOD, RELEASE_OFFSET and PACING_BEATS are set while the release
-counter is stopped, which is after a ``core`` reset or before a re-arm edge.
-A change of RELEASE_OFFSET while the counter runs moves the release point.
-Running lanes then fail the check at the new point, set their drift events and
-are released again one period later, with a latency changed by the move.
+counter is stopped, which is after a ``core`` reset and before the first
+SYSREF edge. A change of RELEASE_OFFSET while the counter runs moves the
+release point. Running lanes then fail the check at the new point, set their
+drift events and are released again one period later, with a latency changed
+by the move. A move of one cycle later is the exception when PACING_BEATS is
+below the period, because no read then falls in the cycle after the old point.
+The check passes at the new point while the ages stay below 64, no event is
+set, no lane is released again, and every running lane's latency grows by one
+cycle at once.
 
 COMMAND
 ~~~~~~~
@@ -327,10 +343,12 @@ COMMAND re-arm and a SYSREF edge                            an edge after the B 
                                                             the counter. An edge seen in the cycle the re-arm
                                                             arrives is judged without it, and the re-arm waits for
                                                             the next edge
-SYSREF edge while ``core`` logic is in reset                ignored, and a SYSREF still high when the reset ends
-                                                            is not taken
-deskew buffer write while 128 beats are held                overflow, even when the same cycle reads
-paced read of an empty deskew buffer                        underflow, even when the same cycle writes
+SYSREF edge while ``core`` logic is in reset                ignored, and so is a rise that the port register first
+                                                            samples by core edge 7 after ``core_rst_n`` rises
+deskew buffer write while 128 beats are held                overflow, even when the same cycle reads. The written beat
+                                                            is dropped, and a beat read in that cycle is output
+paced read of an empty deskew buffer                        underflow, even when the same cycle writes. The lane's
+                                                            bits in that output beat are zero
 SRAM read and write of one address in one cycle             the read returns the old word
 lane drops lock in the cycle of a release point             the lane is not released, and it is missing
 release point and a lane fault in one cycle                 the lane is taken out and flagged

@@ -152,9 +152,13 @@ loss                     eight header positions in a row without an exact match
 restart                  FIFO slip, lane disabled, ``rx`` reset seen on ``core_clk``, ``core`` reset
 =======================  =====================================================
 
-A restart drops lock at once and returns to hunting from the next group. Only
-exact matches count. While locked, a header position that matches clears the
-miss count. The loss count of eight is derived under `Loss of lock`_.
+A restart drops lock at once and returns to hunting from the next group. A
+restart other than a ``core`` reset keeps the bits that the gearbox and the
+search already hold, so the first candidate after it can span the restart.
+After an ``rx`` reset or a slip, which break the line, a candidate that spans
+the restart is false and costs the hunt a frame. Only exact matches count.
+While locked, a header position that matches clears the miss count. The loss
+count of eight is derived under `Loss of lock`_.
 
 Scrambled data matches the 10-bit header at a given position with probability
 2^-10, which is 5,450 x 2^-10 = 5.3 random matches per frame. The lane bench
@@ -398,9 +402,9 @@ seen one cycle later. The release counter counts from 0 to RELEASE_PERIOD - 1
 and wraps. It stands still after a ``core`` reset, and the first rising edge
 seen after the reset starts it, so that the counter is 0 in the cycle after
 the one in which the edge is seen. The port register samples SYSREF during the
-reset too. A SYSREF that is already high when the top's ``core`` logic leaves
-reset is therefore not taken, while one that rises in the first cycle after
-is.
+reset too. Counting ``core_clk`` edges from the rise of ``core_rst_n`` as
+under `Resets`_, a rise that the port register first samples at edge 8 or
+later is taken, and one that it first samples by edge 7 is not.
 
 A later edge is on the grid when it is seen while the counter is at
 RELEASE_PERIOD - 1, so that the counter would be 0 in the next cycle anyway.
