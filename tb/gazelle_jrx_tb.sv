@@ -269,33 +269,50 @@ module gazelle_jrx_tb;
       fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, wanted, mask));
   endtask
 
-  // No ready while either side of the slave is in reset. After a fall of core_rst_n a ready
-  // offered before the slave closed may still complete at core edge 4.
-  // At power-up the registers start anywhere, so the first reset is judged only once it has
-  // reached the slave through the synchronizer's four stages.
-  int cfg_edges_in_reset = 0;
+  // No ready and no response while the cfg logic is in reset, which is from the second cfg_clk edge
+  // after the pin's fall to the fourth after its rise. No ready while the core side is in reset, where
+  // a ready offered before the slave closed may still complete at core edge 4 after the fall.
+  // At power-up the registers start anywhere, so the first reset is judged only once it has reached
+  // the slave through the synchronizer's four stages.
+  longint cfg_fall_edge = 0;
+  longint cfg_rise_edge = 0;
   int cfg_edges_to_judge = 5;
   longint core_fall_cycle = 0;
 
   always @(negedge core_rst_n)
     core_fall_cycle = core_cycle;
 
+  // The judge below reads the pin's state from here, so that a fall in its own time step counts from
+  // the edge count that the fall records.
+  bit cfg_pin_low = 1'b1;
+
+  always @(cfg_rst_n)
+    if (cfg_rst_n !== 1'b1) begin
+      cfg_fall_edge = cfg_edges;
+      cfg_pin_low = 1'b1;
+    end
+    else begin
+      cfg_rise_edge = cfg_edges;
+      cfg_pin_low = 1'b0;
+    end
+
   always @(negedge cfg_clk) begin
     bit ready;
+    bit cfg_in_reset;
 
     #1;
     ready = axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1;
     if (cfg_rst_n && core_rst_n && axi_awready !== axi_wready)
       fail($sformatf("awready %b and wready %b differ", axi_awready, axi_wready));
-    if (!cfg_rst_n) begin
-      cfg_edges_in_reset++;
-      if (cfg_edges_in_reset >= cfg_edges_to_judge && ready)
-        fail("an AXI channel is ready during a cfg reset");
-    end
-    else begin
-      cfg_edges_in_reset = 0;
+    cfg_in_reset = cfg_edges - cfg_fall_edge >= cfg_edges_to_judge &&
+                   (cfg_pin_low || cfg_edges - cfg_rise_edge < 4);
+    if (cfg_in_reset && ready)
+      fail("an AXI channel is ready during a cfg reset");
+    if (cfg_in_reset && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1))
+      fail($sformatf("an AXI response is offered during a cfg reset (bvalid %b, rvalid %b)", axi_bvalid,
+                     axi_rvalid));
+    if (!cfg_pin_low && cfg_edges - cfg_rise_edge >= 4)
       cfg_edges_to_judge = 2;
-    end
     if (!core_rst_n && cfg_edges_to_judge == 2 && core_cycle - core_fall_cycle >= 4 && ready)
       fail("an AXI channel is ready during a core reset");
   end
@@ -1373,6 +1390,104 @@ module gazelle_jrx_tb;
       expect_register(REG_RELEASE_OFFSET, 32'hFFFF, 1444, "held write");
   endtask
 
+  // Called 1 ps after a rising cfg_clk edge, cfg_rst_n falls at once, or 1 ps after the falling edge
+  // when late is set, and rises again low_ps later. A master that shares the reset drops its valids
+  // with the pin.
+  localparam int CFG_PULSES_PS [4] = '{300, 300, 3000, 23000};
+
+  task automatic cfg_reset_pulse(bit late, int low_ps, output bit answer_waiting);
+    if (late) begin
+      @(negedge cfg_clk);
+      #1;
+    end
+    answer_waiting = axi_bvalid === 1'b1 || axi_rvalid === 1'b1;
+    cfg_rst_n = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    #(low_ps);
+    while ($time % CORE_PERIOD_PS == 0)
+      #1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // responses offered from the given edge after the pin's fall until the slave has been open for two
+  // cfg cycles
+  task automatic count_responses(int first_edge, output int offered);
+    longint fall_edge;
+
+    wait (!cfg_rst_n);
+    fall_edge = cfg_edges;
+    offered = 0;
+    while (cfg_edges - fall_edge < first_edge || cfg_pin_low || cfg_edges - cfg_rise_edge < 8) begin
+      @(posedge cfg_clk);
+      #1;
+      if (cfg_edges - fall_edge >= first_edge && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1))
+        offered++;
+    end
+  endtask
+
+  // A cfg reset beside an access, with the pin's fall 1 ps after the edge at which the readies rise, or
+  // with a response waiting when answered is set.
+  // The master of an access that is not answered shares the reset and drops its valids with the pin
+  // before the handshake edge, so the access must leave no trace.
+  // The master of a waiting response is not in reset. It raises the response's ready just after the
+  // edge at which the cfg logic enters reset, the second after the fall, so the response must be gone
+  // by then and stay away. The value of an answered write is kept.
+  task automatic access_at_cfg_reset(bit write, bit answered, bit late, int low_ps);
+    string what;
+    logic [31:0] data;
+    logic [31:0] kept;
+    int waited;
+    int offered;
+    bit answer_waiting;
+
+    what = $sformatf("%s %s at a %0d ps cfg reset (%s)", write ? "write" : "read",
+                     answered ? "response" : "abandoned", low_ps, late ? "late" : "early");
+    kept = answered && write ? 32'h0000_0500 : 32'h0000_0300;
+    if (!answered)
+      write_register(REG_RELEASE_PERIOD, 32'h0000_0300);
+    @(negedge cfg_clk);
+    offer_access(write, answered ? 32'h0000_0500 : 32'h0000_0400, REG_RELEASE_PERIOD);
+    waited = 1;
+    if (answered) begin
+      wait_channel(write ? 0 : 2, waited);
+      @(negedge cfg_clk);
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      wait_channel(write ? 1 : 3, waited);
+    end
+    @(posedge cfg_clk);
+    #1;
+    if (!channel_ready(write ? 0 : 2) && !answered)
+      fail($sformatf("%s: the idle slave raised no ready", what));
+    if (waited >= 2000)
+      fail($sformatf("%s: no response came", what));
+
+    fork
+      cfg_reset_pulse(late, low_ps, answer_waiting);
+      count_responses(answered ? 2 : 0, offered);
+      if (answered) begin
+        wait (!cfg_rst_n);
+        repeat (2) @(posedge cfg_clk);
+        #1;
+        axi_bready = write;
+        axi_rready = !write;
+      end
+    join
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (answered && !answer_waiting)
+      fail($sformatf("%s: the response was withdrawn before the reset", what));
+    if (offered != 0)
+      fail($sformatf("%s: a response was offered at %0d cfg edges %s", what, offered,
+                     answered ? "from the slave's entry into reset" : "after the fall"));
+    read_register(REG_RELEASE_PERIOD, data);
+    if (write && data !== kept)
+      fail($sformatf("%s: RELEASE_PERIOD reads %h, expected %h", what, data, kept));
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [31:0] read_data;
@@ -1448,6 +1563,12 @@ module gazelle_jrx_tb;
     held_response(1'b1);
     held_response(1'b0);
 
+    // cfg resets between the readies and the handshake, and beside a waiting response
+    for (int trial = 0; trial < 4; trial++)
+      for (int kind = 0; kind < 4; kind++)
+        access_at_cfg_reset(!kind[0], kind[1], trial[0], CFG_PULSES_PS[trial]);
+    write_register(REG_RELEASE_PERIOD, 2725);
+
     // commands act once and read as zero
     write_register(REG_COMMAND, 32'h3);
     expect_register(REG_COMMAND, 32'hFFFF_FFFF, 0, "COMMAND");
@@ -1521,9 +1642,9 @@ module gazelle_jrx_tb;
   longint rise_cycle = 0;
   longint handshake_cycle = 0;
 
-  task automatic offer_access(bit write, logic [31:0] data);
+  task automatic offer_access(bit write, logic [31:0] data, logic [7:0] write_address = REG_RELEASE_OFFSET);
     if (write) begin
-      axi_awaddr = REG_RELEASE_OFFSET;
+      axi_awaddr = write_address;
       axi_wdata = data;
       axi_wstrb = 4'hF;
       axi_awvalid = 1'b1;
