@@ -6,6 +6,7 @@ module axi_regs_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [31:0] ID_VALUE = 32'h4A52_0101;
+  localparam int CFG_PULSES_PS [2] = '{300, 3000};
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -137,6 +138,7 @@ module axi_regs_tb;
   logic [3:0] core_samples = '0;
   logic [1:0] cfg_samples = '0;
   int         ready_checks = 0;
+  bit         valids_withdrawn = 1'b0;
 
   always @(posedge core_clk) begin
     core_samples <= {core_samples[2:0], core_reset_n};
@@ -156,8 +158,12 @@ module axi_regs_tb;
       $error("awready and wready differ");
       errors++;
     end
-    if (axi_awready && !(axi_awvalid && axi_wvalid)) begin
+    if (axi_awready && !(axi_awvalid && axi_wvalid) && !valids_withdrawn) begin
       $error("write ready without both valids");
+      errors++;
+    end
+    if (!cfg_reset_n && (axi_bvalid || axi_rvalid)) begin
+      $error("response offered while the cfg logic is in reset");
       errors++;
     end
     if (!cfg_reset_n) begin
@@ -177,9 +183,11 @@ module axi_regs_tb;
   longint cfg_cycle = 0;
   longint write_accepted = 0;
   longint read_accepted = 0;
+  int     responses_offered = 0;
 
   always @(posedge cfg_clk) begin
     cfg_cycle <= cfg_cycle + 1;
+    responses_offered += int'(axi_bvalid === 1'b1 || axi_rvalid === 1'b1);
     if (axi_awready && axi_awvalid) begin
       write_accepted = cfg_cycle;
     end
@@ -260,6 +268,90 @@ module axi_regs_tb;
     repeat (6) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     core_rst_n = 1'b1;
+  endtask
+
+  task automatic request_period(input bit write, input logic [31:0] data);
+    if (write) begin
+      axi_awaddr = 8'h08;
+      axi_wdata = data;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+    end else begin
+      axi_araddr = 8'h08;
+      axi_arvalid = 1'b1;
+    end
+  endtask
+
+  // The master shares a cfg reset that falls 1 ps after the readies rise and drops its valids with the
+  // pin, so the access is abandoned before its handshake edge.
+  task automatic abandoned_access(input bit write, input int low_ps);
+    string what;
+    int    counted;
+
+    what = $sformatf("%s abandoned at a %0d ps cfg reset", write ? "write" : "read", low_ps);
+    expect_write(8'h08, 32'h0000_0300, 4'hF, OKAY, what);
+    @(negedge cfg_clk);
+    request_period(write, 32'h0000_0400);
+    @(posedge cfg_clk);
+    #1;
+    if (!(write ? axi_awready && axi_wready : axi_arready)) begin
+      $error("%s: the idle slave raised no ready", what);
+      errors++;
+    end
+    counted = responses_offered;
+    cfg_rst_n = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    valids_withdrawn = 1'b1;
+    #(low_ps);
+    cfg_rst_n = 1'b1;
+    repeat (10) @(posedge cfg_clk);
+    valids_withdrawn = 1'b0;
+    expect_value(responses_offered - counted, 0, {what, ", responses"});
+    expect_read(8'h08, 32'h0000_0300, OKAY, what);
+  endtask
+
+  // A response waits with its ready low when cfg_rst_n falls. The master is not in reset and raises the
+  // ready 1 ps after the second cfg_clk edge from the fall, at which the cfg logic enters reset.
+  task automatic response_at_cfg_reset(input bit write, input int low_ps);
+    string what;
+    int    counted;
+
+    what = $sformatf("%s response at a %0d ps cfg reset", write ? "write" : "read", low_ps);
+    @(negedge cfg_clk);
+    request_period(write, 32'h0000_0500);
+    do @(posedge cfg_clk); while (!(write ? axi_awready : axi_arready));
+    @(negedge cfg_clk);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    do @(posedge cfg_clk); while (!(write ? axi_bvalid : axi_rvalid));
+    #1;
+    cfg_rst_n = 1'b0;
+    fork
+      begin
+        #(low_ps);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge cfg_clk);
+        #1;
+        counted = responses_offered;
+        axi_bready = write;
+        axi_rready = !write;
+      end
+    join
+    do @(posedge cfg_clk); while (!cfg_reset_n);
+    repeat (4) @(posedge cfg_clk);
+    expect_value(responses_offered - counted, 0, {what, ", responses from the reset"});
+    @(negedge cfg_clk);
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (write) begin
+      expect_read(8'h08, 32'h0000_0500, OKAY, {what, ", value kept"});
+    end
   endtask
 
   task automatic check_defaults(input string what);
@@ -468,6 +560,14 @@ module axi_regs_tb;
     do @(posedge cfg_clk); while (!cfg_reset_n);
     expect_write(8'h0C, 32'h0000_0222, 4'hF, OKAY, "first write after cfg reset");
     expect_read(8'h0C, 32'h0000_0222, OKAY, "read of first write after cfg reset");
+
+    // cfg resets between the readies and the handshake, and beside a waiting response
+    foreach (CFG_PULSES_PS[pulse]) begin
+      abandoned_access(1'b1, CFG_PULSES_PS[pulse]);
+      abandoned_access(1'b0, CFG_PULSES_PS[pulse]);
+      response_at_cfg_reset(1'b1, CFG_PULSES_PS[pulse]);
+      response_at_cfg_reset(1'b0, CFG_PULSES_PS[pulse]);
+    end
 
     // requests held through each reset, asserted at every phase of the slave
     for (int phase = 0; phase < 16; phase++) begin
