@@ -1419,7 +1419,7 @@ module gazelle_jrx_tb;
     wait (!cfg_rst_n);
     fall_edge = cfg_edges;
     offered = 0;
-    while (cfg_edges - fall_edge < first_edge || cfg_pin_low || cfg_edges - cfg_rise_edge < 8) begin
+    while (cfg_edges - fall_edge < first_edge || !cfg_rst_n || cfg_edges - cfg_rise_edge < 8) begin
       @(posedge cfg_clk);
       #1;
       if (cfg_edges - fall_edge >= first_edge && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1))
