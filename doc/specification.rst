@@ -1087,7 +1087,10 @@ errors          up to 15 symbol errors corrected, more counted as failed, counte
 bitrev          reversed PHY words received with bit reversal set
 missing         a lane absent at the release point is missing, the others flow, it is released later
 axi             reset values, strobes, error responses, ordering and the EVENTS set-and-clear rule,
-                accesses offered around ``core`` resets in both ``cfg_clk`` phases
+                accesses offered around ``core`` resets in both ``cfg_clk`` phases, a write or read
+                abandoned by a ``cfg_rst_n`` pulse of 300 ps, 3 ns or 23 ns before its handshake
+                is not carried out or answered, and a waiting response is withdrawn when the
+                ``cfg`` logic enters reset
 skew            lanes skewed within the window released together, a late lane reported missing
                 with its age, and output after relock
 ==============  ==============================================================================
@@ -1220,3 +1223,23 @@ own, and both levels' constraints carry the derived margin of the SRAM's
 typical-only model (`SRAM margin`_). The power recovery after routing times
 both corners again after its incremental route and ends with a hold mend on
 the extracted wires (run record "Power recovery after routing").
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 changes the register slave of release 1.5 in two ways.
+
+* A write or a read is carried out only when its handshake takes place, at a
+  ``cfg_clk`` edge at which its valids and readies are all high. A master that
+  withdraws its valids while the readies are offered, as one does that shares
+  a ``cfg`` reset, leaves the registers unchanged and gets no response.
+* ``axi_bvalid`` and ``axi_rvalid`` fall with the readies in the cycle in
+  which the ``cfg`` logic enters reset, so a waiting response cannot complete
+  its handshake with a slave in reset.
+
+The ID register reads 0x4A52_0201 (base 2, metal 1). The register slave's
+unit bench and the testbench's axi run cover both changes and the new ID.
+
+The top is built again through every mask layer. The lane's RTL, constraints
+and flow are those of release 1.5, and its layout is rebuilt equal to release
+1.5's byte for byte.
