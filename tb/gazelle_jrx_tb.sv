@@ -633,8 +633,13 @@ module gazelle_jrx_tb;
 
   // codeword that a running lane starts at the n-th release point from now
   function automatic int release_codeword(int lane, int later_points);
+    longint first;
+    longint released;
+
+    first = sysref_cycle + release_offset + 3;
+    released = (released_ps[lane] / CORE_PERIOD_PS - first) / release_period;
     return released_codeword[lane] + FRAMES_PER_PERIOD *
-           (int'((next_release(core_cycle + 1) - sysref_cycle - release_offset - 3) / release_period) + later_points);
+           (int'((next_release(core_cycle + 1) - first) / release_period - released) + later_points);
   endfunction
 
   task automatic check_events(logic [31:0] allowed, logic [31:0] required, string what);

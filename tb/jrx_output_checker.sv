@@ -117,6 +117,7 @@ module jrx_output_checker (
         fail($sformatf("lane %0d released although it must stay out", lane));
       lane_tracked[lane] = 1'b1;
       released_codeword[lane] = codeword;
+      released_ps[lane] = edge_ps;
       release_count[lane]++;
       $display("%0t ps: lane %0d released on codeword %0d", $time, lane, codeword);
     end
@@ -167,6 +168,7 @@ module jrx_output_checker (
             fail($sformatf("lane %0d released although it must stay out", lane));
           lane_tracked[lane] = 1'b1;
           released_codeword[lane] = codeword;
+          released_ps[lane] = edge_ps;
           release_count[lane]++;
           $display("%0t ps: lane %0d released on codeword %0d", $time, lane, codeword);
           record_latency(lane, codeword, edge_ps);

@@ -168,6 +168,7 @@ package jrx_tb_pkg;
   longint point_latency64[LANES] = '{default: 0};
   int point_codeword[LANES] = '{default: -1};
   int released_codeword[LANES] = '{default: 0};
+  longint released_ps[LANES] = '{default: 0};
   int release_count[LANES] = '{default: 0};
   int codewords_checked[LANES] = '{default: 0};
   int beats_checked = 0;
