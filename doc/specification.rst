@@ -1083,7 +1083,12 @@ drift           a lasting frequency offset on one lane raises drift and takes th
 errors          up to 15 symbol errors corrected, more counted as failed, counters, then seven
                 bad headers in a row on every lane, which keep lock, and eight, which drop it at
                 the eighth with one lock loss and the lock-lost event, after which each lane
-                relocks and returns at its latency
+                relocks and returns at its latency, then three slips of every lane's line by one
+                bit later, each after the relock from the one before, and one of three bits
+                back, each losing lock at the eighth missed header and locking on the fifth
+                header after the candidate, which is the moved header in the group of the loss
+                when it moved later and one frame on when it moved earlier, after which each
+                lane returns at its latency
 bitrev          reversed PHY words received with bit reversal set
 missing         a lane absent at the release point is missing, the others flow, it is released later
 axi             reset values, strobes, error responses, ordering and the EVENTS set-and-clear rule,

@@ -1073,8 +1073,8 @@ module gazelle_jrx_tb;
 
   int parity_relocks[LANES][2];
 
-  // The slip falls at the end of the codeword before the relock's first header, after the lane was
-  // reset and before it hunts again, in a line of scrambled zeros.
+  // The slip falls at the end of the codeword, which must be scrambled zeros. Header offset relocks
+  // slip the line of a lane in reset before it hunts again, and line slips that of a locked lane.
   function automatic void slip_line(int lane, int codeword, int bits);
     if (transmitted[lane] > codeword)
       fail($sformatf("lane %0d cannot slip the line after codeword %0d, %0d already sent", lane, codeword,
@@ -1251,6 +1251,7 @@ module gazelle_jrx_tb;
     expect_running(4'hF, "three bad headers");
 
     bad_header_runs();
+    line_slips();
     report_latency();
   endtask
 
@@ -1335,6 +1336,102 @@ module gazelle_jrx_tb;
     for (int lane = 0; lane < LANES; lane++)
       expect_register(lane_register(lane, 2), 32'hFFFF, 32'h0100, "relock after eight bad headers");
     expect_running(4'hF, "relock after eight bad headers");
+  endtask
+
+  // A one-bit slip of the line moves every later header one bit on. The lane misses eight headers at
+  // the old position, takes the header at the next position of the eighth miss's group as its
+  // candidate, and locks on the fifth header after it. Three such slips, each after the relock from
+  // the one before and one header matched since, meet the old position at both bit parities. A last
+  // slip takes the three bits out again, which puts the header before the old position. The hunt then
+  // finds it one frame later, and the lane returns at its former latency.
+  //
+  // The line is scrambled zeros from the first slip to the last hunt, which holds no false header.
+  // A codeword read one bit early is then still zeros, while one read three bits late ends in three
+  // ones of the next header, a symbol error that is corrected. The codeword that loses the three bits
+  // and the seven after it, up to the eighth missed header, are read so.
+  localparam int LINE_SLIPS = 4;
+  localparam int SLIP_SPACING = 14;
+  localparam int READ_LATE_CODEWORDS = 8;
+
+  int slip_bits[LINE_SLIPS] = '{1, 1, 1, -3};
+
+  // lock lost and regained after a slip that moves the headers from codeword first on
+  task automatic expect_slip_relock(int slip, int first);
+    string what;
+    int candidate;
+    logic [31:0] locked_status;
+
+    what = $sformatf("line slip %0d of %0d bits", slip + 1, slip_bits[slip]);
+    locked_status = slip == 0 ? 32'h0FF : 32'hF0F;
+    wait_between_headers(first + 6);
+    expect_register(REG_LINK_STATUS, 32'hFFF, locked_status, {what, ", seventh missed header"});
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(lane_register(lane, 2), 32'hFFFF, 32'(slip << 8), {what, ", seventh missed header"});
+
+    wait_between_headers(first + 7);
+    expect_register(REG_LINK_STATUS, 32'hFFF, 32'hF00, {what, ", eighth missed header"});
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(lane_register(lane, 2), 32'hFFFF, 32'((slip + 1) << 8), {what, ", eighth missed header"});
+    check_events(32'h000F_F000, 32'h0000_F000, {what, ", eighth missed header"});
+
+    // the header at a later position is taken in the group of the loss, one at an earlier one a frame on
+    candidate = slip_bits[slip] > 0 ? first + 7 : first + 8;
+    wait_between_headers(candidate + 4);
+    expect_register(REG_LINK_STATUS, 32'hFFF, 32'hF00, {what, ", fourth check"});
+    wait_between_headers(candidate + 5);
+    expect_register(REG_LINK_STATUS, 32'hFFF, 32'hF0F, {what, ", fifth check"});
+  endtask
+
+  // No lane is released between the first loss and its return. The release points meet the lanes
+  // at the first loss, while they check the candidate of slip two, and on the first codeword after
+  // relock three, where a lane is missing. The last relock comes three codewords before the release
+  // point of the return, as after an rx reset.
+  task automatic line_slips();
+    int codeword;
+    int first;
+    int latest_sent;
+    int header;
+
+    latest_sent = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (transmitted[lane] > latest_sent)
+        latest_sent = transmitted[lane];
+    codeword = release_codeword(0, 0);
+    first = codeword - 3 - 13 - (LINE_SLIPS - 1) * SLIP_SPACING;
+    while (first - 1 <= latest_sent + 1) begin
+      codeword += FRAMES_PER_PERIOD;
+      first += FRAMES_PER_PERIOD;
+    end
+
+    write_register(REG_COMMAND, 32'h1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      injected_symbols[lane] = 0;
+      injected_failures[lane] = 0;
+      lane_may_drop[lane] = 1'b1;
+      zero_scrambled_first[lane] = first - 1;
+      zero_scrambled_last[lane] = first + (LINE_SLIPS - 1) * SLIP_SPACING + 7;
+      slip_line(lane, first - 1, slip_bits[0]);
+    end
+
+    for (int slip = 0; slip < LINE_SLIPS; slip++) begin
+      header = first + slip * SLIP_SPACING;
+      expect_slip_relock(slip, header);
+      if (slip_bits[slip] < 0)
+        for (int lane = 0; lane < LANES; lane++)
+          injected_symbols[lane] += READ_LATE_CODEWORDS;
+      if (slip + 1 < LINE_SLIPS)
+        for (int lane = 0; lane < LANES; lane++)
+          slip_line(lane, header + SLIP_SPACING - 1, slip_bits[slip + 1]);
+    end
+
+    for (int lane = 0; lane < LANES; lane++)
+      expect_return(lane, codeword);
+    run_codewords(2);
+    check_counters("line slips");
+    check_events(32'h0, 32'h0, "relock after the line slips");
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(lane_register(lane, 2), 32'hFFFF, 32'(LINE_SLIPS << 8), "relock after the line slips");
+    expect_running(4'hF, "relock after the line slips");
   endtask
 
   task automatic test_bitrev();

@@ -129,14 +129,14 @@ module jrx_phy_source #(
       for (int i = 0; i < 10; i++)
         line.push_back(1'((codeword[j] ^ error_value[j]) >> i));
 
-    // a bit added or taken out after the codeword moves every later header by one bit
+    // bits added or taken out after the codeword move every later header by as many bits
     if (codeword_index == line_slip_codeword[LANE]) begin
       if (!line_quiet)
         fail($sformatf("lane %0d slips the line after codeword %0d, which is not scrambled zeros", LANE,
                        codeword_index));
-      if (line_slip_bits[LANE] > 0)
+      for (int i = 0; i < line_slip_bits[LANE]; i++)
         line.push_back(1'b0);
-      else if (line_slip_bits[LANE] < 0)
+      for (int i = 0; i > line_slip_bits[LANE]; i--)
         void'(line.pop_back());
     end
 
