@@ -5,10 +5,10 @@ MUTANT_THREADS ?= 4
 MUTANT_WALL_S ?= 1800
 
 # mutants that the checker proves, run by mutant-proofs
-MUTANT_PROOFS := top19
+MUTANT_PROOFS := top19 top0
 
 # name, edited RTL file, module compared, and the RAMs as boxes or as their simulation model
-MUTANTS := top6:elastic_fifo:jrx_lane:box top19:symbol_buffer:symbol_buffer:model \
+MUTANTS := top6:elastic_fifo:jrx_lane:box top19:symbol_buffer:symbol_buffer:model top0:sh_search:jrx_lane:box \
   lane91:rs_syndrome:jrx_lane:box lane103:descrambler:jrx_lane:box
 MUTANT_NAMES := $(foreach entry,$(MUTANTS),$(firstword $(subst :, ,$(entry))))
 
