@@ -349,12 +349,50 @@ of 20 at the top, with the same survivors, the lane's 91 and 104 and the top's
 
 The lane's mutant 2 is still caught by ``test=reset_rx``.
 
+Release 1.6
+-----------
+
+Release 1.6 changes the register slave, so sign-off's draw at the top changed
+with it. The lane's RTL is unchanged, and its draw, 30 of 30 and 18 of 20 with
+mutants 91 and 104 left, is release 1.5's. Over the RTL and bench of commit
+``5a46066`` the top's check caught 26 of 30 and 20 of 20, against 85% and 70%::
+
+   signoff run signoff/gazelle_jrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mut_top
+
+   0,all,survived,"rtl/sh_search.sv:89: u_lane0.u_sh_search.expected_end[0] stuck at 1 in 'position > int'(expected_end)', ..."
+   6,all,survived,"rtl/elastic_fifo.sv:51: '!write_full' stuck at 1 in 'wr_rst_n && !write_full', ..."
+   18,all,survived,rtl/clock_gate.sv:8: u_lane0.u_rs_decoder.u_symbol_buffer.g_bank[2].u_sram.write_enable stuck at 1 ...
+   20,all,survived,"rtl/axi_regs.sv:210: u_axi_regs.state[1] stuck at 0 in 'if (axi_rready) begin', in the logic of u_axi_regs.axi_rdata ..."
+
+Mutant 6 is the FIFO mutant above, and mutant 18 is the write gate that
+``make mutant-proof-top19`` proves, under its number in the earlier draw.
+
+Mutant 0 is one comparator of the search, that of position 32 in the mutated
+netlist (``6'h20 > {expected_end[5:1], 1}``). An even position lies above a
+bound exactly when it lies above the bound with bit 0 set, so the mutant is
+equivalent. ``make mutant-proof-top0`` compares the mutated lane with its RTL,
+the RAMs as boxes, and the checker answers equivalent (exit 0) in about a
+minute. The same edit at position 33, through ``MUTANT_EDITS``, gave no proof
+(exit 2 after 1,181 s), and make stopped with an error. The ``errors`` run
+gained one-bit slips of every locked lane's line when the mutant was first
+taken for a change of every comparison (run record "Test changes of release
+1.6").
+
+Mutant 20 keeps ``axi_rdata`` after the R handshake, where the slave clears
+it to zero. The slave loads ``axi_rdata`` at the edge at which it raises
+``axi_rvalid`` and holds it until the handshake, so every read still returns
+its own data, and only the value on ``axi_rdata`` while ``axi_rvalid`` is low
+changes. The AXI protocol gives the read data a meaning only with its valid,
+and the interface manual gives it none between responses, so no check of the
+bench can tell the mutant apart without testing a value that the block does
+not specify. It rests on this argument, and no run was added.
+
 What is not checked
 -------------------
 
 Gate-level runs, coverage of the mutated netlists and a second seed of the
-draw were not run. The top's mutant 6 and the lane's mutants 91 and 103 rest
-on the arguments above and not on a proof, and the proof of the top's mutant
+draw were not run. The top's mutants 6 and 20 and the lane's mutants 91 and
+103 rest on the arguments above and not on a proof, and the proof of the top's mutant
 19 takes the RAM's simulation model for the macro. The answer to mutant 103
 at the top rests on the lane's timing from the PHY to its search end, about
 429 cycles. A change of that timing by more than a cycle would let all three
