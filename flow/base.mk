@@ -3,7 +3,7 @@
 # release's layouts byte for byte (BASE_DIGESTS) before the change is patched into it.
 BASE_TREE := build/base
 BASE_CHANGE ?=
-BASE_DIGESTS ?= eco/release_1_5.sha256
+BASE_DIGESTS ?= eco/release_1_6.sha256
 BASE_FILES := Makefile flow tools scripts constraints designs design.json models rtl tb tests model
 
 # releases are built at eight threads, and their layouts repeat only at that count
