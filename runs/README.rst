@@ -551,6 +551,24 @@ rest on their typical-only model and are estimates.
      - none
      - 0
      - 51,276
+   * - :doc:`release_1_6`, lane, ``fce7674``
+     - ``jrx_lane``
+     - built from the RTL, whole sign-off, pass
+     - +43.7
+     - 0
+     - +1.4
+     - none
+     - 0
+     - 6,217
+   * - :doc:`release_1_6`, top, ``fce7674``
+     - ``gazelle_jrx``
+     - built from the RTL, whole sign-off, pass
+     - +91.5
+     - 0
+     - +2.2
+     - none
+     - 0
+     - 51,277
 
 Routed runs give sign-off's slack, extracted at SS for setup and FF for hold.
 Area is that of all cells and macros in the core, taps and buffers included,
@@ -569,7 +587,9 @@ How the top's static drop was traced to the deskew SRAMs' feed and brought to
 before and after in ``gazelle_jrx_drop_before.png`` and
 ``gazelle_jrx_drop_after.png``. The tests that release 1.5 changed or added
 are listed with their reasons in :doc:`tests_1_5`, and the top's scan chains
-of release 1.5 are drawn in ``gazelle_jrx_scan.png``.
+of release 1.5 are drawn in ``gazelle_jrx_scan.png``. Release 1.6's test
+changes are listed in :doc:`tests_1_6`, and the runs that held the documents'
+statements against the design in :doc:`document_figures`.
 
 Where the power of release 1.1 goes, by unit, group and enable, the power
 target of release 1.2 and release 1.2 against release 1.1 are recorded in

@@ -32,22 +32,38 @@ reached by the added runs as well.
 What is left
 ------------
 
+The places are those of release 1.6's release run (commit ``fce7674``), where
+the lane covers 660 of 662 lines and 277 of 280 branches (99.7% and 98.9%) and
+the top 983 of 986 lines and 403 of 408 branches (99.7% and 98.8%). The
+register slave's lines moved with its change, and the places left are the
+same as before.
+
 =====================================  ========================================================
 Place                                  Reason
 =====================================  ========================================================
 ``rtl/lane_status.sv:62`` and 63       the corrected count saturates only after 16.7 million
                                        symbols, about 1.1 million codewords, far beyond the
                                        bench's time
-``rtl/rs_chien_forney.sv:305``         the root count is clamped at 16, and a locator of at
+``rtl/rs_chien_forney.sv:323``         the root count is clamped at 16, and a locator of at
                                        most 15 degrees gives at most 15 roots unless it is
                                        zero, which no run produced
 ``rtl/rs_syndrome.sv:85`` (else)       a valid group that is neither a start nor inside a
                                        codeword, which the boundary shifter never emits
-``rtl/axi_regs.sv:170`` (else)         the write acknowledge always arrives within one
+``rtl/axi_regs.sv:180`` (else)         the write acknowledge always arrives within one
                                        ``cfg_clk`` cycle, because ``core_clk`` runs at twice
                                        its rate, so the slave never waits a second cycle
-``rtl/axi_regs.sv:208``                the unused state codes of the slave
+``rtl/axi_regs.sv:218``                the unused state codes of the slave
 =====================================  ========================================================
 
 The last three cannot be reached from any input and could take an exclusion
 with that reason. The first two are reachable in principle.
+
+Coverage in CI
+--------------
+
+CI's lane and top function steps run the coverage check beside the bench and
+the mutants (``--only lock,design,bench,coverage,mutants`` in
+``tests/ci.py``), so a landing that drops either figure below 90% fails CI. In
+the CI run of commit ``47197e2`` in a clean clone with an empty home, the
+check passed in 103 s in the lane and 127 s at the top, the lane's function
+step took 283 s and the top's 560 s, and CI passed 12 of 12 steps in 673 s.
