@@ -10,9 +10,9 @@ that the run passes on the complete RTL, in the sign-off command's bench runs
 at commit ``d55e2b7`` and in each ``make bench-NAME`` run. Release 1.2 added
 enables in ``rs_chien_forney``, ``rs_corrector`` and ``output_pipe`` that hold
 idle registers (run record "Power at release 1.1", section "Activity at the
-source"), release 1.4 changed the loss count and the ID, and release 1.5 the ID
-alone, and every bench run passes on each (run records "Release 1.4" and
-"Release 1.5"). Layout findings are judged in the release
+source"), release 1.4 changed the loss count and the ID, release 1.5 the ID
+alone, and release 1.6 the register slave and the ID, and every bench run
+passes on each (run records "Release 1.4", "Release 1.5" and "Release 1.6"). Layout findings are judged in the release
 run of commit ``303cb6c``, in which a clean checkout rebuilt both levels, both
 give ``SIGNOFF PASS`` in whole sign-off runs and every project check passes
 (run record "Release 1.1"). Every bench run of the sign-off command passes
@@ -751,3 +751,89 @@ The statuses are those of the release run of release 1.5 (run record
        floorplan check does.
      - the global placement stage's design check
      - fixed
+
+Review of the changes of release 1.6
+------------------------------------
+
+Release 1.6 mends the register slave of release 1.5 and rebuilds the top
+through every mask layer. A1 and A2 are the slave's faults, and A3 to A6 came
+from building the revision and running its checks. The statuses are those of
+the release run of release 1.6 (run record "Release 1.6").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 7 27 12 6
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - A1
+     - A write or read whose master withdrew its valids before the handshake
+       was carried out.
+     - RELEASE_PERIOD at 0x300, a write of 0x400 offered, the readies rise,
+       and ``cfg_rst_n`` falls before the next edge with the master's
+       valids. The slave, still out of reset at that edge, wrote 0x400 and,
+       after a 300 ps pulse, answered a write that was never issued.
+     - high
+     - WRITE_OFFER and READ_OFFER return to idle unless the valids are still
+       high, so an access is carried out only at its handshake.
+     - ``test=axi`` (16 ``cfg_rst_n`` trials), ``make unit-axi_regs``
+     - fixed
+   * - A2
+     - A waiting response stayed offered for one edge after the slave
+       entered reset.
+     - ``axi_bvalid`` high with ``axi_bready`` low when ``cfg_rst_n`` falls.
+       The readies fell after the edge at which the ``cfg`` logic enters
+       reset, but ``axi_bvalid`` stayed high at the next edge, so a master
+       out of reset completed the handshake with a slave in reset.
+     - medium
+     - ``axi_bvalid`` and ``axi_rvalid`` are gated with the synchronized
+       reset, as the readies are.
+     - ``test=axi`` and its monitor, ``make unit-axi_regs``
+     - fixed
+   * - A3
+     - The rebuilt top took 143 more hold buffers than release 1.5.
+     - 732 hold buffers, 5.34% of cell area, against 589 (4.55%). At the
+       clock tree stage the deskew SRAMs' read clocks stood about 100 ps
+       ahead of the output pipe's registers at SS, against 60 to 75 ps in
+       release 1.5, and the repairs buffered SRAM read paths (80 buffers
+       drive ``held_high`` inputs, against none) that end with 64 to 82 ps of
+       hold slack at SS once the offsets are trimmed after routing.
+     - low
+     - None in this revision, which keeps release 1.5's flow. The share is
+       under the specification's 10%. Repairing the SRAM read paths only
+       after the offsets are trimmed would avoid it.
+     - ``make check-hold-buffers``
+     - open
+   * - A4
+     - The top's hold at SS is thinner than the hold mend's floor.
+     - ``u_cfg_bridge.mirror_events[11]`` at +2.2 ps in sign-off, which the
+       mend's two-corner session read at +3.6 ps, above its floor of 3 ps.
+     - low
+     - None. The slack is positive in every mode and corner, and the
+       difference is the one that S8 describes.
+     - sign-off's ``slack`` at the top
+     - open
+   * - A5
+     - Sign-off's new draw at the top left mutant 0 of the search alive.
+     - Bit 0 of the expected end stuck at 1 in the comparison of position
+       32, after the register slave's change redrew the mutants.
+     - low
+     - The mutant is equivalent, since an even position can differ only from
+       an odd bound. The ``errors`` run also gained line slips of every
+       locked lane, which the change of every comparison fails.
+     - ``make mutant-proof-top0``, ``test=errors``
+     - proved equivalent
+   * - A6
+     - Mutant 20 of the new draw keeps ``axi_rdata`` after the R handshake.
+     - Read data stays on ``axi_rdata`` between responses instead of 0.
+     - low
+     - None. The read data has no meaning without ``axi_rvalid`` in the AXI
+       protocol or the interface manual, so the mutant cannot be told apart
+       at the ports (run record "Mutant runs of both levels").
+     - written argument
+     - survives

@@ -29,13 +29,13 @@ metal-only change connects a spare by rerouting these nets alone. A spare
 that such a change has connected is marked in the table's ``used_by_patch``
 column with its connections.
 
-Release 1.5 is a full-layer revision of release 1.4, built again from the RTL
-through every mask layer, so every view changes and no mask of release 1.4
-stands. The outlines and the pin places come from the same floorplan scripts
-as release 1.4's, and the lane keeps its two scan-in and scan-out pairs, whose
-chains are now balanced (section "Scan"). Software tells the releases apart by
-the ID register, whose low half gives the base and metal revisions (interface
-manual, section ID).
+Release 1.6 changes the register slave of release 1.5 (interface manual,
+section "AXI4-Lite slave"). The top is built again through every mask layer,
+so its views change and none of its masks of release 1.5 stands. The lane's
+RTL is unchanged, and its layout equals release 1.5's byte for byte. The
+outlines, the pin places and the scan chains are those of release 1.5.
+Software tells the releases apart by the ID register, whose low half gives
+the base and metal revisions (interface manual, section ID).
 
 Outline and pins
 ----------------
@@ -469,8 +469,8 @@ out at once, reads as zero and returns by itself after it relocks.
 Layout figures
 --------------
 
-Figures come from the release run of commit ``be7612f`` (run record
-"Release 1.5"), in which a clean checkout built both levels from the RTL with
+Figures come from the release run of commit ``fce7674`` (run record
+"Release 1.6"), in which a clean checkout built both levels from the RTL with
 ``make signoff``. Clock figures are measured flat across both levels at SS
 with the late derate.
 
@@ -495,18 +495,18 @@ views for the signing corners exist.
      - 12,450 and 72,400 um2
      - no
    * - ``core_clk`` insertion, pin to any sink
-     - 425.6 ps, both levels
+     - 448.6 ps, both levels
      - 
      - 595 ps
      - yes
    * - ``core_clk`` arrival at sinks without an offset
-     - 394.8 to 425.6 ps, both levels
+     - 411.2 to 448.6 ps, both levels
      - 
      - 100 ps spread
      - yes
    * - ``core_clk`` port registers from their mean
      - 
-     - 4.1 ps
+     - 3.6 ps
      - 44.4 ps
      - yes
    * - ``rx_clkN`` insertion and skew
@@ -516,13 +516,13 @@ views for the signing corners exist.
      - 350 ps and 80 ps
      - no
    * - ``cfg_clk`` against ``core_clk`` at the crossing registers
-     - 27.2 ps
+     - 35.4 ps
      - 
      - 100 ps
      - yes
    * - deskew SRAM gate offset, planned 110 ps early
      - 
-     - 106.5 ps
+     - 108.0 ps
      - within 15 ps of plan, at most 120 ps
      - yes
    * - symbol-buffer SRAM gate offset, planned 60 ps early
@@ -532,21 +532,21 @@ views for the signing corners exist.
      - yes
    * - setup slack at SS
      - +43.7 ps
-     - +82.8 ps
+     - +91.5 ps
      - 0
      - yes
    * - hold slack at FF
      - +1.4 ps
-     - +7.0 ps
+     - +4.6 ps
      - 0
      - yes
    * - output paths, setup at SS and hold at FF
      - 
-     - +244.8 ps and +53.2 ps
+     - +251.0 ps and +53.7 ps
      - 0
      - no
    * - worst hold on ``cfg_clk`` paths, flat, SS
-     - 3.2 ps, both levels
+     - 2.0 ps, both levels
      - 
      - 0
      - no
@@ -557,6 +557,6 @@ views for the signing corners exist.
      - yes
    * - power at the workload, the top with its lanes
      - 24.31 mW
-     - 118.6 mW
+     - 118.7 mW
      - none
      - yes

@@ -1106,18 +1106,18 @@ and a scan shift simulation runs through each chain.
 Measured results
 ~~~~~~~~~~~~~~~~
 
-All eleven bench runs pass on the RTL of release 1.5 in ``make bench`` and in
+All eleven bench runs pass on the RTL of release 1.6 in ``make bench`` and in
 sign-off's bench checks of both levels in the release run, which give
 ``bench_latency_cycles`` 482 and ``bench_decode_cycles`` 136.52 as in release
 1.3. Commit ``d55e2b7`` set ``KES_CELLS`` to 12. Release 1.4 changed the RTL in
-the loss count and the ID register, and release 1.5 in the ID register alone
-(see `Change record`_). Before them the RTL changed last in release 1.2, whose
+the loss count and the ID register, release 1.5 in the ID register alone, and
+release 1.6 in the register slave and the ID register (see `Change record`_). Before them the RTL changed last in release 1.2, whose
 enables in ``rs_chien_forney``, ``rs_corrector`` and ``output_pipe`` hold idle
 registers (run record "Power at release 1.1", section "Activity at the
-source"). The figures below come from release 1.5. In the release run of
-commit ``be7612f`` a clean checkout built both levels from the RTL with ``make
+source"). The figures below come from release 1.6. In the release run of
+commit ``fce7674`` a clean checkout built both levels from the RTL with ``make
 signoff``, and both give ``SIGNOFF PASS`` in whole sign-off runs. Every
-project check passes on the same layouts (run record "Release 1.5").
+project check passes on the same layouts (run record "Release 1.6").
 
 ================================  ==================  ===============================================
 Figure                            Value               Source
@@ -1132,7 +1132,7 @@ decoder rate                      136.52 cycles       ``bench_decode_cycles`` of
                                                       28 codewords
 lane latency                      437.8 to 441.3      ``make unit-jrx_lane SEED=N``, seeds 1 to 50
                                   core cycles
-lane cells at ``KES_CELLS`` 12    27,781              sign-off size check of release 1.5's synthesis
+lane cells at ``KES_CELLS`` 12    27,781              sign-off size check of release 1.6's synthesis
 key-equation time at 12 cells     122 cycles          ``make unit-rs_key_equation``
 first AXI access after a reset    7th ``cfg_clk``     ``make bench-reset_cfg`` and
                                   edge after the pin  ``make bench-reset_core``, and sign-off's
@@ -1145,31 +1145,31 @@ of the release run. Figures that pass through the SRAMs are estimates.
 =====================================  ==============================  ==============================  ==============
 Figure                                 Lane                            Top                             Limit
 =====================================  ==============================  ==============================  ==============
-setup slack at SS                      +43.7 ps (``func``)             +82.8 ps (``func``)             0
-hold slack at FF                       +1.4 ps                         +7.0 ps                         0
-hold slack at SS                       +39.0 ps                        +3.0 ps                         0
+setup slack at SS                      +43.7 ps (``func``)             +91.5 ps (``func``)             0
+hold slack at FF                       +1.4 ps                         +4.6 ps                         0
+hold slack at SS                       +39.0 ps                        +2.2 ps                         0
 static IR drop, VDD and VSS            0.37% and 0.44%                 1.19% and 1.00%                 0.75%, 2.25%
 utilization                            53.0%                           not set                         53%
 die area                               12,236 um^2                     71,174 um^2                     12,450, 72,400
-hold buffers, share of cell area       1,657, 2.50%                    589, 4.55%                      under 10%
-SLVT share of cells                    1.1%                            0.9%                            32%
+hold buffers, share of cell area       1,657, 2.50%                    732, 5.34%                      under 10%
+SLVT share of cells                    1.1%                            1.2%                            32%
 router violations and DRC markers      0 and 0                         0 and 0
 =====================================  ==============================  ==============================  ==============
 
 Timing flat across both levels passes at SS and FF in both modes. The worst
 flat setup is +43.5 ps at SS in ``func``. The worst flat hold is +1.4 ps at
-FF, at the write data of a symbol buffer SRAM in ``u_lane3``, and +3.2 ps at
+FF, at the write data of a symbol buffer SRAM in ``u_lane3``, and +2.0 ps at
 SS at a ``cfg_clk`` mirror register of the top. The clock figures are measured
 flat at SS with the late derate.
 
 =====================================  ==================  ==========
 Figure                                 Routed              Limit
 =====================================  ==================  ==========
-``core_clk`` insertion                 425.6 ps            595 ps
-``core_clk`` skew without offset       30.9 ps             100 ps
+``core_clk`` insertion                 448.6 ps            595 ps
+``core_clk`` skew without offset       37.3 ps             100 ps
 ``rx_clk`` insertion                   129.9 to 130.3 ps   350 ps
 ``rx_clk`` skew                        65.7 to 65.8 ps     80 ps
-``cfg_clk`` to ``core_clk`` skew at    27.2 ps             100 ps
+``cfg_clk`` to ``core_clk`` skew at    35.4 ps             100 ps
 the crossing registers
 =====================================  ==================  ==========
 
